@@ -1,0 +1,442 @@
+.. ============================================================================
+.. plan.rst : mooreite-tc design specification
+.. ============================================================================
+
+===================================
+mooreite-tc: Design Specification
+===================================
+
+1 Design
+========
+
+mooreite-tc is the texture cache of a four-pipe automotive cockpit GPU, built
+in IHP SG13G2 for a 155 MHz core clock. Four texture address units each send
+one quad per cycle and get back each quad's 16 bilinear texels in order. The
+cache holds four banks of 64 sets by 4 ways of 4x4-texel lines. Misses are
+fetched from the GPU L2 over a 128-bit AXI4 read master, and eight texture
+slots are programmed over AXI4-Lite. The block is four copies of one hardened
+slice, ``tc_slice`` (instances ``u_slice0`` to ``u_slice3``), around a hub
+at the top level, ``mooreite_tc``. What is seen at the ports is given in the
+interface specification. This document gives the structure behind it.
+
+The sizing parameter ``TAP_LANES`` (4 to 16) is set in ``tc_pkg`` and never
+overridden at an instance. It is the number of texels that one lookup
+returns.
+
+2 Units
+=======
+
+Each slice holds the home of one pipe (splitter, replay buffer, merge) and
+one bank. Pipe p's home is slice p, and bank b is slice b. The hub holds the
+port stage, the request and return networks, the fill path, the AXI4 master,
+the register file and the reset synchronizers.
+
+Every slice port is driven by a register or drives one, and every hub path
+from a slice register to a slice register takes one cycle. The slice's port
+budgets are therefore the same in every placement.
+
+.. table:: Table 1. Units and files
+
+   ======================  =====  =====================  ==============================================
+   Unit                    Level  Module                 Function
+   ======================  =====  =====================  ==============================================
+   Package                 both   ``tc_pkg``             ``TAP_LANES``, widths, message types
+   Slice                   slice  ``tc_slice``           Home and bank
+   Home                    slice  ``tc_home``            Input skid, window, splitter, replay, merge
+   Splitter                slice  ``tc_splitter``        Lines and taps of a quad, lookups
+   Merge                   slice  ``tc_merge``           Texel placement and retirement
+   Bank                    slice  ``tc_bank``            Tag pipeline, state, pins, miss queue, fills
+   Port stage              hub    ``tc_port_stage``      Skid buffer and return register of one pipe
+   Request network         hub    ``tc_req_network``     Oldest-first arbiter for each bank
+   Return network          hub    ``tc_ret_network``     4x4 Benes network of 2x2 permuters
+   Fill path               hub    ``tc_fill_path``       AXI4 beats to banks, fill notices to homes
+   AXI4 master             hub    ``tc_axi_master``      Round-robin over miss queues, AR and R
+   Registers               hub    ``tc_regs``            AXI4-Lite slave, register file (``cfg_clk``)
+   Commit control          hub    ``tc_commit``          Drain, copy, invalidate, load after reset
+   Wrappers                both   ``tc_sram_256x64``,    SRAM, clock gate and synchronizer cells
+                                  ``tc_sram_64x64``,
+                                  ``tc_clock_gate``,
+                                  ``tc_sync``,
+                                  ``tc_reset_sync``
+   ======================  =====  =====================  ==============================================
+
+The table names the planned modules. A unit may be split into further
+modules, one per file.
+
+3 Slice ports and hub messages
+==============================
+
+3.1 Message formats
+-------------------
+
+Every bit of a message crosses the hub strip, so messages carry no field that
+the receiver can derive. ``L`` is ``TAP_LANES`` and ``P`` is the width of the
+position field, ``4 L`` when ``L`` is below 16 and 1 (tied to zero) at 16.
+
+A line is named by ``{slot[2:0], m[19:2]}`` (21 bits). The bank number is
+``m[1:0]`` and is carried only as the request network's routing field.
+
+.. table:: Table 2. Hub messages, one slice
+
+   ===============  ================  ==========================================  ==========  =======
+   Message          From, to          Fields                                      Bits (16)   Bits (4)
+   ===============  ================  ==========================================  ==========  =======
+   Quad             hub, home         valid, u[48], v[48], slot[3], stamp[10]     110         110
+   Home ready       home, hub         ready                                       1           1
+   Result           home, hub         valid, texel[256]                           257         257
+   Head             home, hub         valid, stamp[10]                            11          11
+   Lookup           home, hub         valid, bank[2], line[21], stamp[10],        36          51
+                                      head, pos[P]
+   Grant            hub, home         grant                                       1           1
+   Release          home, hub         release                                     1           1
+   Response         hub, home         valid, status[2], entry[3], texel[16 L]     262         70
+   Fill notices     hub, home         valid[4], entry[4 x 3]                      16          16
+   Bank lookup      hub, bank         valid, line[21], head, home[2], pos[P]      26          41
+   Hold             bank, hub         hold                                        1           1
+   Releases         hub, bank         release[4]                                  4           4
+   Bank response    bank, hub         valid, home[2], status[2], entry[3],        264         72
+                                      texel[16 L]
+   Fill notice      bank, hub         valid, entry[3]                             4           4
+   Miss             bank, hub         valid, line[21], entry[3]                   25          25
+   Miss taken       hub, bank         ack                                         1           1
+   Fill beat        hub, bank         valid, entry[3], beat, data[128]            133         133
+   Fill ready       bank, hub         ready                                       1           1
+   Flush            hub, bank         flush                                       1           1
+   Idle             slice, hub        idle                                        1           1
+   Rule             slice, hub        rule                                        1           1
+   ===============  ================  ==========================================  ==========  =======
+
+Clock, reset and the test ports (``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+``scan_out[3:0]``) come in addition.
+
+3.2 Slice ports
+---------------
+
+The slice's ports carry the messages of Table 2 under the names below. All
+are synchronous to ``clk``.
+
+.. table:: Table 3. ``tc_slice`` ports
+
+   ================================  ====  ================================================
+   Port                              Dir   Message
+   ================================  ====  ================================================
+   ``clk``, ``rst_n``                in    Core clock; reset from the hub's synchronizer
+   ``scan_en``, ``test_mode``        in    Test controls
+   ``scan_in[3:0]``                  in    Chain inputs
+   ``scan_out[3:0]``                 out   Chain outputs
+   ``quad_valid``                    in    Quad
+   ``quad_u[47:0]``, ``quad_v[47:0]``
+   ``quad_slot[2:0]``
+   ``quad_stamp[9:0]``
+   ``quad_ready``                    out   Home ready
+   ``result_valid``                  out   Result
+   ``result_texel[255:0]``
+   ``head_valid``                    out   Head
+   ``head_stamp[9:0]``
+   ``lookup_valid``                  out   Lookup
+   ``lookup_bank[1:0]``
+   ``lookup_line[20:0]``
+   ``lookup_stamp[9:0]``
+   ``lookup_head``
+   ``lookup_pos[P-1:0]``
+   ``lookup_grant``                  in    Grant
+   ``release_head``                  out   Release
+   ``resp_valid``                    in    Response
+   ``resp_status[1:0]``
+   ``resp_entry[2:0]``
+   ``resp_texel[16L-1:0]``
+   ``notice_valid[3:0]``             in    Fill notices, bank b in bit b
+   ``notice_entry[11:0]``                  bank b in bits 3b+2:3b
+   ``bank_valid``                    in    Bank lookup
+   ``bank_line[20:0]``
+   ``bank_head``
+   ``bank_home[1:0]``
+   ``bank_pos[P-1:0]``
+   ``bank_hold``                     out   Hold
+   ``bank_release[3:0]``             in    Releases, home p in bit p
+   ``bank_resp_valid``               out   Bank response
+   ``bank_resp_home[1:0]``
+   ``bank_resp_status[1:0]``
+   ``bank_resp_entry[2:0]``
+   ``bank_resp_texel[16L-1:0]``
+   ``bank_notice_valid``             out   Fill notice
+   ``bank_notice_entry[2:0]``
+   ``miss_valid``                    out   Miss
+   ``miss_line[20:0]``
+   ``miss_entry[2:0]``
+   ``miss_ack``                      in    Miss taken
+   ``fill_valid``                    in    Fill beat
+   ``fill_entry[2:0]``
+   ``fill_beat``
+   ``fill_data[127:0]``
+   ``fill_ready``                    out   Fill ready
+   ``flush``                         in    Flush
+   ``idle``                          out   Idle
+   ``rule``                          out   Rule
+   ================================  ====  ================================================
+
+Every output is driven by a register, and every input is captured by a
+register.
+
+3.3 Timing of each message
+--------------------------
+
+- Quad and home ready. The hub's port stage offers a quad on ``quad_*``
+  from a register. The quad moves at an edge at which ``quad_valid`` and
+  ``quad_ready`` are both high. ``quad_ready`` is a register, and the home
+  holds a two-entry skid buffer behind it.
+- Lookup and grant. The hub's request network takes the four homes'
+  ``lookup_*`` registers, picks at most one per bank in the same cycle and
+  drives the winner onto that bank's ``bank_*`` inputs and ``lookup_grant``
+  high to the winning home. A lookup presented in cycle t is granted or lost
+  in cycle t. The home sees ``lookup_grant`` at the edge that ends cycle t.
+- A bank with ``bank_hold`` high at the start of cycle t gets no lookup in
+  cycle t.
+- Bank response. A lookup that reaches the bank's input register at edge e
+  leaves on ``bank_resp_*`` at edge e+5, and reaches the home's ``resp_*`` at
+  the same edge through the return network (one hub cycle), to be captured at
+  edge e+6.
+- Fill notice. A line that becomes valid is announced on
+  ``bank_notice_*`` at the same edge as a response of a lookup that passes the
+  compare stage in the cycle in which the line's state changes. The hub
+  broadcasts it to every home's ``notice_*`` in one hub cycle. A home
+  therefore never receives a response that says a line is pending after that
+  line's notice.
+- Release. ``release_head`` is high for one cycle when the head retires. The
+  hub forwards it to ``bank_release[p]`` of every bank in one hub cycle.
+- Miss and fill. ``miss_*`` holds a request until ``miss_ack``. A fill beat
+  is offered on ``fill_*`` while ``fill_ready`` is high and is taken at the
+  edge at which ``fill_valid`` is high.
+
+3.4 Response status
+-------------------
+
+.. table:: Table 4. Response status
+
+   ======  =========  =============================================================
+   Code    Name       Meaning
+   ======  =========  =============================================================
+   0       HIT        The line is valid; ``texel`` holds the requested lanes
+   1       PENDING    The line's fill is outstanding in miss queue entry ``entry``
+                      (allocated now or earlier)
+   2       NOFILL     Miss with no fill outstanding: the lookup was refused, or a
+                      younger quad found no way to allocate
+   3       (unused)
+   ======  =========  =============================================================
+
+3.5 Lanes and positions
+-----------------------
+
+At ``TAP_LANES`` = 16 a lookup reads the whole line and lane k of the
+response holds texel position k. Below 16, the lookup's ``pos`` field holds
+the texel positions of its lanes, lane k in bits 4k+3:4k, and lane k of the
+response holds the texel at position ``pos[k]``. A line whose taps need more
+distinct positions than ``L`` is sent as several lookups.
+
+4 Home
+======
+
+4.1 Window
+----------
+
+The home keeps a window of 64 quads in acceptance order, in two
+``tc_sram_64x64`` macros. Entry e holds u, v, slot and stamp (109 bits) and is
+written when the quad enters the home. The oldest entry that has not retired
+is the head. Window pointers and per-entry state are flip-flops.
+
+4.2 Splitter
+------------
+
+The splitter finds the quad's window of 2x2 tiles (interface specification
+Section 5.2), the tile and position of every tap, and the taps of each line.
+Lines with no tap are skipped. Lines are issued in the order (tx0, ty0),
+(tx0+1, ty0), (tx0, ty0+1), (tx0+1, ty0+1). The splitter issues one lookup per
+cycle. A quad with a tap outside its window pulses ``rule``.
+
+4.3 Issue and lost grants
+-------------------------
+
+Lookups leave the home in window order. A lookup that is not granted is sent
+again. The home learns of a lost grant one cycle late, when it has already
+issued the next lookup. It then sends the lost lookup again, followed by the
+one issued behind it, and discards the response to the first copy of that
+one. Each lost grant therefore costs two cycles, and lookups complete in
+order.
+
+4.4 Retirement and parking
+--------------------------
+
+A quad whose lookups all return HIT, and whose older quads have all retired,
+retires with those texels through the merge. Any other quad parks. It keeps
+its entry and its stamp, and is replayed later. Once a quad has parked,
+every quad behind it in the window parks too until the head retires.
+
+The head flag is set on a lookup whose quad is the head when it is issued.
+
+4.5 Replay
+----------
+
+When the head has parked, the home waits until every issued lookup has
+returned. If every missing line of the head returned PENDING, the home then
+waits for the fill notices of those entries. A notice that arrives in the same
+cycle as the response, or after it, counts. If any line returned NOFILL the
+home does not wait. It then replays from the head, in window order, with
+the head flag on the head's lookups. Younger quads replay behind the head as
+ordinary lookups. New quads are appended at the end of the window and are
+issued when the replay reaches them.
+
+4.6 Merge
+---------
+
+The merge places each response's lanes into the quad's 256-bit result, in
+tap order, and sends the quad to ``result_*`` when it retires. Taps outside
+the window are zero. On retirement of the head the home pulses
+``release_head``.
+
+5 Bank
+======
+
+5.1 Pipeline
+------------
+
+A granted lookup is never stalled. It passes these stages, one cycle each.
+
+.. table:: Table 5. Bank pipeline
+
+   =======  ===================================================================
+   Stage    Step
+   =======  ===================================================================
+   B0       Input register; drives the tag SRAM's address
+   B1       Tag SRAM read
+   B2       Tags captured at the SRAM pins; compare with the valid, pending and
+            pin state and the allocations in flight; decide HIT, PENDING,
+            NOFILL, allocation and pin; drive the data SRAMs' address
+   B3       Data SRAM read (four SRAMs, one tile row each)
+   B4       Data captured at the SRAM pins
+   B5       Lane select into the response register
+   =======  ===================================================================
+
+5.2 State
+---------
+
+For each of 64 sets and 4 ways the bank keeps valid and pending bits and a
+two-bit round-robin victim pointer per set, in flip-flops. Tags are 15 bits,
+``{slot, m[19:8]}``, in a ``tc_sram_64x64`` (16 bits per way). Each bank keeps
+a pin register (valid, set, way) for each home, and a miss queue of 8
+entries.
+
+5.3 Lookup outcome
+------------------
+
+At B2 the bank compares the lookup's tag with the four ways of its set.
+
+- Hit on a valid way: HIT. A head lookup pins the way for its home.
+- Hit on a pending way: PENDING with that way's miss entry. A head lookup
+  pins the way.
+- Miss: a victim is a way that is neither pending nor pinned by any home,
+  chosen from the set's round-robin pointer. A head lookup allocates when a
+  victim exists and the miss queue has a free entry, and pins the way;
+  otherwise it is refused (NOFILL) and its home is marked refused in this
+  bank. A younger lookup allocates only when a victim exists, the miss queue
+  has a free entry and no home is marked refused in this bank; otherwise
+  NOFILL. An allocation marks the way pending and not valid, queues the miss,
+  and answers PENDING.
+- A home's refused mark is cleared when a head lookup of that home is not
+  refused in this bank, or on that home's release.
+
+A release from home p clears pin p.
+
+5.4 Tag writes, fills and empty cycles
+--------------------------------------
+
+An allocation writes the new tag into the tag SRAM. A fill beat writes two of
+the four data SRAMs (beat 0 rows 0 and 1, beat 1 rows 2 and 3) at
+``{set, way}``. Both need a cycle in which no lookup uses that SRAM. The bank
+raises ``bank_hold`` to get an empty slot, and uses the slot for a tag write
+when it passes B0 and for a fill beat when it passes B2. When the second beat
+of a line has been written, the way becomes valid and not pending, the miss
+entry is freed, and the fill notice is sent.
+
+Because the tag SRAM has one port, a lookup can read a set before an
+allocation in that set is written. The bank keeps every allocation whose tag
+write has not yet reached the lookups at B2 in an allocation bypass, and B2
+compares against it as well as against the SRAM's tags, so that one line
+never gets two ways.
+
+5.5 Flush
+---------
+
+``flush`` clears every valid bit. The hub raises it only while the bank is
+idle.
+
+6 Hub
+=====
+
+6.1 Port stage
+--------------
+
+Each request port has a two-entry skid buffer, so ``req<p>_ready`` comes from
+a register. The port stage gives each accepted quad its stamp. Each return
+port has a register.
+
+6.2 Request network
+-------------------
+
+For each bank, the oldest of the lookups that name it is granted, by stamp
+compared modulo 1024, with ties broken by the lower home number. No lookup is
+granted to a bank whose ``bank_hold`` is high.
+
+6.3 Stamps
+----------
+
+The stamp counter counts cycles in which at least one quad is accepted. The
+hub compares the newest stamp with every home's head stamp and with the stamps
+in the port stage. All ``req<p>_ready`` fall while the lead is 496 or more.
+This threshold leaves 16 stamps for the quads that can be accepted before
+ready falls, so that oldest-first stays a total order.
+
+6.4 Return network
+------------------
+
+The four bank responses reach the four homes through a 4x4 Benes network of
+six 2x2 permuters in three stages, set from the responses' destination homes.
+Each home receives at most one response per cycle, because it issues at most
+one lookup per cycle, so the destinations form a partial permutation.
+
+6.5 Fill path and AXI4 master
+-----------------------------
+
+The AXI4 master takes the four banks' miss requests in round-robin order and
+sends each as one AR (``ARLEN`` 1, ``ARSIZE`` 4, INCR) with ``ARID`` = {bank,
+entry} and address ``BASE[slot] + 32 m``. R beats are routed by ID to the
+bank's fill input. A beat with an error response is passed on as zeros, and
+its address is recorded in STATUS and ERROR_ADDR.
+
+6.6 Commit
+----------
+
+A commit holds every ``req<p>_ready`` low, waits for every slice to be idle
+and every read to complete, pulses ``flush``, copies the register values into
+the core's committed copies, and lets ready rise again. The register side's
+request reaches the core through a synchronizer, and the acknowledgement comes
+back the same way.
+
+7 Clocks, resets, modes and test
+================================
+
+``cfg_clk`` is timed as a clock of twice the period with edges aligned to
+``clk`` at the ports, and paths between the two domains are timed as
+synchronous. The slices have ``clk`` only.
+
+Each domain's flip-flops are reset only by their own domain's synchronized
+reset, and a domain sees the other's reset only as a synchronized status bit.
+The core reads committed copies of BASE in ``clk`` flip-flops, which only
+``rst_n`` resets. The source registers on the ``cfg_clk`` side are cleared by
+a register reset only on a ``cfg_clk`` edge, after the core has seen the
+reset through its synchronizer and stopped copying, so that a copy never
+samples a register while it is being cleared.
+
+Every flip-flop is on a scan chain, and no chain mixes the two domains. Clock
+gates are instantiated through ``tc_clock_gate`` (``sg13g2_slgcp_1``, test
+enable from ``scan_en``). In scan shift, ``test_mode`` bypasses the reset
+synchronizers and disables the SRAMs.
