@@ -36,9 +36,10 @@ The block has two clocks and two resets, listed below.
                                a synchronizer on ``cfg_clk``
    ===============  =========  ======================================================================
 
-Every port except those of the AXI4-Lite slave is sampled and driven on the
-rising edge of ``clk``. The AXI4-Lite ports are sampled and driven on the
-rising edge of ``cfg_clk``.
+The request, return and AXI4 ports are sampled and driven on the rising edge
+of ``clk``. The AXI4-Lite ports are sampled and driven on the rising edge of
+``cfg_clk``. The resets are asynchronous, ``scan_en`` and ``test_mode`` are
+static in functional mode, and scan chain 20 shifts on ``cfg_clk``.
 
 3 Quad request ports
 ====================

@@ -208,7 +208,32 @@ register.
   is offered on ``fill_*`` while ``fill_ready`` is high and is taken at the
   edge at which ``fill_valid`` is high.
 
-3.4 Response status
+3.4 Hub rules at the slice ports
+--------------------------------
+
+The hub keeps the following rules at every slice, and the slice relies on
+them.
+
+- The hub takes a miss request only if no read of that bank and entry is
+  outstanding in the hub. ``miss_ack`` is a one-cycle pulse in the cycle after
+  the take. The request stays outstanding until the hub has sent its last fill
+  beat, and the bank does not offer that entry again before then.
+- The four banks share one fill register. ``fill_valid`` of bank b rises in
+  cycle t only if the bank's ``fill_ready`` was high and ``fill_valid`` was low
+  in cycle t-1, so one beat buffer in the bank is enough.
+- Every beat of a line whose read ended in SLVERR or DECERR on either beat is
+  sent as zeros. If only the last beat failed, beat 0 is sent again as zeros
+  before beat 1, and the bank rewrites rows 0 and 1.
+- ``flush`` is a one-cycle pulse, given only after every slice's ``idle`` has
+  been high for four cycles with no quad in the port stages and no read
+  outstanding. A slice's ``idle`` falls within two cycles of taking a quad.
+- ``head_stamp`` may lag, but it is never newer than the stamp of the oldest
+  unretired quad of that home once that quad is in the window.
+- Each cycle with ``rule`` high is one event for ``STATUS.RULE``.
+- An R beat is used only if its ID has had its AR handshake and its last beat
+  has not yet been taken at the port. Any other beat is dropped.
+
+3.5 Response status
 -------------------
 
 .. table:: Table 4. Response status
@@ -224,7 +249,7 @@ register.
    3       (unused)
    ======  =========  =============================================================
 
-3.5 Lanes and positions
+3.6 Lanes and positions
 -----------------------
 
 At ``TAP_LANES`` = 16 a lookup reads the whole line and lane k of the
@@ -346,6 +371,14 @@ At B2 the bank compares the lookup's tag with the four ways of its set.
 
 A release from home p clears pin p.
 
+Only heads pin. Pinning the hit lines of every parked quad can deadlock two
+homes: each home's younger parked quads pin the ways of a set that the other
+home's head needs, and each head then waits for the other home's younger quads
+to retire, which can only happen after that head. Pins are therefore kept for
+the quad that must finish next. A younger parked quad's hit line can be
+evicted before it replays, which costs one more L2 read and never a wrong
+texel.
+
 5.4 Tag writes, fills and empty cycles
 --------------------------------------
 
@@ -410,7 +443,9 @@ The AXI4 master takes the four banks' miss requests in round-robin order and
 sends each as one AR (``ARLEN`` 1, ``ARSIZE`` 4, INCR) with ``ARID`` = {bank,
 entry} and address ``BASE[slot] + 32 m``. R beats are routed by ID to the
 bank's fill input. A beat with an error response is passed on as zeros, and
-its address is recorded in STATUS and ERROR_ADDR.
+its address is recorded in STATUS and ERROR_ADDR. The master keeps the
+address of every outstanding read for that purpose. The committed copies of
+BASE sit in the hub block beside the register file.
 
 6.6 Commit
 ----------
@@ -431,10 +466,13 @@ synchronous. The slices have ``clk`` only.
 Each domain's flip-flops are reset only by their own domain's synchronized
 reset, and a domain sees the other's reset only as a synchronized status bit.
 The core reads committed copies of BASE in ``clk`` flip-flops, which only
-``rst_n`` resets. The source registers on the ``cfg_clk`` side are cleared by
-a register reset only on a ``cfg_clk`` edge, after the core has seen the
-reset through its synchronizer and stopped copying, so that a copy never
-samples a register while it is being cleared.
+``rst_n`` resets.
+
+The BASE and CONTROL source registers on the ``cfg_clk`` side are the one
+exception to asynchronous reset. They have no reset pin and are cleared
+synchronously on a ``cfg_clk`` edge, once a register reset has been seen by
+the core through its synchronizer and the core has stopped copying. A copy
+therefore never samples a register while it is being cleared.
 
 Every flip-flop is on a scan chain, and no chain mixes the two domains. Clock
 gates are instantiated through ``tc_clock_gate`` (``sg13g2_slgcp_1``, test

@@ -1,0 +1,377 @@
+// ============================================================================
+// tc_splitter.sv : lines and taps of a quad, one lookup per cycle
+// ============================================================================
+
+module tc_splitter
+  import tc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Quad source
+  input  logic                  load,
+  input  logic [47:0]           u,
+  input  logic [47:0]           v,
+  input  logic [2:0]            slot,
+  input  logic [STAMP_BITS-1:0] stamp,
+  input  logic [5:0]            entry,
+  input  logic                  clear,
+  output logic                  free,
+
+  // Next lookup of the held quad
+  output logic                  next_valid,
+  output logic                  next_empty,
+  output logic                  next_first,
+  output logic                  next_last,
+  output logic [1:0]            next_bank,
+  output logic [LINE_BITS-1:0]  next_line,
+  output logic [POS_BITS-1:0]   next_pos,
+  output logic [TAP_LANES-1:0]  next_lanes,
+  output logic [15:0]           next_taps,
+  output logic [15:0]           next_low,
+  output logic [5:0]            next_entry,
+  output logic [STAMP_BITS-1:0] next_stamp,
+  input  logic                  issue,
+
+  output logic                  rule
+);
+
+  // ==========================================================================
+  // Window arithmetic
+  // ==========================================================================
+
+  logic [9:0]  column_first;
+  logic [9:0]  column_second;
+  logic [9:0]  row_first;
+  logic [9:0]  row_second;
+  logic [7:0]  column_in_first;
+  logic [7:0]  column_in_second;
+  logic [7:0]  row_in_first;
+  logic [7:0]  row_in_second;
+
+  tc_home_axis u_column (
+    .coord       (u),
+    .tile_first  (column_first),
+    .tile_second (column_second),
+    .in_first    (column_in_first),
+    .in_second   (column_in_second)
+  );
+
+  tc_home_axis u_row (
+    .coord       (v),
+    .tile_first  (row_first),
+    .tile_second (row_second),
+    .in_first    (row_in_first),
+    .in_second   (row_in_second)
+  );
+
+  // Taps of each line, line a + 2b at column a and row b of the window
+  logic [15:0] line_taps [4];
+  logic [15:0] low_bits;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      int pixel;
+      int column;
+      int row;
+
+      pixel  = k / 4;
+      column = 2 * pixel + (k % 2);
+      row    = 2 * pixel + ((k / 2) % 2);
+
+      line_taps[0][k] = column_in_first[column]  & row_in_first[row];
+      line_taps[1][k] = column_in_second[column] & row_in_first[row];
+      line_taps[2][k] = column_in_first[column]  & row_in_second[row];
+      line_taps[3][k] = column_in_second[column] & row_in_second[row];
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      low_bits[4*i +: 4] = {v[12*i +: 2], u[12*i +: 2]};
+    end
+  end
+
+  // ==========================================================================
+  // Held quad
+  // ==========================================================================
+
+  logic                  held_valid;
+  logic                  held_new;
+  logic                  started;
+  logic                  held_clk;
+  logic [5:0]            held_entry;
+  logic [STAMP_BITS-1:0] held_stamp;
+  logic [2:0]            held_slot;
+  logic [9:0]            held_column [2];
+  logic [9:0]            held_row [2];
+  logic [15:0]           held_taps [4];
+  logic [15:0]           held_low;
+  logic [3:0]            held_lines;
+  logic                  outside;
+  logic [3:0]            tap_position [16];
+  logic                  next_done;
+  logic                  done_soon;
+
+  assign free = ~held_valid | (issue & done_soon);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_new   <= 1'b0;
+      started    <= 1'b0;
+    end else begin
+      held_new <= load & ~clear;
+      if (clear) begin
+        held_valid <= 1'b0;
+        started    <= 1'b0;
+      end else if (load) begin
+        held_valid <= 1'b1;
+        started    <= 1'b0;
+      end else if (issue) begin
+        held_valid <= ~next_last;
+        started    <= 1'b1;
+      end
+    end
+  end
+
+  // Lines with taps, tap positions and the rule, from the held quad
+  always_comb begin
+    logic [15:0] covered;
+
+    covered = '0;
+    for (int l = 0; l < 4; l++) begin
+      held_lines[l] = |held_taps[l];
+      covered       = covered | held_taps[l];
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      logic [1:0] column;
+      logic [1:0] row;
+
+      column          = held_low[4*(k/4) +: 2] + 2'(k % 2);
+      row             = held_low[4*(k/4) + 2 +: 2] + 2'((k / 2) % 2);
+      tap_position[k] = {row, column};
+    end
+
+    outside = ~&covered;
+  end
+
+  // Rule pulse, repeated when a quad is replayed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule <= 1'b0;
+    end else begin
+      rule <= held_new & outside;
+    end
+  end
+
+  tc_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_entry     <= entry;
+    held_stamp     <= stamp;
+    held_slot      <= slot;
+    held_column[0] <= column_first;
+    held_column[1] <= column_second;
+    held_row[0]    <= row_first;
+    held_row[1]    <= row_second;
+    held_taps      <= line_taps;
+    held_low       <= low_bits;
+  end
+
+  // ==========================================================================
+  // Line choice
+  // ==========================================================================
+
+  logic [1:0]  line_index;
+  logic [19:0] morton;
+  logic [9:0]  column_tile;
+  logic [9:0]  row_tile;
+
+  always_comb begin
+    column_tile = held_column[line_index[0]];
+    row_tile    = held_row[line_index[1]];
+    for (int b = 0; b < 10; b++) begin
+      morton[2*b]   = column_tile[b];
+      morton[2*b+1] = row_tile[b];
+    end
+  end
+
+  assign next_valid = held_valid;
+  assign next_first = ~started;
+  assign next_bank  = morton[1:0];
+  assign next_line  = {held_slot, morton[19:2]};
+  assign next_taps  = held_taps[line_index];
+  assign next_low   = held_low;
+  assign next_entry = held_entry;
+  assign next_stamp = held_stamp;
+  assign next_last  = next_done;
+
+  if (TAP_LANES == 16) begin : g_whole_lines
+
+    // One lookup per line with taps
+    logic [3:0] issued;
+    logic [3:0] lines_left;
+    logic [3:0] line_bit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued <= 4'd0;
+      end else if (load) begin
+        issued <= 4'd0;
+      end else if (issue) begin
+        issued <= issued | line_bit;
+      end
+    end
+
+    assign lines_left = held_lines & ~issued;
+
+    always_comb begin
+      line_index = 2'd0;
+      for (int l = 3; l >= 0; l--) begin
+        if (lines_left[l]) begin
+          line_index = l[1:0];
+        end
+      end
+    end
+
+    assign line_bit   = lines_left & ~(lines_left - 4'd1);
+    assign next_empty = (lines_left == 4'd0);
+    assign next_done  = ((lines_left & ~line_bit) == 4'd0);
+    assign done_soon  = next_done;
+    assign next_pos   = '0;
+    assign next_lanes = '1;
+
+  end else begin : g_lane_groups
+
+    // Lookups of up to TAP_LANES distinct positions of one line
+    localparam int RANK_BITS = 5;
+
+    logic [15:0]          wanted [4];
+    logic [15:0]          done [4];
+    logic [15:0]          current;
+    logic [15:0]          taken;
+    logic [RANK_BITS-1:0] rank [16];
+    logic [3:0]           line_used;
+    logic                 others;
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        wanted[l] = '0;
+        for (int k = 0; k < 16; k++) begin
+          wanted[l][tap_position[k]] = wanted[l][tap_position[k]] | held_taps[l][k];
+        end
+        wanted[l] = wanted[l] & ~done[l];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int l = 0; l < 4; l++) begin
+          done[l] <= '0;
+        end
+      end else if (load) begin
+        for (int l = 0; l < 4; l++) begin
+          done[l] <= '0;
+        end
+      end else if (issue) begin
+        done[line_index] <= done[line_index] | taken;
+      end
+    end
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        line_used[l] = |wanted[l];
+      end
+      line_index = 2'd0;
+      for (int l = 3; l >= 0; l--) begin
+        if (line_used[l]) begin
+          line_index = l[1:0];
+        end
+      end
+      current = wanted[line_index];
+    end
+
+    // Rank of each wanted position within the line
+    always_comb begin
+      rank[0] = '0;
+      for (int q = 1; q < 16; q++) begin
+        rank[q] = rank[q-1] + {{(RANK_BITS-1){1'b0}}, current[q-1]};
+      end
+    end
+
+    always_comb begin
+      next_pos   = '0;
+      next_lanes = '0;
+      for (int q = 0; q < 16; q++) begin
+        taken[q] = current[q] & (rank[q] < RANK_BITS'(TAP_LANES));
+        for (int j = 0; j < TAP_LANES; j++) begin
+          if (current[q] && (rank[q] == RANK_BITS'(j))) begin
+            next_pos[4*j +: 4] = next_pos[4*j +: 4] | q[3:0];
+            next_lanes[j]      = 1'b1;
+          end
+        end
+      end
+      others = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        if (l != int'(line_index)) begin
+          others = others | line_used[l];
+        end
+      end
+    end
+
+    assign next_empty = (line_used == 4'd0);
+    assign next_done  = ~others & ((current & ~taken) == 16'd0);
+
+    // The exact last flag is too deep for the load path, so the splitter
+    // frees itself early only when the coming lookup is known to be the last.
+    // Otherwise it frees one cycle after the last lookup.
+    logic [RANK_BITS-1:0] total;
+    logic [3:0]           line_small;
+    logic [3:0]           lines_after;
+    logic                 last_ahead;
+
+    logic                 single_after;
+
+    always_comb begin
+      logic [RANK_BITS-1:0] count;
+      logic [2:0]           lines;
+
+      total = rank[15] + {{(RANK_BITS-1){1'b0}}, current[15]};
+      lines = '0;
+      for (int l = 0; l < 4; l++) begin
+        count = '0;
+        for (int q = 0; q < 16; q++) begin
+          count = count + {{(RANK_BITS-1){1'b0}}, wanted[l][q]};
+        end
+        line_small[l]  = (count <= RANK_BITS'(TAP_LANES));
+        lines_after[l] = line_used[l] & (l != int'(line_index));
+        lines          = lines + {2'b00, lines_after[l]};
+      end
+      single_after = (lines == 3'd1);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_ahead <= 1'b0;
+      end else if (clear || load) begin
+        last_ahead <= 1'b0;
+      end else if (issue) begin
+        if (total > RANK_BITS'(TAP_LANES)) begin
+          last_ahead <= ~others & (total <= RANK_BITS'(2 * TAP_LANES));
+        end else begin
+          last_ahead <= single_after & |(lines_after & line_small);
+        end
+      end
+    end
+
+    assign done_soon = last_ahead;
+
+  end
+
+endmodule
