@@ -148,8 +148,8 @@ OKAY.
    =======  ==============  ======  =====================================================
    Offset   Name            Access  Fields
    =======  ==============  ======  =====================================================
-   0x00     CONTROL         W       bit 0 INVALIDATE: writing 1 starts an invalidate
-                                    commit. Reads as zero
+   0x00     CONTROL         W       bit 0 INVALIDATE: writing 1 with ``wstrb[0]`` set
+                                    starts an invalidate commit. Reads as zero
    0x04     STATUS          R/W1C   bit 0 ERROR, bit 1 RULE, bit 2 CORE_RESET (read only)
    0x08     ERROR_ADDR      R       Byte address of the first line answered with an error
                                     since ERROR was last cleared
@@ -170,9 +170,12 @@ has not yet loaded the register values after reset.
 
 ``STATUS.ERROR`` is set, and ``ERROR_ADDR`` is loaded if ERROR was clear,
 when the L2 answers a line read with SLVERR or DECERR. ``STATUS.RULE`` is set
-when a quad breaks the 5x5 rule. Both events are seen on ``clk`` and reach the
-register side through a synchronizer, so a status read can lag the event by up
-to 8 ``cfg_clk`` cycles. A reset of the core domain does not clear the
+when a quad has a tap outside its 2x2 window (Section 5.2). A quad that breaks
+the 5x5 rule with every tap inside its window returns correct texels and may
+leave RULE clear. Both events are seen on ``clk`` and reach the register side
+through a synchronizer, so a status read can lag the event by up to 8
+``cfg_clk`` cycles. ``STATUS.CORE_RESET`` lags the core's state by the same
+bound. A reset of the core domain does not clear the
 register side's STATUS.
 
 7 Ordering and outcomes at shared resources
@@ -235,7 +238,8 @@ commit. Its write response (``s_axil_bvalid``) is held until the commit has
 completed. No other write is accepted until then, while reads are answered as
 usual. Once the response is given, every quad accepted afterwards uses the new
 values, and no line held before the commit is used again. While the core
-domain is in reset the response is given at once, since the core loads the
+domain is in reset the response is given within 24 ``cfg_clk`` cycles of the
+later of the write and the assertion of ``rst_n``, since the core loads the
 values when it leaves reset.
 
 8.3 Commit

@@ -1,0 +1,31 @@
+# ============================================================================
+# mooreite_tc.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/mooreite_tc.limits.toml"
+design  = "designs/mooreite_tc.json"
+
+[files]
+synth = "build/mooreite_tc/synth.v"
+def   = "build/mooreite_tc/final.def"
+gds   = "build/mooreite_tc/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "tc_slice"
+lef  = "build/tc_slice/views/tc_slice.lef"
+gds  = "build/tc_slice/final.gds"
+lib  = { slow = "build/tc_slice/views/tc_slice_slow.lib", fast = "build/tc_slice/views/tc_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mooreite_tc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mooreite_tc.sdc"]
