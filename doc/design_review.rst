@@ -1,0 +1,148 @@
+.. ============================================================================
+.. design_review.rst : failing cases found in the plan, and their fixes
+.. ============================================================================
+
+==============================
+mooreite-tc: Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every case that held is listed in
+Table 1. R1 to R13 come from the first check of the plan, and R14 to R18 from
+a second check of the revised plan. Each row gives the failing case, its
+severity, the fix as the specification now states it (or the reason for
+none), and the test or run that covers it.
+
+.. table:: Table 1. Findings
+
+   ====  ========================================  ==========  ==============================================  ================================
+   No.   Failing case                              Severity    Fix, or reason for none                         Covered by
+   ====  ========================================  ==========  ==============================================  ================================
+   R1    After an invalidate, the miss queue of    High        A head with a line that returned NOFILL         Message model and test=misses
+         bank 1 is full. A younger quad misses                 replays at once with the head flag, and its
+         there without the head flag and gets no               bank allocates a way or refuses it again
+         way. It then becomes head and waits for               (design specification, Sections 4.5 and 5.3).
+         a fill notice that never comes, so its
+         pipe stops.
+   R2    At 4 lanes a 16-tap line needs four       Medium,     A line that needs more distinct positions than  Pipeline model, and
+         returns. Held in the bank for four        high below  ``TAP_LANES`` is sent as several lookups of     test=workload, test=latency and
+         cycles, it makes another home's granted   16 lanes    one cycle each, with their own positions, so    test=conflicts built at 4 lanes
+         lookup slip, so one home can get two                  each returns once at the fixed latency (design
+         returns in one cycle.                                 specification, Sections 3.3 and 3.5).
+   R3    Homes 0 and 1 meet in bank 2 and home 0   Medium      The home sends the lost lookup again, then the  Message model and test=conflicts
+         loses. It learns of it a cycle late, its              one issued behind it, and discards the first
+         next lookup is granted first and                      response to that one. A lost grant costs two
+         completes out of order, and every quad                cycles and lookups complete in order (design
+         behind it parks.                                      specification, Section 4.3).
+   R4    A quad hits line A under the old BASE,    Medium      The core works from committed copies. A BASE    test=commit
+         BASE is written, and its missing line B               write starts a commit, which drains every quad
+         is fetched under the new value. The quad              and read under the old values before the copy
+         returns texels of two textures.                       (interface specification, Sections 8.1 and
+                                                               8.3).
+   R5    Only heads pin lines, while the           Medium      None to the rule. Pins for every parked quad    Message model, the same model
+         requirements pin the hit lines of every               let two homes deadlock, each home's younger     with PIN_ALL set, which must
+         parked quad. A younger parked quad's hit              quads pinning a set that the other home's head  deadlock, and test=misses
+         line can be evicted and is fetched again              needs. Only head lookups pin (design
+         at replay.                                            specification, Section 5.3), and the cost is
+                                                               an extra L2 read.
+   R6    ``cfg_rst_n`` clears BASE while the AXI4  High        Each domain is reset only by its own            test=resets
+         master samples it, and a read goes out                synchronized reset. The core reads committed
+         to a mixed address. In the mirror case a              copies that only ``rst_n`` resets, and each
+         core reset leaves the commit handshake                side sees the other's reset as a synchronized
+         waiting.                                              status bit (design specification, Section 7,
+                                                               and interface specification, Sections 8.4 to
+                                                               8.6).
+   R7    The L2 answers a line with DECERR. Left   High        An error fills the line with zero texels and    Message model and test=errors
+         invalid, the line is fetched forever and              makes it valid. STATUS.ERROR and ERROR_ADDR
+         an invalidate never drains. Made valid,               record it, and an invalidate fetches it again
+         its data return with no sign of the                   (interface specification, Sections 5.3 and
+         error.                                                6.2).
+   R8    BASE = 0x4000_0FF0 makes a two-beat read  Medium      BASE bits 4:0 read as zero and ignore writes,   test=registers, with an
+         cross a 4 KB boundary, and BASE =                     so every read is 32-byte aligned (interface     assertion on every AR address
+         0x4000_0008 shifts every texel.                       specification, Sections 6.1 and 9.1).
+   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamps, with an assertion
+         stamp range and then ranks younger than               ready falls while the newest stamp leads the    that a bank with a waiting
+         new quads. Three stamps spread over the               oldest unreturned quad by 496 or more (design   lookup and no hold grants one
+         range leave no oldest lookup, and the                 specification, Section 6.3, and interface
+         bank idles.                                           specification, Section 7.3).
+   R10   Pixels at u = 0, 64, 128 and 192 put      Low to      Every quad is answered from the 2x2 tiles at    test=rule
+         four lines into set 0 of bank 0, beyond   medium      its smallest column and row. Taps outside them
+         one pin per home and bank, and the head               return zero and set STATUS.RULE (interface
+         can starve.                                           specification, Section 5.2).
+   R11   A strip of 300 um gives 1,428 tracks on   High        The strip is sized from the wires counted at    Floorplan and Budgets, Tables 7
+         Metal3 and Metal5 in the long leg and                 both cuts at 70% track use. The port stage and  to 9, and the overflow per cut
+         714 under the notch, against about 2,000              registers sit in the hub block, off the strip,  in the run record of the first
+         and 1,300 wires.                                      and messages carry no field that the receiver   top floorplan
+                                                               can derive (Floorplan and Budgets, Sections
+                                                               2.2 and 4, and design specification, Section
+                                                               3.1).
+   R12   A 1.35 mm2 slice and a 600 um strip give  High        The 7 mm2 target stays. The outline is derived  Outline and L area in the run
+         an L of 8.6 to 9.5 mm2, and a measured                at 16 and 4 lanes (Floorplan and Budgets,       record of every top floorplan,
+         outline was to stand in for the 7 mm2                 Section 5), and the outline from the first      and the die-area goal from RTL
+         target.                                               synthesis joins the target as a goal at RTL     freeze
+                                                               freeze. A miss is listed only after three
+                                                               well-founded attempts.
+   R13   Against an ideal clock, a 2.6 ns output   Medium,     Port delays count from the mean clock arrival   Sign-off clocks check at both
+         delay leaves 2.9 ns of insertion delay    resolved    at the port registers, so insertion delay       levels, and the flat
+         at a texel port register, against a 5.1               cancels. Port registers stay within 300 ps of   insertion-delay check of the top
+         ns tree.                                              that mean (500 ps with macros), and the 5.1 ns
+                                                               is split as 2.0 ns in the slice and 3.1 ns at
+                                                               the top (Floorplan and Budgets, Section 6).
+   R14   BASE2 is programmed and committed, then   High        On every release of ``rst_n`` the core loads    test=resets, with a slot 2 quad
+         ``rst_n`` is pulsed alone. The core's                 the current register values, as in a commit,    after a core reset and no new
+         copies return to zero while BASE2 keeps               before any ``req<p>_ready`` rises (interface    BASE write
+         its value, nothing starts a commit, and               specification, Section 8.4).
+         quads of slot 2 read from address zero.
+   R15   With the limit at half the stamp range    High        Ready falls at a lead of 496, which leaves 16   test=stamps
+         and ready taken from a register, quads                stamps for the quads accepted before it falls
+         enter with stamps 512 to 514 while two                (design specification, Section 6.3, and
+         heads hold 0 and 300. Those three meet                interface specification, Section 7.3).
+         in one bank, each older than the next
+         modulo 1024, and no lookup is granted.
+   R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open. The outline is estimated at 9.3 mm2 at    Floorplan and Budgets, Tables 10
+         at least 1,141 um high and leaves 42 um               16 lanes and 8.2 mm2 at 4 lanes, and within 7   and 11, and the outline in the
+         of strip under the notch, where its                   mm2 a slice could hold about 11,300 or 14,700   run record of every top
+         wires need about 390 um. At 4 lanes the               cells (Floorplan and Budgets, Section 5). The   floorplan
+         strip still falls short, and the lane                 target stays.
+         count was to follow the cell count.
+   R17   Software writes BASE2 and gets its write  High        The write response of a BASE or INVALIDATE      test=commit, with a quad in the
+         response while the commit request is                  write is held until the commit has completed,   first cycle after the write
+         still in the synchronizer. A quad sent                and no other write is accepted meanwhile.       response
+         next is accepted and drained under the                During a core reset it is given at once
+         old BASE. INVALIDATE has the same gap.                (interface specification, Section 8.2).
+   R18   ``cfg_rst_n`` is asserted just before     High        A register reset stops the core's loads at      test=resets, with the register
+         the ``clk`` edge at which the core                    once. The source registers clear only on a      reset at several phases around a
+         copies BASE. The registers clear while                ``cfg_clk`` edge after the core has seen the    copy
+         they are sampled, and the copies take                 reset through its synchronizer (design
+         mixed or metastable values.                           specification, Section 7, and interface
+                                                               specification, Section 8.5).
+   ====  ========================================  ==========  ==============================================  ================================
+
+R16 is open. The outline misses 7 mm\ :sup:`2` at both lane counts studied.
+The target stays, and the miss is listed with its best figure only after three
+well-founded attempts.
+
+2 Covering tests and runs
+=========================
+
+The tests and runs named in Table 1 are of the kinds listed below. This
+document records no results. They are kept with the runs.
+
+.. table:: Table 2. Kinds of covering test
+
+   ==============================  ===============================================================
+   Name                            What it is
+   ==============================  ===============================================================
+   ``test=NAME``                   A run of the top-level testbench, selected by its plusarg
+   Message model                   ``model/tc_messages.m``, the Murphi model of the messages
+                                   between homes, arbiters and banks, run by ``make model``
+   Pipeline model                  ``model/tc_bank_pipeline.m``, the Murphi model of one bank's
+                                   pipeline cycle by cycle, run by ``make model``
+   Run record                      A flow run's record in ``runs/``, with its figures
+   Sign-off check                  A check of the installed sign-off command, at the level named
+   ==============================  ===============================================================

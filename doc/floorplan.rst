@@ -1,0 +1,511 @@
+.. ============================================================================
+.. floorplan.rst : outline, placement and budgets of mooreite-tc
+.. ============================================================================
+
+=====================================
+mooreite-tc: Floorplan and Budgets
+=====================================
+
+1 Outline
+=========
+
+The block is an L. It is a box of 3k by 2k whose northeast corner, k by k,
+holds the GPU L2, so its area is 5k\ :sup:`2`. The 7 mm\ :sup:`2` target
+allows k of at most 1,183 um. The outline is listed below.
+
+.. table:: Table 1. Outline
+
+   ====================  =========================================================
+   Item                  Value
+   ====================  =========================================================
+   Box                   3k wide, 2k high, origin at the southwest corner
+   Notch                 k by k at the northeast corner, x from 2k to 3k, y from k
+                         to 2k, held by the L2
+   Long leg              x from 0 to 2k, full height
+   Short leg             x from 2k to 3k, y from 0 to k
+   Area                  5k\ :sup:`2`
+   Target                At most 7 mm\ :sup:`2`, so k at most 1,183 um
+   ====================  =========================================================
+
+Figure 1 shows the placement, north up. The dotted lines W and N are the two
+cuts at which the strip's wires are counted (Section 4).
+
+::
+
+    y = 2k    +-----------------+   +----------------+
+              |                 |   |                |
+              |  u_slice0 (N)   |   |  u_slice1 (FN) |       L2 (notch)
+              |                 |   |                |
+    2k - h    +-- hub pins -----+   +-- hub pins ----+
+              |                   :                  |
+    ports,    |  strip, 2s        :   network region |  AXI4 R
+    pipe 0    |                   :                  |  AXI4 AR at the corner
+    at the    |                   :                  +-------------------+ y = k
+    north     |                   W                    :  strip, s       |
+              |                   :                    N                 |
+              |                   :                    :                 |
+    h         +-------------------+-- hub pins ----+   +-- hub pins -----+
+              | hub block         |                |   |                 |
+              | port stage,       |  u_slice2 (FS) |   |  u_slice3 (S)   |
+              | registers         |                |   |                 |
+    y = 0     +-------------------+----------------+   +-----------------+
+              0                   k              2k-20 2k+20             3k
+                  south edge: AXI4-Lite, scan, resets, clocks
+
+Figure 1. Placement.
+
+2 Placement
+===========
+
+2.1 Slices
+----------
+
+The four slices are instances of one GDS, placed mirrored only. A slice has
+all its hub pins on one edge, the south edge in orientation N, so every
+placement faces the strip. Slices 0 and 1, and slices 2 and 3, are separated
+by plain channels of 40 um, the widest that the specification allows, which
+makes the slices as wide as the long leg permits (w = k - 20 um). The
+placements are listed below.
+
+.. table:: Table 2. Slice placements
+
+   ============  ===========  ============  ====================  ==============  =========
+   Instance      Pipe, bank   Orientation   x                     y               Hub edge
+   ============  ===========  ============  ====================  ==============  =========
+   ``u_slice0``  0            N             0 to k - 20           2k - h to 2k    South
+   ``u_slice1``  1            FN            k + 20 to 2k          2k - h to 2k    South
+   ``u_slice2``  2            FS            k to 2k - 20          0 to h          North
+   ``u_slice3``  3            S             2k + 20 to 3k         0 to h          North
+   ============  ===========  ============  ====================  ==============  =========
+
+In orientation N the slice's hub pins lie in three groups: the port group
+(Section 4) at the west end of the edge, clock, reset and test at its middle,
+and the network group at its east end. N and FS keep that order. FN and S
+reverse it, which puts the network groups of slices 1 and 3 at their west
+ends, nearest the network region. Slices 0 and 2 have their port groups toward
+the hub block.
+
+2.2 Strip and hub logic
+-----------------------
+
+The strip runs east and west between the two rows of slices. In the long leg
+it spans y = h to 2k - h, so it is 2s high, and under the notch it spans
+y = h to k, s high. The hub's logic is split in two places:
+
+- The hub block, west of cut W below the strip, holds the port stage with the
+  stamp logic, the register file and its AXI4-Lite slave, commit control, the
+  reset synchronizers and the committed copies of BASE.
+- The network region, the strip between cuts W and N, holds the request
+  network, the return network, the fill path and the AXI4 master.
+
+This split gives the fewest wires at both cuts, because each cut then carries
+only one slice's network group.
+
+2.3 Pin edges
+-------------
+
+The pin edges are listed below. The order of the pins on each edge is given in
+the integration notes, Section 4.
+
+.. table:: Table 3. Pin edges
+
+   ================================  ===============================================  ===================
+   Edge                              Ports                                            Layers
+   ================================  ===============================================  ===================
+   West, y = 0 to 2k - h             ``req<p>_*`` and ``ret<p>_*``, pipe 0 at the     Metal3, Metal5
+                                     north, request then return for each pipe
+   Notch west, y = k to 2k - h       ``m_axi_r*``                                     Metal3, Metal5
+   Notch south, x = 2k to 2k + 20    ``m_axi_ar*``                                    Metal2, Metal4
+   South, x = 0 to k                 ``s_axil_*``, test ports, resets, clocks         Metal2, Metal4
+   Slice hub edge                    Every slice port (design specification,          Metal2, Metal4
+                                     Table 3)
+   ================================  ===============================================  ===================
+
+The 59 AR pins take 14 um at every track on Metal2 and Metal4, so they fit
+west of slice 3 and no AXI4 wire crosses either cut. An AR pin that cannot be
+placed there goes further east and adds one wire at cut N.
+
+2.4 Layers
+----------
+
+The slices route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1,
+where their supply pins are. Metal5 straps cross the SRAMs' Metal4 supply
+pins. The top routes signals on Metal1 to Metal5 outside the slices, and its
+grid uses TopMetal1 and TopMetal2, joining the slices from TopMetal2. No top
+signal can cross a slice, so every hub wire runs in the strip or a channel.
+Metal1 is taken by cells, and Metal2 and Metal4 run north and south at a
+0.48 um pitch, so only Metal3 and Metal5 (0.42 um) carry wires along the
+strip.
+
+3 Slice area
+============
+
+3.1 SRAMs and halos
+-------------------
+
+A slice holds seven single-port macros. Each has its pins along one long edge
+and a placement halo of 5 um on every side, which keeps cells off the macro
+edge where the capture flip-flops reach the pins. The macros and halos of one
+slice are listed below.
+
+.. table:: Table 4. SRAMs in one slice
+
+   ====================================  =====  ================  ==========  ==========
+   Macro                                 Count  Size (um)         Area (mm2)  Halo (mm2)
+   ====================================  =====  ================  ==========  ==========
+   ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   0.373       0.037
+   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    3      784.48 x 64.36    0.151       0.026
+   Total                                 7                        0.524       0.062
+   ====================================  =====  ================  ==========  ==========
+
+The macros stack in one column 794 um wide and 738 um high with their halos,
+with their pin edges facing logic bands. The slices of Table 10 (at least
+1,263 um wide and 1,015 um high) leave room beside the column for the rest of
+the logic.
+
+3.2 Logic
+---------
+
+The slice's cells fill 62% of its core less the SRAMs and halos. At 16 lanes
+the slice is taken as 23,000 cells of about 21 um\ :sup:`2`, 0.483
+mm\ :sup:`2` in all (estimate). The lane count changes only the logic that
+carries or selects texels, estimated below with ``sg13g2_sdfrbp_1``
+(68.9 um\ :sup:`2`) for flip-flops, ``sg13g2_mux4_1`` (38.1 um\ :sup:`2`) for
+selectors and 10 um\ :sup:`2` for other gates. All other logic is taken as
+equal at both lane counts.
+
+.. table:: Table 5. Lane-dependent logic of one slice, estimate
+
+   ================================================  ==============  ==============
+   Item                                              16 lanes        4 lanes
+   ================================================  ==============  ==============
+   Texel bits of the bank's response register        256 flip-flops  64 flip-flops
+   Texel bits of the home's response register        256 flip-flops  64 flip-flops
+   Position fields from lookup to B4                 none            112 flip-flops
+   Lane select in the bank, 16:1 per bit             none            320 mux4
+   Tap select in the merge                           1,280 mux4      256 mux4
+   Position grouping in the splitter                 none            about 700 gates
+   Cell area (mm2)                                   0.084           0.045
+   ================================================  ==============  ==============
+
+The slice's area follows in Table 6. A slice at 4 lanes is only about 5%
+smaller, since 4 lanes mainly saves hub wires (Table 7).
+
+Tables 6 to 11 are printed by the generator ``doc/strip_wires.tcl`` from the
+message widths of the design specification, Table 2, and are copied here
+unchanged.
+
+.. table:: Table 6. Slice area, estimate (mm2)
+
+   ======================================  ==============  ==============
+   Item                                    16 lanes        4 lanes
+   ======================================  ==============  ==============
+   SRAM macros                             0.524           0.524
+   Halos of 5 um                           0.062           0.062
+   Lane-dependent cells                    0.084           0.045
+   All cells                               0.483           0.444
+   Cells at 62% utilization                0.779           0.717
+   Slice                                   1.366           1.303
+   ======================================  ==============  ==============
+
+4 Hub wires and strip
+=====================
+
+4.1 Cut model
+-------------
+
+Every wire between a slice and the hub is counted at two cuts across the
+strip, with the hub logic placed as Section 2.2 gives:
+
+1. Each slice's hub wires fall into a port group (quad, home ready, result,
+   head, idle, rule, flush), which runs to the hub block, and a network group
+   (every other message of the design specification, Table 2), which runs to
+   the network region. Clock, reset, ``scan_en``, ``test_mode`` and four
+   chains in and out add 12 wires for each slice and 12 for the network
+   region.
+2. Cut W crosses the strip at x = k, west of slices 1 and 2. It carries the
+   network group of slice 0, the port groups of the pipes whose homes lie east
+   of it (pipes 1 to 3), the clock, reset and test wires of slices 1 to 3 and
+   of the network region, and 59 wires from the hub block to the networks.
+   These carry the AXI4 master's BASE look-up (a 3-bit slot out and BASE bits
+   31:5 back), the error report (valid and a 27-bit line address) and a flag
+   for reads outstanding.
+3. Cut N crosses the strip at x = 2k + 20 um, at the west edge of slice 3. It
+   carries the network and port groups of slice 3 and its clock, reset and
+   test wires. The AXI4 pins lie west of it (Section 2.3).
+4. Each bit is one wire whatever its direction. Fields that a slice ties to a
+   constant, such as the position bit at 16 lanes, are counted, because the
+   hub cannot see through the slice's abstract.
+
+The wires of one slice and the crossings at each cut are listed below.
+
+.. table:: Table 7. Hub wires of one slice
+
+   ======================================  ==============  ==============
+   Group                                   16 lanes        4 lanes
+   ======================================  ==============  ==============
+   Port group, to the hub block            382             382
+   Network group, to the networks          775             421
+   Clock, reset and test                   12              12
+   Pins on the hub edge                    1,169           815
+   ======================================  ==============  ==============
+
+.. table:: Table 8. Wires across each cut
+
+   ====  ======================================  ==============  ==============
+   Cut   Wires                                   16 lanes        4 lanes
+   ====  ======================================  ==============  ==============
+   W     Network group of slice 0                775             421
+   W     Port groups of pipes 1 to 3             1,146           1,146
+   W     Clock, reset and test, four regions     48              48
+   W     Hub block to the networks               59              59
+   W     Total                                   2,028           1,674
+   N     Network group of slice 3                775             421
+   N     Port group of pipe 3                    382             382
+   N     Clock, reset and test of slice 3        12              12
+   N     Total                                   1,169           815
+   ====  ======================================  ==============  ==============
+
+4.2 Strip height
+----------------
+
+The wires run along the strip on Metal3 and Metal5 at 0.42 um, at no more
+than 70% of the tracks, so a cut of n wires needs a strip of
+n x 0.42 / (2 x 0.70) = 0.3n um. The strip under the notch is half as high as
+in the long leg, so s is the larger of the height needed at cut N and half the
+height needed at cut W.
+
+.. table:: Table 9. Strip height at 70% track use (um)
+
+   ======================================  ==============  ==============
+   Item                                    16 lanes        4 lanes
+   ======================================  ==============  ==============
+   Needed at cut W, long leg               608             502
+   Needed at cut N, under the notch        351             245
+   Strip under the notch, s                351             251
+   Strip in the long leg, 2s               701             502
+   Binding cut                             N               W
+   ======================================  ==============  ==============
+
+At 16 lanes the strip under the notch binds, and the long leg's strip runs at
+61% track use at cut W. At 4 lanes cut W binds.
+
+5 Outline against the target
+============================
+
+The outline follows from three conditions. A slice is w = k - 20 um wide, so
+that two slices and a 40 um channel fill the long leg. A slice of area A is
+h = A / w high. The strip under the notch, k - h, is at least s. Together they
+give::
+
+    k^2 - (20 + s) k + 20 s - A = 0
+
+and the L's area is 5k\ :sup:`2`. The results are listed below.
+
+.. table:: Table 10. Outline, estimate
+
+   ======================================  ==============  ==============
+   Item                                    16 lanes        4 lanes
+   ======================================  ==============  ==============
+   k (um)                                  1,366           1,283
+   Box, 3k by 2k (um)                      4,097 x 2,731   3,849 x 2,566
+   Slice, w by h (um)                      1,346 x 1,015   1,263 x 1,032
+   L area, 5k2 (mm2)                       9.32            8.23
+   Over the 7 mm2 target (mm2)             2.32            1.23
+   West edge below slice 0, 2k - h (um)    1,716           1,534
+   West edge for 1,432 pins (um)           601             601
+   Hub edge for a slice's pins (um)        561             391
+   ======================================  ==============  ==============
+
+The outline misses the 7 mm\ :sup:`2` target at both lane counts, by about
+2.3 mm\ :sup:`2` at 16 lanes and 1.2 mm\ :sup:`2` at 4 lanes. Table 11 shows
+what the target leaves for a slice once the strip is in place.
+
+.. table:: Table 11. What the 7 mm2 outline leaves, estimate
+
+   ======================================  ==============  ==============
+   Item                                    16 lanes        4 lanes
+   ======================================  ==============  ==============
+   k (um)                                  1,183           1,183
+   Largest slice (mm2)                     0.968           1.084
+   Cell area that fits at 62% (mm2)        0.237           0.309
+   Cells at 21 um2                         11,275          14,696
+   Cell area estimated (mm2)               0.483           0.444
+   ======================================  ==============  ==============
+
+Within 7 mm\ :sup:`2` a slice could hold about 11,300 cells at 16 lanes or
+14,700 at 4 lanes, against the 23,000 estimated. The pin edges are not the
+limit (Table 10). The hub block, k by h, holds about 0.45 mm\ :sup:`2` of hub
+cells (25,000 at about 18 um\ :sup:`2`, estimate) and has room to spare,
+since the L's shape fixes its size. The 7 mm\ :sup:`2` target stays. The
+outline that the first synthesis's cell area gives will join it as a goal at
+RTL freeze, and the miss stands open as R16 of the Design Review.
+
+6 Clocks
+========
+
+The clock insertion delay counts from the ``clk`` port to every register and
+SRAM clock pin across both levels. It is split between the levels, and the
+port registers of each level are held close to that level's mean arrival,
+because port delays count from the mean. The clock budgets are listed below.
+
+.. table:: Table 12. Clock budgets
+
+   ===================================================  ===================================
+   Item                                                 Budget
+   ===================================================  ===================================
+   Insertion, ``clk`` port to any register or SRAM      At most 5.1 ns
+   Top, ``clk`` port to each slice's clock pin          At most 3.1 ns
+   Slice, clock pin to its registers and SRAMs          At most 2.0 ns
+   Spread of arrival at the four slices' clock pins     At most 0.1 ns (planned)
+   Port registers of each level, from its mean arrival  Within 300 ps, or 500 ps with macros
+   Hub registers that exchange data with slices         Clocked at the slices' mean arrival
+   ``cfg_clk`` tree                                     Balanced to ``clk`` at the hub
+                                                        registers
+   ===================================================  ===================================
+
+The top's longest clock route runs from the ``clk`` pin, at the east end of
+the hub block's south edge, to the clock pin of slice 3, about 3.1 mm at 16
+lanes (estimate from Table 10). All four slice clock pins are balanced to that
+arrival.
+
+7 Power
+=======
+
+The static IR drop of 3% per rail is split between the levels, since their
+drops add. The grid stays within the DC electromigration limits of the
+technology LEF at both levels. The split is listed below.
+
+.. table:: Table 13. IR drop budget
+
+   =======  =====  ==================  ============================================  ======================
+   Level    Share  At 1.20 V           Measured from                                 Grid
+   =======  =====  ==================  ============================================  ======================
+   Slice    1.5%   18 mV on each rail  Its TopMetal1 supply pins to every cell and   Metal5, TopMetal1
+                                       SRAM
+   Top      1.5%   18 mV on each rail  The top's supply to the slices' pins and the  TopMetal1, TopMetal2
+                                       hub's cells
+   =======  =====  ==================  ============================================  ======================
+
+8 Port delays
+=============
+
+The top's port delays count from the mean clock arrival at the port
+registers, with a setup uncertainty of 0.2 ns and a hold uncertainty of
+50 ps. Every input is driven by ``sg13g2_buf_4`` and every output drives
+15 fF. The port registers of the quad and texel ports sit at the west edge,
+those of the AXI4 master at the notch corner, and those of the AXI4-Lite
+slave at the south edge. The delays, and the time that each leaves inside the
+block, are listed below.
+
+.. table:: Table 14. Port delays
+
+   ====================================  =========  ============  ============  ================
+   Ports                                 Clock      Delay, max    Delay, min    Inside, max
+                                                    (ns)          (ns)          (ns)
+   ====================================  =========  ============  ============  ================
+   ``req<p>_*``, ``ret<p>_*``            clk        2.6           0.0           3.65
+   ``m_axi_*``                           clk        2.3           0.0           3.95
+   ``s_axil_*``                          cfg_clk    7.0           0.0           5.70
+   Test ports, and all ports in shift    40 ns      16.0 (40%)    0.0           23.8
+   ====================================  =========  ============  ============  ================
+
+The time inside is the period less the delay and the setup uncertainty. A port
+register clocked away from the mean takes that difference from it.
+
+9 Slice port budgets
+====================
+
+9.1 Method
+----------
+
+Every slice port is driven by a register or drives one, and every hub path
+from one slice register to another takes one cycle. Such a path has three
+parts: the sending slice's output part, from its mean clock arrival to its
+pin, the hub part from pin to pin, and the receiving slice's input part, from
+its pin to its register with setup. The slice is one GDS, so its output and
+input budgets, O and I, are the same in all four placements. The hub budget H
+is what the cycle leaves, and it must hold the longest hub path among the
+four placements:
+
+1. The cycle less the setup uncertainty and the clock difference between two
+   slices is divided as O + H + I.
+2. O and I cover the port register's offset from the mean (taken as 0.5 ns,
+   the larger allowance of Table 12), its clock to output or its setup, and
+   the wire to the pin.
+3. H is checked against the longest hub path of each kind among the four
+   placements. If one does not fit, O and I of that port group are cut, and
+   the slice is closed again with the same budgets for every placement.
+4. Flat timing across both levels checks every crossing path. A path whose
+   parts meet O, H and I but which fails flat shows a wrong clock term, and
+   the budgets are derived again.
+
+A path between a hub register and a slice takes the hub register's clock to
+output in place of O. The derivation is listed below.
+
+.. table:: Table 15. Slice-to-slice budget at the slow corner
+
+   ======================================================  =========  ==============================
+   Term                                                    Time (ns)  Basis
+   ======================================================  =========  ==============================
+   Period                                                  6.452      ``clk``
+   Setup uncertainty                                       0.200      Specification limit
+   Spread of the slices' clock pins                        0.100      Table 12 (planned)
+   Derate on clock paths that two slices do not share      0.300      5% of about 3 ns on each side
+                                                                      (estimate)
+   Left for data                                           5.852
+   O, mean arrival to output pin                           1.500      0.5 offset, about 1.0 clock to
+                                                                      output and wire (estimate)
+   I, input pin to register with setup                     1.200      0.5 offset, about 0.7 wire and
+                                                                      setup (estimate)
+   H, pin to pin                                           3.152      Remainder
+   ======================================================  =========  ==============================
+
+9.2 Longest hub paths
+---------------------
+
+With the pin order of Section 2.1 the longest hub paths are those between
+slice 0 and slice 3, and between the port stage and slice 3. They are listed
+below at 16 lanes, from the geometry of Table 10.
+
+.. table:: Table 16. Longest hub paths at 16 lanes, estimate
+
+   ========================  ===========================  =========  ==================================
+   Path                      Ends                         Wire (mm)  Logic
+   ========================  ===========================  =========  ==================================
+   Lookup and grant          Home 0 to bank 3 and back    2.9        Stamp compare modulo 1024, grant,
+                                                                     4:1 select
+   Bank response             Bank 3 to home 0             2.9        Benes network, three stages
+   Fill notice               Bank 3 to home 0             2.9        None
+   Quad and result           Port stage to home 3 and     3.9        None, hub register at one end
+                             back
+   ========================  ===========================  =========  ==================================
+
+The delays of these paths are measured on the first top floorplan, at the
+slow corner with 5% derates, and compared with H.
+
+9.3 Slice constraints
+---------------------
+
+The slice's constraints count from the mean clock arrival at its registers,
+like the top's. Its own timing applies the setup uncertainty, so the output
+and input delays are the period less the uncertainty and the slice's own part.
+Hold budgets are zero at the slice's pins. A slice output changes no earlier
+than its mean arrival plus the hold uncertainty, and a slice input holds for
+data that change at its mean arrival. The difference between two slices'
+clocks is covered by the hub path's own minimum delay, at the fast corner in
+the shortest placement, and any hold repair is made in the hub so that the
+slice stays the same in every placement. The constraints are listed below.
+
+.. table:: Table 17. Slice port constraints
+
+   ======================  ================  ===============================
+   Constraint              Value             Derivation
+   ======================  ================  ===============================
+   Output delay, max       4.75 ns           6.452 - 0.2 - O
+   Output delay, min       0.00 ns
+   Input delay, max        5.05 ns           6.452 - 0.2 - I
+   Input delay, min        0.00 ns
+   Input driver            ``sg13g2_buf_4``  As at the top
+   Output load             15 fF             As at the top
+   ======================  ================  ===============================
