@@ -1,0 +1,51 @@
+# ============================================================================
+# global_route.tcl : global routing and congestion by region
+# ============================================================================
+
+source flow/open.tcl
+open_previous
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+stage_hook global_route
+global_route -allow_congestion -congestion_report_file $reports/$stage.congestion.rpt -verbose
+
+# Wires across each cut of the strip, by layer, against the tracks there
+if {[llength $strip_cuts]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set record [open $reports/$stage.strip.txt w]
+    foreach {cut x y0 y1} [strip_cut_lines $block] {
+        set crossing [dict create]
+        foreach net [$block getNets] {
+            set layers {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                if {[$box xMin] < $x && [$box xMax] > $x && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend layers [[$guide getLayer] getName]
+                }
+            }
+            foreach layer [lsort -unique $layers] {
+                dict incr crossing $layer
+            }
+        }
+        set height [expr {double($y1 - $y0) / $dbu}]
+        puts $record [format "cut %s at x = %.2f um, strip %.2f um high" $cut [expr {double($x) / $dbu}] $height]
+        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+            set wires  [expr {[dict exists $crossing $layer] ? [dict get $crossing $layer] : 0}]
+            set tracks [expr {int($height / $strip_pitch)}]
+            puts $record [format "  %-7s %6d wires  %6d tracks  %5.1f %%" $layer $wires $tracks \
+                              [expr {100.0 * $wires / $tracks}]]
+        }
+    }
+    close $record
+    puts [exec cat $reports/$stage.strip.txt]
+}
+
+estimate_parasitics -global_routing
+report_stage_timing
+
+save_stage

@@ -1,0 +1,146 @@
+# ============================================================================
+# mooreite_tc.tcl : top-level layout settings by stage
+# ============================================================================
+
+source flow/settings/outline.tcl
+
+set slice_views $::env(SLICE_VIEWS)
+set block_lefs  [list $slice_views/tc_slice.lef]
+set block_libs  [dict create]
+foreach corner {slow typ fast} {
+    dict set block_libs $corner $slice_views/tc_slice_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_margin 2.0         ;# die edge to core, all sides
+set slice_halo  5.0         ;# rows cut round each slice
+set block_gap   20.0        ;# hub block to slice 2
+
+# k is a whole number of global routing cells (15 tracks of 0.48 um), so
+# that the notch's edges fall between cells rather than halving them.
+set outline_grid 7.2
+
+# Slice     orientation  row     side of the channel
+set slices {
+    u_slice0  R0         north   west
+    u_slice1  MY         north   east
+    u_slice2  MX         south   west
+    u_slice3  R180       south   east
+}
+
+# Hub logic: the port stage, registers and commit control in the hub block,
+# the networks and the AXI4 master in the strip between cuts W and N. The
+# core reset's synchronizer releases every core flip-flop within one cycle,
+# so it stands in the strip, nearest the middle of its loads.
+set hub_block_cells {g_port*.u_port_stage.* u_stamp.* u_regs.* u_commit.* u_config_reset.*}
+set network_cells   {u_req_network.* u_ret_network.* u_fill_path.* u_axi_master.* u_core_reset.*}
+
+# Slice pins of the port group, which runs to the port stage in the hub
+# block; the slices' other pins belong to the networks.
+set port_group_pins {quad_valid quad_u quad_v quad_slot quad_stamp quad_ready
+                     result_valid result_texel head_valid head_stamp idle rule flush}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# West edge, from the north: request then return of each pipe
+set pipe_ports {
+    req%d_valid req%d_ready req%d_slot req%d_u req%d_v
+    ret%d_valid ret%d_texel
+}
+
+# Notch west edge from the corner northward, and notch south edge from the
+# corner eastward
+set notch_west_ports {m_axi_rvalid m_axi_rready m_axi_rid m_axi_rresp m_axi_rlast m_axi_rdata}
+set notch_south_ports {m_axi_arvalid m_axi_arready m_axi_arid m_axi_araddr m_axi_arlen
+                       m_axi_arsize m_axi_arburst m_axi_arcache m_axi_arprot}
+
+# South edge from the west
+set south_ports {
+    s_axil_awvalid s_axil_awready s_axil_awaddr
+    s_axil_wvalid s_axil_wready s_axil_wdata s_axil_wstrb
+    s_axil_bvalid s_axil_bready s_axil_bresp
+    s_axil_arvalid s_axil_arready s_axil_araddr
+    s_axil_rvalid s_axil_rready s_axil_rdata s_axil_rresp
+    scan_en test_mode scan_in scan_out
+    cfg_rst_n rst_n
+    cfg_clk clk
+}
+
+# Layer pairs and pitch between neighbouring pins
+set horizontal_pin_layers {Metal3 Metal5}
+set vertical_pin_layers   {Metal2 Metal4}
+set pin_pitch             0.42      ;# every other track of two layers
+set ar_pin_pitch          0.48      ;# every track, alternating layers
+set pin_corner_space      20.0
+set pin_depth             0.8
+set notch_corner_space    15.12     ;# read data, about two gcells
+set ar_corner_space       0.96      ;# read address
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.44
+set strap_width        5.0
+set strap_pitch        100.0
+set strap_offset       20.0
+set slice_strap_layer  TopMetal2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain  clock      (chains 0 to 15 are the slices' own)
+set scan_chains {
+    16   clk
+    17   clk
+    18   clk
+    19   clk
+    20   cfg_clk
+}
+set scan_band        40.0
+set sync_first_stage {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Outputs drive the specification's 15 fF load.
+set output_buffer ""
+
+set place_density    0.60
+set place_pins_again 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers Metal2-Metal5
+set clock_layers  Metal2-Metal5
+
+# Cuts at which the strip's wires are counted: W between slices 0 and 1,
+# N at the west edge of slice 3
+set strip_cuts {W N}
+proc strip_cut_lines {block} {
+    set slice0 [[$block findInst u_slice0] getBBox]
+    set slice1 [[$block findInst u_slice1] getBBox]
+    set slice2 [[$block findInst u_slice2] getBBox]
+    set slice3 [[$block findInst u_slice3] getBBox]
+    set core   [$block getCoreArea]
+    list W [expr {([$slice0 xMax] + [$slice1 xMin]) / 2}] [$slice2 yMax] [$slice0 yMin] \
+         N [expr {[$slice3 xMin] - 1000}] [$slice3 yMax] [expr {[$slice1 yMin] - ([$slice1 yMin] - [$slice3 yMax]) / 2}]
+}
+
+# Layer   share of tracks held back from global routing
+# The strip is sized for 70% of the full tracks on Metal3 and Metal5.
+set route_adjustments {
+    Metal2  0.30
+    Metal3  0.10
+    Metal4  0.10
+    Metal5  0.10
+}
