@@ -13,8 +13,8 @@ The plan was checked against the requirements before design work began, by
 working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every case that held is listed in
-Table 1. R1 to R13 come from the first check of the plan, and R14 to R18 from
-a second check of the revised plan. Each row gives the failing case, its
+Table 1. R1 to R13 come from the first check of the plan, R14 to R18 from a
+second check of the revised plan, and R19 from testing the home. Each row gives the failing case, its
 severity, the fix as the specification now states it (or the reason for
 none), and the test or run that covers it.
 
@@ -23,7 +23,7 @@ none), and the test or run that covers it.
    ====  ========================================  ==========  ==============================================  ================================
    No.   Failing case                              Severity    Fix, or reason for none                         Covered by
    ====  ========================================  ==========  ==============================================  ================================
-   R1    After an invalidate, the miss queue of    High        A head with a line that returned NOFILL         Message model and test=misses
+   R1    After an invalidate, the miss queue of    High        A head with a line that returned NOFILL         Message model and test=miss
          bank 1 is full. A younger quad misses                 replays at once with the head flag, and its
          there without the head flag and gets no               bank allocates a way or refuses it again
          way. It then becomes head and waits for               (design specification, Sections 4.5 and 5.3).
@@ -31,10 +31,10 @@ none), and the test or run that covers it.
          pipe stops.
    R2    At 4 lanes a 16-tap line needs four       Medium,     A line that needs more distinct positions than  Pipeline model, and
          returns. Held in the bank for four        high below  ``TAP_LANES`` is sent as several lookups of     test=workload, test=latency and
-         cycles, it makes another home's granted   16 lanes    one cycle each, with their own positions, so    test=conflicts built at 4 lanes
+         cycles, it makes another home's granted   16 lanes    one cycle each, with their own positions, so    test=conflict built at 4 lanes
          lookup slip, so one home can get two                  each returns once at the fixed latency (design
          returns in one cycle.                                 specification, Sections 3.3 and 3.5).
-   R3    Homes 0 and 1 meet in bank 2 and home 0   Medium      The home sends the lost lookup again, then the  Message model and test=conflicts
+   R3    Homes 0 and 1 meet in bank 2 and home 0   Medium      The home sends the lost lookup again, then the  Message model and test=conflict
          loses. It learns of it a cycle late, its              one issued behind it, and discards the first
          next lookup is granted first and                      response to that one. A lost grant costs two
          completes out of order, and every quad                cycles and lookups complete in order (design
@@ -46,26 +46,26 @@ none), and the test or run that covers it.
                                                                8.3).
    R5    Only heads pin lines, while the           Medium      None to the rule. Pins for every parked quad    Message model, the same model
          requirements pin the hit lines of every               let two homes deadlock, each home's younger     with PIN_ALL set, which must
-         parked quad. A younger parked quad's hit              quads pinning a set that the other home's head  deadlock, and test=misses
+         parked quad. A younger parked quad's hit              quads pinning a set that the other home's head  deadlock, and test=miss
          line can be evicted and is fetched again              needs. Only head lookups pin (design
          at replay.                                            specification, Section 5.3), and the cost is
                                                                an extra L2 read.
-   R6    ``cfg_rst_n`` clears BASE while the AXI4  High        Each domain is reset only by its own            test=resets
+   R6    ``cfg_rst_n`` clears BASE while the AXI4  High        Each domain is reset only by its own            test=reset
          master samples it, and a read goes out                synchronized reset. The core reads committed
          to a mixed address. In the mirror case a              copies that only ``rst_n`` resets, and each
          core reset leaves the commit handshake                side sees the other's reset as a synchronized
          waiting.                                              status bit (design specification, Section 7,
                                                                and interface specification, Sections 8.4 to
                                                                8.6).
-   R7    The L2 answers a line with DECERR. Left   High        An error fills the line with zero texels and    Message model and test=errors
+   R7    The L2 answers a line with DECERR. Left   High        An error fills the line with zero texels and    Message model and test=error
          invalid, the line is fetched forever and              makes it valid. STATUS.ERROR and ERROR_ADDR
          an invalidate never drains. Made valid,               record it, and an invalidate fetches it again
          its data return with no sign of the                   (interface specification, Sections 5.3 and
          error.                                                6.2).
-   R8    BASE = 0x4000_0FF0 makes a two-beat read  Medium      BASE bits 4:0 read as zero and ignore writes,   test=registers, with an
+   R8    BASE = 0x4000_0FF0 makes a two-beat read  Medium      BASE bits 4:0 read as zero and ignore writes,   test=regs, with an
          cross a 4 KB boundary, and BASE =                     so every read is 32-byte aligned (interface     assertion on every AR address
          0x4000_0008 shifts every texel.                       specification, Sections 6.1 and 9.1).
-   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamps, with an assertion
+   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamp, with an assertion
          stamp range and then ranks younger than               ready falls while the newest stamp leads the    that a bank with a waiting
          new quads. Three stamps spread over the               oldest unreturned quad by 496 or more (design   lookup and no hold grants one
          range leave no oldest lookup, and the                 specification, Section 6.3, and interface
@@ -93,12 +93,12 @@ none), and the test or run that covers it.
          ns tree.                                              that mean (500 ps with macros), and the 5.1 ns
                                                                is split as 2.0 ns in the slice and 3.1 ns at
                                                                the top (Floorplan and Budgets, Section 6).
-   R14   BASE2 is programmed and committed, then   High        On every release of ``rst_n`` the core loads    test=resets, with a slot 2 quad
+   R14   BASE2 is programmed and committed, then   High        On every release of ``rst_n`` the core loads    test=reset, with a slot 2 quad
          ``rst_n`` is pulsed alone. The core's                 the current register values, as in a commit,    after a core reset and no new
          copies return to zero while BASE2 keeps               before any ``req<p>_ready`` rises (interface    BASE write
          its value, nothing starts a commit, and               specification, Section 8.4).
          quads of slot 2 read from address zero.
-   R15   With the limit at half the stamp range    High        Ready falls at a lead of 496, which leaves 16   test=stamps
+   R15   With the limit at half the stamp range    High        Ready falls at a lead of 496, which leaves 16   test=stamp
          and ready taken from a register, quads                stamps for the quads accepted before it falls
          enter with stamps 512 to 514 while two                (design specification, Section 6.3, and
          heads hold 0 and 300. Those three meet                interface specification, Section 7.3).
@@ -115,12 +115,19 @@ none), and the test or run that covers it.
          still in the synchronizer. A quad sent                and no other write is accepted meanwhile.       response
          next is accepted and drained under the                During a core reset it is given at once
          old BASE. INVALIDATE has the same gap.                (interface specification, Section 8.2).
-   R18   ``cfg_rst_n`` is asserted just before     High        A register reset stops the core's loads at      test=resets, with the register
+   R18   ``cfg_rst_n`` is asserted just before     High        A register reset stops the core's loads at      test=reset, with the register
          the ``clk`` edge at which the core                    once. The source registers clear only on a      reset at several phases around a
          copies BASE. The registers clear while                ``cfg_clk`` edge after the core has seen the    copy
          they are sampled, and the copies take                 reset through its synchronizer (design
          mixed or metastable values.                           specification, Section 7, and interface
                                                                specification, Section 8.5).
+   R19   Two homes that alternate between the      Medium      None yet. The oldest quad still wins, so no     test=conflict, which prints the
+         same two banks one cycle apart lose                   pipe starves, but the two-cycle resend keeps    random mix's quads per 1,000
+         grants in turn. A shadow copy still                   both homes in phase. A three-cycle penalty      cycles; the phased case stays
+         competes in arbitration, and the even                 reached only 1000 quads per 1,000 cycles in a   open in the README
+         two-cycle resend keeps the phases                     trial build. Found while the home was tested,
+         locked, so a slice test fell from 2000                after the plan was fixed.
+         to 727 quads per 1,000 cycles.
    ====  ========================================  ==========  ==============================================  ================================
 
 R16 is open. The outline misses 7 mm\ :sup:`2` at both lane counts studied.

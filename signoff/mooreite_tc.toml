@@ -20,7 +20,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "tc_slice"
 lef  = "build/tc_slice/views/tc_slice.lef"
 gds  = "build/tc_slice/final.gds"
-lib  = { slow = "build/tc_slice/views/tc_slice_slow.lib", fast = "build/tc_slice/views/tc_slice_fast.lib" }
+lib  = { slow = "build/tc_slice/views/tc_slice_slow.lib", typical = "build/tc_slice/views/tc_slice_typ.lib", fast = "build/tc_slice/views/tc_slice_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,16 @@
+# ============================================================================
+# rules_fault_top.tcl : deliberate faults for the top's layout rules
+# ============================================================================
+
+# One slice unmirrored, and a hub cell moved into the notch
+set slice [$block findInst u_slice1]
+$slice setPlacementStatus PLACED
+$slice setOrient R0
+
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        $inst setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 20000}]
+        break
+    }
+}
