@@ -1,0 +1,33 @@
+.. ============================================================================
+.. README.rst : table of layout runs
+.. ============================================================================
+
+=====================
+mooreite-tc: Runs
+=====================
+
+1 Table of runs
+===============
+
+Each run of a level that decided something has a row below and a record in
+this folder. Slack is the worst setup slack at the slow corner with ideal
+clocks, 5% derates and 0.2 ns uncertainty, from the flow's own timing
+reports. Hold was not judged before the clock tree. Overflow is the share of
+the level's global routing cells that are over capacity. No run has reached
+detailed routing, so no router DRC count exists yet.
+
+.. table:: Table 1. Runs
+
+   ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
+   Run   Level        Stage reached   WNS (ns)    TNS (ns)   Hold    Overflow      DRC    Area
+   ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
+   1     tc_slice     global route    -0.085      -0.97      none    34 %          none   1.253 x 0.922 mm
+   2     tc_slice     global route    -0.192      -5.37      none    18 %          none   1.236 x 0.907 mm
+   3     mooreite_tc  global route    -2.449      -525.4     none    cut N 113 %   none   L 7.938 mm2
+   4     mooreite_tc  global route    -1.237      -116.8     none    cut N 113 %   none   L 8.029 mm2
+   ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
+
+Placed slack of runs 2 and 4, after detailed placement: -0.161 ns (TNS
+-2.29 ns) for the slice and +0.074 ns for the top. The records are
+``first_synthesis.rst`` (cell counts and the lane count), ``slice_floorplan.rst``
+(runs 1 and 2) and ``top_floorplan.rst`` (runs 3 and 4).
