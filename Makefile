@@ -19,47 +19,51 @@ LAST_STAGE  ?= $(lastword $(FLOW_STAGES))
 PLACED      := detail_place
 
 # ----------------------------------------------------------------------------
-# Own checks on the layout
+# Own checks on the layout and sign-off, for each level
 # ----------------------------------------------------------------------------
 
 # $(call check_run,LEVEL,DATABASE,SCRIPT,FAULT)
 check_run = LEVEL=$(1) STAGE=check BUILD_DIR=$(FLOW_BUILD)/$(1) PREVIOUS=$(2) \
 	SLICE_VIEWS=$(SLICE_VIEWS) RULES_FAULT=$(4) $(call pnr_run,$(3))
 
-rules-%: $(FLOW_BUILD)/%/$(PLACED).odb
-	$(call check_run,$*,$<,checks/layout_rules.tcl,) > $(FLOW_BUILD)/$*/reports/rules.txt 2>&1 \
-		|| { grep -E 'RULE|rror' $(FLOW_BUILD)/$*/reports/rules.txt; exit 1; }
-	grep -E '^RULE' $(FLOW_BUILD)/$*/reports/rules.txt
+fault_case_tc_slice    := tests/cases/rules_fault_slice.tcl
+fault_case_mooreite_tc := tests/cases/rules_fault_top.tcl
+function_checks_tc_slice    := lock,design,bench
+function_checks_mooreite_tc := lock,design,bench,coverage,mutants
+
+define level_checks
+rules-$(1): $(FLOW_BUILD)/$(1)/$(PLACED).odb
+	$$(call check_run,$(1),$$<,checks/layout_rules.tcl,) > $(FLOW_BUILD)/$(1)/reports/rules.txt 2>&1 \
+		|| { grep -E 'RULE|rror' $(FLOW_BUILD)/$(1)/reports/rules.txt; exit 1; }
+	grep -E '^RULE' $(FLOW_BUILD)/$(1)/reports/rules.txt
 
 # The rules must fail on a planted fault.
-rules-fault-%: $(FLOW_BUILD)/%/$(PLACED).odb
-	if $(call check_run,$*,$<,checks/layout_rules.tcl,tests/cases/rules_fault_$(subst mooreite_tc,top,$(subst tc_slice,slice,$*)).tcl) \
-		> $(FLOW_BUILD)/$*/reports/rules_fault.txt 2>&1; then \
+rules-fault-$(1): $(FLOW_BUILD)/$(1)/$(PLACED).odb
+	if $$(call check_run,$(1),$$<,checks/layout_rules.tcl,$(fault_case_$(1))) \
+		> $(FLOW_BUILD)/$(1)/reports/rules_fault.txt 2>&1; then \
 		echo "layout rules passed a planted fault"; exit 1; fi
-	grep -q 'RULES FAILED' $(FLOW_BUILD)/$*/reports/rules_fault.txt
-	grep -E '^RULE FAIL' $(FLOW_BUILD)/$*/reports/rules_fault.txt
+	grep -q 'RULES FAILED' $(FLOW_BUILD)/$(1)/reports/rules_fault.txt
+	grep -E '^RULE FAIL' $(FLOW_BUILD)/$(1)/reports/rules_fault.txt
 
-clean-%: $(FLOW_BUILD)/%/$(LAST_STAGE).odb
-	$(call check_run,$*,$<,checks/flow_clean.tcl,) > $(FLOW_BUILD)/$*/reports/clean.txt 2>&1 \
-		|| { grep -E 'FLOW|rror' $(FLOW_BUILD)/$*/reports/clean.txt; exit 1; }
-	grep -E '^FLOW' $(FLOW_BUILD)/$*/reports/clean.txt
+clean-$(1): $(FLOW_BUILD)/$(1)/$(LAST_STAGE).odb
+	$$(call check_run,$(1),$$<,checks/flow_clean.tcl,) > $(FLOW_BUILD)/$(1)/reports/clean.txt 2>&1 \
+		|| { grep -E 'FLOW|rror' $(FLOW_BUILD)/$(1)/reports/clean.txt; exit 1; }
+	grep -E '^FLOW' $(FLOW_BUILD)/$(1)/reports/clean.txt
 
-# ----------------------------------------------------------------------------
-# Sign-off
-# ----------------------------------------------------------------------------
+function-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only $(function_checks_$(1)) \
+		-j $(SIGNOFF_JOBS) --out build/signoff/function-$(1)
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench$(FUNCTION_EXTRA_$*) \
-		-j $(SIGNOFF_JOBS) --out build/signoff/function-$*
+early-$(1): $(FLOW_BUILD)/$(1)/$(PLACED).odb
+	$(SIGNOFF) run signoff/$(1).toml --early $(FLOW_BUILD)/$(1)/$(PLACED).def \
+		-j $(SIGNOFF_JOBS) --out build/signoff/early-$(1)
 
-FUNCTION_EXTRA_mooreite_tc := ,coverage,mutants
+signoff-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS)
 
-early-%: $(FLOW_BUILD)/%/$(PLACED).odb
-	$(SIGNOFF) run signoff/$*.toml --early $(FLOW_BUILD)/$*/$(PLACED).def \
-		-j $(SIGNOFF_JOBS) --out build/signoff/early-$*
-
-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+.PHONY: rules-$(1) rules-fault-$(1) clean-$(1) function-$(1) early-$(1) signoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -70,5 +74,4 @@ ci: $(foreach level,$(LEVELS),function-$(level))
 	$(MAKE) $(foreach level,$(LEVELS),clean-$(level) rules-$(level) rules-fault-$(level) early-$(level))
 	$(MAKE) equiv
 
-.PHONY: ci $(foreach level,$(LEVELS),function-$(level) early-$(level) signoff-$(level) \
-        rules-$(level) rules-fault-$(level) clean-$(level))
+.PHONY: ci

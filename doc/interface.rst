@@ -211,7 +211,7 @@ this limit.
 
 A quad whose lines all hit, with no other pipe using its banks, returns within
 15 cycles of acceptance when it has one line, plus one cycle for each further
-lookup. The planned latency is 12 cycles for a one-line quad. Latency is
+lookup. The planned latency is 13 cycles for a one-line quad. Latency is
 counted from the rising edge at which the quad is accepted to the rising edge
 at which ``ret<p>_valid`` is sampled high.
 
@@ -220,6 +220,23 @@ cycle per line. Four pipes that each send quads of two lines, all hits, with
 no two pipes in one bank in one cycle, return two quads per cycle in all. At
 fewer lanes a line takes one lookup for each ``TAP_LANES`` distinct texel
 positions that it needs.
+
+7.5 Line placement and replacement
+----------------------------------
+
+Line m of slot s lives in bank ``m[1:0]``, set ``m[7:2]``, which has four
+ways. A line is fetched when a lookup misses and a way can be allocated. The
+way is chosen round-robin: each set has a pointer, which ``rst_n`` sets to way
+0 and a commit leaves unchanged. The victim is the first way at or after the
+pointer that is neither waiting for a fill nor pinned by the oldest quad of
+some pipe, and the pointer then moves to the way after the victim. In a quiet
+block, where each quad returns before the next is sent, a set therefore
+replaces its lines in the order in which they were fetched, and the fifth
+distinct line of a set evicts the first.
+
+A line is read from the L2 at most once while it is held or being fetched.
+A lookup that finds its line missing fetches it again only after it has been
+evicted, or invalidated by a commit.
 
 8 Commits, resets and their outcomes
 ====================================

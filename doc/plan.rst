@@ -276,7 +276,11 @@ The splitter finds the quad's window of 2x2 tiles (interface specification
 Section 5.2), the tile and position of every tap, and the taps of each line.
 Lines with no tap are skipped. Lines are issued in the order (tx0, ty0),
 (tx0+1, ty0), (tx0, ty0+1), (tx0+1, ty0+1). The splitter issues one lookup per
-cycle. A quad with a tap outside its window pulses ``rule``.
+cycle. Below 16 lanes a lookup takes the next ``TAP_LANES`` wanted positions
+of its line in ascending order, and unused lanes carry position 0. A quad
+with a tap outside its window pulses ``rule`` each time it passes the
+splitter, and a quad with no tap in its window retires with zero texels and
+no lookup.
 
 4.3 Issue and lost grants
 -------------------------
@@ -309,6 +313,16 @@ home does not wait. It then replays from the head, in window order, with
 the head flag on the head's lookups. Younger quads replay behind the head as
 ordinary lookups. New quads are appended at the end of the window and are
 issued when the replay reaches them.
+
+A lookup that loses its grant costs its home two cycles. Two homes that
+alternate between the same two banks one cycle apart can therefore lose in
+turn for many cycles, because the even penalty keeps them in phase. The
+oldest quad still wins, so neither home starves, but throughput falls (design
+review R19).
+
+Replays and new quads share the window SRAMs' single port. While replay reads
+run, no quad leaves the skid buffer, so ``quad_ready`` falls once the skid
+holds two quads. Replay reads reach two quads every three cycles.
 
 4.6 Merge
 ---------
@@ -395,6 +409,12 @@ allocation in that set is written. The bank keeps every allocation whose tag
 write has not yet reached the lookups at B2 in an allocation bypass, and B2
 compares against it as well as against the SRAM's tags, so that one line
 never gets two ways.
+
+Miss entries are allocated lowest-numbered first. A way is pending while a
+busy miss entry holds it, and B2 compares the lookup's line with all eight
+entries, so the tag SRAM is never trusted for a pending way and two lookups
+of one missing line back to back get the same entry. A repeated fill beat
+rewrites its rows, and a beat for an entry that is not in use is dropped.
 
 5.5 Flush
 ---------
