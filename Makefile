@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/sim.mk
 include model/model.mk
 
 SIGNOFF      ?= signoff
