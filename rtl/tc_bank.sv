@@ -232,13 +232,14 @@ module tc_bank
   assign lookup_set = b2_line[5:0];
   assign lookup_tag = b2_line[LINE_BITS-1:6];
 
-  // Valid lines
+  // Valid lines, read at B1
   tc_bank_state u_state (
     .clk            (clk),
     .rst_n          (rst_n),
-    .lookup_set     (lookup_set),
+    .read_set       (b1_line[5:0]),
     .lookup_valid   (set_valid),
     .lookup_pointer (set_pointer),
+    .lookup_set     (lookup_set),
     .allocate       (allocate),
     .allocate_way   (victim_way),
     .line_filled    (line_filled),
@@ -259,23 +260,31 @@ module tc_bank
 
   // Pending lines, from the miss entries
   tc_alloc_bypass u_bypass (
-    .lookup_line   (b2_line),
-    .entry_busy    (entry_busy),
-    .entry_line    (entry_line),
-    .entry_way     (entry_way),
-    .line_pending  (line_pending),
-    .pending_entry (pending_entry),
-    .pending_way   (pending_way),
-    .pending_ways  (pending_ways)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .entry_busy     (entry_busy),
+    .entry_line     (entry_line),
+    .entry_way      (entry_way),
+    .read_line      (b1_line),
+    .lookup_line    (b2_line),
+    .allocate       (allocate),
+    .allocate_entry (free_entry),
+    .line_filled    (line_filled),
+    .filled_entry   (beat_entry),
+    .line_pending   (line_pending),
+    .pending_entry  (pending_entry),
+    .pending_way    (pending_way),
+    .pending_ways   (pending_ways)
   );
 
   // Pins and refused marks
   tc_bank_pins u_pins (
     .clk           (clk),
     .rst_n         (rst_n),
-    .lookup_set    (lookup_set),
+    .read_set      (b1_line[5:0]),
     .pinned_ways   (pinned_ways),
     .any_refused   (any_refused),
+    .lookup_set    (lookup_set),
     .head_lookup   (head_lookup),
     .head_home     (b2_home),
     .head_refused  (refused),
@@ -337,6 +346,7 @@ module tc_bank
   // B3 and B4: data read and data at the pins
   // --------------------------------------------------------------------------
 
+  // Every lookup reads, so that the read enable does not wait for the compare
   assign data_read = b2_valid;
   assign data_addr = b2_valid ? {lookup_set, hit_way} : {filled_set, filled_way};
 
@@ -522,14 +532,17 @@ module tc_bank
 
   // Hold is raised only for work that no empty slot already on its way will
   // take. An empty B0 serves a tag write at once and a fill beat two cycles
-  // later at B2.
+  // later at B2. The tag backlog leaves out this cycle's allocation, which
+  // only picks one of two precomputed comparisons.
   assign beat_backlog   = beat_valid & ~beat_taken;
   assign slot_coming    = ~b0_valid | ~b1_valid | bank_hold;
   assign hold_for_fill  = beat_backlog & ~slot_coming;
-  assign hold_for_tag   = tag_backlog > {{ENTRY_BITS{1'b0}}, bank_hold};
+  assign hold_for_tag   = allocate ? (tag_backlog >= {{ENTRY_BITS{1'b0}}, bank_hold})
+                                   : (tag_backlog > {{ENTRY_BITS{1'b0}}, bank_hold});
   assign pipeline_empty = ~(b0_valid | b1_valid | b2_valid | b3_valid | b4_valid |
                             b3_notice | b4_notice | bank_resp_valid | bank_notice_valid);
 
+  // Hold resets high, so that no lookup is granted to a bank in reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_hold <= 1'b1;

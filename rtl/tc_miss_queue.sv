@@ -103,7 +103,7 @@ module tc_miss_queue
   assign tag_way               = entry_way[tag_entry];
   assign allocate_pointer_next = allocate_pointer + {{ENTRY_BITS{1'b0}}, allocate};
   assign tag_pointer_next      = tag_pointer + {{ENTRY_BITS{1'b0}}, tag_written};
-  assign tag_backlog           = allocate_pointer_next - tag_pointer_next;
+  assign tag_backlog           = allocate_pointer - tag_pointer_next;  // without this cycle's allocation
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
