@@ -234,6 +234,14 @@ block, where each quad returns before the next is sent, a set therefore
 replaces its lines in the order in which they were fetched, and the fifth
 distinct line of a set evicts the first.
 
+The oldest quad of a pipe pins each line that it has looked up, from that
+lookup until the quad returns. Once a lookup of the oldest quad of a pipe has
+found no way that it may allocate in a bank (every way of its set that no
+other pipe's oldest quad pins is waiting for a fill, or eight reads of the
+bank are outstanding), no line of that bank is fetched for a quad that is not
+the oldest of its pipe until the oldest quad's line has been allocated a way,
+or that quad has returned.
+
 A line is read from the L2 at most once while it is held or being fetched.
 A lookup that finds its line missing fetches it again only after it has been
 evicted, or invalidated by a commit.
@@ -386,4 +394,8 @@ The test ports are listed below. In functional mode ``scan_en`` and
    ``scan_out[20:0]``       out   Chain outputs, in the same order
    =======================  ====  ==============================================================
 
-In scan shift both clocks run at 25 MHz, in phase.
+In scan shift both clocks run at 25 MHz, in phase. With ``test_mode`` high
+and ``scan_en`` low the block works as in functional mode, except that the
+SRAMs are disabled, so no quad may be sent, and each reset acts and ends at
+its port without a synchronizer. The register side answers AXI4-Lite
+transfers as usual.

@@ -40,10 +40,11 @@ module tc_l2_model (
   int          ar_ready_pct  = 80;
   int          r_idle_pct    = 20;
   int          stray_pct     = 0;
-  logic [31:0] stall_address = 32'hFFFF_FFFF;
-  int          stall_cycles  = 0;
   bit          trace         = '0;
   int          stray_force   = -1;
+
+  // Reads of these line addresses are held unanswered until removed
+  bit          held_lines [logic [31:0]];
 
   // --------------------------------------------------------------------------
   // Statistics, read by the tests
@@ -58,6 +59,11 @@ module tc_l2_model (
   int          max_bank_outstanding [4] = '{default: 0};
   longint      last_error_cycle         = '0;
   int          error_beats              = '0;
+  int          line_reads [logic [31:0]];
+
+  function automatic int reads_of(logic [31:0] line);
+    return line_reads.exists(line) ? line_reads[line] : 0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Reads in flight, by ID
@@ -173,11 +179,9 @@ module tc_l2_model (
       busy[arid]        = 1'b1;
       address[arid]     = araddr;
       next_beat[arid]   = 1'b0;
-      if (araddr == stall_address && stall_cycles > 0)
-        due[arid] = cycle + longint'(stall_cycles);
-      else
-        due[arid] = cycle + longint'(random_range(latency_min, latency_max));
+      due[arid] = cycle + longint'(random_range(latency_min, latency_max));
       reads++;
+      line_reads[araddr] = line_reads.exists(araddr) ? line_reads[araddr] + 1 : 1;
       outstanding++;
       bank_outstanding[arid[4:3]]++;
       if (outstanding > max_outstanding)
@@ -272,7 +276,7 @@ module tc_l2_model (
 
     candidates.delete();
     for (int k = 0; k < 32; k++)
-      if (busy[k] && due[k] <= cycle)
+      if (busy[k] && due[k] <= cycle && !held_lines.exists(address[k]))
         candidates.push_back(k);
     if (candidates.size() == 0)
       return;

@@ -753,6 +753,366 @@ module tc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Line placement and replacement
+  // --------------------------------------------------------------------------
+
+  // Lines of these tests are named by bank, set and tag, all in one slot
+  // that the miss test leaves alone
+  localparam logic [2:0] PLACE_SLOT = 3'd5;
+  localparam int         PLACE_TAG  = 12'h800;
+
+  int place_pending = '0;
+
+  function automatic logic [19:0] place_code(int bank, int set, int tag);
+    return {12'(tag), 6'(set), 2'(bank)};
+  endfunction
+
+  function automatic quad_t place_quad(int bank, int set, int tag);
+    logic [19:0] m;
+    m = place_code(bank, set, tag);
+    return make_quad(PLACE_SLOT, morton_x(m), morton_y(m), 1, 1);
+  endfunction
+
+  function automatic logic [31:0] place_line(int bank, int set, int tag);
+    logic [19:0] m;
+    m = place_code(bank, set, tag);
+    return line_address(u_ref.shadow[PLACE_SLOT], morton_x(m), morton_y(m));
+  endfunction
+
+  // A quad whose 2x2 window starts at an even tile has its four lines in
+  // the same set under the same tag, one in each bank. Pixel 0 sits at
+  // (3, 3) of the first tile, so that every tile of the window has a tap.
+  function automatic quad_t place_quad4(int set, int tag);
+    logic [19:0] m;
+    logic [11:0] x0;
+    logic [11:0] y0;
+    quad_t       q;
+    m  = place_code(0, set, tag);
+    x0 = {morton_x(m), 2'b00};
+    y0 = {morton_y(m), 2'b00};
+    for (int i = 0; i < 4; i++) begin
+      q.u[12*i +: 12] = x0 + 12'((i == 0) ? 3 : random_range(1, 4));
+      q.v[12*i +: 12] = y0 + 12'((i == 0) ? 3 : random_range(1, 4));
+    end
+    q.slot  = PLACE_SLOT;
+    q.limit = 0;
+    return q;
+  endfunction
+
+  task automatic wait_pipes(logic [3:0] pipes, int timeout = 20000);
+    int  waited;
+    bit  busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (pipes[p] && (offer_queue[p].size() > 0 || req_valid[p] || u_ref.pending[p].size() > 0))
+          busy = 1;
+      if (busy) begin
+        @(posedge clk);
+        waited++;
+        if (waited > timeout) begin
+          fail($sformatf("pipes %b not idle after %0d cycles", pipes, timeout));
+          busy = 0;
+        end
+      end
+    end while (busy);
+    cycles(4);
+  endtask
+
+  // Asks for the listed lines of the listed sets, then checks that each was
+  // read from the L2 exactly the expected number of times. With banks empty
+  // every bank is asked through four-line quads.
+  task automatic place_check(int banks [$], int sets [$], int tags [$], int expected, string what);
+    int          earlier [$];
+    int          bank_list [$];
+    int          set_list [$];
+    int          tag_list [$];
+    logic [31:0] line;
+    int          n;
+    n = 0;
+    foreach (sets[i])
+      foreach (tags[k]) begin
+        if (banks.size() == 0) begin
+          send(n % 4, place_quad4(sets[i], tags[k]));
+          for (int b = 0; b < 4; b++) begin
+            bank_list.push_back(b);
+            set_list.push_back(sets[i]);
+            tag_list.push_back(tags[k]);
+          end
+        end else begin
+          send(n % 4, place_quad(banks[i], sets[i], tags[k]));
+          bank_list.push_back(banks[i]);
+          set_list.push_back(sets[i]);
+          tag_list.push_back(tags[k]);
+        end
+        n++;
+      end
+    foreach (bank_list[j])
+      earlier.push_back(u_l2.reads_of(place_line(bank_list[j], set_list[j], tag_list[j])));
+    wait_idle();
+    foreach (bank_list[j]) begin
+      line = place_line(bank_list[j], set_list[j], tag_list[j]);
+      if (u_l2.reads_of(line) - earlier[j] != expected)
+        fail($sformatf("%s: bank %0d set %0d tag %h (line %h) read %0d times, expected %0d",
+                       what, bank_list[j], set_list[j], tag_list[j], line,
+                       u_l2.reads_of(line) - earlier[j], expected));
+    end
+  endtask
+
+  // Fetch order and a pending way, for three sets of every bank at once.
+  // Lines 0 to 3 fill the four ways from the pointer. Line 4 takes the
+  // first way and is held pending by the L2 while lines 5 to 8 arrive: 5, 6
+  // and 7 replace lines 1 to 3, and 8 skips the pending way and replaces 5.
+  // Line 5, asked for again, then replaces line 6.
+  // Line 4 is asked for by the second quad of a pipe whose oldest quad
+  // waits on a held line elsewhere, so that no pin covers it. Should line 4
+  // not be fetched until the oldest quad returns, it replaces line 5 then,
+  // and the same lines are held in the end.
+  task automatic place_round(int sets [$]);
+    int          none [$];
+    int          waited;
+    int          fetched;
+    bit          missing;
+
+    for (int k = 0; k < 4; k++) begin
+      foreach (sets[i])
+        send(i % 4, place_quad4(sets[i], PLACE_TAG + k));
+      wait_idle();
+    end
+    place_check(none, sets, '{PLACE_TAG, PLACE_TAG + 1, PLACE_TAG + 2, PLACE_TAG + 3}, 0,
+                "four lines of one set");
+
+    // Pipe i's oldest quad waits on a line of set i + 3 in bank i, and its
+    // next quad asks for line 4 of set i in every bank
+    foreach (sets[i]) begin
+      u_l2.held_lines[place_line(i, (sets[i] + 3) % 64, PLACE_TAG + 9)] = 1'b1;
+      for (int b = 0; b < 4; b++)
+        u_l2.held_lines[place_line(b, sets[i], PLACE_TAG + 4)] = 1'b1;
+    end
+    foreach (sets[i]) begin
+      send(i, place_quad(i, (sets[i] + 3) % 64, PLACE_TAG + 9));
+      send(i, place_quad4(sets[i], PLACE_TAG + 4));
+    end
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      missing = 0;
+      foreach (sets[i])
+        if (u_l2.reads_of(place_line(i, (sets[i] + 3) % 64, PLACE_TAG + 9)) == 0)
+          missing = 1;
+    end while (missing && waited < 2000);
+    assert (!missing)
+      else fail("a line of a set with free ways was not fetched for the oldest quad");
+    cycles(40);
+    fetched = 0;
+    foreach (sets[i])
+      for (int b = 0; b < 4; b++)
+        fetched += u_l2.reads_of(place_line(b, sets[i], PLACE_TAG + 4));
+    place_pending += fetched;
+
+    for (int k = 5; k < 9; k++) begin
+      foreach (sets[i])
+        send(3, place_quad4(sets[i], PLACE_TAG + k));
+      wait_pipes(4'b1000);
+    end
+    u_l2.held_lines.delete();
+    wait_idle();
+
+    place_check(none, sets, '{PLACE_TAG + 4, PLACE_TAG + 6, PLACE_TAG + 7, PLACE_TAG + 8}, 0,
+                "lines held after a pending way was skipped");
+    place_check(none, sets, '{PLACE_TAG + 5}, 1, "line replaced behind a pending way");
+
+    // The pointer moved past the skipped way, so line 5 replaced line 6
+    place_check(none, sets, '{PLACE_TAG + 4, PLACE_TAG + 5, PLACE_TAG + 7, PLACE_TAG + 8}, 0,
+                "lines held after the pointer passed a pending way");
+  endtask
+
+  // A two-line quad over (bank, set, tag) and its neighbour in bank ^ 1
+  function automatic quad_t place_pair(int bank, int set, int tag);
+    logic [19:0] m;
+    m = place_code(bank & 2, set, tag);
+    return make_quad(PLACE_SLOT, morton_x(m), morton_y(m), 2, 1);
+  endfunction
+
+  // The oldest quad's pin in set a, written one cycle ahead of a miss in
+  // set b of the same bank, leaves set b's order alone. Pipe p works alone
+  // in bank (p + shift) % 4. Over four misses the pointer of set b passes
+  // every way, so it meets the pinned way once.
+  task automatic place_pin_beside(int shift, int tag);
+    int all_banks [$];
+    int sets [$];
+    int set_a;
+    int set_b;
+
+    set_a = random_range(0, 63);
+    set_b = (set_a + random_range(1, 63)) % 64;
+    all_banks = '{0, 1, 2, 3};
+    sets      = '{set_b, set_b, set_b, set_b};
+    for (int p = 0; p < 4; p++)
+      send(p, place_quad((p + shift) % 4, set_a, tag));
+    wait_idle();
+    for (int k = 1; k < 5; k++) begin
+      for (int p = 0; p < 4; p++)
+        send(p, place_quad((p + shift) % 4, set_b, tag + k));
+      wait_idle();
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send(p, place_quad((p + shift) % 4, set_a, tag));
+        send(p, place_quad((p + shift) % 4, set_b, tag + 5 + i));
+      end
+      wait_idle();
+      place_check(all_banks, sets, '{tag + i + 2, tag + i + 3, tag + i + 4, tag + i + 5}, 0,
+                  "set held beside a pin in another set");
+    end
+  endtask
+
+  // A pin holds while its quad waits and other sets of the bank are used.
+  // In banks half and half + 2 the oldest quad of pipe (bank + shift) % 4
+  // hits line 0 of set s, the oldest, and waits on a held line in the next
+  // bank. The other two pipes alternate a hit in set z with a new line of
+  // set s: lines 4 to 7 go round the pinned way, so line 7 replaces line 4.
+  task automatic place_pin_held(int half, int shift, int tag);
+    int          banks [$];
+    int          sets [$];
+    int          holder [2];
+    int          spare [$];
+    logic [3:0]  spare_mask;
+    int          set_s;
+    int          set_z;
+    int          pinned_reads [2];
+    int          waited;
+    bit          missing;
+    logic [31:0] line;
+
+    banks = '{half, half + 2};
+    set_s = random_range(0, 63);
+    set_z = (set_s + random_range(1, 63)) % 64;
+    sets  = '{set_s, set_s};
+    spare_mask = 4'b1111;
+    foreach (banks[i]) begin
+      holder[i] = (banks[i] + shift) % 4;
+      spare_mask[holder[i]] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++)
+      if (spare_mask[p])
+        spare.push_back(p);
+
+    for (int k = 0; k < 4; k++) begin
+      foreach (banks[i])
+        send(spare[i], place_quad(banks[i], set_s, tag + k));
+      wait_idle();
+    end
+    foreach (banks[i])
+      send(spare[i], place_quad(banks[i], set_z, tag + 8));
+    wait_idle();
+
+    foreach (banks[i])
+      u_l2.held_lines[place_line(banks[i] ^ 1, set_s, tag)] = 1'b1;
+    foreach (banks[i])
+      send(holder[i], place_pair(banks[i], set_s, tag));
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      missing = 0;
+      foreach (banks[i])
+        if (u_l2.reads_of(place_line(banks[i] ^ 1, set_s, tag)) == 0)
+          missing = 1;
+    end while (missing && waited < 2000);
+    assert (!missing)
+      else fail("the held line of a waiting quad was not fetched");
+    cycles(10);
+    foreach (banks[i])
+      pinned_reads[i] = u_l2.reads_of(place_line(banks[i], set_s, tag));
+
+    for (int k = 4; k < 8; k++) begin
+      foreach (banks[i])
+        send(spare[0], place_quad(banks[i], set_z, tag + 8));
+      wait_pipes(spare_mask);
+      foreach (banks[i])
+        send(spare[1], place_quad(banks[i], set_s, tag + k));
+      wait_pipes(spare_mask);
+    end
+    u_l2.held_lines.delete();
+    wait_idle();
+
+    foreach (banks[i]) begin
+      line = place_line(banks[i], set_s, tag);
+      assert (u_l2.reads_of(line) == pinned_reads[i])
+        else fail($sformatf("bank %0d set %0d: line %h read again while pinned by pipe %0d",
+                            banks[i], set_s, line, holder[i]));
+    end
+    place_check(banks, sets, '{tag, tag + 5, tag + 6, tag + 7}, 0,
+                "set held around a pinned way");
+  endtask
+
+  // A pin ends when its quad returns: another pipe reads the oldest line
+  // of set c, and the next new line still replaces it
+  task automatic place_pin_release(int tag);
+    int all_banks [$];
+    int sets [$];
+    int set_c;
+    int one [$];
+
+    set_c = random_range(0, 63);
+    all_banks = '{0, 1, 2, 3};
+    sets      = '{set_c, set_c, set_c, set_c};
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 4; p++)
+        send(p, place_quad(p, set_c, tag + k));
+      wait_idle();
+    end
+    for (int p = 0; p < 4; p++)
+      send((p + 1) % 4, place_quad(p, set_c, tag));
+    wait_idle();
+    for (int p = 0; p < 4; p++)
+      send(p, place_quad(p, set_c, tag + 4));
+    wait_idle();
+    place_check(all_banks, sets, '{tag + 1, tag + 2, tag + 3, tag + 4}, 0,
+                "set held after a pin was released");
+    one = '{tag};
+    place_check(all_banks, sets, one, 1, "line replaced after its pin was released");
+  endtask
+
+  task automatic test_placement();
+    int sets [$];
+    int tag;
+
+    u_l2.latency_min  = 4;
+    u_l2.latency_max  = 12;
+    u_l2.ar_ready_pct = 80;
+    u_l2.r_idle_pct   = 10;
+    u_l2.stray_pct    = 0;
+    for (int p = 0; p < 4; p++)
+      gap_pct[p] = 0;
+
+    // Every set of every bank, three sets at a time
+    for (int first = 0; first < 64; first += 3) begin
+      sets.delete();
+      for (int s = first; s < first + 3 && s < 64; s++)
+        sets.push_back(s);
+      place_round(sets);
+    end
+    $display("placement: %0d of 256 lines held pending behind a waiting quad", place_pending);
+
+    // Pins, with every pipe in every bank
+    tag = PLACE_TAG + 16;
+    for (int shift = 0; shift < 4; shift++) begin
+      place_pin_beside(shift, tag);
+      tag += 16;
+    end
+    for (int shift = 0; shift < 4; shift++)
+      for (int half = 0; half < 2; half++) begin
+        place_pin_held(half, shift, tag);
+        tag += 16;
+      end
+    place_pin_release(tag);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Misses, replays, full miss queues after an invalidate, pin pressure
   // --------------------------------------------------------------------------
 
@@ -801,6 +1161,8 @@ module tc_tb;
         send(p, make_quad(3'(random_range(0, 1)), tx, ty, 2, 2));
       end
     wait_idle();
+
+    test_placement();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1166,6 +1528,27 @@ module tc_tb;
     odd_mark   = u_ref.odd_quads;
     error_mark = u_l2.error_beats;
     change_l2(32'h5, 32'h99, 32'd0);
+
+    // Test mode with shift off bypasses the reset synchronizers: the
+    // register side answers as usual, and a register reset acts and ends
+    // at the pin
+    wait_idle();
+    test_mode = 1'b1;
+    cfg_cycles(2);
+    reg_check(REG_ID, ID_VALUE, "ID in test mode");
+    set_base(4, 32'h1357_9BC0);
+    reg_check(REG_BASE0 + 8'd16, 32'h1357_9BC0, "BASE4 written in test mode");
+    at_cfg_phase(random_phase());
+    cfg_rst_n = 1'b0;
+    cfg_cycles(2);
+    at_cfg_phase(random_phase());
+    cfg_rst_n = 1'b1;
+    reg_check(REG_ID, ID_VALUE, "ID in the first cycle after a register reset in test mode",
+              32'hFFFF_FFFF, 1'b1);
+    reg_check(REG_BASE0 + 8'd16, 32'h0, "BASE4 after a register reset in test mode");
+    test_mode = 1'b0;
+    status_clear();
+    program_bases();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1174,30 +1557,60 @@ module tc_tb;
 
   task automatic test_stamp();
     logic [31:0] line;
+    int          base;
+    int          gap;
+    int          mark;
+    int          waited;
+    int          blocked;
+    int          streamer;
 
     for (int p = 1; p < 4; p++)
       for (int n = 0; n < 16; n++)
         send(p, make_quad(3'd0, 10'(4 * p + n % 4), 10'(n / 4), 1, 1));
     wait_idle();
 
-    // Pipe 0's head waits for one slow line while the others stream hits
-    line = line_address(u_ref.shadow[0], 10'd500, 10'd500);
-    u_l2.stall_address = line;
-    u_l2.stall_cycles  = 1500;
-    send(0, make_quad(3'd0, 10'd500, 10'd500, 1, 1));
-    for (int n = 0; n < 300; n++)
-      send(0, make_quad(3'd0, 10'(4 + n % 12), 10'(random_range(0, 3)), 1, 1));
-    for (int n = 0; n < 1200; n++)
-      for (int p = 1; p < 4; p++)
-        send(p, make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1));
-    wait_idle(20000);
-    u_l2.stall_cycles = 0;
-    $display("stamp lead reached %0d, ready held low for the window %0d cycles",
-             u_ref.max_lead, u_ref.stamp_stall_cycles);
-    assert (u_ref.max_lead >= 480)
-      else fail($sformatf("stamp lead reached only %0d", u_ref.max_lead));
-    assert (u_ref.stamp_stall_cycles > 100)
-      else fail("ready never fell for the stamp window");
+    // Each pipe in turn waits on one slow line while the others stream hits.
+    // Turns start 896 stamps apart, so a pipe's two turns start 512 apart
+    // (modulo 1024) and its stamps lie once in each half of the range, and
+    // some turns cross the wrap of the counter.
+    base = u_ref.accept_index;
+    for (int turn = 0; turn < 8; turn++) begin
+      blocked  = turn % 4;
+      streamer = (blocked + 1) % 4;
+      gap = ((base + 896 * turn - u_ref.accept_index) % 1024 + 1024) % 1024;
+      $display("stamp turn %0d: %0d stamps of padding", turn, gap);
+      for (int n = 0; n < gap; n++)
+        send(streamer, make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1));
+      wait_idle();
+
+      line = line_address(u_ref.shadow[0], 10'(500 + turn), 10'd500);
+      u_l2.held_lines[line] = 1'b1;
+      u_ref.max_lead = 0;
+      mark = u_ref.stamp_stall_cycles;
+      send(blocked, make_quad(3'd0, 10'(500 + turn), 10'd500, 1, 1));
+      for (int n = 0; n < 100; n++)
+        send(blocked, make_quad(3'd0, 10'(4 + n % 12), 10'(random_range(0, 3)), 1, 1));
+      for (int p = 0; p < 4; p++)
+        if (p != blocked)
+          for (int n = 0; n < 450; n++)
+            send(p, make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1));
+
+      // The slow line is answered once ready has been held low for the window
+      waited = 0;
+      while (u_ref.stamp_stall_cycles - mark < 150 && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      u_l2.held_lines.delete();
+      wait_idle(20000);
+      $display("stamp turn %0d: pipe %0d waited from stamp %0d, lead reached %0d, ready held low %0d cycles",
+               turn, blocked, (base + 896 * turn) % 1024, u_ref.max_lead,
+               u_ref.stamp_stall_cycles - mark);
+      assert (u_ref.max_lead >= 480)
+        else fail($sformatf("stamp turn %0d: lead reached only %0d", turn, u_ref.max_lead));
+      assert (u_ref.stamp_stall_cycles - mark >= 150)
+        else fail($sformatf("stamp turn %0d: ready never fell for the stamp window", turn));
+    end
   endtask
 
   // --------------------------------------------------------------------------

@@ -164,6 +164,20 @@ package tc_tb_pkg;
     return m;
   endfunction
 
+  function automatic logic [9:0] morton_x(logic [19:0] m);
+    logic [9:0] tx;
+    for (int k = 0; k < 10; k++)
+      tx[k] = m[2*k];
+    return tx;
+  endfunction
+
+  function automatic logic [9:0] morton_y(logic [19:0] m);
+    logic [9:0] ty;
+    for (int k = 0; k < 10; k++)
+      ty[k] = m[2*k + 1];
+    return ty;
+  endfunction
+
   function automatic logic [31:0] line_address(logic [31:0] base, logic [9:0] tx, logic [9:0] ty);
     return base + {7'd0, morton(tx, ty), 5'd0};
   endfunction
