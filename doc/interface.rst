@@ -234,8 +234,10 @@ block, where each quad returns before the next is sent, a set therefore
 replaces its lines in the order in which they were fetched, and the fifth
 distinct line of a set evicts the first.
 
-The oldest quad of a pipe pins each line that it has looked up, from that
-lookup until the quad returns. Once a lookup of the oldest quad of a pipe has
+The oldest quad of a pipe pins each line that it looks up while it is the
+oldest, from that lookup until the quad returns. A lookup sent before the
+quad became the oldest pins nothing, and the line is pinned when the quad
+replays. Once a lookup of the oldest quad of a pipe has
 found no way that it may allocate in a bank (every way of its set that no
 other pipe's oldest quad pins is waiting for a fill, or eight reads of the
 bank are outstanding), no line of that bank is fetched for a quad that is not

@@ -306,10 +306,13 @@ The head flag is set on a lookup whose quad is the head when it is issued.
 ----------
 
 When the head has parked, the home waits until every issued lookup has
-returned. If every missing line of the head returned PENDING, the home then
-waits for the fill notices of those entries. A notice that arrives in the same
-cycle as the response, or after it, counts. If any line returned NOFILL the
-home does not wait. It then replays from the head, in window order, with
+returned. It then waits only for the fill notices of the PENDING responses
+that the quad received as head. A notice that arrives in the same cycle as
+the response, or after it, counts. A NOFILL received as head makes it replay
+at once, and a missing line that was looked up before the quad became head
+does not hold the replay. Waiting for a notice of a response received before
+the quad became head can deadlock, because that notice may already have
+passed (protocol models, message model). It then replays from the head, in window order, with
 the head flag on the head's lookups. Younger quads replay behind the head as
 ordinary lookups. New quads are appended at the end of the window and are
 issued when the replay reaches them.
@@ -346,7 +349,8 @@ A granted lookup is never stalled. It passes these stages, one cycle each.
    Stage    Step
    =======  ===================================================================
    B0       Input register; drives the tag SRAM's address
-   B1       Tag SRAM read
+   B1       Tag SRAM read; valid bits, victim pointer, the homes that pin the
+            set and the miss entry compare read from flip-flops into B2
    B2       Tags captured at the SRAM pins; compare with the valid, pending and
             pin state and the allocations in flight; decide HIT, PENDING,
             NOFILL, allocation and pin; drive the data SRAMs' address

@@ -6,25 +6,25 @@
 -- Sizes
 -- ============================================================================
 
--- One set of two ways shared by three lines, two homes and two miss entries.
+-- One set of two ways for three lines, one home and two miss entries.
 -- Every register of the bank that the set touches is here, named as in the
 -- RTL. The set index compares of the RTL are always equal at this size.
 const
-  HOMES      : 1;
-  WAYS       : 2;
-  ENTRIES    : 2;
+  HOMES       : 1;
+  WAYS        : 2;
+  ENTRIES     : 2;
   BEAT_LIMIT  : 4;   -- cycles a fill beat may wait for an empty B2
   TAG_LIMIT   : 4;   -- cycles a tag write may wait for an empty B0
   OFFER_LIMIT : 4;   -- cycles a written tag's miss may wait to be shown
 
 type
-  home_t   : scalarset(HOMES);
-  line_t   : scalarset(3);
-  way_t    : 0..WAYS-1;
-  entry_t  : 0..ENTRIES-1;
-  pointer_t : 0..2*ENTRIES-1;     -- ENTRY_BITS+1 bits
-  half_t   : 0..1;                -- fill beat 0 (rows 0, 1) or 1 (rows 2, 3)
-  wait_t   : 0..8;
+  home_t    : scalarset(HOMES);
+  line_t    : scalarset(3);
+  way_t     : 0..WAYS-1;
+  entry_t   : 0..ENTRIES-1;
+  pointer_t : 0..2*ENTRIES-1;    -- ENTRY_BITS+1 bits
+  half_t    : 0..1;              -- fill beat 0 (rows 0, 1) or 1 (rows 2, 3)
+  wait_t    : 0..8;
 
   status_t : enum { HIT, PENDING, NOFILL };
 
@@ -121,7 +121,7 @@ var
   offer_wait       : wait_t;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 procedure clear_lookup(var l : lookup_t);
@@ -393,7 +393,8 @@ begin
   end;
 
   if line_filled then
-    assert tag_mem[filled_way] = entry[beat.entry].line "line made valid under an old tag";
+    assert !isundefined(tag_mem[filled_way]) &
+           tag_mem[filled_way] = entry[beat.entry].line "line made valid under an old tag";
   end;
 
   -- --------------------------------------------------------------------------
@@ -463,15 +464,13 @@ begin
     tag_mem[entry[tag_entry].way] := entry[tag_entry].line;
   end;
 
-  -- Line state
-  for i : way_t do
-    line_valid[i] := next_valid[i];
-  end;
-  victim_pointer := next_pointer;
+  -- Line state, and its read for the next B2
   for i : way_t do
     lookup_valid[i] := next_valid[i];
+    line_valid[i] := next_valid[i];
   end;
   lookup_pointer := next_pointer;
+  victim_pointer := next_pointer;
   for e : entry_t do
     line_match[e] := next_line_match[e];
     set_match[e] := next_set_match[e];
@@ -609,8 +608,6 @@ end;
 -- State kept small
 -- ============================================================================
 
--- Values that no later cycle reads are cleared, so that equal machines give
--- equal states
 -- The tag of a busy entry is in the tag SRAM once the tag pointer has
 -- passed it
 function tag_written(e : entry_t): boolean;
@@ -626,20 +623,23 @@ begin
   return true;
 end;
 
--- Order slots from the offer pointer up to the allocation pointer are read
-function order_used(k : entry_t): boolean;
+-- Order slots from the offer or tag pointer up to the allocation pointer
+-- are read
+function order_used(k : entry_t; from : pointer_t): boolean;
 begin
   for j := 0 to 2 * ENTRIES - 1 do
-    if wrap(offer_pointer + j) = allocate_pointer then
+    if wrap(from + j) = allocate_pointer then
       return false;
     end;
-    if wrap(offer_pointer + j) % ENTRIES = k then
+    if wrap(from + j) % ENTRIES = k then
       return true;
     end;
   end;
   return false;
 end;
 
+-- Values that no later cycle reads are cleared, so that equal machines give
+-- equal states
 procedure tidy();
 var
   needed : boolean;
@@ -651,7 +651,7 @@ begin
     allocate_pointer := wrap(allocate_pointer + ENTRIES);
   end;
   for k : entry_t do
-    if !order_used(k) then
+    if !order_used(k, offer_pointer) & !order_used(k, tag_pointer) then
       undefine order[k];
     end;
   end;

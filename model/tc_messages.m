@@ -17,7 +17,7 @@ const
   -- proposed. This deadlocks, and is checked with the constant set to true.
   PIN_ALL  : false;
 
--- Bank 0's set is shared by three lines, so it evicts. Bank 1 holds one
+-- Three lines compete for bank 0's set, so it evicts. Bank 1 holds one
 -- line, which gives quads a second line in another bank.
 type
   home_t    : scalarset(2);
@@ -203,7 +203,7 @@ end;
 -- Request network
 -- ============================================================================
 
-function can_send(h : home_t; b : bank_t): boolean;
+function room(h : home_t): boolean;
 begin
   return home[h].queued < INFLIGHT;
 end;
@@ -213,7 +213,7 @@ var
   s : slot_t;
   b : bank_t;
 begin
-  return !head_parked(h) & first_todo(h, s, b) & can_send(h, b);
+  return !head_parked(h) & first_todo(h, s, b) & room(h);
 end;
 
 function next_bank(h : home_t): bank_t;
@@ -233,7 +233,7 @@ var
   t : slot_t;
   c : bank_t;
 begin
-  return first_todo(h, s, b) & next_todo(h, s, b, t, c) & can_send(h, c);
+  return first_todo(h, s, b) & next_todo(h, s, b, t, c) & room(h);
 end;
 
 -- ============================================================================
@@ -571,11 +571,11 @@ ruleset h : home_t do
 
 end;
 
--- Two homes present lookups to one bank in the same cycle, and the older one
--- is granted. The younger home learns of its loss a cycle late, when its
--- next lookup is already out. That one is granted once as a void copy (when
--- void is set) and its response is dropped, and the lost lookup and the next
--- go again in order.
+-- Two homes present lookups to one bank in the same cycle and g is granted.
+-- Either home may win, which includes oldest first. Home h learns of its
+-- loss a cycle late, when its next lookup is already out. That one is granted
+-- once as a void copy (when void is set) and its response is dropped, and the
+-- lost lookup and the next go again in order.
 ruleset h : home_t; g : home_t; void : boolean do
 
   rule "collide"
