@@ -117,63 +117,63 @@ are synchronous to ``clk``.
 
 .. table:: Table 3. ``tc_slice`` ports
 
-   ================================  ====  ================================================
-   Port                              Dir   Message
-   ================================  ====  ================================================
-   ``clk``, ``rst_n``                in    Core clock; reset from the hub's synchronizer
-   ``scan_en``, ``test_mode``        in    Test controls
-   ``scan_in[3:0]``                  in    Chain inputs
-   ``scan_out[3:0]``                 out   Chain outputs
-   ``quad_valid``                    in    Quad
+   ========================================  ====  ================================================
+   Port                                      Dir   Message
+   ========================================  ====  ================================================
+   ``clk``, ``rst_n``                        in    Core clock and the hub's synchronized core reset
+   ``scan_en``, ``test_mode``                in    Test controls
+   ``scan_in[3:0]``                          in    Chain inputs
+   ``scan_out[3:0]``                         out   Chain outputs
+   ``quad_valid``                            in    Quad
    ``quad_u[47:0]``, ``quad_v[47:0]``
    ``quad_slot[2:0]``
    ``quad_stamp[9:0]``
-   ``quad_ready``                    out   Home ready
-   ``result_valid``                  out   Result
+   ``quad_ready``                            out   Home ready
+   ``result_valid``                          out   Result
    ``result_texel[255:0]``
-   ``head_valid``                    out   Head
+   ``head_valid``                            out   Head
    ``head_stamp[9:0]``
-   ``lookup_valid``                  out   Lookup
+   ``lookup_valid``                          out   Lookup
    ``lookup_bank[1:0]``
    ``lookup_line[20:0]``
    ``lookup_stamp[9:0]``
    ``lookup_head``
    ``lookup_pos[P-1:0]``
-   ``lookup_grant``                  in    Grant
-   ``release_head``                  out   Release
-   ``resp_valid``                    in    Response
+   ``lookup_grant``                          in    Grant
+   ``release_head``                          out   Release
+   ``resp_valid``                            in    Response
    ``resp_status[1:0]``
    ``resp_entry[2:0]``
    ``resp_texel[16L-1:0]``
-   ``notice_valid[3:0]``             in    Fill notices, bank b in bit b
-   ``notice_entry[11:0]``                  bank b in bits 3b+2:3b
-   ``bank_valid``                    in    Bank lookup
+   ``notice_valid[3:0]``                     in    Fill notices, bank b in bit b
+   ``notice_entry[11:0]``                          nk b in bits 3b+2:3b
+   ``bank_valid``                            in    Bank lookup
    ``bank_line[20:0]``
    ``bank_head``
    ``bank_home[1:0]``
    ``bank_pos[P-1:0]``
-   ``bank_hold``                     out   Hold
-   ``bank_release[3:0]``             in    Releases, home p in bit p
-   ``bank_resp_valid``               out   Bank response
+   ``bank_hold``                             out   Hold
+   ``bank_release[3:0]``                     in    Releases, home p in bit p
+   ``bank_resp_valid``                       out   Bank response
    ``bank_resp_home[1:0]``
    ``bank_resp_status[1:0]``
    ``bank_resp_entry[2:0]``
    ``bank_resp_texel[16L-1:0]``
-   ``bank_notice_valid``             out   Fill notice
+   ``bank_notice_valid``                     out   Fill notice
    ``bank_notice_entry[2:0]``
-   ``miss_valid``                    out   Miss
+   ``miss_valid``                            out   Miss
    ``miss_line[20:0]``
    ``miss_entry[2:0]``
-   ``miss_ack``                      in    Miss taken
-   ``fill_valid``                    in    Fill beat
+   ``miss_ack``                              in    Miss taken
+   ``fill_valid``                            in    Fill beat
    ``fill_entry[2:0]``
    ``fill_beat``
    ``fill_data[127:0]``
-   ``fill_ready``                    out   Fill ready
-   ``flush``                         in    Flush
-   ``idle``                          out   Idle
-   ``rule``                          out   Rule
-   ================================  ====  ================================================
+   ``fill_ready``                            out   Fill ready
+   ``flush``                                 in    Flush
+   ``idle``                                  out   Idle
+   ``rule``                                  out   Rule
+   ========================================  ====  ================================================
 
 Every output is driven by a register, and every input is captured by a
 register.

@@ -2,9 +2,9 @@
 .. first_synthesis.rst : cell counts of the first synthesis and lane choice
 .. ============================================================================
 
-=====================================
+======================================
 mooreite-tc: First synthesis and lanes
-=====================================
+======================================
 
 1 Cell counts
 =============

@@ -2,9 +2,9 @@
 .. slice_floorplan.rst : slice floorplan runs 1 and 2
 .. ============================================================================
 
-=======================================
+==========================================
 mooreite-tc: Slice floorplan, runs 1 and 2
-=======================================
+==========================================
 
 1 Run 1
 =======

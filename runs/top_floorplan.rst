@@ -2,9 +2,9 @@
 .. top_floorplan.rst : top floorplan runs 3 and 4
 .. ============================================================================
 
-=====================================
+========================================
 mooreite-tc: Top floorplan, runs 3 and 4
-=====================================
+========================================
 
 1 Outline
 =========
