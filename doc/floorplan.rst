@@ -341,6 +341,11 @@ since the L's shape fixes its size. The 7 mm\ :sup:`2` target stays. The
 outline that the first synthesis's cell area gives will join it as a goal at
 RTL freeze, and the miss stands open as R16 of the Design Review.
 
+The first floorplans came out smaller than these estimates, because the slice
+needs far fewer cells than estimated (13,467 at first synthesis). The slice
+is 1,236.48 by 907.20 um, k is 1,267.2 um and the L is 8.03 mm\ :sup:`2`,
+still over the target (run records, Top floorplan, runs 3 and 4).
+
 6 Clocks
 ========
 
