@@ -184,7 +184,11 @@ register.
 - Quad and home ready. The hub's port stage offers a quad on ``quad_*``
   from a register. The quad moves at an edge at which ``quad_valid`` and
   ``quad_ready`` are both high. ``quad_ready`` is a register, and the home
-  holds a two-entry skid buffer behind it.
+  holds two entries behind it: an input register, which takes ``quad_*``
+  with no logic in front whenever ``quad_ready`` is high, and one stored
+  entry for the older quad. ``quad_ready`` is computed as if every edge at
+  which it was high took a quad. It stays high only if the stored entry is
+  empty after the edge, and it rises again unless both entries are held.
 - Lookup and grant. The hub's request network takes the four homes'
   ``lookup_*`` registers, picks at most one per bank in the same cycle and
   drives the winner onto that bank's ``bank_*`` inputs and ``lookup_grant``
@@ -228,7 +232,10 @@ them.
   been high for four cycles with no quad in the port stages and no read
   outstanding. A slice's ``idle`` falls within two cycles of taking a quad.
 - ``head_stamp`` may lag, but it is never newer than the stamp of the oldest
-  unretired quad of that home once that quad is in the window.
+  unretired quad of that home once that quad is in the window. A quad taken
+  into an empty home shows on ``head_valid`` one cycle after the take. The
+  stamp window stays sound, because such a quad is only a few stamps behind
+  the newest.
 - Each cycle with ``rule`` high is one event for ``STATUS.RULE``.
 - An R beat is used only if its ID has had its AR handshake and its last beat
   has not yet been taken at the port. Any other beat is dropped.
@@ -440,7 +447,10 @@ port has a register.
 -------------------
 
 For each bank, the oldest of the lookups that name it is granted, by stamp
-compared modulo 1024, with ties broken by the lower home number. No lookup is
+compared modulo 1024, with ties broken by the lower home number. Stamp j is
+older than stamp i when (i - j) mod 1024 lies in 1 to 511. The network builds
+this from the top bits and a four-level compare of the low nine bits, with no
+carry chain. No lookup is
 granted to a bank whose ``bank_hold`` is high.
 
 6.3 Stamps

@@ -96,7 +96,6 @@ module tc_home
   logic                  skid_valid;
   logic [QUAD_BITS-1:0]  skid_data;
   logic                  skid_pop;
-  logic                  skid_push;
   logic                  skid_kept_valid;
   logic [STAMP_BITS-1:0] skid_kept_stamp;
 
@@ -112,7 +111,6 @@ module tc_home
     .head_valid (skid_valid),
     .head_data  (skid_data),
     .pop        (skid_pop),
-    .push       (skid_push),
     .kept_valid (skid_kept_valid),
     .kept_stamp (skid_kept_stamp)
   );
@@ -599,10 +597,10 @@ module tc_home
     end
   end
 
-  // A quad arriving at an empty home is its head. The arrival comes late
-  // from the hub and only selects the final value.
+  // A quad taken into an empty home is counted from the cycle after it
+  // arrives, since quad_valid only reaches a register. head_valid can then
+  // stay low for one cycle while the hub no longer holds that quad.
   logic                  head_kept_valid;
-  logic                  head_from_arrival;
   logic [STAMP_BITS-1:0] head_kept_stamp;
 
   always_comb begin
@@ -616,16 +614,12 @@ module tc_home
     end
   end
 
-  assign head_kept_valid   = ~window_empty_next | skid_kept_valid;
-  assign head_from_arrival = window_empty_next & ~skid_kept_valid;
+  assign head_kept_valid = ~window_empty_next | skid_kept_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_stamp <= '0;
-    end else if (skid_push & head_from_arrival) begin
-      head_valid <= 1'b1;
-      head_stamp <= quad_stamp;
     end else begin
       head_valid <= head_kept_valid;
       head_stamp <= head_kept_stamp;

@@ -21,75 +21,95 @@ module tc_home_skid
   output logic [WIDTH-1:0]      head_data,
   input  logic                  pop,
 
-  // A quad arrives at this edge
-  output logic                  push,
-
-  // Entries kept at this edge, and their oldest stamp when nothing is popped
+  // Entries kept at this edge, not counting a quad taken at it
   output logic                  kept_valid,
   output logic [STAMP_BITS-1:0] kept_stamp
 );
 
-  logic [1:0]       count;
-  logic [1:0]       count_kept;
-  logic             load_first;
-  logic             load_second;
-  logic             shift;
-  logic             first_clk;
-  logic             second_clk;
-  logic [WIDTH-1:0] first_data;
-  logic [WIDTH-1:0] second_data;
+  // The entry register captures the hub's payload in every cycle in which
+  // quad_ready is high, and quad_valid is only registered. A quad taken at
+  // an edge is therefore known from the next cycle on, and quad_ready is
+  // computed as if every edge with quad_ready high took a quad.
 
-  assign push = quad_valid & quad_ready;
+  logic             entry_open;
+  logic             entry_arrival;
+  logic             entry_hold;
+  logic             entry_valid;
+  logic             entry_clk;
+  logic [WIDTH-1:0] entry_data;
 
-  // Occupancy
-  // quad_valid arrives late from the hub, so it only selects between
-  // results formed from this home's own registers.
-  assign count_kept = count - {1'b0, pop};
+  logic             stored_valid;
+  logic             stored_clk;
+  logic [WIDTH-1:0] stored_data;
+
+  logic             stored_keep;
+  logic             entry_left;
+  logic             move;
+  logic             stored_next;
+  logic             hold_next;
+
+  // Entry state
+  assign entry_valid = entry_open ? entry_arrival : entry_hold;
+
+  // Occupancy after this edge, quads taken at it aside
+  // The stored entry is the older one. An entry quad that is not popped
+  // moves into it, or stays put while the stored quad is kept.
+  assign stored_keep = stored_valid & ~pop;
+  assign entry_left  = entry_valid & ~(pop & ~stored_valid);
+  assign move        = entry_left & ~stored_keep;
+  assign stored_next = stored_keep | entry_left;
+  assign hold_next   = stored_keep & entry_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count      <= 2'd0;
-      quad_ready <= 1'b0;
-    end else if (push) begin
-      count      <= count_kept + 2'd1;
-      quad_ready <= (count_kept != 2'd1);
+      entry_open    <= 1'b0;
+      entry_arrival <= 1'b0;
+      entry_hold    <= 1'b0;
+      stored_valid  <= 1'b0;
+      quad_ready    <= 1'b0;
     end else begin
-      count      <= count_kept;
-      quad_ready <= (count_kept != 2'd2);
+      entry_open    <= quad_ready;
+      entry_arrival <= quad_valid;
+      entry_hold    <= hold_next;
+      stored_valid  <= stored_next;
+      if (quad_ready) begin
+        quad_ready <= ~stored_next;
+      end else begin
+        quad_ready <= ~hold_next;
+      end
     end
   end
 
   // Entry loads
-  assign shift       = pop & (count == 2'd2);
-  assign load_first  = shift | (push & ((count == 2'd0) | ((count == 2'd1) & pop)));
-  assign load_second = push & ~load_first;
-
-  tc_clock_gate u_first_gate (
+  tc_clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    (load_first),
+    .enable    (quad_ready),
     .scan_en   (scan_en),
-    .gated_clk (first_clk)
+    .gated_clk (entry_clk)
   );
 
-  tc_clock_gate u_second_gate (
+  tc_clock_gate u_stored_gate (
     .clk       (clk),
-    .enable    (load_second),
+    .enable    (move),
     .scan_en   (scan_en),
-    .gated_clk (second_clk)
+    .gated_clk (stored_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    first_data <= shift ? second_data : quad_data;
+  always_ff @(posedge entry_clk) begin
+    entry_data <= quad_data;
   end
 
-  always_ff @(posedge second_clk) begin
-    second_data <= quad_data;
+  always_ff @(posedge stored_clk) begin
+    stored_data <= entry_data;
   end
 
-  assign head_valid = (count != 2'd0);
-  assign head_data  = first_data;
+  assign head_valid = stored_valid | entry_valid;
+  assign head_data  = stored_valid ? stored_data : entry_data;
 
-  assign kept_valid = (count_kept != 2'd0);
-  assign kept_stamp = first_data[WIDTH-1 -: STAMP_BITS];
+  assign kept_valid = stored_next;
+  assign kept_stamp = head_data[WIDTH-1 -: STAMP_BITS];
+
+  // An entry quad is never held while the entry register loads
+  assert property (@(posedge clk) disable iff (!rst_n) !(quad_ready && hold_next));
 
 endmodule

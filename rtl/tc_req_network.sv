@@ -29,15 +29,40 @@ module tc_req_network
 
   // Age order of every pair of homes
   // Home j is older than home i when stamp_i - stamp_j, modulo 1024, lies in
-  // 1 to 511. Equal stamps go to the lower home.
+  // 1 to 511. With equal top bits that holds when the low bits of stamp_i are
+  // greater, and with different top bits when they are less. Both low
+  // compares come from a tree that joins pairs of bit groups at each level,
+  // so the path has no carry chain. Equal stamps go to the lower home.
+  localparam int LOW_BITS = STAMP_BITS - 1;
+
   always_comb begin
-    logic [STAMP_BITS-1:0] difference;
-    logic                  j_older;
+    logic [LOW_BITS:0] greater;
+    logic [LOW_BITS:0] less;
+    logic [LOW_BITS:0] greater_next;
+    logic [LOW_BITS:0] less_next;
+    logic              top_differ;
+    logic              j_older;
     wins = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        difference = lookup_stamp[i] - lookup_stamp[j];
-        j_older    = (difference != '0) & ~difference[STAMP_BITS-1];
+        greater = {1'b0, lookup_stamp[i][LOW_BITS-1:0] & ~lookup_stamp[j][LOW_BITS-1:0]};
+        less    = {1'b0, ~lookup_stamp[i][LOW_BITS-1:0] & lookup_stamp[j][LOW_BITS-1:0]};
+
+        // Group g of the next level joins groups 2g+1 (upper) and 2g. Groups
+        // past the end are zero, which reads as equal.
+        for (int groups = LOW_BITS; groups > 1; groups = (groups + 1) / 2) begin
+          greater_next = '0;
+          less_next    = '0;
+          for (int g = 0; g < (groups + 1) / 2; g++) begin
+            greater_next[g] = greater[2*g+1] | (~less[2*g+1] & greater[2*g]);
+            less_next[g]    = less[2*g+1] | (~greater[2*g+1] & less[2*g]);
+          end
+          greater = greater_next;
+          less    = less_next;
+        end
+
+        top_differ = lookup_stamp[i][STAMP_BITS-1] ^ lookup_stamp[j][STAMP_BITS-1];
+        j_older    = top_differ ? less[0] : greater[0];
         wins[i][j] = ~j_older;
         wins[j][i] = j_older;
       end
