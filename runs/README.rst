@@ -25,9 +25,13 @@ detailed routing, so no router DRC count exists yet.
    2     tc_slice     global route    -0.192      -5.37      none    18 %          none   1.236 x 0.907 mm
    3     mooreite_tc  global route    -2.449      -525.4     none    cut N 113 %   none   L 7.938 mm2
    4     mooreite_tc  global route    -1.237      -116.8     none    cut N 113 %   none   L 8.029 mm2
+   5     tc_slice     global route    -0.177      -1.83      none    18 %          none   1.236 x 0.907 mm
+   6     mooreite_tc  global route    -0.859      -24.5      none    cut N 106 %   none   L 8.029 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
-Placed slack of runs 2 and 4, after detailed placement: -0.161 ns (TNS
--2.29 ns) for the slice and +0.074 ns for the top. The records are
-``first_synthesis.rst`` (cell counts and the lane count), ``slice_floorplan.rst``
-(runs 1 and 2) and ``top_floorplan.rst`` (runs 3 and 4).
+Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
+slice and +0.074 ns for the top in runs 2 and 4, and -0.011 ns (TNS -0.03
+ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
+238da61 on a clean checkout. The records are ``first_synthesis.rst`` (cell
+counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
+``top_floorplan.rst`` (runs 3 and 4) and ``rtl_timing.rst`` (runs 5 and 6).
