@@ -35,3 +35,4 @@ ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
 238da61 on a clean checkout. The records are ``first_synthesis.rst`` (cell
 counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
 ``top_floorplan.rst`` (runs 3 and 4) and ``rtl_timing.rst`` (runs 5 and 6).
+Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.
