@@ -57,6 +57,7 @@ module tc_l2_model (
   int          max_outstanding          = '0;
   int          bank_outstanding [4]     = '{default: 0};
   int          max_bank_outstanding [4] = '{default: 0};
+  int          bank_reads [4]           = '{default: 0};
   longint      last_error_cycle         = '0;
   int          error_beats              = '0;
   int          line_reads [logic [31:0]];
@@ -183,6 +184,7 @@ module tc_l2_model (
       reads++;
       line_reads[araddr] = line_reads.exists(araddr) ? line_reads[araddr] + 1 : 1;
       outstanding++;
+      bank_reads[arid[4:3]]++;
       bank_outstanding[arid[4:3]]++;
       if (outstanding > max_outstanding)
         max_outstanding = outstanding;

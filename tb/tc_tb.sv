@@ -1077,6 +1077,72 @@ module tc_tb;
     place_check(all_banks, sets, one, 1, "line replaced after its pin was released");
   endtask
 
+  // While the oldest quad of a pipe finds no way in a bank, no line of that
+  // bank is fetched for a quad that is not the oldest of its pipe. Pipe
+  // bank sends four quads back to back, which fill the four ways of set s
+  // with lines that the L2 holds. The oldest quad of the next pipe then
+  // misses a fifth line of set s. That pipe and the two others send quads
+  // missing other sets of the bank, the other two behind oldest quads that
+  // wait on held lines in the next bank. No line of the bank may be read
+  // until the L2 answers.
+  task automatic place_refusal(int bank, int tag);
+    int holder;
+    int blocked;
+    int others [2];
+    int set_s;
+    int waited;
+    int fetched;
+    int mark;
+    int reads;
+
+    holder  = bank;
+    blocked = (bank + 1) % 4;
+    others  = '{(bank + 2) % 4, (bank + 3) % 4};
+    set_s   = random_range(0, 63);
+    wait_idle();
+
+    for (int k = 0; k < 4; k++) begin
+      u_l2.held_lines[place_line(bank, set_s, tag + k)] = 1'b1;
+      send(holder, place_quad(bank, set_s, tag + k));
+    end
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      fetched = 0;
+      for (int k = 0; k < 4; k++)
+        fetched += u_l2.reads_of(place_line(bank, set_s, tag + k));
+    end while (fetched < 4 && waited < 1000);
+    if (fetched != 4) begin
+      fail($sformatf("refusal in bank %0d: %0d of the four held lines of set %0d were fetched",
+                     bank, fetched, set_s));
+      u_l2.held_lines.delete();
+      wait_idle();
+      return;
+    end
+    cycles(20);
+
+    mark = u_l2.bank_reads[bank];
+    send(blocked, place_quad(bank, set_s, tag + 4));
+    cycles(40);
+    for (int k = 0; k < 3; k++)
+      send(blocked, place_quad(bank, (set_s + 1 + k) % 64, tag + 5 + k));
+    foreach (others[i]) begin
+      u_l2.held_lines[place_line((bank + 1) % 4, set_s, tag + 8 + i)] = 1'b1;
+      send(others[i], place_quad((bank + 1) % 4, set_s, tag + 8 + i));
+      send(others[i], place_quad(bank, (set_s + 4 + i) % 64, tag + 10 + i));
+    end
+    cycles(300);
+    reads = u_l2.bank_reads[bank] - mark;
+    u_l2.held_lines.delete();
+    wait_idle();
+    $display("refusal in bank %0d set %0d: %0d reads of the bank while the oldest quad of pipe %0d had no way",
+             bank, set_s, reads, blocked);
+    assert (reads == 0)
+      else fail($sformatf("bank %0d: %0d lines fetched for quads behind the oldest while pipe %0d's oldest quad had no way in set %0d",
+                          bank, reads, blocked, set_s));
+  endtask
+
   task automatic test_placement();
     int sets [$];
     int tag;
@@ -1110,6 +1176,12 @@ module tc_tb;
         tag += 16;
       end
     place_pin_release(tag);
+
+    // Refused oldest quads, one bank at a time
+    for (int bank = 0; bank < 4; bank++) begin
+      tag += 16;
+      place_refusal(bank, tag);
+    end
   endtask
 
   // --------------------------------------------------------------------------
