@@ -15,5 +15,16 @@ proc stage_settings {stage where} {
                 set_opt_config -area_per_period 10
             }
         }
+        cts {
+            # Without a bound the tree builder spends skew on timing, and
+            # the port registers must stay near the mean arrival.
+            lappend ::tree_args -max_skew $::tree_max_skew
+        }
+        detail_route {
+            # Each round of repair is routed and extracted again, and a
+            # round that loses is undone.
+            repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::hold_margin \
+                -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+        }
     }
 }
