@@ -85,12 +85,42 @@ judge flow_supplies_$level [expr {$open_supplies == 0}] "$open_supplies unconnec
 set reports_dir $::env(BUILD_DIR)/reports
 set last [file rootname [file tail $::env(PREVIOUS)]]
 
+# Before detailed routing the congestion report judges the wiring, after it
+# the router's own check and a count of nets without wires.
 set congestion $reports_dir/$last.congestion.rpt
-if {[file exists $congestion]} {
+set drc_file   $reports_dir/$last.drc.txt
+if {$last eq "global_route"} {
+    if {![file exists $congestion]} {
+        puts "FLOW FAIL  no congestion report $congestion"
+        exit 1
+    }
     set file [open $congestion]
     set overflow [regexp -all {violation type} [read $file]]
     close $file
     judge flow_overflow_$level [expr {$overflow == 0}] "$overflow global routing congestion areas"
+} else {
+    if {![file exists $drc_file]} {
+        puts "FLOW FAIL  no router check $drc_file"
+        exit 1
+    }
+    set file [open $drc_file]
+    set text [read $file]
+    close $file
+    if {![regexp {router_violations\s+(\d+)} $text -> markers]} {
+        puts "FLOW FAIL  no router violation count in $drc_file"
+        exit 1
+    }
+    judge flow_drc_$level [expr {$markers == 0}] "$markers router violations"
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    judge flow_unrouted_$level [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 }
 
 set summary_file $reports_dir/$last.summary

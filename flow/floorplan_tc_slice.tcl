@@ -65,17 +65,18 @@ foreach inst [$block getInsts] {
 }
 
 # South to north, SRAMs whose pin edges face one band share its logic: the
-# tag SRAM faces the band along the hub edge, where lookups arrive, data
-# rows 0 and 1 face the next band, as one fill beat writes both, rows 2 and
-# 3 the third, and the two window SRAMs, written and read together, the
-# last. The data rows sit next to the hub edge for the read path.
+# tag SRAM faces the band along the hub edge, where lookups arrive, and the
+# two window SRAMs, written and read together, the last band. Data rows 0
+# and 2 face the second band and rows 1 and 3 the third, because each such
+# pair takes the same half of a fill beat, so one wire of write data serves
+# both SRAMs of a band.
 set stack [list \
     band                     -     \
     [lindex $tag_srams 0]    R0    \
     [lindex $data_srams 0]   MX    \
     band                     -     \
-    [lindex $data_srams 1]   R0    \
-    [lindex $data_srams 2]   MX    \
+    [lindex $data_srams 2]   R0    \
+    [lindex $data_srams 1]   MX    \
     band                     -     \
     [lindex $data_srams 3]   R0    \
     [lindex $window_srams 0] MX    \
@@ -104,21 +105,21 @@ set stack_least [expr {$sram_heights + $bands * $band_least + $sram_halo}]
 
 # Keep-out of the SRAM column: the SRAMs, their halo towards the logic
 # column and round the bands, and the gaps between back-to-back pairs. The
-# bands count as logic area. The wiring channel west of the stack comes on
+# bands count as logic area. The wiring channel east of the stack comes on
 # top, over the whole height.
-set stack_width  [expr {$west_channel + $sram_width + $sram_halo}]
+set stack_width  [expr {$sram_width + $sram_halo + $sram_channel}]
 set keepout_area [expr {($sram_width + $sram_halo) * ($sram_heights + $sram_halo)
                         + $bands * 2 * $sram_halo * $sram_width}]
 set fixed_area   [expr {$keepout_area + $cell_area / $utilization}]
 
 # The slice's width and height follow the L: the top needs a slice width
 # plus half a channel to equal its height plus the strip under the notch.
-set width_over_height [expr {$strip_notch + 2 * $core_margin - $channel / 2.0 - $west_channel}]
+set width_over_height [expr {$strip_notch + 2 * $core_margin - $channel / 2.0 - $sram_channel}]
 set core_height [expr {(-$width_over_height
                         + sqrt($width_over_height ** 2 + 4 * $fixed_area)) / 2.0}]
 set core_height [expr {max($core_height, $stack_least)}]
-set core_width  [expr {max($fixed_area / $core_height + $west_channel, $stack_width + $logic_least)}]
-set keepout_area [expr {$keepout_area + $west_channel * $core_height}]
+set core_width  [expr {max($fixed_area / $core_height + $sram_channel, $stack_width + $logic_least)}]
+set keepout_area [expr {$keepout_area + $sram_channel * $core_height}]
 
 # Rows and sites; the margins too are whole rows and sites.
 set row_height  [microns [[$db findMaster sg13g2_inv_1] getHeight]]
@@ -146,11 +147,13 @@ foreach {layer x_pitch y_pitch x_offset y_offset} $tracks {
 # The height left over goes to the bands in equal shares.
 set band_height [expr {$band_least + ($core_height - $stack_least) / $bands}]
 
-set x [expr {$margin_x + $west_channel}]
+set x $margin_x
 set y $margin_y
 set previous band
+set band_spans {}
 foreach {item orientation} $stack {
     if {$item eq "band"} {
+        lappend band_spans $y [expr {$y + $band_height}]
         set y [expr {$y + $band_height}]
         set previous band
         continue
@@ -168,22 +171,34 @@ foreach {item orientation} $stack {
 # Halo: no rows beside an SRAM or in a back-to-back gap
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# No wire can cross an SRAM upright, so without it a band is reached only
-# from its east end. A channel west of the stack, free of cells, joins the
-# bands' west ends too.
+# No wire can cross an SRAM upright, so every band is left at its east end.
+# A channel free of cells between the stack and the logic column takes the
+# bands' wires down to the hub edge, apart from the column's own wiring.
+set channel_x [expr {$margin_x + $sram_width + $sram_halo}]
 odb::dbBlockage_create $block \
-    [expr {round($margin_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
-    [expr {round(($margin_x + $west_channel) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+    [expr {round($channel_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round(($channel_x + $sram_channel) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+
+# The bands hold only the registers at the SRAMs' pins. Global placement
+# takes an SRAM for open ground: it puts cells that share nets in bands on
+# either side of one, or in a band and the logic column beyond the band
+# below, and their wires then detour round the stack. Soft blockages keep
+# global placement out of every band, and the capture registers are moved
+# to their pins after it.
+foreach {bottom top} $band_spans {
+    create_blockage -soft -region [list $margin_x $bottom $channel_x $top]
+}
 
 # ----------------------------------------------------------------------------
 # Hub pins
 # ----------------------------------------------------------------------------
 
 # Every pin faces the hub strip, on the south edge in orientation N, so that
-# each mirrored placement turns them towards the strip. They lie along the
-# logic column, clear of the SRAMs, in three groups from west to east: the
-# port group, clock, reset and test, and the network group. Buses keep
-# their bits together.
+# each mirrored placement turns them towards the strip. They lie under the
+# channel and the logic column, clear of the SRAMs, and further west only if
+# they need more room, in three groups from west to east: the port group,
+# clock, reset and test, and the network group. Buses keep their bits
+# together.
 set groups [dict create]
 set buses  [dict create]
 foreach bterm [lsort -command by_name [$block getBTerms]] {
@@ -196,7 +211,7 @@ foreach bterm [lsort -command by_name [$block getBTerms]] {
 
 # A bus keeps to one layer, so a group needs room for its pins on two
 # layers and for its widest bus on one.
-set pitch [[[$db getTech] findLayer Metal2] getPitch]
+set pitch [expr {$pin_tracks * [[[$db getTech] findLayer Metal2] getPitch]}]
 set needs [dict create]
 dict for {group names} $groups {
     set widest 1
@@ -205,8 +220,9 @@ dict for {group names} $groups {
     }
     dict set needs $group [expr {max([llength $names] / 2.0, $widest) * [microns $pitch]}]
 }
-set edge_start [expr {$margin_x + $stack_width + $pin_corner_space}]
 set edge_end   [expr {$die_width - $pin_corner_space}]
+set edge_start [expr {min($channel_x + $pin_corner_space,
+                          $edge_end - [tcl::mathop::+ {*}[dict values $needs]])}]
 set scale      [expr {($edge_end - $edge_start) / [tcl::mathop::+ {*}[dict values $needs]]}]
 if {$scale < 1.0} {
     error "the hub pins need [format %.1f [tcl::mathop::+ {*}[dict values $needs]]] um of the south edge,\
@@ -236,7 +252,7 @@ puts $record [format "core                  %8.2f x %8.2f um" $core_width $core_
 puts $record [format "core area             %8.4f mm2" [expr {$core_width * $core_height / 1e6}]]
 puts $record [format "SRAM keep-out         %8.4f mm2" [expr {$keepout_area / 1e6}]]
 puts $record [format "SRAM stack, channel   %8.2f x %8.2f um, %.2f um channel" \
-                  $stack_width $core_height $west_channel]
+                  $stack_width $core_height $sram_channel]
 puts $record [format "logic column          %8.2f x %8.2f um" $column_width $core_height]
 puts $record [format "logic band            %8.2f um each, %d bands" $band_height $bands]
 puts $record [format "cell area, scan       %8.4f mm2" [expr {$cell_area / 1e6}]]

@@ -8,7 +8,21 @@
 
 FLOW_BUILD  ?= build
 FLOW_LEVELS := tc_slice mooreite_tc
-FLOW_STAGES := floorplan scan_swap grid global_place scan_stitch detail_place global_route
+
+# Stages of each level in order, and those that run behind the clock tree.
+# The top goes as far as global routing until it first routes.
+flow_chain_tc_slice      := floorplan scan_swap grid global_place scan_stitch detail_place \
+                            cts global_route detail_route antenna fill final
+flow_chain_mooreite_tc   := floorplan scan_swap grid global_place scan_stitch detail_place \
+                            global_route
+flow_clocked_tc_slice    := global_route detail_route antenna fill final
+flow_clocked_mooreite_tc :=
+FLOW_STAGES := $(flow_chain_tc_slice)
+
+# The checks and the equivalence proof of each level read its last stage.
+# Their rules are made in a loop over the levels whose variable is level.
+LAST_STAGE  = $(lastword $(flow_chain_$(level)))
+EQUIV_STAGE = $(lastword $(flow_chain_$(level)))
 
 # Packages are read first. Every other module is found in rtl/ by its name.
 RTL_DIR      ?= rtl
@@ -75,6 +89,7 @@ $(FLOW_BUILD)/$(1)/$(2).hash: FORCE $(FLOW_BUILD)/$(1)/$(3) $(block_inputs_$(1))
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(FLOW_BUILD)/$(1) PREVIOUS=$(FLOW_BUILD)/$(1)/$(3) \
+	CLOCK_TREE=$(if $(filter $(2),$(flow_clocked_$(1))),1,0) \
 	FLOW_SDC_MODE=layout SLICE_VIEWS=$(SLICE_VIEWS) \
 		$$(call pnr_run,$(call stage_script,$(1),$(2))) \
 		> $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
@@ -82,17 +97,16 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 $(1)-$(2): $(FLOW_BUILD)/$(1)/$(2).odb
 endef
 
-# $(call level_rules,LEVEL): each stage reads the database of the one before
-define level_rules
-$(call stage_rules,$(1),floorplan,synth.v)
-$(call stage_rules,$(1),scan_swap,floorplan.odb)
-$(call stage_rules,$(1),grid,scan_swap.odb)
-$(call stage_rules,$(1),global_place,grid.odb)
-$(call stage_rules,$(1),scan_stitch,global_place.odb)
-$(call stage_rules,$(1),detail_place,scan_stitch.odb)
-$(call stage_rules,$(1),global_route,detail_place.odb)
+# $(call chain_rules,LEVEL,STAGES,PREVIOUS): each stage reads the database
+# of the one before
+define chain_rules
+$(if $(2),$(call stage_rules,$(1),$(firstword $(2)),$(3))
+$(call chain_rules,$(1),$(wordlist 2,$(words $(2)),$(2)),$(firstword $(2)).odb))
+endef
 
-$(1)-flow: $(1)-global_route
+define level_rules
+$(call chain_rules,$(1),$(flow_chain_$(1)),synth.v)
+$(1)-flow: $(1)-$(lastword $(flow_chain_$(1))) $(if $(filter final,$(flow_chain_$(1))),$(1)-gds)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -116,6 +130,23 @@ $(SLICE_LEF) $(SLICE_LIBS) &: $(FLOW_BUILD)/tc_slice/views.hash
 tc_slice-views: $(SLICE_LEF) $(SLICE_LIBS)
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The slice's final DEF with the layouts of its cells and SRAMs
+GDS_TOOL  ?= klayout
+gds_srams := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+$(FLOW_BUILD)/tc_slice/final.gds: $(FLOW_BUILD)/tc_slice/final.odb flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW_BUILD)/tc_slice/final.def GDS_OUT=$@ \
+	GDS_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(addsuffix .lef,$(gds_srams)))" \
+	GDS_CELLS="$(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds $(addsuffix .gds,$(gds_srams)))" \
+		$(GDS_TOOL) -b -r flow/gds.py > $(FLOW_BUILD)/tc_slice/logs/gds.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/tc_slice/logs/gds.log; exit 1; }
+
+tc_slice-gds: $(FLOW_BUILD)/tc_slice/final.gds
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -134,5 +165,5 @@ PICTURE_RESOLUTION ?= 1.0
 flow: $(foreach level,$(FLOW_LEVELS),$(level)-flow)
 
 .PHONY: flow FORCE $(foreach level,$(FLOW_LEVELS),$(level)-synth $(level)-flow \
-        $(foreach stage,$(FLOW_STAGES),$(level)-$(stage))) tc_slice-views
+        $(foreach stage,$(FLOW_STAGES),$(level)-$(stage))) tc_slice-views tc_slice-gds
 FORCE:

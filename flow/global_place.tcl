@@ -17,15 +17,27 @@ if {$place_pins_again} {
     place_pins {*}$pin_place_args
 }
 
+# SRAM outputs reach their capture registers with no logic between, and
+# the read takes 5.4 ns of the cycle. Those nets are kept from buffering
+# while the cells are placed, and each capture register is then moved to
+# the row in front of its pin. Its loads stay where placement found them,
+# since with the register held at the pin placement puts them beyond the
+# SRAM. Detailed placement makes the places legal.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set sram_outputs {}
+foreach sram [sram_instances $block] {
+    foreach pin [$sram getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend sram_outputs [$pin getNet]
+            [$pin getNet] setDoNotTouch 1
+        }
+    }
+}
+
 stage_hook place
 global_placement -timing_driven -routability_driven -density $place_density
 
-# SRAM outputs reach their capture registers with no logic between, and
-# the read takes 5.4 ns of the cycle, so each capture register, with any
-# buffer that placement put before it, is moved to the row in front of its
-# pin. Detailed placement makes the places legal.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set moved 0
 foreach sram [sram_instances $block] {
     set outline [$sram getBBox]
@@ -44,7 +56,10 @@ foreach sram [sram_instances $block] {
         }
     }
 }
-puts "capture registers and their buffers moved to SRAM pins: $moved"
+foreach net $sram_outputs {
+    $net setDoNotTouch 0
+}
+puts "capture registers moved to SRAM pins: $moved"
 
 estimate_parasitics -placement
 report_stage_timing

@@ -45,10 +45,19 @@ foreach {corner cell_lib sram_suffix} $corners {
 # Design
 # ----------------------------------------------------------------------------
 
+# Behind the clock tree the clocks are propagated, and the port budgets
+# count from the registers' mean arrival.
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
+
 proc read_constraints {} {
     global level platform
     read_sdc constraints/$level.sdc
     source $platform/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # The synthesized netlist, for the first stage
@@ -87,11 +96,42 @@ proc report_stage_timing {} {
     report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
     set wns [worst_slack -max]
     set tns [total_negative_slack -max]
-    puts "timing $stage: worst setup slack [format %.3f $wns] ns, total negative [format %.3f $tns] ns"
+    set whs [worst_slack -min]
+    set ths [total_negative_slack -min]
+    puts "timing $stage: worst setup slack [format %.3f $wns] ns, total negative [format %.3f $tns] ns,\
+          worst hold slack [format %.3f $whs] ns, total negative [format %.3f $ths] ns"
     set summary [open $reports/$stage.summary w]
     puts $summary "wns $wns"
     puts $summary "tns $tns"
+    puts $summary "whs $whs"
+    puts $summary "ths $ths"
     close $summary
+}
+
+# Violations that the router left, for the checks
+proc set_router_violations {count} {
+    global reports stage
+    set record [open $reports/$stage.drc.txt w]
+    puts $record "router_violations $count"
+    close $record
+    puts "router violations after $stage: $count"
+}
+
+proc report_router_violations {} {
+    set_router_violations [detailed_route_num_drvs]
+}
+
+# Insertion delay from the clock port to the register and SRAM clock pins,
+# and skew, at each corner
+proc report_clock_tree {} {
+    global reports stage corners
+    set file $reports/$stage.clock.rpt
+    close [open $file w]
+    foreach {corner cell_lib sram_suffix} $corners {
+        report_clock_latency -corner $corner -digits 3 >> $file
+    }
+    report_clock_skew -digits 3 >> $file
+    puts [exec cat $file]
 }
 
 # ----------------------------------------------------------------------------

@@ -12,9 +12,10 @@ mooreite-tc: Runs
 Each run of a level that decided something has a row below and a record in
 this folder. Slack is the worst setup slack at the slow corner with ideal
 clocks, 5% derates and 0.2 ns uncertainty, from the flow's own timing
-reports. Hold was not judged before the clock tree. Overflow is the share of
-the level's global routing cells that are over capacity. No run has reached
-detailed routing, so no router DRC count exists yet.
+reports, and at the final stage on extracted wires behind the clock tree.
+Hold was not judged before the clock tree. Overflow is the share of the
+level's die that asks for more than detailed routing can fill, by the global
+router. DRC is the router's own count.
 
 .. table:: Table 1. Runs
 
@@ -27,6 +28,9 @@ detailed routing, so no router DRC count exists yet.
    4     mooreite_tc  global route    -1.237      -116.8     none    cut N 113 %   none   L 8.029 mm2
    5     tc_slice     global route    -0.177      -1.83      none    18 %          none   1.236 x 0.907 mm
    6     mooreite_tc  global route    -0.859      -24.5      none    cut N 106 %   none   L 8.029 mm2
+   7     tc_slice     global route    -0.191      -0.44      none    8.1 %         none   1.236 x 0.907 mm
+   8     tc_slice     global route    -0.179      -0.06      none    9 %           0      1.236 x 0.907 mm
+   9     tc_slice     final           +0.024      0.00       +0.100  9 %           0      1.236 x 0.907 mm
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -34,5 +38,7 @@ slice and +0.074 ns for the top in runs 2 and 4, and -0.011 ns (TNS -0.03
 ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
 238da61 on a clean checkout. The records are ``first_synthesis.rst`` (cell
 counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
-``top_floorplan.rst`` (runs 3 and 4) and ``rtl_timing.rst`` (runs 5 and 6).
+``top_floorplan.rst`` (runs 3 and 4), ``rtl_timing.rst`` (runs 5 and 6) and
+``slice_routing.rst`` (runs 7 to 9). The DRC of run 8 is that of a trial
+detailed routing of its global routes.
 Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.

@@ -17,7 +17,7 @@ set sram_halo    5.0        ;# cell keep-out round each SRAM
 set back_gap     4.0        ;# between two SRAMs back to back
 set band_least   50.0       ;# logic band in front of a pin edge
 set logic_least  120.0      ;# logic column beside the SRAMs
-set west_channel 45.6       ;# wiring channel west of the SRAMs, free of cells
+set sram_channel 45.6       ;# wiring channel east of the SRAMs, free of cells
 
 # SRAM roles by instance name
 set tag_pattern    {*u_tags*}
@@ -32,8 +32,9 @@ set pin_groups {
     network  {*}
 }
 set pin_corner_space 10.0
-set pin_place_args {-hor_layers Metal3 -ver_layers {Metal2 Metal4}
-                    -min_distance 1 -min_distance_in_tracks}
+set pin_tracks       1          ;# tracks from pin to pin on one layer
+set pin_place_args [list -hor_layers Metal3 -ver_layers {Metal2 Metal4} \
+                         -min_distance $pin_tracks -min_distance_in_tracks]
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -73,6 +74,21 @@ set place_density 0.68
 set place_pins_again 1
 
 # ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too.
+set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer   sg13g2_buf_16
+set tree_cluster_size  8
+set tree_max_skew      0.15
+set tree_setup_margin  0.05
+set route_setup_margin 0.02
+
+# Hold into the SRAMs' inputs needs margin at the fast corner.
+set hold_margin        0.10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -82,9 +98,15 @@ set clock_layers  Metal2-Metal5
 set strip_cuts {}
 
 # Layer   share of tracks held back from global routing
+# Every SRAM wire leaves its band along Metal3 and Metal5, and the bands
+# hold little more than a row of registers at each pin edge, so these
+# layers keep most of their tracks.
 set route_adjustments {
-    Metal2  0.65
-    Metal3  0.50
-    Metal4  0.15
-    Metal5  0.15
+    Metal2  0.40
+    Metal3  0.15
+    Metal4  0.10
+    Metal5  0.05
 }
+
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 10       ;# percent below the allowed ratios
