@@ -31,6 +31,7 @@ router. DRC is the router's own count.
    7     tc_slice     global route    -0.191      -0.44      none    8.1 %         none   1.236 x 0.907 mm
    8     tc_slice     global route    -0.179      -0.06      none    9 %           0      1.236 x 0.907 mm
    9     tc_slice     final           +0.024      0.00       +0.100  9 %           0      1.236 x 0.907 mm
+   10    mooreite_tc  global route    -1.140      -89.8      +0.143  cut N 103 %   none   L 8.029 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -40,5 +41,9 @@ ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
 counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
 ``top_floorplan.rst`` (runs 3 and 4), ``rtl_timing.rst`` (runs 5 and 6) and
 ``slice_routing.rst`` (runs 7 to 9). The DRC of run 8 is that of a trial
-detailed routing of its global routes.
+detailed routing of its global routes. Run 10 is the top of the CI run that
+landed the routed slice. Its slack at global routing fell from -0.859 to
+-1.140 ns because the top now reads the slice's views from the routed slice,
+whose clock tree adds 1.37 to 1.57 ns inside it, while the top's own clock is
+still ideal. The top's clock tree must be balanced to that latency.
 Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.
