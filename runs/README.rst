@@ -43,7 +43,7 @@ counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
 ``slice_routing.rst`` (runs 7 to 9). The DRC of run 8 is that of a trial
 detailed routing of its global routes. Run 10 is the top of the CI run that
 landed the routed slice. Its slack at global routing fell from -0.859 to
--1.140 ns because the top now reads the slice's views from the routed slice,
-whose clock tree adds 1.37 to 1.57 ns inside it, while the top's own clock is
-still ideal. The top's clock tree must be balanced to that latency.
+-1.140 ns with the new slice. The slice's timing views are still written from
+its placed database with ideal clocks, so the slice's clock tree is not the
+cause, and the cause has not been traced yet.
 Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.
