@@ -15,7 +15,7 @@ estimate_parasitics -placement
 
 # Every port that switches gets a buffer, outputs of the level's own
 # strength.
-buffer_ports -inputs
+buffer_ports -inputs {*}[expr {$input_buffer eq "" ? "" : [list -buffer_cell $input_buffer]}]
 buffer_ports -outputs {*}[expr {$output_buffer eq "" ? "" : [list -buffer_cell $output_buffer]}]
 repair_design
 

@@ -98,7 +98,7 @@ set slice3_x     [lindex [dict get $placed u_slice3] 0]
 set regions [dict create \
     hub_block [list [list $margin_x $margin_y [expr {$slice2_x - $block_gap}] \
                           [expr {$margin_y + $slice_height}]]] \
-    network   [list [list $k $strip_bottom [expr {2 * $k - $margin_x}] $strip_top]]]
+    network   [list [list $k $strip_bottom [expr {2 * $k - $corner_keepout}] $strip_top]]]
 dict for {name boxes} $regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -109,6 +109,12 @@ dict for {name boxes} $regions {
     }
     odb::dbGroup_create $region $name
 }
+
+# Every wire of slice 3 passes the notch's inner corner into the strip under
+# the notch, so that part of the strip, and the strip under the notch, are
+# kept free of hub logic.
+create_blockage -soft -region [list [expr {2 * $k - $corner_keepout}] $strip_bottom \
+    [expr {3 * $k - $margin_x}] [expr {$k - $margin_y}]]
 
 # Registers are named after their module, gates are not. Each region is
 # seeded with its modules' registers and with the cells on its ports and

@@ -13,9 +13,10 @@ Each run of a level that decided something has a row below and a record in
 this folder. Slack is the worst setup slack at the slow corner with ideal
 clocks, 5% derates and 0.2 ns uncertainty, from the flow's own timing
 reports, and at the final stage on extracted wires behind the clock tree.
-Hold was not judged before the clock tree. Overflow is the share of the
-level's die that asks for more than detailed routing can fill, by the global
-router. DRC is the router's own count.
+Hold was not judged before the clock tree. Overflow is, for the slice, the
+share of its die that asks for more than detailed routing can fill, by the
+global router, and for the top the higher use of Metal3 or Metal5 tracks at
+cut N. DRC is the router's own count.
 
 .. table:: Table 1. Runs
 
@@ -32,6 +33,9 @@ router. DRC is the router's own count.
    8     tc_slice     global route    -0.179      -0.06      none    9 %           0      1.236 x 0.907 mm
    9     tc_slice     final           +0.024      0.00       +0.100  9 %           0      1.236 x 0.907 mm
    10    mooreite_tc  global route    -1.140      -89.8      +0.143  cut N 103 %   none   L 8.029 mm2
+   11    mooreite_tc  global route    -1.322      -12.1      +0.168  cut N 75 %    none   L 8.029 mm2
+   12    tc_slice     final           +0.020      0.00       +0.102  10 %          0      1.236 x 0.907 mm
+   13    mooreite_tc  global route    -1.328      -42.6      +0.170  cut N 75 %    none   L 8.029 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -39,11 +43,14 @@ slice and +0.074 ns for the top in runs 2 and 4, and -0.011 ns (TNS -0.03
 ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
 238da61 on a clean checkout. The records are ``first_synthesis.rst`` (cell
 counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
-``top_floorplan.rst`` (runs 3 and 4), ``rtl_timing.rst`` (runs 5 and 6) and
-``slice_routing.rst`` (runs 7 to 9). The DRC of run 8 is that of a trial
-detailed routing of its global routes. Run 10 is the top of the CI run that
-landed the routed slice. Its slack at global routing fell from -0.859 to
--1.140 ns with the new slice. The slice's timing views are still written from
-its placed database with ideal clocks, so the slice's clock tree is not the
-cause, and the cause has not been traced yet.
+``top_floorplan.rst`` (runs 3 and 4), ``rtl_timing.rst`` (runs 5 and 6),
+``slice_routing.rst`` (runs 7 to 9 and 12) and ``top_corner.rst`` (runs 10,
+11 and 13).
+The DRC of run 8 is that of a trial detailed routing of its global routes.
+Run 10 is the top of the CI run that landed the routed slice. Its slack at
+global routing fell from -0.859 to -1.140 ns with the slice of run 9. The
+slice's views are still written from ``detail_place`` with ideal clocks, so
+they hold none of the slice's clock tree (1.37 to 1.57 ns), and the cause of
+the loss was not traced. Once the views come from the routed slice, the
+top's clock tree must be balanced to that latency.
 Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. slice_routing.rst : slice routability, runs 7 to 9
+.. slice_routing.rst : slice routability, runs 7 to 9 and 12
 .. ============================================================================
 
-=============================================
-mooreite-tc: Slice routability, runs 7 to 9
-=============================================
+==================================================
+mooreite-tc: Slice routability, runs 7 to 9 and 12
+==================================================
 
 1 Cause
 =======
@@ -77,6 +77,7 @@ are those in the congestion report.
    7       8.1 %        4,079       not run     -0.191     not run     not run
    8       9 %          951         4,044       -0.179     not run     0 (trial)
    9       9 %          746         not run     +0.024     +0.100      0
+   12      10 %         1,038       not run     +0.020     +0.102      0
    ======  ===========  ==========  ==========  =========  ==========  ============
 
 WNS of runs 2, 7 and 8 is at global routing with ideal clocks, and that of
@@ -84,6 +85,17 @@ run 9 at the final stage on extracted wires with the clock tree. Runs 7 and 8
 ran on the RTL of run 2 in a scratch copy, run 9 on the RTL of run 5 in the
 project's build. The die stays 1236 x 907 um, at 61.5% of the core less the
 SRAMs and halos.
+
+Sign-off's own timing (``--only`` slack, clocks, electrical, routing,
+antenna, placement, grid and macros) passed every check of run 9 but slack:
+setup missed by 0.138 ns at the slow corner on 139 endpoints (7.97 ns in
+all), and hold met by 0.049 ns. The worst paths ran from ``quad_u`` and
+``quad_v`` into the home's input register through a port buffer of drive 1
+with 114 fF of wire, and the flow's own extraction had read them 0.16 ns
+better. Run 12 gives the slice's inputs port buffers of drive 4 and has the
+repair after routing aim 0.10 ns further. Sign-off then read setup -0.047 ns
+on 11 endpoints (0.27 ns in all), from the window SRAMs' capture registers
+to the splitter, and hold +0.055 ns.
 
 3 Trials that failed
 ====================

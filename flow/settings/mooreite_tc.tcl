@@ -15,9 +15,10 @@ foreach corner {slow typ fast} {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_margin 2.0         ;# die edge to core, all sides
-set slice_halo  5.0         ;# rows cut round each slice
-set block_gap   20.0        ;# hub block to slice 2
+set core_margin    2.0      ;# die edge to core, all sides
+set slice_halo     5.0      ;# rows cut round each slice
+set block_gap      20.0     ;# hub block to slice 2
+set corner_keepout 150.0    ;# strip west of the notch kept free of hub logic
 
 # k is a whole number of global routing cells (15 tracks of 0.48 um), so
 # that the notch's edges fall between cells rather than halving them.
@@ -112,6 +113,7 @@ set sync_first_stage {*stage1*}
 
 # Outputs drive the specification's 15 fF load.
 set output_buffer ""
+set input_buffer  ""
 
 set place_density    0.60
 set place_pins_again 0

@@ -67,8 +67,11 @@ set sync_first_stage {*stage1*}
 # Placement
 # ----------------------------------------------------------------------------
 
-# Outputs drive the hub wires across the strip.
+# Outputs drive the hub wires across the strip. Inputs reach their
+# registers through up to 0.15 pF of wire, which a port buffer of drive 1
+# took 0.6 ns of the 1.2 ns input budget to charge at sign-off.
 set output_buffer sg13g2_buf_8
+set input_buffer  sg13g2_buf_4
 
 set place_density 0.68
 set place_pins_again 1
@@ -83,7 +86,10 @@ set tree_root_buffer   sg13g2_buf_16
 set tree_cluster_size  8
 set tree_max_skew      0.15
 set tree_setup_margin  0.05
-set route_setup_margin 0.02
+
+# The flow's extraction read setup 0.16 ns better than sign-off's at the
+# slow corner, so routed repair aims further.
+set route_setup_margin 0.10
 
 # Hold into the SRAMs' inputs needs margin at the fast corner.
 set hold_margin        0.10
