@@ -10,6 +10,13 @@ synth = "build/mooreite_tc/synth.v"
 def   = "build/mooreite_tc/final.def"
 gds   = "build/mooreite_tc/final.gds"
 
+# Scan is stitched by the layout flow, after synthesis.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -27,6 +27,18 @@ output_ns = [0.0, 4.75]
 driver    = "sg13g2_buf_4"
 load_ff   = 100
 
+# Scan is stitched by the layout flow, after synthesis.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["bank_pos", "resp_valid"]
+reason = "bank_pos carries texel positions only below 16 lanes and is one unused bit at 16; resp_valid feeds only the merge's response-order assertion, since the home expects each response from its own window"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -40,3 +52,9 @@ sdc  = ["constraints/tc_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tc_slice.sdc"]
+
+# The slice has no reset synchronizer of its own.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "rst_n is the output of the hub's reset synchronizer: asserted asynchronously, released on a clk edge, and its release is bounded by the SDC's 3.5 ns maximum delay from the slice edge"
