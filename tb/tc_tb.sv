@@ -1049,6 +1049,119 @@ module tc_tb;
                 "set held around a pinned way");
   endtask
 
+  // A pin also covers a line that the oldest quad finds pending. Pipe
+  // bank's quad misses line x of set s, which the L2 holds, while held
+  // lines of other sets, asked for by the other pipes in turn, take the
+  // lower miss entries. They are released once x is fetched. The next
+  // pipe's oldest quad then asks for x and for its neighbour in bank ^ 1,
+  // also held. Once x arrives and the first quad returns, only the second
+  // pins x, while a third pipe fetches three new lines of set s. They must
+  // go round x, which is never read again. The round runs twice, one way
+  // apart, so that x sits in ways of both parities. The specification does
+  // not say whether a younger quad's line is fetched while its oldest quad
+  // waits, so the entry of x is counted, not checked.
+  int pending_rounds  = 0;
+  int pending_entries = 0;
+
+  task automatic place_pin_pending(int bank, int entry, int tag);
+    int          fetcher;
+    int          holder;
+    int          spare;
+    int          blockers [3];
+    int          set_s;
+    int          set_k;
+    int          count;
+    int          waited;
+    int          fetched;
+    logic [31:0] line_x;
+    logic [31:0] line_z;
+    logic [31:0] blocked [$];
+    int          banks [$];
+    int          sets [$];
+
+    fetcher  = bank;
+    holder   = (bank + 1) % 4;
+    spare    = (bank + 2) % 4;
+    blockers = '{(bank + 3) % 4, spare, holder};
+    set_s    = random_range(0, 63);
+    banks    = '{bank};
+    sets     = '{set_s};
+    wait_idle();
+
+    for (int round = 0; round < 2; round++) begin
+      line_x = place_line(bank, set_s, tag + 4 * round);
+      line_z = place_line(bank ^ 1, set_s, tag + 4 * round);
+      u_l2.held_lines[line_x] = 1'b1;
+      u_l2.held_lines[line_z] = 1'b1;
+
+      // Lower entries: up to four held lines from each of three pipes in
+      // turn, sent back to back, until enough are fetched
+      blocked.delete();
+      fetched = 0;
+      foreach (blockers[i]) begin
+        count = entry - fetched < 4 ? entry - fetched : 4;
+        for (int k = 0; k < count; k++) begin
+          set_k = (set_s + 1 + blocked.size()) % 64;
+          blocked.push_back(place_line(bank, set_k, tag + 10 + round));
+          u_l2.held_lines[blocked[$]] = 1'b1;
+          send(blockers[i], place_quad(bank, set_k, tag + 10 + round));
+        end
+        waited = 0;
+        do begin
+          cycles(1);
+          waited++;
+          fetched = 0;
+          foreach (blocked[k])
+            fetched += u_l2.reads_of(blocked[k]);
+        end while (fetched < blocked.size() && waited < 60);
+      end
+      cycles(10);
+
+      send(fetcher, place_quad(bank, set_s, tag + 4 * round));
+      waited = 0;
+      while (u_l2.reads_of(line_x) == 0 && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      pending_rounds++;
+      for (int id = 0; id < 32; id++)
+        if (u_l2.busy[id] && u_l2.address[id] == line_x && id % 8 == entry)
+          pending_entries++;
+      foreach (blocked[k])
+        u_l2.held_lines.delete(blocked[k]);
+      wait_pipes(~(4'b0001 << fetcher));
+
+      send(holder, place_pair(bank, set_s, tag + 4 * round));
+      waited = 0;
+      while (u_l2.reads_of(line_z) == 0 && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      assert (u_l2.reads_of(line_x) == 1 && u_l2.reads_of(line_z) == 1)
+        else fail($sformatf("pending pin in bank %0d set %0d: held lines of the oldest quads not fetched",
+                            bank, set_s));
+      cycles(10);
+
+      u_l2.held_lines.delete(line_x);
+      wait_pipes(4'b0001 << fetcher);
+      for (int k = 1; k < 4; k++) begin
+        send(spare, place_quad(bank, set_s, tag + 4 * round + k));
+        wait_pipes(4'b0001 << spare);
+      end
+      u_l2.held_lines.delete();
+      wait_idle();
+
+      assert (u_l2.reads_of(line_x) == 1)
+        else fail($sformatf("bank %0d set %0d: line %h read %0d times while pipe %0d's oldest quad pinned it pending",
+                            bank, set_s, line_x, u_l2.reads_of(line_x), holder));
+      place_check(banks, sets, '{tag + 4 * round}, 0, "line pinned while pending");
+
+      // One more line of the set moves the next round's x one way on
+      send(spare, place_quad(bank, set_s, tag + 12 + round));
+      wait_idle();
+    end
+  endtask
+
   // A pin ends when its quad returns: another pipe reads the oldest line
   // of set c, and the next new line still replaces it
   task automatic place_pin_release(int tag);
@@ -1176,6 +1289,11 @@ module tc_tb;
         tag += 16;
       end
     place_pin_release(tag);
+    for (int entry = 0; entry < 8; entry++) begin
+      tag += 16;
+      place_pin_pending(entry % 4, entry, tag);
+    end
+    $display("placement: %0d of %0d pending pins in the miss entry aimed at", pending_entries, pending_rounds);
 
     // Refused oldest quads, one bank at a time
     for (int bank = 0; bank < 4; bank++) begin
