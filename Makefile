@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/gatesim.mk
 include tools/sim.mk
 include model/model.mk
 
@@ -29,7 +30,7 @@ check_run = LEVEL=$(1) STAGE=check BUILD_DIR=$(FLOW_BUILD)/$(1) PREVIOUS=$(2) \
 
 fault_case_tc_slice    := tests/cases/rules_fault_slice.tcl
 fault_case_mooreite_tc := tests/cases/rules_fault_top.tcl
-function_checks_tc_slice    := lock,design,bench
+function_checks_tc_slice    := lock,design,bench,coverage,mutants
 function_checks_mooreite_tc := lock,design,bench,coverage,mutants
 
 define level_checks
@@ -74,5 +75,6 @@ ci: $(foreach level,$(LEVELS),function-$(level))
 	$(MAKE) flow
 	$(MAKE) $(foreach level,$(LEVELS),clean-$(level) rules-$(level) rules-fault-$(level) early-$(level))
 	$(MAKE) equiv
+	$(MAKE) gate-tests gate-faults
 
 .PHONY: ci
