@@ -1,0 +1,8 @@
+# ============================================================================
+# outline_fault.tcl : slice 1 moved 20 um east
+# ============================================================================
+
+set slice [$block findInst u_slice1]
+lassign [$slice getLocation] x y
+$slice setPlacementStatus PLACED
+$slice setLocation [expr {$x + 20 * $dbu}] $y
