@@ -489,6 +489,11 @@ module tc_tb;
   // --------------------------------------------------------------------------
 
   task automatic bring_up();
+    // Both resets fall before the first clock edge from any start state, so
+    // that the asynchronous resets act ahead of every check.
+    rst_n           = 1'b1;
+    cfg_rst_n       = 1'b1;
+    #(period_ns / 8.0);
     rst_n           = 1'b0;
     cfg_rst_n       = 1'b0;
     scan_en         = 1'b0;
