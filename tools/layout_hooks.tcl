@@ -20,6 +20,27 @@ proc stage_settings {stage where} {
             # the port registers must stay near the mean arrival.
             lappend ::tree_args -max_skew $::tree_max_skew
         }
+        eco {
+            # Close every end within reach and buy the last picoseconds with
+            # area: at its usual price the repair left input paths a few
+            # picoseconds short, their port buffers unsized.
+            set_opt_config -close_reachable 1
+            set_opt_config -area_per_period 10
+            set_effort high
+
+            # Cells on routed nets stay where they are, and the die is not
+            # placed again round the repairs.
+            lappend ::setup_args -skip_cell_moves -skip_placing_again
+            lappend ::hold_args -skip_placing_again
+
+            # At the top a buffering pass put 2,927 buffers on the hub's long
+            # wires for 21 ends 0.04 ns short, which the router could not
+            # then route round the locked cells, so only steps that change a
+            # few cells at a time are taken there.
+            if {$::level eq "mooreite_tc"} {
+                lappend ::setup_args -few_cells
+            }
+        }
         detail_route {
             # Each round of repair is routed and extracted again, and a
             # round that loses is undone.
