@@ -22,9 +22,34 @@ puts "antenna violations: $antennas"
 save_stage
 write_verilog $build_dir/$stage.v
 
+# Where the level's settings give them, the kit's cut resistances replace
+# the platform's estimates, and each corner reads the capacitance scaled as
+# sign-off scales it.
+if {[info exists cut_resistance]} {
+    foreach {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage.spef
-read_spef $build_dir/$stage.spef
+if {[info exists corner_capacitance]} {
+    set file [open $build_dir/$stage.spef]
+    set text [read $file]
+    close $file
+    foreach {corner cell_lib sram_suffix} $corners {
+        regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $corner_capacitance $corner] PF" scaled
+        set file [open $build_dir/$stage.$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $build_dir/$stage.$corner.spef
+    }
+    read_constraints
+    foreach {corner cell_lib sram_suffix} $corners {
+        read_spef -corner $corner $build_dir/$stage.$corner.spef
+    }
+} else {
+    read_spef $build_dir/$stage.spef
+}
 report_stage_timing
 report_clock_tree
 report_design_area > $reports/$stage.area.rpt

@@ -12,10 +12,10 @@ FLOW_LEVELS := tc_slice mooreite_tc
 # Stages of each level in order, and those that run behind the clock tree.
 # The top goes as far as global routing until it first routes.
 flow_chain_tc_slice      := floorplan scan_swap grid global_place scan_stitch detail_place \
-                            cts global_route detail_route antenna fill final
+                            cts port_diodes global_route detail_route antenna fill eco final
 flow_chain_mooreite_tc   := floorplan scan_swap grid global_place scan_stitch detail_place \
                             global_route
-flow_clocked_tc_slice    := global_route detail_route antenna fill final
+flow_clocked_tc_slice    := port_diodes global_route detail_route antenna fill eco final
 flow_clocked_mooreite_tc :=
 FLOW_STAGES := $(flow_chain_tc_slice)
 
@@ -40,7 +40,7 @@ flow_stamp = mkdir -p $(@D) && { sha1sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.n
 
 # Slice views for the top
 SLICE_VIEWS      := $(FLOW_BUILD)/tc_slice/views
-SLICE_VIEW_STAGE ?= detail_place
+SLICE_VIEW_STAGE ?= final
 SLICE_LEF        := $(SLICE_VIEWS)/tc_slice.lef
 SLICE_LIBS       := $(SLICE_VIEWS)/tc_slice_slow.lib $(SLICE_VIEWS)/tc_slice_typ.lib \
                     $(SLICE_VIEWS)/tc_slice_fast.lib

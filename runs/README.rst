@@ -36,6 +36,11 @@ cut N. DRC is the router's own count.
    11    mooreite_tc  global route    -1.322      -12.1      +0.168  cut N 75 %    none   L 8.029 mm2
    12    tc_slice     final           +0.020      0.00       +0.102  10 %          0      1.236 x 0.907 mm
    13    mooreite_tc  global route    -1.328      -42.6      +0.170  cut N 75 %    none   L 8.029 mm2
+   40    tc_slice     final           -0.076      -0.12      +0.098  10 %          0      1.236 x 0.907 mm
+   41    tc_slice     final           -0.004      -0.01      +0.046  10 %          0      1.236 x 0.907 mm
+   42    tc_slice     final           +0.021      0.00       +0.080  10 %          0      1.236 x 0.907 mm
+   43    tc_slice     final           +0.022      0.00       +0.076  10 %          0      1.236 x 0.907 mm
+   44    tc_slice     final           +0.022      0.00       +0.076  10 %          0      1.236 x 0.907 mm
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -44,8 +49,12 @@ ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
 238da61 on a clean checkout. The records are ``first_synthesis.rst`` (cell
 counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
 ``top_floorplan.rst`` (runs 3 and 4), ``rtl_timing.rst`` (runs 5 and 6),
-``slice_routing.rst`` (runs 7 to 9 and 12) and ``top_corner.rst`` (runs 10,
-11 and 13).
+``slice_routing.rst`` (runs 7 to 9 and 12), ``top_corner.rst`` (runs 10,
+11 and 13) and ``slice_closure.rst`` (runs 40 to 44).
+From run 41 on, the slice's final stage reads its wires with the kit's cut
+resistances and sign-off's capacitance scale at each corner, so its slack
+is about 0.15 ns lower than the same layout read as in runs 9 and 12. The
+figures of run 40 are the ECO stage's own, at those corners.
 The DRC of run 8 is that of a trial detailed routing of its global routes.
 Run 10 is the top of the CI run that landed the routed slice. Its slack at
 global routing fell from -0.859 to -1.140 ns with the slice of run 9. The

@@ -116,3 +116,42 @@ set route_adjustments {
 
 set antenna_diode  sg13g2_antennanp
 set antenna_margin 10       ;# percent below the allowed ratios
+
+# Every input gets a diode beside its first gate, for the top's wires.
+set port_diode     sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Extraction and ECO
+# ----------------------------------------------------------------------------
+
+# Cut      resistance (ohm), the kit's technology LEF
+set cut_resistance {
+    Cont     22.0
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1  4.0
+    TopVia2  2.2
+}
+
+# Corner   capacitance scale of the extraction, as sign-off reads each corner
+set corner_capacitance {
+    slow   1.12
+    typ    1.0
+    fast   0.88
+}
+
+# The ECO's extraction reads setup about 0.07 ns worse at the slow corner
+# than sign-off's own, so small margins suffice. Hold inside the slice
+# reads a few picoseconds worse in flat timing of both levels.
+set eco_rounds       3
+set eco_setup_margin 0.02
+set eco_hold_margin  0.02
+
+# Clock gates from the RTL's wrapper, and the buffer that delays the clock
+# of one whose enable misses setup
+set clock_gate_cell       sg13g2_slgcp_1
+set clock_gate_enable     GATE
+set clock_gate_clock      CLK
+set eco_gate_clock_buffer sg13g2_buf_2
