@@ -41,11 +41,23 @@ proc stage_settings {stage where} {
                 lappend ::setup_args -few_cells
             }
         }
+        eco_route {
+            # The router ends a call whose violations fall too slowly. At
+            # the top's crowded corner by the notch, the ECO's reroute left
+            # 622 violations that way, so further calls, each bounded in
+            # time, go on while violations remain.
+            set tries 0
+            while {[detailed_route_num_drvs] > 0 && $tries < $::eco_route_tries} {
+                detailed_route -droute_time_limit $::eco_route_seconds \
+                    -output_drc $::reports/$::stage.drc.rpt -verbose 1
+                incr tries
+            }
+        }
         detail_route {
             # Each round of repair is routed and extracted again, and a
             # round that loses is undone.
             repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::hold_margin \
-                -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+                -extract_args [list -ext_model_file $::route_rules]
         }
     }
 }
