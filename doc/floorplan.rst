@@ -34,7 +34,7 @@ cuts at which the strip's wires are counted (Section 4).
 
     y = 2k    +-----------------+   +----------------+
               |                 |   |                |
-              |  u_slice0 (N)   |   |  u_slice1 (FN) |       L2 (notch)
+              |  u_slice0 (N)   |   |  u_slice1 (N)  |       L2 (notch)
               |                 |   |                |
     2k - h    +-- hub pins -----+   +-- hub pins ----+
               |                   :                  |
@@ -73,17 +73,23 @@ placements are listed below.
    Instance      Pipe, bank   Orientation   x                     y               Hub edge
    ============  ===========  ============  ====================  ==============  =========
    ``u_slice0``  0            N             0 to k - 20           2k - h to 2k    South
-   ``u_slice1``  1            FN            k + 20 to 2k          2k - h to 2k    South
+   ``u_slice1``  1            N             k + 20 to 2k          2k - h to 2k    South
    ``u_slice2``  2            FS            k to 2k - 20          0 to h          North
    ``u_slice3``  3            S             2k + 20 to 3k         0 to h          North
    ============  ===========  ============  ====================  ==============  =========
 
 In orientation N the slice's hub pins lie in three groups: the port group
 (Section 4) at the west end of the edge, clock, reset and test at its middle,
-and the network group at its east end. N and FS keep that order. FN and S
-reverse it, which puts the network groups of slices 1 and 3 at their west
-ends, nearest the network region. Slices 0 and 2 have their port groups toward
-the hub block.
+and the network group at its east end. N and FS keep that order, and S
+reverses it. The network groups of slices 1, 2 and 3 therefore lie within
+about 600 um of each other round the notch's inner corner at x = 2k, and only
+slice 0's network group, at x = k, is reached along the strip. Slice 1 takes
+orientation N rather than FN, since mirrored it would turn its network group
+toward slice 0 and add a second group's wires to the strip's long run. The
+mooreite-tc architecture plan (Section 8) draws slice 1 in FN. With slice 1
+in N, the wires at cut W fell from 87% and 82% of the Metal3 and Metal5
+tracks to 82% and 72% (runs 20 and 21 in ``runs/``).
+Slices 0 and 2 have their port groups toward the hub block.
 
 2.2 Strip and hub logic
 -----------------------
@@ -95,11 +101,24 @@ y = h to k, s high. The hub's logic is split in two places:
 - The hub block, west of cut W below the strip, holds the port stage with the
   stamp logic, the register file and its AXI4-Lite slave, commit control, the
   reset synchronizers and the committed copies of BASE.
-- The network region, the strip between cuts W and N, holds the request
-  network, the return network, the fill path and the AXI4 master.
+- The network region holds the request network, the return network, the
+  fill path and the AXI4 master. It ends 150 um west of the notch's inner
+  corner and reaches west only as far as its cells need at 30% of its area,
+  so that those cells sit by the network groups of slices 1 to 3.
 
 This split gives the fewest wires at both cuts, because each cut then carries
 only one slice's network group.
+
+Both regions steer global placement only and are taken away before any
+buffer is added, since legalization keeps every cell that is not a member
+outside a region: repeaters and port buffers added later would otherwise be
+pushed away from their drivers. The channels between slices hold no cells,
+since a repeater there draws its wires through the slices' edges, and a band
+of 20 um in front of each slice's hub pins is kept free of cells, since those
+pins take every vertical track of Metal2 and Metal4 along their span. The
+strip under the notch, and its part 150 um west of the notch, hold no hub
+logic (a soft blockage), because every wire of slice 3 passes the notch's
+inner corner.
 
 2.3 Pin edges
 -------------
@@ -159,9 +178,19 @@ slice are listed below.
    ====================================  =====  ================  ==========  ==========
 
 The macros stack in one column 794 um wide and 738 um high with their halos,
-with their pin edges facing logic bands. The slices of Table 10 (at least
-1,263 um wide and 1,015 um high) leave room beside the column for the rest of
-the logic.
+along the slice's west edge in orientation N, with their pin edges facing
+four logic bands. From south to north the column holds the tag SRAM, data
+row 0, data rows 2 and 1, data row 3 and window SRAM 0, and window SRAM 1.
+The tag SRAM faces the band along the hub edge, where lookups arrive. Data
+rows 0 and 2 face the second band and rows 1 and 3 the third, because each
+such pair takes the same half of a fill beat, so one wire of write data
+serves both SRAMs of a band. The window SRAMs, written and read together,
+face the last band. Each band is a soft placement blockage that holds only
+the SRAMs' capture registers, which are moved to their pins after global
+placement. A wiring channel 45.6 um wide and free of cells runs over the
+full height between the column and the logic, and the hub pins start under
+it. The slices of Table 10 (at least 1,263 um wide and 1,015 um high) leave
+room beside the column for the rest of the logic.
 
 3.2 Logic
 ---------

@@ -22,6 +22,46 @@ stage_hook cts
 clock_tree_synthesis {*}$tree_args
 
 # ----------------------------------------------------------------------------
+# Balance between clocks
+# ----------------------------------------------------------------------------
+
+# A clock that the level lists after another is delayed at its root by a
+# chain of buffers until its registers are clocked, on average, as late as
+# the other clock's own registers, so that paths between the two see little
+# skew. Block clock pins are left out of the mean.
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+if {[info exists clock_balance]} {
+    foreach {clock reference} $clock_balance {
+        set ::clock_tree_built 1
+        read_constraints
+        estimate_parasitics -placement
+        set target [mean_register_arrival $reference]
+        set root_pin [get_ports $clock]
+        set added 0
+        while {[mean_register_arrival $clock] < $target - $clock_balance_step / 2 && $added < 40} {
+            set net [get_full_name [get_nets -of_objects $root_pin]]
+            insert_buffer -buffer_cell $clock_balance_cell -net $net \
+                -buffer_name ${clock}_delay -net_name ${clock}_delay
+            estimate_parasitics -placement
+            incr added
+        }
+        puts [format "clock balance: %s at %.3f ns against %s at %.3f ns, %d buffers at its root" \
+                  $clock [mean_register_arrival $clock] $reference $target $added]
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Timing against the tree
 # ----------------------------------------------------------------------------
 

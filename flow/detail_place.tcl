@@ -11,12 +11,43 @@ foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Regions that only steer global placement go before any cell is added,
+# because legalization keeps every cell outside a region that it is not a
+# member of, and a new buffer would be pushed away from its driver.
+if {[info exists release_regions] && $release_regions} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer, outputs of the level's own
 # strength.
 buffer_ports -inputs {*}[expr {$input_buffer eq "" ? "" : [list -buffer_cell $input_buffer]}]
 buffer_ports -outputs {*}[expr {$output_buffer eq "" ? "" : [list -buffer_cell $output_buffer]}]
+
+# The reset inputs that the level lists each get a buffer of their own,
+# kept from later repairs, since timing repair took them out again.
+if {[info exists reset_ports]} {
+    set block [ord::get_db_block]
+    foreach name $reset_ports {
+        set net [[$block findBTerm $name] getNet]
+        if {![string match sg13g2_buf_* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]
+            || [llength [$net getITerms]] != 1} {
+            insert_buffer -buffer_cell $reset_port_buffer -net [$net getName] \
+                -buffer_name reset_buffer -net_name reset_net
+            set net [[$block findBTerm $name] getNet]
+        }
+        [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+        puts "reset input $name buffered by [[[lindex [$net getITerms] 0] getInst] getName]"
+    }
+}
+
 repair_design
 
 # Setup is repaired on legal places, since repairs made on the overlapping

@@ -161,12 +161,14 @@ while {$round < $eco_rounds} {
     global_route -end_incremental
 
     detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+    stage_hook eco_route
     set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
     if {$antennas > 0} {
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
         detailed_placement
         check_placement
         detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+        stage_hook eco_route
     }
 
     read_corner_parasitics $stage.round$round

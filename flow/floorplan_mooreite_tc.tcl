@@ -88,33 +88,46 @@ cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
 # Hub regions
 # ----------------------------------------------------------------------------
 
-# The hub block lies below the strip, west of slice 2. The network region is
-# the strip of the long leg east of cut W at x = k, up to the notch.
+# The hub block lies below the strip, west of slice 2. The network region
+# is set once its cells are known (below).
 set strip_bottom [expr {$margin_y + $slice_height + $slice_halo}]
 set strip_top    [expr {$north_y - $slice_halo}]
 set slice2_x     [lindex [dict get $placed u_slice2] 0]
 set slice3_x     [lindex [dict get $placed u_slice3] 0]
-
-set regions [dict create \
-    hub_block [list [list $margin_x $margin_y [expr {$slice2_x - $block_gap}] \
-                          [expr {$margin_y + $slice_height}]]] \
-    network   [list [list $k $strip_bottom [expr {2 * $k - $corner_keepout}] $strip_top]]]
-dict for {name boxes} $regions {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-                                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    }
-    odb::dbGroup_create $region $name
-}
+set network_east [expr {2 * $k - $corner_keepout}]
 
 # Every wire of slice 3 passes the notch's inner corner into the strip under
 # the notch, so that part of the strip, and the strip under the notch, are
 # kept free of hub logic.
 create_blockage -soft -region [list [expr {2 * $k - $corner_keepout}] $strip_bottom \
     [expr {3 * $k - $margin_x}] [expr {$k - $margin_y}]]
+
+# The channels between slices hold no cells, because a repeater placed there
+# draws its wires out of the strip and across the slices' edges.
+set slice0_box [[$block findInst u_slice0] getBBox]
+set slice1_box [[$block findInst u_slice1] getBBox]
+create_blockage -region [list [microns [$slice0_box xMax]] $strip_top \
+    [microns [$slice1_box xMin]] [expr {2 * $k - $margin_y}]]
+create_blockage -region [list [expr {$slice2_x + $slice_width}] $margin_y \
+    $slice3_x $strip_bottom]
+
+# Each slice's hub pins take every vertical track of Metal2 and Metal4
+# along their span, so the strip in front of them is left to the wires that
+# leave the pins.
+foreach {name orientation row side} $slices {
+    set inst [$block findInst $name]
+    set xs {}
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} continue
+        set box [$pin getBBox]
+        lappend xs [microns [$box xMin]] [microns [$box xMax]]
+    }
+    set xs [lsort -real $xs]
+    set edge [expr {$row eq "north" ? $strip_top : $strip_bottom}]
+    set inner [expr {$row eq "north" ? $edge - $pin_escape : $edge + $pin_escape}]
+    create_blockage -region [list [lindex $xs 0] [expr {min($edge, $inner)}] \
+        [lindex $xs end] [expr {max($edge, $inner)}]]
+}
 
 # Registers are named after their module, gates are not. Each region is
 # seeded with its modules' registers and with the cells on its ports and
@@ -174,6 +187,34 @@ for {set pass 0} {$pass < 50} {incr pass} {
     if {!$added} break
 }
 
+# The network region ends where the corner is kept free and reaches west
+# only as far as its cells need at the network density, so that they sit
+# by the network pins of slices 1 to 3 and leave the rest of the strip to
+# wires and repeaters.
+set network_area 0.0
+dict for {inst region} $labels {
+    if {$region eq "network"} {
+        set master [$inst getMaster]
+        set network_area [expr {$network_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set network_width [expr {$network_area / ($network_density * ($strip_top - $strip_bottom))}]
+set network_west  [expr {max($k, $network_east - $network_width)}]
+
+set regions [dict create \
+    hub_block [list [list $margin_x $margin_y [expr {$slice2_x - $block_gap}] \
+                          [expr {$margin_y + $slice_height}]]] \
+    network   [list [list $network_west $strip_bottom $network_east $strip_top]]]
+dict for {name boxes} $regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    odb::dbGroup_create $region $name
+}
 dict for {inst region} $labels {
     [$block findGroup $region] addInst $inst
 }
@@ -261,6 +302,26 @@ set south_end   [expr {$slice2_x - $block_gap - $pin_corner_space}]
 set south_pitch [expr {($south_end - $south_start) / [row_length $south_ports 1.0]}]
 place_row $south_ports $south_start 0 1 0 $south_pitch $vertical_pin_layers
 
+# A pin that touches the obstruction over the notch counts as a short. On
+# each layer that holds notch pins, the obstruction therefore starts one
+# spacing away from the edge that carries them, which leaves no room for a
+# wire beyond the edge.
+set notch_x [expr {round(2 * $k * $dbu)}]
+set notch_y [expr {round($k * $dbu)}]
+set notch_gap [expr {round($notch_pin_gap * $dbu)}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    set west  [expr {[$layer getName] in $horizontal_pin_layers}]
+    set south [expr {[$layer getName] in $vertical_pin_layers}]
+    if {[$box xMin] != $notch_x || [$box yMin] != $notch_y || !($west || $south)} continue
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer [expr {$notch_x + ($west ? $notch_gap : 0)}] \
+        [expr {$notch_y + ($south ? $notch_gap : 0)}] $x1 $y1
+}
+
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
@@ -281,6 +342,8 @@ puts $record [format "strip, under notch    %8.2f um (needs %.2f at cut N)" \
                   [expr {$k - 2 * $margin_y - $slice_height}] [strip_height $cut_n_wires]]
 puts $record [format "channel, slices 0-1   %8.2f um" [expr {$slice1_x - ($slice0_x + $slice_width)}]]
 puts $record [format "channel, slices 2-3   %8.2f um" [expr {$slice3_x - ($slice2_x + $slice_width)}]]
+puts $record [format "network region        %8.2f to %8.2f um (%.3f mm2 of cells)" \
+                  $network_west $network_east [expr {$network_area / 1e6}]]
 puts $record [format "hub block             %8.2f x %8.2f um" \
                   [expr {$slice2_x - $block_gap - $margin_x}] $slice_height]
 close $record

@@ -9,15 +9,14 @@
 FLOW_BUILD  ?= build
 FLOW_LEVELS := tc_slice mooreite_tc
 
-# Stages of each level in order, and those that run behind the clock tree.
-# The top goes as far as global routing until it first routes.
+# Stages of each level in order, and those that run behind the clock tree
 flow_chain_tc_slice      := floorplan scan_swap grid global_place scan_stitch detail_place \
                             cts port_diodes global_route detail_route antenna fill eco final
 flow_chain_mooreite_tc   := floorplan scan_swap grid global_place scan_stitch detail_place \
-                            global_route
+                            cts diodes global_route detail_route antenna fill eco final
 flow_clocked_tc_slice    := port_diodes global_route detail_route antenna fill eco final
-flow_clocked_mooreite_tc :=
-FLOW_STAGES := $(flow_chain_tc_slice)
+flow_clocked_mooreite_tc := diodes global_route detail_route antenna fill eco final
+FLOW_STAGES := $(flow_chain_tc_slice) $(filter-out $(flow_chain_tc_slice),$(flow_chain_mooreite_tc))
 
 # The checks and the equivalence proof of each level read its last stage.
 # Their rules are made in a loop over the levels whose variable is level.
@@ -133,18 +132,27 @@ tc_slice-views: $(SLICE_LEF) $(SLICE_LIBS)
 # GDS
 # ----------------------------------------------------------------------------
 
-# The slice's final DEF with the layouts of its cells and SRAMs
+# A level's final DEF with the layouts of its cells, SRAMs and hardened
+# blocks
 GDS_TOOL  ?= klayout
 gds_srams := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+gds_lefs  := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(addsuffix .lef,$(gds_srams)))
+gds_cells := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds $(addsuffix .gds,$(gds_srams)))
 
-$(FLOW_BUILD)/tc_slice/final.gds: $(FLOW_BUILD)/tc_slice/final.odb flow/gds.py
-	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW_BUILD)/tc_slice/final.def GDS_OUT=$@ \
-	GDS_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(addsuffix .lef,$(gds_srams)))" \
-	GDS_CELLS="$(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds $(addsuffix .gds,$(gds_srams)))" \
-		$(GDS_TOOL) -b -r flow/gds.py > $(FLOW_BUILD)/tc_slice/logs/gds.log 2>&1 \
-		|| { tail -5 $(FLOW_BUILD)/tc_slice/logs/gds.log; exit 1; }
+gds_blocks_tc_slice    :=
+gds_blocks_mooreite_tc := $(FLOW_BUILD)/tc_slice/final.gds
 
-tc_slice-gds: $(FLOW_BUILD)/tc_slice/final.gds
+define gds_rules
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(gds_blocks_$(1)) flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(FLOW_BUILD)/$(1)/final.def GDS_OUT=$$@ \
+	GDS_LEFS="$(strip $(gds_lefs) $(filter %.lef,$(block_inputs_$(1))))" GDS_CELLS="$(gds_cells)" \
+	GDS_BLOCKS="$(gds_blocks_$(1))" \
+		$(GDS_TOOL) -b -r flow/gds.py > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(1)-gds: $(FLOW_BUILD)/$(1)/final.gds
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -165,5 +173,5 @@ PICTURE_RESOLUTION ?= 1.0
 flow: $(foreach level,$(FLOW_LEVELS),$(level)-flow)
 
 .PHONY: flow FORCE $(foreach level,$(FLOW_LEVELS),$(level)-synth $(level)-flow \
-        $(foreach stage,$(FLOW_STAGES),$(level)-$(stage))) tc_slice-views tc_slice-gds
+        $(foreach stage,$(FLOW_STAGES),$(level)-$(stage)) $(level)-gds) tc_slice-views
 FORCE:

@@ -35,6 +35,29 @@ for path in cell_gds:
             cell.clear()
     layout.read(path)
 
+# A hardened block's GDS comes with its own copies of the cells and vias.
+# Each such cell that the design already holds must match it in outline and
+# shapes, since the block's copy replaces it.
+def shape_count(cell):
+    return sum(cell.shapes(layer).size() for layer in cell.layout().layer_indexes())
+
+for path in os.environ.get("GDS_BLOCKS", "").split():
+    part = pya.Layout()
+    part.read(path)
+    block = part.top_cell().name
+    if not layout.has_cell(block):
+        raise RuntimeError("gds: %s holds %s, which the design does not place" % (path, block))
+    for cell in part.each_cell():
+        if cell.name == block or not layout.has_cell(cell.name):
+            continue
+        ours = layout.cell(cell.name)
+        if ours.bbox() != cell.bbox() or shape_count(ours) != shape_count(cell):
+            raise RuntimeError("gds: %s differs between the design and %s" % (cell.name, path))
+    for cell in layout.each_cell():
+        if part.has_cell(cell.name):
+            cell.clear()
+    layout.read(path)
+
 # Library cells that the design does not use go again.
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.name != top]:
     layout.delete_cell_rec(index)
@@ -45,5 +68,8 @@ missing = [name for name in masters if layout.cell(name).is_empty()]
 if missing:
     raise RuntimeError("gds: cells without a layout: %s" % " ".join(sorted(missing)[:10]))
 
-layout.write(os.environ["GDS_OUT"])
+# No time stamps, so that the same layout gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS_OUT"], options)
 print("gds: wrote %s, top cell %s, %d cells" % (os.environ["GDS_OUT"], top, layout.cells()))

@@ -13,6 +13,21 @@ foreach {layer share} $route_adjustments {
 stage_hook global_route
 global_route -allow_congestion -congestion_report_file $reports/$stage.congestion.rpt -verbose
 
+# Repair on the global routes where the level asks for it, and route again
+# what the repair changed
+if {[info exists global_route_repair] && $global_route_repair} {
+    set_dont_use $dont_use
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/$stage.congestion.rpt
+}
+
 # Wires across each cut of the strip, by layer, against the tracks there
 if {[llength $strip_cuts]} {
     set block [ord::get_db_block]

@@ -36,6 +36,21 @@ cut N. DRC is the router's own count.
    11    mooreite_tc  global route    -1.322      -12.1      +0.168  cut N 75 %    none   L 8.029 mm2
    12    tc_slice     final           +0.020      0.00       +0.102  10 %          0      1.236 x 0.907 mm
    13    mooreite_tc  global route    -1.328      -42.6      +0.170  cut N 75 %    none   L 8.029 mm2
+   20    mooreite_tc  global route    -2.032      -1056.6    +0.095  cut N 82 %    none   L 8.029 mm2
+   21    mooreite_tc  global route    -1.133      -239.2     +0.101  cut N 87 %    none   L 8.029 mm2
+   22    mooreite_tc  global route    -1.667      -21.6      +0.073  cut N 84 %    none   L 8.029 mm2
+   23    mooreite_tc  global route    +0.033      0.00       +0.096  cut N 74 %    none   L 8.029 mm2
+   24    mooreite_tc  detail route    not run     not run    none    cut N 74 %    20158  L 8.029 mm2
+   25    mooreite_tc  global route    -0.104      -0.16      +0.100  cut N 74 %    none   L 8.029 mm2
+   26    mooreite_tc  detail route    +0.108      0.00       +0.101  cut N 74 %    394    L 8.029 mm2
+   27    mooreite_tc  final           +0.033      0.00       +0.082  cut N 75 %    0      L 8.029 mm2
+   28    mooreite_tc  eco, failed     -0.288      -33.7      --      --            open   L 8.029 mm2
+   31    mooreite_tc  eco, failed     +0.116      --         --      --            open   L 8.029 mm2
+   33    mooreite_tc  final           -0.033      --         +0.100  --            0      L 8.029 mm2
+   34    mooreite_tc  final           -0.33       --         --      --            0      L 8.029 mm2
+   35    mooreite_tc  eco, failed     -0.157      -3.81      +0.093  cut N 74 %    622    L 8.029 mm2
+   36    mooreite_tc  eco, failed     --          --         --      cut N 74 %    20     L 8.029 mm2
+   37    mooreite_tc  final           -0.159      -4.56      +0.095  cut N 74 %    0      L 8.029 mm2
    40    tc_slice     final           -0.076      -0.12      +0.098  10 %          0      1.236 x 0.907 mm
    41    tc_slice     final           -0.004      -0.01      +0.046  10 %          0      1.236 x 0.907 mm
    42    tc_slice     final           +0.021      0.00       +0.080  10 %          0      1.236 x 0.907 mm
@@ -62,4 +77,15 @@ slice's views are still written from ``detail_place`` with ideal clocks, so
 they hold none of the slice's clock tree (1.37 to 1.57 ns), and the cause of
 the loss was not traced. Once the views come from the routed slice, the
 top's clock tree must be balanced to that latency.
+From run 20 on, the top's slack at global routing is behind its clock tree
+with the slices' views of their routed layout, and at the final stage on
+the ECO's extraction, which takes the kit's via resistances and scales the
+capacitance for each corner. Run 24 is the detailed routing of run 23,
+stopped after eight iterations, and run 26 that of run 25, which stopped in
+its ECO stage. Their record is ``top_routing.rst`` (runs 20 to 37). Runs
+28 to 34 kept only the figures that their record gives; ``--`` marks the
+others, and the WNS of runs 28 and 35 is the ECO's reading before its
+repair, that of run 31 the routed repair's own. Runs 35 to 37 are builds of
+this tree's flow at 8 threads: run 37 is the top that the flow builds, whose
+whole sign-off Section 6 of ``top_routing.rst`` gives.
 Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.

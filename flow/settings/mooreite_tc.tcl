@@ -19,15 +19,20 @@ set core_margin    2.0      ;# die edge to core, all sides
 set slice_halo     5.0      ;# rows cut round each slice
 set block_gap      20.0     ;# hub block to slice 2
 set corner_keepout 150.0    ;# strip west of the notch kept free of hub logic
+set network_density 0.30    ;# synthesized cell area over the region's area
+set pin_escape      20.0     ;# strip kept free of cells in front of slice pins
 
 # k is a whole number of global routing cells (15 tracks of 0.48 um), so
 # that the notch's edges fall between cells rather than halving them.
 set outline_grid 7.2
 
 # Slice     orientation  row     side of the channel
+# Slices 1 to 3 turn their network groups toward the notch's inner corner,
+# so that only slice 0's network group runs along the strip. Slices 0 and 1
+# share orientation N, since slice 1 mirrored would face slice 0 instead.
 set slices {
     u_slice0  R0         north   west
-    u_slice1  MY         north   east
+    u_slice1  R0         north   east
     u_slice2  MX         south   west
     u_slice3  R180       south   east
 }
@@ -81,6 +86,7 @@ set pin_corner_space      20.0
 set pin_depth             0.8
 set notch_corner_space    15.12     ;# read data, about two gcells
 set ar_corner_space       0.96      ;# read address
+set notch_pin_gap         0.22      ;# notch pins to the L2's obstruction
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -114,9 +120,50 @@ set sync_first_stage {*stage1*}
 # Outputs drive the specification's 15 fF load.
 set output_buffer ""
 set input_buffer  ""
+set reset_ports       {rst_n cfg_rst_n}
+set reset_port_buffer sg13g2_buf_4
 
 set place_density    0.60
 set place_pins_again 0
+
+# The hub regions steer global placement only. Buffers of the later stages
+# go beside their drivers, inside a region or not.
+set release_regions  1
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too. The slices' clock pins
+# are sinks with the insertion delay of their timing views.
+set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer   sg13g2_buf_16
+set tree_cluster_size  8
+set tree_max_skew      0.15
+set tree_setup_margin  0.05
+
+# Clock    delayed to the mean of
+set clock_balance {
+    cfg_clk  clk
+}
+set clock_balance_cell sg13g2_buf_2
+set clock_balance_step 0.10     ;# about one buffer at the slow corner
+
+# Setup is repaired again on the global routes, since the strip's detours
+# are seen only there. The repair on the routed wires reads the kit's via
+# resistances. Sign-off also reads 12% more capacitance at the slow corner,
+# about 0.27 ns of setup in run 31, which the margin covers in part: a
+# margin of 0.30 ns left the repair 0.05 ns short on its own reading and
+# the ECO 0.33 ns short (run 34).
+set global_route_repair 1
+set route_kit_vias      1
+set route_setup_margin  0.15
+
+# The repair on the routed wires reads the capacitance of this corner.
+set route_capacitance_corner slow
+
+# Hold margin as in the slice, whose inputs it reaches
+set hold_margin        0.10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -146,3 +193,48 @@ set route_adjustments {
     Metal4  0.10
     Metal5  0.10
 }
+
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 10       ;# percent below the allowed ratios
+
+# Nets that blocks drive keep their buffers from the diodes on, so they
+# are repaired first with room for what routing adds to their load, which
+# took one slice output 1% over its 300 fF limit with no margin.
+set block_net_slew_margin 20    ;# percent of the slew limits
+set block_net_cap_margin  40    ;# percent of the load limits
+
+# ----------------------------------------------------------------------------
+# Extraction and ECO
+# ----------------------------------------------------------------------------
+
+# Cut      resistance (ohm), the kit's technology LEF
+set cut_resistance {
+    Cont     22.0
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1  4.0
+    TopVia2  2.2
+}
+
+# Corner   capacitance scale of the extraction, as sign-off reads each corner
+set corner_capacitance {
+    slow   1.12
+    typ    1.0
+    fast   0.88
+}
+
+# Clock gates from the RTL's wrapper, and the buffer that delays the clock
+# of one whose enable misses setup
+set clock_gate_cell       sg13g2_slgcp_1
+set clock_gate_enable     GATE
+set clock_gate_clock      CLK
+set eco_gate_clock_buffer sg13g2_buf_2
+
+set eco_rounds       3
+set eco_setup_margin 0.02
+set eco_hold_margin  0.02
+set eco_route_tries   4        ;# further router calls while violations remain
+set eco_route_seconds 900      ;# wall time of each
+

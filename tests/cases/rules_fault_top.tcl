@@ -2,10 +2,11 @@
 # rules_fault_top.tcl : deliberate faults for the top's layout rules
 # ============================================================================
 
-# One slice unmirrored, and a hub cell moved into the notch
+# Slice 1 mirrored away from its orientation, and a hub cell moved into the
+# notch
 set slice [$block findInst u_slice1]
 $slice setPlacementStatus PLACED
-$slice setOrient R0
+$slice setOrient MY
 
 set die [$block getDieArea]
 foreach inst [$block getInsts] {
