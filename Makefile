@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/gatesim.mk
+include checks/checks.mk
 include tools/sim.mk
 include model/model.mk
 
@@ -68,6 +69,37 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # ----------------------------------------------------------------------------
+# Own checks against the open items
+# ----------------------------------------------------------------------------
+
+# Each entry is KEY:TARGET:PATTERN. A failing check passes here only when
+# signoff/pending lists KEY and every failing item matches PATTERN.
+own_checks_flow    := checks_area:checks-area:. outline_l_area:checks-outline:l_area \
+                      checks_flat:checks-flat:. checks_insertion:checks-insertion:.
+own_checks_signoff := $(own_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
+
+# $(call own_check_run,ENTRIES,MAKE ARGUMENTS)
+own_check_run = mkdir -p $(FLOW_BUILD)/checks/own; failed=0; \
+	for entry in $(1); do \
+		IFS=: read -r key target pattern <<< "$$entry"; \
+		$(MAKE) --no-print-directory $$target $(2) > $(FLOW_BUILD)/checks/own/$$key.log 2>&1; status=$$?; \
+		checks/pending_gate.sh $$key "$$pattern" $$status $(FLOW_BUILD)/checks/own/$$key.log || failed=1; \
+	done; exit $$failed
+
+own-checks:
+	@$(call own_check_run,$(own_checks_flow),)
+
+# The gate must refuse a listed miss that hides another failure.
+own-checks-fault:
+	@mkdir -p $(FLOW_BUILD)/checks/own
+	printf 'OUTLINE FAIL channel/u_slice0/u_slice1 59.36 um wide\nOUTLINE FAIL l_area 8.029 mm2\n' \
+		> $(FLOW_BUILD)/checks/own/gate_fault.log
+	if checks/pending_gate.sh outline_l_area l_area 1 $(FLOW_BUILD)/checks/own/gate_fault.log; then \
+		echo "the pending gate passed an unlisted failure"; exit 1; fi
+
+.PHONY: own-checks own-checks-fault
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -76,5 +108,26 @@ ci: $(foreach level,$(LEVELS),function-$(level))
 	$(MAKE) $(foreach level,$(LEVELS),clean-$(level) rules-$(level) rules-fault-$(level) early-$(level))
 	$(MAKE) equiv
 	$(MAKE) gate-tests gate-faults
+	$(MAKE) own-checks
+	$(MAKE) checks-faults own-checks-fault
 
 .PHONY: ci
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, signed off whole, slice first, and then the
+# own checks run on what sign-off wrote. Each step runs even when an earlier
+# one fails, and the target fails at the end if any did.
+signoff:
+	$(MAKE) flow
+	failed=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	done; \
+	$(call own_check_run,$(own_checks_signoff),FLAT_SOURCE=signoff) || failed=1; \
+	$(MAKE) gate-tests gate-faults checks-faults own-checks-fault || failed=1; \
+	exit $$failed
+
+.PHONY: signoff
