@@ -58,6 +58,61 @@ for path in os.environ.get("GDS_BLOCKS", "").split():
             cell.clear()
     layout.read(path)
 
+# The DEF reader places a hardened block mirrored or turned about its own
+# origin, without the shift that brings its outline back to the DEF's
+# location (slices 2 and 3 of the top came out 907.2 um south of their
+# places). Each block instance is therefore placed again from the DEF, so
+# that its outline's lower left corner is the DEF's location.
+# DEF orientation: quarter turns counterclockwise after a mirror at the x axis
+orientations = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True)}
+block_names = set()
+for path in os.environ.get("GDS_BLOCKS", "").split():
+    part = pya.Layout()
+    part.read(path)
+    block_names.add(part.top_cell().name)
+if block_names:
+    places = []
+    with open(os.environ["GDS_DEF"]) as file:
+        units = None
+        in_components = False
+        for line in file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif in_components and len(words) >= 3 and words[0] == "-" and words[2] in block_names:
+                at = words.index("(")
+                places.append((words[1], words[2], float(words[at + 1]) / units,
+                               float(words[at + 2]) / units, words[at + 4]))
+    top_cell = layout.cell(top)
+    instances = {}
+    for inst in top_cell.each_inst():
+        if inst.cell.name in block_names:
+            code = (inst.trans.angle, inst.trans.is_mirror())
+            instances.setdefault((inst.cell.name, code), []).append(inst)
+    for name, master, x, y, orient in places:
+        code = orientations[orient]
+        outline = layout.cell(master).dbbox().transformed(pya.DTrans(code[0], code[1], 0.0, 0.0))
+        wanted = pya.DTrans(code[0], code[1], x - outline.left, y - outline.bottom)
+        candidates = instances.get((master, code), [])
+        # The reader's instance has the DEF's location, or its outline there
+        match = [inst for inst in candidates
+                 if abs(inst.dtrans.disp.x - x) < 1e-3 and abs(inst.dtrans.disp.y - y) < 1e-3
+                 or abs(inst.dbbox().left - x) < 1e-3 and abs(inst.dbbox().bottom - y) < 1e-3]
+        if len(match) != 1:
+            raise RuntimeError("gds: %s (%s) found %d times in the DEF's placement" % (name, master, len(match)))
+        match[0].dtrans = wanted
+        candidates.remove(match[0])
+        box = match[0].dbbox()
+        if abs(box.left - x) > 1e-3 or abs(box.bottom - y) > 1e-3:
+            raise RuntimeError("gds: %s placed at (%.3f, %.3f), the DEF gives (%.3f, %.3f)"
+                               % (name, box.left, box.bottom, x, y))
+        print("gds: %s %s at (%.3f, %.3f) %s" % (name, master, x, y, orient))
+
 # Library cells that the design does not use go again.
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.name != top]:
     layout.delete_cell_rec(index)
