@@ -89,6 +89,11 @@ own_check_run = mkdir -p $(FLOW_BUILD)/checks/own; failed=0; \
 own-checks:
 	@$(call own_check_run,$(own_checks_flow),)
 
+# The same on what the whole sign-off runs wrote, with current density and
+# the IR split from their drop analysis
+own-checks-signoff:
+	@$(call own_check_run,$(own_checks_signoff),FLAT_SOURCE=signoff)
+
 # The gate must refuse a listed miss that hides another failure.
 own-checks-fault:
 	@mkdir -p $(FLOW_BUILD)/checks/own
@@ -97,7 +102,7 @@ own-checks-fault:
 	if checks/pending_gate.sh outline_l_area l_area 1 $(FLOW_BUILD)/checks/own/gate_fault.log; then \
 		echo "the pending gate passed an unlisted failure"; exit 1; fi
 
-.PHONY: own-checks own-checks-fault
+.PHONY: own-checks own-checks-signoff own-checks-fault
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -126,7 +131,7 @@ signoff:
 	for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	done; \
-	$(call own_check_run,$(own_checks_signoff),FLAT_SOURCE=signoff) || failed=1; \
+	$(MAKE) own-checks-signoff || failed=1; \
 	$(MAKE) gate-tests gate-faults checks-faults own-checks-fault || failed=1; \
 	exit $$failed
 
