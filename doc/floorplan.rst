@@ -156,6 +156,15 @@ Metal1 is taken by cells, and Metal2 and Metal4 run north and south at a
 0.48 um pitch, so only Metal3 and Metal5 (0.42 um) carry wires along the
 strip.
 
+The slice's abstract shows no diffusion at its pins, so neither level's
+antenna check sees the other's side of a hub wire. The slice therefore puts
+an antenna diode beside the first gate of every input (560 in run 44, at
+most 29.6 um from the pin), and the top puts one beside every gate that a
+slice output drives (3,657 on 2,428 nets in run 37). Those top nets keep
+their buffers from then on, since a buffer added later would be a gate
+without a diode, so they are repaired before the diodes with 40% of the
+load limit and 20% of the slew limit in hand.
+
 3 Slice area
 ============
 
@@ -375,6 +384,27 @@ needs far fewer cells than estimated (13,467 at first synthesis). The slice
 is 1,236.48 by 907.20 um, k is 1,267.2 um and the L is 8.03 mm\ :sup:`2`,
 still over the target (run records, Top floorplan, runs 3 and 4).
 
+At RTL freeze the routed slice's cells take 67.46% of its core less SRAMs
+and halos (0.3635 mm\ :sup:`2` of 0.5388 mm\ :sup:`2`, run 44, own area
+check). The outline that 62% slice utilization gives, at the same SRAM
+column and cell-free channel, is listed below; it is the outline that the
+limits can carry as a goal.
+
+.. table:: Table 11a. Outline at 62% slice utilization, run 44
+
+   ======================================  =====================================
+   Item                                    Value
+   ======================================  =====================================
+   Slice core                              1,257.68 x 918.44 um (1.1551 mm2)
+   Slice                                   1,262.48 x 926.00 um
+   k                                       1,288.8 um
+   Top bounding box, 3k by 2k              3,866.4 x 2,577.6 um
+   Strip under the notch                   351 um
+   L area, 5k2                             8.305 mm2
+   As built, for comparison                slice 1,236.00 x 907.20 um, k 1,267.2
+                                           um, L 8.029 mm2
+   ======================================  =====================================
+
 6 Clocks
 ========
 
@@ -402,6 +432,16 @@ The top's longest clock route runs from the ``clk`` pin, at the east end of
 the hub block's south edge, to the clock pin of slice 3, about 3.1 mm at 16
 lanes (estimate from Table 10). All four slice clock pins are balanced to that
 arrival.
+
+As built (run 37 in ``runs/``, flat timing of both levels at the slow
+corner), the top's tree reaches the slices' clock pins at 0.999 to 1.075 ns,
+and each slice's tree its registers and SRAMs 1.230 to 1.542 ns behind its
+pin, so the latest flat arrival is 2.744 ns, at a hub register. The top's
+tree takes the slices' clock pins as sinks with the insertion delay of their
+timing views, so that the hub registers are clocked about as late as the
+slices' own. ``cfg_clk`` is then delayed at its root by 17 ``sg13g2_buf_2``
+until the mean arrival at its registers (2.780 ns) meets that of ``clk`` at
+the hub registers (2.741 ns), on the clock tree stage's estimate.
 
 7 Power
 =======

@@ -88,4 +88,6 @@ others, and the WNS of runs 28 and 35 is the ECO's reading before its
 repair, that of run 31 the routed repair's own. Runs 35 to 37 are builds of
 this tree's flow at 8 threads: run 37 is the top that the flow builds, whose
 whole sign-off Section 6 of ``top_routing.rst`` gives.
-Lines of the sign-off runs in CI are in ``signoff_excerpts.rst``.
+Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``
+is generated: ``signoff run --record`` wrote it in the whole runs of both
+levels on the layouts of runs 44 and 37.

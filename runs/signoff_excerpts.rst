@@ -82,3 +82,87 @@ inputs that the slice does not read at 16 lanes. Declared and listed, all
 three passed on the same build (``--only structure,equiv,rtl``). The reset
 input is now listed as a crossing served by the hub's synchronizer, and
 crossings passed on the same build.
+
+4 Whole run of the slice, SIGNOFF PASS
+======================================
+
+The slice of this tree's flow (run 44: its final DEF is the same file, by
+SHA-1, as that of the build that made run 44's figures, and its GDS is
+written without time stamps) was signed off whole with ``signoff run
+signoff/tc_slice.toml -j 4 --record`` in about 15 minutes on 4 threads.
+Every check passed; the lines below are the timing, drop and clock items and
+the verdict. The top's sign-off below reads this run for its levels check.
+
+::
+
+    PASS  slack        36 of 36 items passed, 574 s
+          setup/func/slow_1p08V_125C   0.060465 ns, fill_data[97] to u_bank.u_fill.beat_data[97]
+          setup/func/typ_1p20V_25C     0.49691 ns, fill_valid to u_bank.u_fill.u_beat_gate.u_cell/GATE
+          setup/func/fast_1p32V_m40C   0.7308 ns
+          hold/func/slow_1p08V_125C    0.30557 ns
+          hold/func/typ_1p20V_25C      0.16351 ns
+          hold/func/fast_1p32V_m40C    0.076919 ns, fill_data[43] to u_bank.u_fill.beat_data[43]
+          setup/shift/slow_1p08V_125C  3.4667 ns;  hold/shift/fast_1p32V_m40C 0.076919 ns
+    PASS  ir           drop/VDD 0.17633 % (at most 1.5); drop/VSS 0.1605 %
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.12008 ns (at most 0.5), mean 1.416 ns
+    PASS  drc          ran 862 KLayout rules
+    PASS  lvs          11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: power_mw=72.052 setup_slack_ns=0.060465 hold_slack_ns=0.076919
+             cell_area_um2=3.6346e+05 synth_cells=13228
+    SIGNOFF PASS tc_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+5 Whole runs of the top
+=======================
+
+The top of run 37, with the slice of Section 4, was signed off whole with
+``signoff run signoff/mooreite_tc.toml -j 6 --record``. The first run
+failed structure and crossings, since the configuration had not yet
+declared the related clocks, the reset crossings and the port fields that
+the interface fixes; it was stopped once they were listed, and both checks
+then passed. The second failed lvs on the GDS, whose mirrored and turned
+slices lay 907.2 um south of their places:
+
+::
+
+    FAIL  lvs          fail gds/cells: 4 cells differ between the GDS and the database:
+                       u_slice2 (tc_slice) is not at (1896.72, 457.38) in the GDS, ...
+
+The GDS step now places each block instance from the DEF. The third run
+(45 minutes, most of it DRC) failed only slack and electrical, which stand
+in ``signoff/pending``:
+
+::
+
+    FAIL  electrical   13 of 19 items passed, 264 s
+          fail slew/func/slow_1p08V_125C: 4 pins over; worst rebuffer1953/A 2.599 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 9 pins over; worst u_slice2/result_texel[18]
+               357.1 fF (at most 300), u_slice2/result_texel[37] 345.1 fF (at most 300)
+          fail capacitance/func/typ_1p20V_25C: 3 pins over; worst u_slice2/result_texel[18] 319.3 fF
+          (the same three in mode shift)
+    FAIL  slack        44 of 45 items passed, 265 s
+          fail setup/func/slow_1p08V_125C: -0.13237 ns (at least 0), u_slice2/lookup_stamp[1] to
+               u_slice0/bank_home[0]; 58 of 10402 endpoints miss, by 2.493 ns in all
+          hold/func/fast_1p32V_m40C 0.095706 ns; setup/func/typ 1.5288 ns; setup/func/fast 2.2736 ns
+          setup/shift/slow 10.811 ns; hold/shift/fast 0.095706 ns
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.063674 ns (at most 0.5), mean 2.694 ns;
+                       cfg_clk 0.010637 ns, mean 2.646 ns; slew 68.078 ps (at most 150)
+    PASS  ir           drop/VDD 0.17942 % (at most 1.5); drop/VSS 0.19983 %
+    PASS  power        total 364 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  coverage     lines 99.397 % (1154 of 1161); branches 99.241 % (392 of 395)
+    PASS  mutants      all 93.333 % (28 of 30 caught); control 90 % (18 of 20 caught)
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 2694 s
+          note: black boxes, not checked inside: tc_slice (passed in .../tc_slice/report.json)
+    PASS  levels       1 of 1 items passed
+    figures: setup_slack_ns=-0.132368 hold_slack_ns=0.095706 all_levels_cells=69261
+             placed_cells=36517 router_violations=0 drc_violations=0 ir_drop_pct=0.19983
+    SIGNOFF FAIL mooreite_tc (not signed off): 28 passed; failed: slack, electrical;
+                 not applicable: frozen, rebuilt, faults, record
+
+Every other check passed: lock, design, size, structure, placement,
+crossings, equiv, antenna, bench, rtl, grid, parasitics, corners, routing,
+exceptions, constrained, sdc, macros, gatesim and goals. With the rows of
+``signoff/pending`` for slack and electrical added after this run, its
+failures are all listed.
