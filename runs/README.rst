@@ -51,6 +51,7 @@ cut N. DRC is the router's own count.
    35    mooreite_tc  eco, failed     -0.157      -3.81      +0.093  cut N 74 %    622    L 8.029 mm2
    36    mooreite_tc  eco, failed     --          --         --      cut N 74 %    20     L 8.029 mm2
    37    mooreite_tc  final           -0.159      -4.56      +0.095  cut N 74 %    0      L 8.029 mm2
+   38    mooreite_tc  final           +0.023      0.00       +0.089  cut N 73 %    0      L 8.029 mm2
    40    tc_slice     final           -0.076      -0.12      +0.098  10 %          0      1.236 x 0.907 mm
    41    tc_slice     final           -0.004      -0.01      +0.046  10 %          0      1.236 x 0.907 mm
    42    tc_slice     final           +0.021      0.00       +0.080  10 %          0      1.236 x 0.907 mm
@@ -86,8 +87,10 @@ its ECO stage. Their record is ``top_routing.rst`` (runs 20 to 37). Runs
 28 to 34 kept only the figures that their record gives; ``--`` marks the
 others, and the WNS of runs 28 and 35 is the ECO's reading before its
 repair, that of run 31 the routed repair's own. Runs 35 to 37 are builds of
-this tree's flow at 8 threads: run 37 is the top that the flow builds, whose
-whole sign-off Section 6 of ``top_routing.rst`` gives.
+this tree's flow at 8 threads, and run 38 at 7 threads from run 37 with the
+network region's density at 0.25 and a band of 40 um before the slice pins.
+Run 38 is the top that the flow builds; Sections 6 and 7 of
+``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
 Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``
 is generated: ``signoff run --record`` wrote it in the whole runs of both
 levels on the layouts of runs 44 and 37.
