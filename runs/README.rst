@@ -87,8 +87,9 @@ its ECO stage. Their record is ``top_routing.rst`` (runs 20 to 37). Runs
 28 to 34 kept only the figures that their record gives; ``--`` marks the
 others, and the WNS of runs 28 and 35 is the ECO's reading before its
 repair, that of run 31 the routed repair's own. Runs 35 to 37 are builds of
-this tree's flow at 8 threads, and run 38 at 7 threads from run 37 with the
-network region's density at 0.25 and a band of 40 um before the slice pins.
+this tree's flow at 8 threads, and run 38 the flow with the network region's
+density at 0.25 and a band of 40 um before the slice pins, built at 7 and
+at 8 threads with the same final DEF (SHA-1).
 Run 38 is the top that the flow builds; Sections 6 and 7 of
 ``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
 Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``
