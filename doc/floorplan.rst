@@ -103,7 +103,7 @@ y = h to k, s high. The hub's logic is split in two places:
   reset synchronizers and the committed copies of BASE.
 - The network region holds the request network, the return network, the
   fill path and the AXI4 master. It ends 150 um west of the notch's inner
-  corner and reaches west only as far as its cells need at 30% of its area,
+  corner and reaches west only as far as its cells need at 25% of its area,
   so that those cells sit by the network groups of slices 1 to 3.
 
 This split gives the fewest wires at both cuts, because each cut then carries
@@ -114,8 +114,12 @@ buffer is added, since legalization keeps every cell that is not a member
 outside a region: repeaters and port buffers added later would otherwise be
 pushed away from their drivers. The channels between slices hold no cells,
 since a repeater there draws its wires through the slices' edges, and a band
-of 20 um in front of each slice's hub pins is kept free of cells, since those
-pins take every vertical track of Metal2 and Metal4 along their span. The
+of 40 um in front of each slice's hub pins is kept free of cells, since those
+pins take every vertical track of Metal2 and Metal4 along their span. At 30%
+and 20 um the strip in front of slice 2's network pins asked 152% of what
+detailed routing can fill and the top missed setup by 0.132 ns at sign-off
+(run 37 in ``runs/``); at 25% and 40 um it asked 139% and the top met timing
+(run 38). The
 strip under the notch, and its part 150 um west of the notch, hold no hub
 logic (a soft blockage), because every wire of slice 3 passes the notch's
 inner corner.
@@ -160,7 +164,7 @@ The slice's abstract shows no diffusion at its pins, so neither level's
 antenna check sees the other's side of a hub wire. The slice therefore puts
 an antenna diode beside the first gate of every input (560 in run 44, at
 most 29.6 um from the pin), and the top puts one beside every gate that a
-slice output drives (3,657 on 2,428 nets in run 37). Those top nets keep
+slice output drives (3,640 on 2,428 nets in run 38). Those top nets keep
 their buffers from then on, since a buffer added later would be a gate
 without a diode, so they are repaired before the diodes with 40% of the
 load limit and 20% of the slew limit in hand.
@@ -433,15 +437,16 @@ the hub block's south edge, to the clock pin of slice 3, about 3.1 mm at 16
 lanes (estimate from Table 10). All four slice clock pins are balanced to that
 arrival.
 
-As built (run 37 in ``runs/``, flat timing of both levels at the slow
-corner), the top's tree reaches the slices' clock pins at 0.999 to 1.075 ns,
-and each slice's tree its registers and SRAMs 1.230 to 1.542 ns behind its
-pin, so the latest flat arrival is 2.744 ns, at a hub register. The top's
+As built (run 38 in ``runs/``, flat timing of both levels at the slow
+corner on the flow's extraction), the top's tree reaches the slices' clock
+pins at up to 1.203 ns, and each slice's tree its registers and SRAMs up to
+1.539 ns behind its pin, so the latest flat arrival is 2.810 ns, at a hub
+register. The top's
 tree takes the slices' clock pins as sinks with the insertion delay of their
 timing views, so that the hub registers are clocked about as late as the
-slices' own. ``cfg_clk`` is then delayed at its root by 17 ``sg13g2_buf_2``
-until the mean arrival at its registers (2.780 ns) meets that of ``clk`` at
-the hub registers (2.741 ns), on the clock tree stage's estimate.
+slices' own. ``cfg_clk`` is then delayed at its root by 12 ``sg13g2_buf_2``
+until the mean arrival at its registers (2.816 ns) meets that of ``clk`` at
+the hub registers (2.829 ns), on the clock tree stage's estimate.
 
 7 Power
 =======

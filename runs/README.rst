@@ -94,4 +94,4 @@ Run 38 is the top that the flow builds; Sections 6 and 7 of
 ``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
 Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``
 is generated: ``signoff run --record`` wrote it in the whole runs of both
-levels on the layouts of runs 44 and 37.
+levels on the layouts of runs 44 and 38.

@@ -163,6 +163,40 @@ in ``signoff/pending``:
 
 Every other check passed: lock, design, size, structure, placement,
 crossings, equiv, antenna, bench, rtl, grid, parasitics, corners, routing,
-exceptions, constrained, sdc, macros, gatesim and goals. With the rows of
-``signoff/pending`` for slack and electrical added after this run, its
-failures are all listed.
+exceptions, constrained, sdc, macros, gatesim and goals. Its two failures
+led to run 38 (Section 6).
+
+6 Whole run of the top, SIGNOFF PASS
+====================================
+
+The top of run 38 (the network region at 25% density and a 40 um band
+before the slice pins), with the slice of Section 4, was signed off whole
+with ``signoff run signoff/mooreite_tc.toml -j 6 --record`` in 58 minutes on
+6 threads, DRC 57 of them. A first run on the same layout had failed slack
+and electrical only because ``signoff/pending`` still held their rows of
+run 37 ("nothing fails under the pending row"); the rows were removed and
+the run was started again. Every check passed:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 512 s
+          capacitance/func/slow_1p08V_125C: 0 pins over; worst u_slice2/result_texel[141]
+          292.1 fF (at most 300); slew/func/slow_1p08V_125C: 0 pins over; worst 2.131 ns
+    PASS  slack        45 of 45 items passed, 519 s
+          setup/func/slow_1p08V_125C  0.028022 ns, u_slice0/bank_resp_home[1] to u_slice3/resp_texel[119]
+          setup/func/typ_1p20V_25C    1.4978 ns;  setup/func/fast_1p32V_m40C 2.246 ns
+          hold/func/slow_1p08V_125C   0.29684 ns; hold/func/typ_1p20V_25C 0.16121 ns
+          hold/func/fast_1p32V_m40C   0.087334 ns, s_axil_wdata[5] to u_regs.w_data[5]
+          setup/shift/slow 10.811 ns, typ 12.776 ns, fast 13.893 ns; hold/shift as func
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.11249 ns (at most 0.5), mean 2.701 ns;
+                       cfg_clk 0.019766 ns, mean 2.71 ns
+    PASS  ir           drop/VDD 0.17517 % (at most 1.5); drop/VSS 0.20442 %
+    PASS  coverage     lines 99.397 % (1154 of 1161); branches 99.241 % (392 of 395)
+    PASS  mutants      all 93.333 % (28 of 30 caught); control 90 % (18 of 20 caught)
+    PASS  lvs          10 of 10 items passed, 923 s
+    PASS  drc          3 of 3 items passed, 3442 s
+          note: black boxes, not checked inside: tc_slice (passed in .../tc_slice/report.json)
+    PASS  levels       1 of 1 items passed
+    figures: setup_slack_ns=0.028022 hold_slack_ns=0.087334 power_mw=364.61
+             placed_cells=36508 all_levels_cells=69261 router_violations=0 drc_violations=0
+    SIGNOFF PASS mooreite_tc: 30 passed; not applicable: frozen, rebuilt, faults, record
