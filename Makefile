@@ -74,7 +74,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # Each entry is KEY:TARGET:PATTERN. A failing check passes here only when
 # signoff/pending lists KEY and every failing item matches PATTERN.
-own_checks_flow    := checks_area:checks-area:. outline_l_area:checks-outline:l_area \
+own_checks_flow    := checks_area:checks-area:. checks_outline:checks-outline:. \
                       checks_flat:checks-flat:. checks_insertion:checks-insertion:.
 own_checks_signoff := $(own_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
 
@@ -97,9 +97,11 @@ own-checks-signoff:
 # The gate must refuse a listed miss that hides another failure.
 own-checks-fault:
 	@mkdir -p $(FLOW_BUILD)/checks/own
-	printf 'OUTLINE FAIL channel/u_slice0/u_slice1 59.36 um wide\nOUTLINE FAIL l_area 8.029 mm2\n' \
+	printf 'OUTLINE FAIL channel/u_slice0/u_slice1 59.36 um wide\nOUTLINE FAIL notch 2 corners\n' \
 		> $(FLOW_BUILD)/checks/own/gate_fault.log
-	if checks/pending_gate.sh outline_l_area l_area 1 $(FLOW_BUILD)/checks/own/gate_fault.log; then \
+	printf 'checks_outline  the notch is 10 um too deep\n' > $(FLOW_BUILD)/checks/own/gate_fault.pending
+	if PENDING_FILE=$(FLOW_BUILD)/checks/own/gate_fault.pending \
+		checks/pending_gate.sh checks_outline notch 1 $(FLOW_BUILD)/checks/own/gate_fault.log; then \
 		echo "the pending gate passed an unlisted failure"; exit 1; fi
 
 .PHONY: own-checks own-checks-signoff own-checks-fault

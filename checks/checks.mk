@@ -11,7 +11,6 @@ INSERTION_TOP_NS   := 3.1
 INSERTION_FLAT_NS  := 5.1
 UTILIZATION_PCT    := 62
 CHANNEL_UM         := 40
-L_AREA_MM2         := 7.0
 IR_TOTAL_PCT       := 3.0
 
 # A whole sign-off run of each level writes its layout, parasitics and
@@ -127,7 +126,7 @@ OUTLINE_DB ?= $(top_latest_db)
 
 area_run = AREA_DB=$(AREA_DB) AREA_TARGET=$(UTILIZATION_PCT) AREA_FAULT=$(1) SLICE_VIEWS=$(SLICE_VIEWS) \
 	$(call pnr_run,checks/slice_area.tcl)
-outline_run = OUTLINE_DB=$(OUTLINE_DB) CHANNEL_LIMIT=$(CHANNEL_UM) L_AREA_LIMIT=$(L_AREA_MM2) \
+outline_run = OUTLINE_DB=$(OUTLINE_DB) CHANNEL_LIMIT=$(CHANNEL_UM) \
 	OUTLINE_FAULT=$(1) $(call pnr_run,checks/top_outline.tcl)
 
 checks-area:
@@ -147,12 +146,16 @@ checks-area-fault:
 		echo "slice area passed a planted fault"; exit 1; fi
 	grep -E '^AREA FAIL utilization' $(CHECKS_BUILD)/area_fault.txt
 
-# Slice 1 moved 20 um east widens its channel beyond the limit.
+# Slice 1 moved 20 um east widens its channel beyond the limit, and a
+# notch cut 10 um too deep breaks the L's proportions.
 checks-outline-fault:
 	@mkdir -p $(CHECKS_BUILD)
 	if $(call outline_run,tests/cases/outline_fault.tcl) > $(CHECKS_BUILD)/outline_fault.txt 2>&1; then \
 		echo "outline passed a planted fault"; exit 1; fi
 	grep -E '^OUTLINE FAIL channel/u_slice0/u_slice1' $(CHECKS_BUILD)/outline_fault.txt
+	if $(call outline_run,tests/cases/notch_fault.tcl) > $(CHECKS_BUILD)/notch_fault.txt 2>&1; then \
+		echo "outline passed a planted fault"; exit 1; fi
+	grep -E '^OUTLINE FAIL notch' $(CHECKS_BUILD)/notch_fault.txt
 
 # ----------------------------------------------------------------------------
 # Current density and IR drop of the grids

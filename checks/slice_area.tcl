@@ -149,8 +149,11 @@ puts [format "AREA NOTE %d cells, %.4f mm2, of which %d well taps and %.4f mm2 o
           $cells [expr {$cell_area / 1e6}] $taps [expr {$diode_area / 1e6}] [expr {$fill_area / 1e6}]]
 puts [format "AREA NOTE without the cell-free channel of %.2f um as well, the cells use %.1f %%" \
           $sram_channel [expr {100.0 * $cell_area / ($free_area - $sram_channel * ($core_y1 - $core_y0))}]]
-item [expr {$used >= $target ? "PASS" : "FAIL"}] utilization [format %.2f [expr {100.0 * $used}]] \
-    [format "%% of the core less SRAMs and halos, target at least %.0f %%" [expr {100.0 * $target}]]
+# The target is met within half a point either way.
+set tolerance 0.005
+item [expr {abs($used - $target) <= $tolerance ? "PASS" : "FAIL"}] utilization [format %.2f [expr {100.0 * $used}]] \
+    [format "%% of the core less SRAMs and halos, target %.0f %% within %.1f points" \
+         [expr {100.0 * $target}] [expr {100.0 * $tolerance}]]
 
 # ----------------------------------------------------------------------------
 # Outline at the target utilization

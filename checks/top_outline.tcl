@@ -1,5 +1,5 @@
 # ============================================================================
-# top_outline.tcl : channels between slices and the area of the L
+# top_outline.tcl : channels between slices and the shape of the L
 # ============================================================================
 
 set database $::env(OUTLINE_DB)
@@ -12,11 +12,13 @@ read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set channel_limit $::env(CHANNEL_LIMIT)
-set area_limit    $::env(L_AREA_LIMIT)
 
 proc um {value} {
     expr {double($value) / $::dbu}
 }
+
+set points [[$block getDieAreaPolygon] getPoints]
+set die    [$block getDieArea]
 
 # A planted fault, for the check's own test
 if {[info exists ::env(OUTLINE_FAULT)] && $::env(OUTLINE_FAULT) ne ""} {
@@ -81,29 +83,51 @@ foreach upper $slices {
 }
 
 # ----------------------------------------------------------------------------
-# Area of the L
+# Proportions of the L
 # ----------------------------------------------------------------------------
 
-# The die is the L itself, the box less the notch that holds the L2, so its
-# polygon gives the area.
-set points [[$block getDieAreaPolygon] getPoints]
-if {[llength $points] < 4} {
-    puts "OUTLINE ERROR the die of $database is no polygon"
+# The die is the L itself: a 3:2 box less the northeast notch that holds
+# the L2, a third of the box wide and half of it high. Sign-off judges the
+# L's area.
+if {[llength $points] != 6} {
+    puts "OUTLINE ERROR the die of $database has [llength $points] corners, 6 expected"
     exit 1
 }
-set twice 0.0
-for {set i 0} {$i < [llength $points]} {incr i} {
-    lassign [lindex $points $i] x0 y0
-    lassign [lindex $points [expr {($i + 1) % [llength $points]}]] x1 y1
-    set twice [expr {$twice + [um $x0] * [um $y1] - [um $x1] * [um $y0]}]
+set box_x [um [$die xMin]]
+set box_y [um [$die yMin]]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+puts [format "OUTLINE NOTE box %.1f x %.1f um, k %.1f um" $width $height [expr {$width / 3.0}]]
+
+set grid [expr {1.0 / $dbu}]
+item [expr {abs($width - 1.5 * $height) <= $grid ? "PASS" : "FAIL"}] box_ratio \
+    [format %.4f [expr {$width / $height}]] "width to height, 1.5 expected"
+
+# The six corners of the L
+set expected [list \
+    [list 0 0] [list $width 0] [list $width [expr {$height / 2.0}]] \
+    [list [expr {$width * 2.0 / 3.0}] [expr {$height / 2.0}]] \
+    [list [expr {$width * 2.0 / 3.0}] $height] [list 0 $height]]
+set corners [lmap point $points {
+    lassign $point x y
+    list [expr {[um $x] - $box_x}] [expr {[um $y] - $box_y}]
+}]
+set misplaced 0
+foreach corner $expected {
+    set found 0
+    foreach point $corners {
+        lassign $point x y
+        if {abs($x - [lindex $corner 0]) <= 0.5 && abs($y - [lindex $corner 1]) <= 0.5} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        incr misplaced
+        puts [format "OUTLINE NOTE no corner at %.1f, %.1f um" {*}$corner]
+    }
 }
-set l_area [expr {abs($twice) / 2.0 / 1e6}]
-set die [$block getDieArea]
-set box_area [expr {[um [$die dx]] * [um [$die dy]] / 1e6}]
-puts [format "OUTLINE NOTE box %.1f x %.1f um, %.3f mm2, %d corners, notch %.3f mm2" \
-          [um [$die dx]] [um [$die dy]] $box_area [llength $points] [expr {$box_area - $l_area}]]
-item [expr {$l_area <= $area_limit ? "PASS" : "FAIL"}] l_area [format %.3f $l_area] \
-    "mm2, at most $area_limit mm2"
+item [expr {$misplaced == 0 ? "PASS" : "FAIL"}] notch $misplaced \
+    "corners away from a notch of a third by a half at the northeast"
 
 puts [expr {$failures ? "OUTLINE FAILED" : "OUTLINE PASSED"}]
 exit [expr {$failures ? 1 : 0}]

@@ -31,11 +31,12 @@ The checks and their limits are listed below.
                            negative
    Insertion delay         Slice 2.0 ns, top 3.1 ns, flat       ``checks-insertion``    Floorplan and Budgets, Table 12
                            5.1 ns, at each corner
-   Slice utilization       At least 62 % of the core less       ``checks-area``         Floorplan and Budgets, 3.2
-                           SRAMs and halos
+   Slice utilization       62 % of the core less SRAMs and      ``checks-area``         Floorplan and Budgets, 3.2
+                           halos, within half a point
    Channels                At most 40 um between slices side    ``checks-outline``      Floorplan and Budgets, 2.1
                            by side
-   L area                  At most 7 mm\ :sup:`2`               ``checks-outline``      Floorplan and Budgets, 1
+   Shape of the L          A 3:2 box less a notch a third wide  ``checks-outline``      Floorplan and Budgets, 1
+                           and half high at the northeast
    Current density         The technology LEF's                 ``checks-current``      Floorplan and Budgets, 7
                            DCCURRENTDENSITY on every layer
    IR drop                 1.5 % in the slice, 1.5 % at the     ``checks-ir``           Floorplan and Budgets, Table 13
@@ -147,9 +148,11 @@ same for the slice as built, which must match the top's die.
 
 Slices that stand side by side in one row face each other across a channel,
 whose width is the gap between them. Slices of the two rows face each other
-across the strip, which is sized from its wires and is only noted. The area
-of the L is that of the die polygon, the box less the notch. Both are read
-from the top's latest database.
+across the strip, which is sized from its wires and is only noted. The die
+polygon must be a box of 3:2 with a notch at its northeast corner a third of
+the box wide and half of it high, each corner within 0.5 um. Sign-off judges
+the L's area as a goal of the top. Both are read from the top's latest
+database.
 
 3.3 Current density
 -------------------
@@ -200,7 +203,8 @@ the expected item, as listed below.
                                  and the slice's other clock buffers       in slice 2
                                  derated by three
    ``checks-area-fault``         Half the slice's standard cells removed   ``AREA FAIL utilization``
-   ``checks-outline-fault``      Slice 1 moved 20 um east                  ``OUTLINE FAIL channel``
+   ``checks-outline-fault``      Slice 1 moved 20 um east, and the notch   ``OUTLINE FAIL channel`` and
+                                 cut 10 um too deep                        ``OUTLINE FAIL notch``
    ``checks-current-fault``      A slice rail segment carrying 1 mA        ``CURRENT FAIL`` on Metal1
    ``checks-ir-fault``           Drops of 1.4 % in the slice and 1.7 % at  ``IR FAIL`` at the top and in
                                  the top                                   total

@@ -61,3 +61,12 @@ min    = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"   # one-line hits, acceptance to return
 max    = 15
+
+[[goal]]
+figure = "die_area_um2"               # bounding box of the L with slices at 62% utilization
+max    = 9970000
+
+[[goal]]
+figure = "outline_area_um2"           # the L: the 3:2 box less its northeast sixth, held by the L2
+value  = "die_area_um2 * 5.0 / 6.0"
+max    = 7000000

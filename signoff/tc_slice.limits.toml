@@ -22,3 +22,7 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0            # scan shift, 25 MHz
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"          # slice outline at 62% utilization of its core less SRAMs and halos
+max    = 1170000
