@@ -75,7 +75,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 # Each entry is KEY:TARGET:PATTERN. A failing check passes here only when
 # signoff/pending lists KEY and every failing item matches PATTERN.
 own_checks_flow    := checks_area:checks-area:. checks_outline:checks-outline:. \
-                      checks_flat:checks-flat:. checks_insertion:checks-insertion:.
+                      checks_sources:checks-sources:. checks_flat:checks-flat:. \
+                      checks_insertion:checks-insertion:.
 own_checks_signoff := $(own_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
 
 # $(call own_check_run,ENTRIES,MAKE ARGUMENTS)

@@ -158,6 +158,34 @@ checks-outline-fault:
 	grep -E '^OUTLINE FAIL notch' $(CHECKS_BUILD)/notch_fault.txt
 
 # ----------------------------------------------------------------------------
+# Supply feed points of the top
+# ----------------------------------------------------------------------------
+
+# The GPU's grid feeds the top at the ends of its TopMetal2 straps on the
+# L's outline. Sign-off reads those points from a committed file, which must
+# be regenerated whenever the top's grid or outline moves.
+POWER_SOURCES     := signoff/mooreite_tc.power.toml
+power_sources_def  = $(FLOW_BUILD)/mooreite_tc/$(lastword $(flow_chain_mooreite_tc)).def
+
+power-sources: $(FLOW_BUILD)/mooreite_tc/$(lastword $(flow_chain_mooreite_tc)).odb
+	$(PYTHON) flow/power_sources.py $(power_sources_def) $(POWER_SOURCES)
+
+checks-sources: $(FLOW_BUILD)/mooreite_tc/$(lastword $(flow_chain_mooreite_tc)).odb
+	$(PYTHON) flow/power_sources.py --check $(power_sources_def) $(POWER_SOURCES)
+
+# One feed point moved by 1 um makes the committed file stale.
+checks-sources-fault: $(FLOW_BUILD)/mooreite_tc/$(lastword $(flow_chain_mooreite_tc)).odb
+	@mkdir -p $(CHECKS_BUILD)
+	sed '0,/"TopMetal2", \([0-9.]*\), \([0-9]*\)\./s//"TopMetal2", \1, 1\2./' $(POWER_SOURCES) \
+		> $(CHECKS_BUILD)/sources_fault.toml
+	! cmp -s $(POWER_SOURCES) $(CHECKS_BUILD)/sources_fault.toml
+	if $(PYTHON) flow/power_sources.py --check $(power_sources_def) $(CHECKS_BUILD)/sources_fault.toml \
+		> $(CHECKS_BUILD)/sources_fault.txt; then echo "feed points passed a planted fault"; exit 1; fi
+	grep -E '^SOURCES FAIL stale' $(CHECKS_BUILD)/sources_fault.txt
+
+.PHONY: power-sources checks-sources checks-sources-fault
+
+# ----------------------------------------------------------------------------
 # Current density and IR drop of the grids
 # ----------------------------------------------------------------------------
 
@@ -217,9 +245,9 @@ checks-ir-fault:
 # Groups
 # ----------------------------------------------------------------------------
 
-checks: checks-flat checks-insertion checks-area checks-outline checks-current checks-ir
+checks: checks-flat checks-insertion checks-area checks-outline checks-sources checks-current checks-ir
 checks-faults: checks-flat-fault checks-insertion-fault checks-area-fault checks-outline-fault \
-               checks-current-fault checks-ir-fault
+               checks-sources-fault checks-current-fault checks-ir-fault
 
 .PHONY: checks checks-faults checks-flat checks-insertion checks-flat-fault checks-insertion-fault \
         checks-area checks-outline checks-area-fault checks-outline-fault checks-current \

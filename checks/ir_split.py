@@ -31,8 +31,10 @@ def share_of(config):
         data = tomllib.loads(file.read_text())
         if "ir_drop_pct" in data.get("limits", {}):
             return float(data["limits"]["ir_drop_pct"])
-        if "include" in data:
-            files.append(Path(data["include"]))
+        included = data.get("include", [])
+        if isinstance(included, str):
+            included = [included]
+        files.extend(Path(name) for name in included)
     print(f"IR FAIL input - {config} sets no ir_drop_pct")
     sys.exit(1)
 

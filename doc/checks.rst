@@ -37,6 +37,8 @@ The checks and their limits are listed below.
                            by side
    Shape of the L          A 3:2 box less a notch a third wide  ``checks-outline``      Floorplan and Budgets, 1
                            and half high at the northeast
+   Feed points             The committed feed points are those  ``checks-sources``      Integration notes, 9
+                           of the top's final DEF
    Current density         The technology LEF's                 ``checks-current``      Floorplan and Budgets, 7
                            DCCURRENTDENSITY on every layer
    IR drop                 1.5 % in the slice, 1.5 % at the     ``checks-ir``           Floorplan and Budgets, Table 13
@@ -205,6 +207,7 @@ the expected item, as listed below.
    ``checks-area-fault``         Half the slice's standard cells removed   ``AREA FAIL utilization``
    ``checks-outline-fault``      Slice 1 moved 20 um east, and the notch   ``OUTLINE FAIL channel`` and
                                  cut 10 um too deep                        ``OUTLINE FAIL notch``
+   ``checks-sources-fault``      One feed point moved by 1 um              ``SOURCES FAIL stale``
    ``checks-current-fault``      A slice rail segment carrying 1 mA        ``CURRENT FAIL`` on Metal1
    ``checks-ir-fault``           Drops of 1.4 % in the slice and 1.7 % at  ``IR FAIL`` at the top and in
                                  the top                                   total

@@ -265,3 +265,36 @@ Every BASE write and every invalidate stops all four request ports until the
 accepted quads have returned and the L2 reads have completed, so they are best
 made between draws. While the core is in reset (STATUS.CORE_RESET high), a
 write is answered at once and takes effect when the core loads the registers.
+
+9 Power
+=======
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.20 V. The top's grid
+runs on TopMetal1 (north and south) and TopMetal2 (east and west), with
+straps 5 um wide at a pitch of 100 um on each layer, and joins the slices
+from TopMetal2. Neither TopMetal layer is free over the block, so the GPU's
+grid cannot cross it. The GPU's grid joins the block at the ends of its
+TopMetal2 straps on the L's outline: the west edge, the east edge of the
+short leg, and the notch's west edge. The feed points are listed in
+``signoff/mooreite_tc.power.toml``, which ``make power-sources`` writes
+from the top's final DEF.
+
+The static drop at those points is listed below, at the typical corner's
+power of the sign-off workload (top run 38, sign-off ``ir`` with the
+points as ideal supplies; slice run 44).
+
+.. table:: Table 9. Static IR drop with the outline feed
+
+   =======  =======  =======  ========================================
+   Net      Slice    Top      Both levels, at most 3 % together
+   =======  =======  =======  ========================================
+   ``VDD``  0.176 %  1.304 %  1.480 %
+   ``VSS``  0.161 %  1.207 %  1.368 %
+   =======  =======  =======  ========================================
+
+The worst drop of the top lies in slice 2, at the middle of the longest
+straps, which run 3.8 mm between the west and east edges. The figures
+count from the feed points, so whatever the GPU's own grid drops up to them
+comes on top and belongs to the GPU's budget. Every grid segment and cut
+stays within the technology LEF's DC current limits, the worst at 74.5 %
+(``VDD`` Metal1 rail beside slice 3's hub edge).

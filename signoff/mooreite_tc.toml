@@ -2,7 +2,7 @@
 # mooreite_tc.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/mooreite_tc.limits.toml"
+include = ["signoff/mooreite_tc.limits.toml", "signoff/mooreite_tc.power.toml"]
 
 # The top holds four slices, 28 SRAMs and the hub: every tool gets twice
 # its usual time.
