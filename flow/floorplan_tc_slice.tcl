@@ -104,28 +104,26 @@ foreach {item orientation} $stack {
 set stack_least [expr {$sram_heights + $bands * $band_least + $sram_halo}]
 
 # Keep-out of the SRAM column: the SRAMs, their halo towards the logic
-# column and round the bands, and the gaps between back-to-back pairs. The
-# bands count as logic area. The wiring channel east of the stack comes on
-# top, over the whole height.
+# column and a halo on each side of every band, and the gaps between
+# back-to-back pairs. The bands and the wiring channel east of the stack
+# count as logic area, as in the utilization that the specification sets.
 set stack_width  [expr {$sram_width + $sram_halo + $sram_channel}]
-set keepout_area [expr {($sram_width + $sram_halo) * ($sram_heights + $sram_halo)
-                        + $bands * 2 * $sram_halo * $sram_width}]
-set fixed_area   [expr {$keepout_area + $cell_area / $utilization}]
+set keepout_area [expr {($sram_width + $sram_halo) * ($sram_heights + 2 * $bands * $sram_halo)}]
+set fixed_area   [expr {$keepout_area + $cell_area * $cell_growth / $utilization}]
 
 # The slice's width and height follow the L: the top needs a slice width
 # plus half a channel to equal its height plus the strip under the notch.
-set width_over_height [expr {$strip_notch + 2 * $core_margin - $channel / 2.0 - $sram_channel}]
+set width_over_height [expr {$strip_notch + 2 * $core_margin - $channel / 2.0}]
 set core_height [expr {(-$width_over_height
                         + sqrt($width_over_height ** 2 + 4 * $fixed_area)) / 2.0}]
 set core_height [expr {max($core_height, $stack_least)}]
-set core_width  [expr {max($fixed_area / $core_height + $sram_channel, $stack_width + $logic_least)}]
-set keepout_area [expr {$keepout_area + $sram_channel * $core_height}]
+set core_width  [expr {max($fixed_area / $core_height, $stack_width + $logic_least)}]
 
 # Rows and sites; the margins too are whole rows and sites.
 set row_height  [microns [[$db findMaster sg13g2_inv_1] getHeight]]
 set site_width  [microns [[$db findMaster sg13g2_fill_1] getWidth]]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
@@ -256,8 +254,10 @@ puts $record [format "SRAM stack, channel   %8.2f x %8.2f um, %.2f um channel" \
 puts $record [format "logic column          %8.2f x %8.2f um" $column_width $core_height]
 puts $record [format "logic band            %8.2f um each, %d bands" $band_height $bands]
 puts $record [format "cell area, scan       %8.4f mm2" [expr {$cell_area / 1e6}]]
-puts $record [format "utilization           %8.1f %% of the core less SRAMs and halos" \
+puts $record [format "utilization           %8.1f %% of the core less SRAMs and halos, at synthesis" \
                   [expr {100.0 * $cell_area / $free_area}]]
+puts $record [format "utilization, routed   %8.1f %% estimated with the growth of %.4f" \
+                  [expr {100.0 * $cell_area * $cell_growth / $free_area}] $cell_growth]
 puts $record [format "strip, notch          %8.2f um" $strip_notch]
 close $record
 puts [exec cat $reports/floorplan.txt]

@@ -12,6 +12,10 @@ set block_libs {slow {} typ {} fast {}}
 # ----------------------------------------------------------------------------
 
 set utilization  0.62       ;# of the core less the SRAMs and their halos
+
+# The routed slice's cells (tree, repair, port buffers and diodes) over the
+# synthesized cells with their scan twins, run 44: 0.3635 over 0.3038 mm2
+set cell_growth  1.1965
 set core_margin  2.0        ;# die edge to core, all sides
 set sram_halo    5.0        ;# cell keep-out round each SRAM
 set back_gap     4.0        ;# between two SRAMs back to back
