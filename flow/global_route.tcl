@@ -49,7 +49,7 @@ if {[llength $strip_cuts]} {
         }
         set height [expr {double($y1 - $y0) / $dbu}]
         puts $record [format "cut %s at x = %.2f um, strip %.2f um high" $cut [expr {double($x) / $dbu}] $height]
-        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
             set wires  [expr {[dict exists $crossing $layer] ? [dict get $crossing $layer] : 0}]
             set tracks [expr {int($height / $strip_pitch)}]
             puts $record [format "  %-7s %6d wires  %6d tracks  %5.1f %%" $layer $wires $tracks \

@@ -174,7 +174,7 @@ set hold_margin        0.10
 # Routing
 # ----------------------------------------------------------------------------
 
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set clock_layers  Metal2-Metal5
 
 # Cuts at which the strip's wires are counted: W between slices 0 and 1,
@@ -191,8 +191,8 @@ proc strip_cut_lines {block} {
 }
 
 # Layer   share of tracks held back from global routing
-# The strip is sized for 70% of the full tracks on Metal3 and Metal5.
 set route_adjustments {
+    Metal1  0.10
     Metal2  0.30
     Metal3  0.10
     Metal4  0.10

@@ -53,10 +53,16 @@ set hub_block_wires 59
 # Strip
 # ----------------------------------------------------------------------------
 
-# Wires run along the strip on Metal3 and Metal5 alone.
-set strip_layers    2
-set strip_pitch     0.42
-set strip_track_use 0.70
+# Share of each layer's tracks that straight runs along the strip fill.
+# Metal3 and Metal5 take what detailed routing filled on Metal3 at cut N
+# in run 38 (77.8%). Metal1 loses two of the nine tracks of each row to
+# the supply rail, and runs at 70% of the rest.
+set strip_pitch 0.42
+set strip_use {
+    Metal1  0.55
+    Metal3  0.78
+    Metal5  0.78
+}
 
 # Cut W at x = k: slice 0's network group, the port groups of pipes 1 to 3,
 # the test wires of four regions and the hub block's wires to the networks.
@@ -65,8 +71,8 @@ set cut_w_wires [expr {$network_wires + 3 * $port_wires + 4 * $test_wires + $hub
 set cut_n_wires [expr {$network_wires + $port_wires + $test_wires}]
 
 proc strip_height {wires} {
-    global strip_layers strip_pitch strip_track_use
-    expr {$wires * $strip_pitch / ($strip_layers * $strip_track_use)}
+    global strip_pitch strip_use
+    expr {$wires * $strip_pitch / [tcl::mathop::+ {*}[dict values $strip_use]]}
 }
 
 # The strip under the notch is half as high as in the long leg, so the
