@@ -75,10 +75,16 @@ proc strip_height {wires} {
     expr {$wires * $strip_pitch / [tcl::mathop::+ {*}[dict values $strip_use]]}
 }
 
+# The network region stands in the long leg's strip, and its own wires
+# need height there beyond the wires that pass: run 38 routed it in 710 um,
+# and a strip of 466 um overflowed it at global routing.
+set network_strip 600.0
+
 # The strip under the notch is half as high as in the long leg, so the
-# larger of the two needs binds.
-set strip_notch [expr {ceil(max([strip_height $cut_n_wires], [strip_height $cut_w_wires] / 2.0))}]
+# largest of the three needs binds.
+set strip_notch [expr {ceil(max([strip_height $cut_n_wires], [strip_height $cut_w_wires] / 2.0,
+                                $network_strip / 2.0))}]
 set strip_long  [expr {2.0 * $strip_notch}]
 
 # Plain channel between neighbouring slices
-set channel 40.0
+set channel 10.0
