@@ -311,6 +311,10 @@ module mooreite_tc
   );
 
   tc_ret_network u_ret_network (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .bank_valid       (bank_valid),
+    .bank_home        (bank_home),
     .bank_resp_valid  (bank_resp_valid),
     .bank_resp_home   (bank_resp_home),
     .bank_resp_status (bank_resp_status),

@@ -5,6 +5,13 @@
 module tc_ret_network
   import tc_pkg::*;
 (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Grants, as the banks take them
+  input  logic [3:0]                bank_valid,
+  input  logic [3:0][1:0]           bank_home,
+
   // Bank responses
   input  logic [3:0]                bank_resp_valid,
   input  logic [3:0][1:0]           bank_resp_home,
@@ -22,37 +29,22 @@ module tc_ret_network
   localparam int PAYLOAD = 2 + 3 + LANE_BITS;
   localparam int WIDTH   = 1 + PAYLOAD;
 
-  logic [3:0][WIDTH-1:0] stage0;
-  logic [3:0][WIDTH-1:0] stage1;
-  logic [3:0][WIDTH-1:0] stage2;
-  logic [3:0][WIDTH-1:0] stage3;
+  // A grant taken into a bank's B0 register leaves as its response five
+  // edges later, B1 to B4 and the response register.
+  localparam int SETTING_STAGES = 5;
 
-  logic [3:0]      valid;
-  logic [3:0][3:0] to_home;
-  logic [3:0][1:0] to_pair;
+  logic [3:0][WIDTH-1:0]          stage0;
+  logic [3:0][WIDTH-1:0]          stage1;
+  logic [3:0][WIDTH-1:0]          stage2;
+  logic [3:0][WIDTH-1:0]          stage3;
 
-  logic [1:0] swap_first;
-  logic [1:0] swap_middle;
-  logic [1:0] swap_last;
+  logic [3:0]                     b0_valid;
+  logic [3:0][1:0]                b0_home;
+  logic [SETTING_STAGES-1:0][5:0] settings;
 
-  // Network inputs
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      stage0[b] = {bank_resp_valid[b], bank_resp_status[b], bank_resp_entry[b], bank_resp_texel[b]};
-    end
-  end
-
-  // Destinations
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      valid[b] = bank_resp_valid[b];
-      for (int h = 0; h < 4; h++) begin
-        to_home[b][h] = bank_resp_valid[b] & (bank_resp_home[b] == 2'(h));
-      end
-      to_pair[b][0] = to_home[b][0] | to_home[b][1];
-      to_pair[b][1] = to_home[b][2] | to_home[b][3];
-    end
-  end
+  logic [1:0]                     swap_first;
+  logic [1:0]                     swap_middle;
+  logic [1:0]                     swap_last;
 
   // Settings from the destinations
   // First-stage permuter k takes banks 2k and 2k+1 and feeds its upper output
@@ -61,17 +53,33 @@ module tc_ret_network
   // and permuter 1 (homes 2, 3) from its lower one. The first permuter puts a
   // lone response on its upper output, and the second sends its responses
   // to the middle permuter that holds no response for the same pair of
-  // homes. Every setting is found from the destinations directly, so that no
-  // stage waits for the one before it.
-  always_comb begin
-    logic [1:0] upper_pair;
-    logic [1:0] lower_pair;
-    logic [3:0] upper_home;
-    logic [3:0] lower_home;
-    logic [1:0] cross_pair_upper;
-    logic [1:0] cross_pair_lower;
-    logic [3:0] cross_home_upper;
-    logic [3:0] cross_home_lower;
+  // homes. The result is {last, middle, first}, two bits each.
+  function automatic logic [5:0] switch_settings(
+    input logic [3:0]      valid,
+    input logic [3:0][1:0] home
+  );
+    logic [3:0][3:0] to_home;
+    logic [3:0][1:0] to_pair;
+    logic [1:0]      upper_pair;
+    logic [1:0]      lower_pair;
+    logic [3:0]      upper_home;
+    logic [3:0]      lower_home;
+    logic [1:0]      cross_pair_upper;
+    logic [1:0]      cross_pair_lower;
+    logic [3:0]      cross_home_upper;
+    logic [3:0]      cross_home_lower;
+    logic [1:0]      first;
+    logic [1:0]      middle;
+    logic [1:0]      last;
+
+    // Destinations
+    for (int b = 0; b < 4; b++) begin
+      for (int h = 0; h < 4; h++) begin
+        to_home[b][h] = valid[b] & (home[b] == 2'(h));
+      end
+      to_pair[b][0] = to_home[b][0] | to_home[b][1];
+      to_pair[b][1] = to_home[b][2] | to_home[b][3];
+    end
 
     // Middle permuter 0 gets bank 0 if it responds, else bank 1
     upper_pair = valid[0] ? to_pair[0] : to_pair[1];
@@ -81,20 +89,52 @@ module tc_ret_network
     lower_pair = {2{valid[0]}} & to_pair[1];
     lower_home = {4{valid[0]}} & to_home[1];
 
-    swap_first[0] = ~valid[0] & valid[1];
-    swap_first[1] = |(to_pair[2] & upper_pair) | |(to_pair[3] & lower_pair);
+    first[0] = ~valid[0] & valid[1];
+    first[1] = |(to_pair[2] & upper_pair) | |(to_pair[3] & lower_pair);
 
     // Responses of banks 2 and 3 as they reach the middle stage
-    cross_pair_upper = swap_first[1] ? to_pair[3] : to_pair[2];
-    cross_pair_lower = swap_first[1] ? to_pair[2] : to_pair[3];
-    cross_home_upper = swap_first[1] ? to_home[3] : to_home[2];
-    cross_home_lower = swap_first[1] ? to_home[2] : to_home[3];
+    cross_pair_upper = first[1] ? to_pair[3] : to_pair[2];
+    cross_pair_lower = first[1] ? to_pair[2] : to_pair[3];
+    cross_home_upper = first[1] ? to_home[3] : to_home[2];
+    cross_home_lower = first[1] ? to_home[2] : to_home[3];
 
     // Middle stage by pair, last stage by home within the pair
-    swap_middle[0] = upper_pair[1] | cross_pair_upper[0];
-    swap_middle[1] = lower_pair[1] | cross_pair_lower[0];
-    swap_last[0]   = upper_home[1] | cross_home_upper[1] | lower_home[0] | cross_home_lower[0];
-    swap_last[1]   = upper_home[3] | cross_home_upper[3] | lower_home[2] | cross_home_lower[2];
+    middle[0] = upper_pair[1] | cross_pair_upper[0];
+    middle[1] = lower_pair[1] | cross_pair_lower[0];
+    last[0]   = upper_home[1] | cross_home_upper[1] | lower_home[0] | cross_home_lower[0];
+    last[1]   = upper_home[3] | cross_home_upper[3] | lower_home[2] | cross_home_lower[2];
+
+    return {last, middle, first};
+  endfunction
+
+  // Settings a cycle ahead
+  // The hub keeps its own copy of every bank's B0 register and carries the
+  // settings along beside B1 to the response register, so the permuters are
+  // set from registers when the responses arrive. The homes' steering bits
+  // would otherwise cross the hub strip and decode in the response cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b0_valid <= '0;
+      b0_home  <= '0;
+      settings <= '0;
+    end else begin
+      b0_valid <= bank_valid;
+      b0_home  <= bank_home;
+      settings <= {settings[SETTING_STAGES-2:0], switch_settings(b0_valid, b0_home)};
+    end
+  end
+
+  assign {swap_last, swap_middle, swap_first} = settings[SETTING_STAGES-1];
+
+  // Settings against the responses' own homes
+  assert property (@(posedge clk) disable iff (!rst_n)
+    settings[SETTING_STAGES-1] == switch_settings(bank_resp_valid, bank_resp_home));
+
+  // Network inputs
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      stage0[b] = {bank_resp_valid[b], bank_resp_status[b], bank_resp_entry[b], bank_resp_texel[b]};
+    end
   end
 
   // First stage
