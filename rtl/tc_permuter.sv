@@ -3,16 +3,22 @@
 // ============================================================================
 
 module tc_permuter #(
-  parameter int WIDTH = 1
+  parameter int WIDTH  = 1,
+  parameter int COPIES = 1
 ) (
-  input  logic             swap,
-  input  logic [WIDTH-1:0] in_upper,
-  input  logic [WIDTH-1:0] in_lower,
-  output logic [WIDTH-1:0] out_upper,
-  output logic [WIDTH-1:0] out_lower
+  // Copies of one setting, each for an equal run of bits, lowest first
+  input  logic [COPIES-1:0] swap,
+  input  logic [WIDTH-1:0]  in_upper,
+  input  logic [WIDTH-1:0]  in_lower,
+  output logic [WIDTH-1:0]  out_upper,
+  output logic [WIDTH-1:0]  out_lower
 );
 
-  assign out_upper = swap ? in_lower : in_upper;
-  assign out_lower = swap ? in_upper : in_lower;
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      out_upper[i] = swap[i * COPIES / WIDTH] ? in_lower[i] : in_upper[i];
+      out_lower[i] = swap[i * COPIES / WIDTH] ? in_upper[i] : in_lower[i];
+    end
+  end
 
 endmodule

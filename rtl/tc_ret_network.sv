@@ -30,8 +30,14 @@ module tc_ret_network
   localparam int WIDTH   = 1 + PAYLOAD;
 
   // A grant taken into a bank's B0 register leaves as its response five
-  // edges later, B1 to B4 and the response register.
-  localparam int SETTING_STAGES = 5;
+  // edges later, so the settings pass B1 to B4 and meet the response at the
+  // edge of the bank's response register.
+  localparam int SETTING_STAGES = 4;
+
+  // Each setting drives over a thousand select pins. The response cycle's
+  // settings are held in four copies, each steering a quarter of the bits,
+  // to keep the fan-out trees shallow.
+  localparam int COPIES = 4;
 
   logic [3:0][WIDTH-1:0]          stage0;
   logic [3:0][WIDTH-1:0]          stage1;
@@ -41,10 +47,11 @@ module tc_ret_network
   logic [3:0]                     b0_valid;
   logic [3:0][1:0]                b0_home;
   logic [SETTING_STAGES-1:0][5:0] settings;
+  logic [COPIES-1:0][5:0]         switches;
 
-  logic [1:0]                     swap_first;
-  logic [1:0]                     swap_middle;
-  logic [1:0]                     swap_last;
+  logic [1:0][COPIES-1:0]         swap_first;
+  logic [1:0][COPIES-1:0]         swap_middle;
+  logic [1:0][COPIES-1:0]         swap_last;
 
   // Settings from the destinations
   // First-stage permuter k takes banks 2k and 2k+1 and feeds its upper output
@@ -109,26 +116,39 @@ module tc_ret_network
 
   // Settings a cycle ahead
   // The hub keeps its own copy of every bank's B0 register and carries the
-  // settings along beside B1 to the response register, so the permuters are
-  // set from registers when the responses arrive. The homes' steering bits
-  // would otherwise cross the hub strip and decode in the response cycle.
+  // settings along beside the bank pipeline, so the permuters are set from
+  // registers when the responses arrive. Steering by the responses' homes
+  // would decode them after they cross the hub strip, in the response cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b0_valid <= '0;
       b0_home  <= '0;
       settings <= '0;
+      switches <= '0;
     end else begin
       b0_valid <= bank_valid;
       b0_home  <= bank_home;
       settings <= {settings[SETTING_STAGES-2:0], switch_settings(b0_valid, b0_home)};
+      switches <= {COPIES{settings[SETTING_STAGES-1]}};
     end
   end
 
-  assign {swap_last, swap_middle, swap_first} = settings[SETTING_STAGES-1];
+  // Settings by permuter and copy
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        swap_first[k][c]  = switches[c][k];
+        swap_middle[k][c] = switches[c][2+k];
+        swap_last[k][c]   = switches[c][4+k];
+      end
+    end
+  end
 
   // Settings against the responses' own homes
-  assert property (@(posedge clk) disable iff (!rst_n)
-    settings[SETTING_STAGES-1] == switch_settings(bank_resp_valid, bank_resp_home));
+  for (genvar c = 0; c < COPIES; c++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      switches[c] == switch_settings(bank_resp_valid, bank_resp_home));
+  end
 
   // Network inputs
   always_comb begin
@@ -140,7 +160,7 @@ module tc_ret_network
   // First stage
   // stage1[0] and stage1[1] feed middle permuter 0, stage1[2] and stage1[3]
   // middle permuter 1
-  tc_permuter #(.WIDTH(WIDTH)) u_first0 (
+  tc_permuter #(.WIDTH(WIDTH), .COPIES(COPIES)) u_first0 (
     .swap      (swap_first[0]),
     .in_upper  (stage0[0]),
     .in_lower  (stage0[1]),
@@ -148,7 +168,7 @@ module tc_ret_network
     .out_lower (stage1[2])
   );
 
-  tc_permuter #(.WIDTH(WIDTH)) u_first1 (
+  tc_permuter #(.WIDTH(WIDTH), .COPIES(COPIES)) u_first1 (
     .swap      (swap_first[1]),
     .in_upper  (stage0[2]),
     .in_lower  (stage0[3]),
@@ -159,7 +179,7 @@ module tc_ret_network
   // Middle stage
   // stage2[0] and stage2[1] feed last permuter 0, stage2[2] and stage2[3]
   // last permuter 1
-  tc_permuter #(.WIDTH(WIDTH)) u_middle0 (
+  tc_permuter #(.WIDTH(WIDTH), .COPIES(COPIES)) u_middle0 (
     .swap      (swap_middle[0]),
     .in_upper  (stage1[0]),
     .in_lower  (stage1[1]),
@@ -167,7 +187,7 @@ module tc_ret_network
     .out_lower (stage2[2])
   );
 
-  tc_permuter #(.WIDTH(WIDTH)) u_middle1 (
+  tc_permuter #(.WIDTH(WIDTH), .COPIES(COPIES)) u_middle1 (
     .swap      (swap_middle[1]),
     .in_upper  (stage1[2]),
     .in_lower  (stage1[3]),
@@ -176,7 +196,7 @@ module tc_ret_network
   );
 
   // Last stage
-  tc_permuter #(.WIDTH(WIDTH)) u_last0 (
+  tc_permuter #(.WIDTH(WIDTH), .COPIES(COPIES)) u_last0 (
     .swap      (swap_last[0]),
     .in_upper  (stage2[0]),
     .in_lower  (stage2[1]),
@@ -184,7 +204,7 @@ module tc_ret_network
     .out_lower (stage3[1])
   );
 
-  tc_permuter #(.WIDTH(WIDTH)) u_last1 (
+  tc_permuter #(.WIDTH(WIDTH), .COPIES(COPIES)) u_last1 (
     .swap      (swap_last[1]),
     .in_upper  (stage2[2]),
     .in_lower  (stage2[3]),
