@@ -48,7 +48,8 @@ budgets are therefore the same in every placement.
    Bank                    slice  ``tc_bank``            Tag pipeline, state, pins, miss queue, fills
    Port stage              hub    ``tc_port_stage``      Skid buffer and return register of one pipe
    Request network         hub    ``tc_req_network``     Oldest-first arbiter for each bank
-   Return network          hub    ``tc_ret_network``     4x4 Benes network of 2x2 permuters
+   Return network          hub    ``tc_ret_network``     4x4 Benes network of 2x2 permuters, set
+                                                         from registers
    Fill path               hub    ``tc_fill_path``       AXI4 beats to banks, fill notices to homes
    AXI4 master             hub    ``tc_axi_master``      Round-robin over miss queues, AR and R
    Registers               hub    ``tc_regs``            AXI4-Lite slave, register file (``cfg_clk``)
@@ -94,8 +95,8 @@ A line is named by ``{slot[2:0], m[19:2]}`` (21 bits). The bank number is
    Bank lookup      hub, bank         valid, line[21], head, home[2], pos[P]      26          41
    Hold             bank, hub         hold                                        1           1
    Releases         hub, bank         release[4]                                  4           4
-   Bank response    bank, hub         valid, home[2], status[2], entry[3],        264         72
-                                      texel[16 L]
+   Bank response    bank, hub         valid, status[2], entry[3], texel[16 L],    264         72
+                                      home[2] (read by an assertion only)
    Fill notice      bank, hub         valid, entry[3]                             4           4
    Miss             bank, hub         valid, line[21], entry[3]                   25          25
    Miss taken       hub, bank         ack                                         1           1
@@ -108,6 +109,13 @@ A line is named by ``{slot[2:0], m[19:2]}`` (21 bits). The bank number is
 
 Clock, reset and the test ports (``scan_en``, ``test_mode``, ``scan_in[3:0]``,
 ``scan_out[3:0]``) come in addition.
+
+The home field of the bank response is the one field that its receiver can
+derive. The hub sets the return network from its own copy of the grants
+(Section 6.4) and reads the field only in the assertion that checks those
+settings, so the field has no load at the top. It stays at the slice's ports
+so that the hardened slice is unchanged. The counts of Table 2 keep it, so
+they are two wires high at each cut of the strip.
 
 3.2 Slice ports
 ---------------
@@ -199,7 +207,8 @@ register.
 - Bank response. A lookup that reaches the bank's input register at edge e
   leaves on ``bank_resp_*`` at edge e+5, and reaches the home's ``resp_*`` at
   the same edge through the return network (one hub cycle), to be captured at
-  edge e+6.
+  edge e+6. The network's settings for that cycle are loaded at edge e+5 from
+  the hub's own copy of the grant (Section 6.4).
 - Fill notice. A line that becomes valid is announced on
   ``bank_notice_*`` at the same edge as a response of a lookup that passes the
   compare stage in the cycle in which the line's state changes. The hub
@@ -466,9 +475,51 @@ ready falls, so that oldest-first stays a total order.
 ------------------
 
 The four bank responses reach the four homes through a 4x4 Benes network of
-six 2x2 permuters in three stages, set from the responses' destination homes.
-Each home receives at most one response per cycle, because it issues at most
-one lookup per cycle, so the destinations form a partial permutation.
+six 2x2 permuters in three stages. Each home receives at most one response per
+cycle, because it issues at most one lookup per cycle, so the destinations
+form a partial permutation. The first-stage permuter of banks 0 and 1 puts a
+lone response on its upper output. The first-stage permuter of banks 2 and 3
+sends each response to the middle permuter that holds no response for the
+same pair of homes. The middle stage then sorts by pair of homes and the last
+stage by home.
+
+The permuters are set from hub registers, so that in the response cycle only
+the responses pass through them. Setting them from the homes that the
+responses carry put the decode in the response cycle, after the crossing of
+the hub strip and ahead of the 262 bits of each permuter, and that path was
+the top's worst (sign-off of run 38, +0.028 ns of setup slack at the slow
+corner, from bank 0's response home to home 3's texels).
+
+A grant that the request network makes in cycle t is taken into the bank's B0
+register at edge e, which ends cycle t, and its response leaves the bank at
+edge e+5 (Section 3.3). The hub takes the same ``bank_valid`` and
+``bank_home`` of every bank into its own copy of the four B0 registers at edge
+e, computes the six settings from the copy, and carries them in step with
+B1 to B4. At the edge that loads the bank response register, the settings are
+loaded into four copies, each of which steers a quarter of the bits of every
+permuter, because one register would drive over a thousand select pins. The
+registers are listed below.
+
+.. table:: Table 6. Setting registers of the return network
+
+   =======================  ====  ============  ==========================================
+   Register                 Bits  Loaded at     Content
+   =======================  ====  ============  ==========================================
+   ``b0_valid``,            12    e, with B0    Grants of the four banks, as the banks
+   ``b0_home``                                  take them
+   ``settings[0]``          6     e+1, with B1  Settings computed from the copy of B0
+   ``settings[1]`` to       18    e+2 to e+4    The same settings, in step with B2 to B4
+   ``settings[3]``
+   ``switches[0]`` to       24    e+5           Four copies of the settings, each for a
+   ``switches[3]``                              quarter of the bits
+   =======================  ====  ============  ==========================================
+
+Reset clears every register, which is the setting for no response. The copy
+is exact because a bank's B0 register takes ``bank_valid`` and ``bank_home``
+at every edge, B1 to the response register pass them on with no stall, and
+both sides are reset by the same ``rst_n``. An assertion in
+``tc_ret_network`` requires every copy to equal the settings computed from the
+valid and home fields of the responses in the same cycle.
 
 6.5 Fill path and AXI4 master
 -----------------------------
