@@ -29,9 +29,9 @@ module tc_ret_network
   localparam int PAYLOAD = 2 + 3 + LANE_BITS;
   localparam int WIDTH   = 1 + PAYLOAD;
 
-  // A grant taken into a bank's B0 register leaves as its response five
-  // edges later, so the settings pass B1 to B4 and meet the response at the
-  // edge of the bank's response register.
+  // A response leaves its bank five edges after B0 takes the grant. The
+  // settings pass four stages beside B1 to B4, and their copies are loaded
+  // with the bank's response register.
   localparam int SETTING_STAGES = 4;
 
   // Each setting drives over a thousand select pins. The response cycle's
