@@ -302,24 +302,22 @@ set south_end   [expr {$slice2_x - $block_gap - $pin_corner_space}]
 set south_pitch [expr {($south_end - $south_start) / [row_length $south_ports 1.0]}]
 place_row $south_ports $south_start 0 1 0 $south_pitch $vertical_pin_layers
 
-# A pin that touches the obstruction over the notch counts as a short. On
-# each layer that holds notch pins, the obstruction therefore starts one
-# spacing away from the edge that carries them, which leaves no room for a
-# wire beyond the edge.
+# A pin that touches the obstruction over the notch counts as a short, and
+# a via dropped at a notch pin breaks cut spacing to it (three Via1 and Via4
+# markers at the south edge in run 55). On every layer the obstruction
+# therefore starts one spacing away from both notch edges, which leaves no
+# room for a wire beyond them.
 set notch_x [expr {round(2 * $k * $dbu)}]
 set notch_y [expr {round($k * $dbu)}]
 set notch_gap [expr {round($notch_pin_gap * $dbu)}]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[$box xMin] != $notch_x || [$box yMin] != $notch_y} continue
     set layer [$box getTechLayer]
-    set west  [expr {[$layer getName] in $horizontal_pin_layers}]
-    set south [expr {[$layer getName] in $vertical_pin_layers}]
-    if {[$box xMin] != $notch_x || [$box yMin] != $notch_y || !($west || $south)} continue
     set x1 [$box xMax]
     set y1 [$box yMax]
     odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer [expr {$notch_x + ($west ? $notch_gap : 0)}] \
-        [expr {$notch_y + ($south ? $notch_gap : 0)}] $x1 $y1
+    odb::dbObstruction_create $block $layer [expr {$notch_x + $notch_gap}] [expr {$notch_y + $notch_gap}] $x1 $y1
 }
 
 # ----------------------------------------------------------------------------
