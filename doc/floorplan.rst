@@ -409,6 +409,95 @@ limits can carry as a goal.
                                            um, L 8.029 mm2
    ======================================  =====================================
 
+5.1 Outline attempts
+--------------------
+
+Three kinds of change can shorten k: a strip that carries its wires in less
+height, fewer wires across the binding cuts, and a slice or placement of
+another shape. Each attempt below was derived from measured figures and
+built at least through global routing with the slice at 62 %
+utilization. The slice is sized by the floorplan so that its routed cells
+fill 62 % of its core less SRAMs and halos, from the growth of run 44
+(routed cell area 1.1965 times the synthesized area with scan twins), and
+its shape follows the L as in Section 5.
+
+The first reference is the flow of run 38 with the slice at 62 % (runs 45
+and 46): the strip under the notch stays at 351 um, k is 1,288.8 um and the
+L 8.305 mm\ :sup:`2`.
+
+Attempt 1 sizes the strip from what the router filled. In run 38 detailed
+routing carried 657 wires on Metal3 (77.8 % of its tracks) and 509 on
+Metal5 (60.2 %) across cut N, and global routing 72.7 % on each, with no
+overflow there. Metal1 is free in the strip but for its rail, which takes
+two of the nine tracks of each row, and the top may route on it. Taking
+78 % of Metal3 and Metal5 and 55 % of Metal1 gives 233 um for the 1,169
+wires of cut N, and 404 um for the 2,028 of cut W in the long leg. The
+slice becomes 1,193.28 x 979.02 um, k 1,224.0 um and the L 7.491
+mm\ :sup:`2` (1a). Cut N then ran at 93.2 % of Metal3, 82.0 % of Metal5
+and 53.1 % of Metal1 at global routing, but the long leg's strip of 480 um
+overflowed: 15,058 gcell edges were short of tracks, every one of them in
+the network region between slices 1 and 2, where the networks' own wires
+meet the network groups of slices 0 to 2. The strip's height in the long
+leg is twice that under the notch, so the network region sets both. Run 38
+routed it in 710 um, and the strip is therefore held to at least 600 um in
+the long leg (1b). The plain channels between slices, which hold no cell
+and no wire, are cut to 10 um at the same time. The slice becomes 1,239.36
+x 941.22 um, the strip under the notch 300 um, k 1,252.8 um and the L
+7.848 mm\ :sup:`2`. Global routing then left no gcell edge short of
+tracks (the tightest at 132 % near slice 2's network pins), with cut N at
+69.0 % of Metal3, 69.8 % of Metal5 and 35.9 % of Metal1.
+
+Attempt 2 takes wires off the binding cuts in the RTL. The steering of the
+return network is no longer sent with the response (design specification,
+Section 6.4), which leaves the bank's home field unread, two wires a
+slice. A quad could cross to its home as the window of its 2 x 2 tiles and
+each pixel's place in it, 66 bits in place of 110, which would take 44
+wires off cut N and 132 off cut W. Neither changes k while the network
+region holds the long leg's strip at 600 um, since cut N then needs only
+about 240 um of the 300 that it has. What the network region needs is set
+by the texel buses of the return network (four 264-bit bank responses in
+and four 262-bit responses out), which cannot narrow at 16 lanes without
+taking a second cycle for a line. This attempt has not been built.
+
+Attempt 3 changes the slice. At 4 lanes a lookup returns 64 texel bits, so
+cut N falls to 815 wires and cut W to 1,674, and with the model of attempt
+1a and channels of 10 um the strip under the notch needs 167 um. But the
+slice's cells grow rather than shrink: synthesis gives 0.3273
+mm\ :sup:`2` with scan twins against 0.3038 at 16 lanes, because the lane
+select in the bank and the position logic of the splitter outweigh the
+narrower registers. The slice becomes 1,186.56 x 1,024.38 um (1.215
+mm\ :sup:`2`, above the slice's die-area goal of 1.17), k 1,202.4 um and the
+L 7.229 mm\ :sup:`2`. Global routing overflowed on 27,264 gcell edges, again
+in the network region of the long leg's strip of 348 um, with cut W at
+84.9 % and 86.5 % of Metal3 and Metal5.
+
+The results are listed below, with the run record Outline attempts for
+their figures.
+
+.. table:: Table 11b. Outline attempts at 62% slice utilization
+
+   =========  =====================  ======  ====================  ========  ==========  ==========================
+   Runs       Change                 Strip,  Slice (um)            k (um)    L (mm2)     Global routing
+                                     notch
+                                     (um)
+   =========  =====================  ======  ====================  ========  ==========  ==========================
+   45, 46     Reference              351     1,260.00 x 926.10     1,288.8   8.305       no edge short
+   47, 48     1a: strip from fill,   233     1,193.28 x 979.02     1,224.0   7.491       15,058 edges short in the
+              Metal1                                                                     network region
+   53, 54     Channels of 10 um      351     1,268.64 x 922.32     1,281.6   8.212       no edge short
+   51, 52     1b: 1a with the        300     1,239.36 x 941.22     1,252.8   7.848       no edge short
+              network region's
+              height, channels of
+              10 um
+   49, 50     3: 4 lanes, with 1a    167     1,186.56 x 1,024.38   1,202.4   7.229       27,264 edges short in the
+              and channels of 10 um                                                      network region
+   =========  =====================  ======  ====================  ========  ==========  ==========================
+
+Attempt 1b is the outline that the flow builds. None of the attempts meets
+7 mm\ :sup:`2`. At 16 lanes the long leg's strip must hold the network
+region, whose texel buses need about 600 um, and with it the strip under
+the notch is half as high.
+
 6 Clocks
 ========
 

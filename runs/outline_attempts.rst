@@ -1,0 +1,116 @@
+.. ============================================================================
+.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 57
+.. ============================================================================
+
+==================================================================
+mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 57
+==================================================================
+
+1 Cause
+=======
+
+The locked limits now hold the L's area to 7 mm\ :sup:`2` and the slice's
+outline to 1,170,000 um\ :sup:`2`, and the specification's slice
+utilization is 62 %. Run 44's slice used 67.46 % of its core less SRAMs and
+halos, and run 38's L was 8.029 mm\ :sup:`2`. The floorplan sized the slice
+for 62 % of its synthesized cells with scan twins, which the tree, the
+repairs and the diodes then grew by a fifth, and it counted the wiring
+channel beside the SRAMs as keep-out, which the area check counts as core.
+
+2 Slice at 62 %
+===============
+
+The floorplan now counts the channel as core, takes the SRAMs' keep-out as
+the union of their halos (0.5686 mm\ :sup:`2` against the check's 0.5689),
+and scales the synthesized cell area by 1.1965, the growth of run 44. Run 45
+built that slice with the strip of run 38: 1,260.00 x 926.10 um, 1,166,886
+um\ :sup:`2`. Its timing repair after the clock tree went wrong: the
+second buffering step took the splitter's worst path from -0.069 to
+-0.842 ns and the repair never recovered, so the routed slice ended at
+-0.837 ns with 1,750 more cells than run 44 and 66.25 % utilization. The
+same RTL in the wider slices of runs 47 and 51 closed at +0.055 and +0.020
+ns with 62.40 % (run 51), so the loss is the repair's, not the size's.
+
+3 Attempts
+==========
+
+Each attempt is derived in Floorplan and Budgets, Section 5.1. Table 1
+gives the runs, all at 16 lanes unless noted, with the slice at 62 %.
+
+.. table:: Table 1. Outline attempts at global routing
+
+   =====  =========================  ======  ========  =======  =========  ==================  ==================
+   Run    Change                     Strip,  k (um)    L (mm2)  WNS (ns)   Edges short, worst  Cut N, Metal1/3/5
+                                     notch
+                                     (um)
+   =====  =========================  ======  ========  =======  =========  ==================  ==================
+   46     Reference                  351     1,288.8   8.305    -0.050     0, 134 %            --/70.6/73.5 %
+   48     1a: strip from the routed  233     1,224.0   7.491    -1.083     15,058, 555 %       53.1/93.2/82.0 %
+          fill, Metal1
+   50     3: 4 lanes, with 1a and    167     1,202.4   7.229    -0.959     27,264, 379 %       47.8/89.1/83.8 %
+          channels of 10 um
+   52     1b: 1a, the network        300     1,252.8   7.848    -3.327     0, 132 %            35.9/69.0/69.8 %
+          region's height,
+          channels of 10 um
+   54     Channels of 10 um only     351     1,281.6   8.212    -0.168     0, 136 %            --/78.0/71.5 %
+   55     1b with the return         300     1,252.8   7.848    +0.222     0                   as run 52
+          network set ahead
+   =====  =========================  ======  ========  =======  =========  ==================  ==================
+
+Runs 48 and 50 overflowed in the same place. The congestion report, binned
+by 100 um, put every short gcell edge in the long leg's strip between x =
+1,100 and 2,400 um, where the network region stands, and almost none under
+the notch:
+
+::
+
+     1500 |                   .oo.              |
+     1400 |        ....OOOOOOoO#OO..            |
+     1300 |            OOOOOOOO##O..            |
+     1200 |            OOOOOOOO#OOoo            |
+     1100 |            OOOOOOOO#OOoo            |
+     1000 |         . .OOOOOOOO###O....         |
+      900 |         .oooooooooOOOOo....         |
+           0123456789012345678901234567890123456   (x in 100 um, run 48)
+
+So cut N carried its wires at 240 um, but the long leg's strip, twice as
+high, could not hold the network region at 480 um (run 48) or 348 um (run
+50). Run 52 holds the long leg's strip at 612 um and routes without a
+short edge. Its slack at global routing, -3.327 ns, lay on the return
+network's steering: ``u_slice2/bank_resp_home[1]`` reached slice 0 through
+21 cells. With the settings loaded a cycle ahead (design specification,
+Section 6.4), the same floorplan read +0.222 ns (run 55).
+
+At 4 lanes (runs 49 and 50) the slice's synthesized cells grew from 0.3038
+to 0.3273 mm\ :sup:`2`, so its outline (1,215,488 um\ :sup:`2`) is over the
+slice's goal, and its ECO stage stopped on its own diode check at
+``fill_valid``; the top took the slice's views of its detailed routing.
+
+4 Routing of attempt 1b
+=======================
+
+Run 55 routed attempt 1b to its final stage: -0.034 ns and 3 router
+violations. The worst path runs from ``u_slice3/bank_resp_texel[120]`` to
+``u_slice0/resp_texel[120]`` through two return network gates of drive 1
+(``sg13g2_a22oi_1``), the first driving 109 fF at a transition of 1.42 ns.
+The ECO's setup repair tried each round and took its change back, since
+timed in full it ended worse. The three violations are cut spacing between
+vias at AR pins on the notch's south edge and the obstruction over the
+notch, which started at the notch's edge on the layers that hold no notch
+pin.
+
+Run 56 added a transition bound of 0.75 ns to the layout constraints. Global
+routing then had 819 more buffers and 530 more hold buffers, 469 gcell
+edges short of tracks in front of slice 2's network pins, and detailed
+routing ended with 16,246 violations, 14,000 of them within 400 um of (2,200,
+1,000) um. The bound was withdrawn. Run 57 keeps the notch obstruction one
+spacing away from both notch edges on every layer.
+
+5 Result
+========
+
+None of the attempts meets 7 mm\ :sup:`2`. The best routed outline is
+attempt 1b, 7.848 mm\ :sup:`2`, bound by the network region in the long
+leg's strip, which needs about 600 um for the texel buses of the return
+network. Attempt 2 (fewer wires across the cuts) is derived but not yet
+built, and attempt 3 at 4 lanes overflowed in the same region.
