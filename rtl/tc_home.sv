@@ -242,13 +242,20 @@ module tc_home
   // Issue
   // ==========================================================================
 
-  // The grant of the lookup presented in cycle t is seen in cycle t+1, when
-  // the next lookup is already out. A lost lookup is sent again, then the
-  // one behind it, whose first copy is marked as a shadow and its response
-  // dropped.
+  // The grant of the lookup presented in cycle t is registered at the edge
+  // that ends t, when the next lookup is already loaded. Behind a lost
+  // lookup that one is a shadow: it is loaded with lookup_valid low, so it
+  // never takes a bank. The lost lookup goes again, then the shadow.
+  //
+  // Every second loss of a home reloads the lost lookup as a bubble first,
+  // so losses cost two and three cycles in turn. A fixed penalty keeps a
+  // loser in phase with a winner whose banks repeat with that period (two
+  // cycles for two banks in turn, three for three), and the two homes would
+  // then meet in every cycle.
 
   logic    grant;
   logic    lookup_live;
+  logic    lookup_port;
   lookup_t lookup_reg;
   logic    sent_live;
   logic    sent_port;
@@ -258,16 +265,21 @@ module tc_home
   logic    held_port;
   lookup_t held;
   logic    lost;
+  logic    retry;
+  logic    stretch;
+  logic    lost_stretch;
   logic    lookup_load;
   logic    lookup_port_next;
+  logic    lookup_port_take;
   lookup_t lookup_next;
   logic    lookup_clk;
   logic    sent_clk;
   logic    held_clk;
 
-  assign lost = sent_port & ~sent_shadow & ~grant;
+  assign lost         = sent_port & ~grant;
+  assign lost_stretch = lost & stretch;
 
-  assign split_issue = ~parked & ~lost & ~held_live & next_valid;
+  assign split_issue = ~parked & ~lost & ~retry & ~held_live & next_valid;
 
   always_comb begin
     lookup_next      = next_lookup;
@@ -281,12 +293,14 @@ module tc_home
     end
   end
 
-  assign lookup_load = ~park & ~parked & (lost | held_live | next_valid);
+  assign lookup_load      = ~park & ~parked & ~retry & (lost | held_live | next_valid);
+  assign lookup_port_take = ~park & ~parked & (retry | (lookup_load & ~lost_stretch & lookup_port_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant        <= 1'b0;
       lookup_live  <= 1'b0;
+      lookup_port  <= 1'b0;
       lookup_valid <= 1'b0;
       lookup_head  <= 1'b0;
       sent_live    <= 1'b0;
@@ -294,23 +308,35 @@ module tc_home
       sent_shadow  <= 1'b0;
       held_live    <= 1'b0;
       held_port    <= 1'b0;
+      retry        <= 1'b0;
+      stretch      <= 1'b0;
     end else begin
       grant       <= lookup_grant;
       sent_live   <= lookup_live;
       sent_port   <= lookup_valid;
       sent_shadow <= lost;
+      retry       <= ~park & ~parked & lost_stretch;
+      stretch     <= stretch ^ lost;
 
-      lookup_live  <= lookup_load;
-      lookup_valid <= lookup_load & lookup_port_next;
-      lookup_head  <= lookup_load & (lookup_next.track.entry == head_next[5:0]);
+      lookup_live <= ~park & ~parked & (retry | (lookup_load & ~lost_stretch));
+      lookup_port <= lookup_port_take;
+      if (retry) begin
+        lookup_head <= ~park & ~parked & (lookup_reg.track.entry == head_next[5:0]);
+      end else begin
+        lookup_head <= lookup_load & ~lost_stretch & (lookup_next.track.entry == head_next[5:0]);
+      end
+
+      // lookup_grant reaches this register through one gate, within the
+      // input budget, so that a shadow is withheld from its first cycle
+      lookup_valid <= lookup_port_take & ~(lookup_valid & ~lookup_grant);
 
       if (park) begin
         held_live <= 1'b0;
         held_port <= 1'b0;
       end else if (lost) begin
         held_live <= lookup_live;
-        held_port <= lookup_valid;
-      end else if (held_live) begin
+        held_port <= lookup_port;
+      end else if (held_live && !retry) begin
         held_live <= 1'b0;
         held_port <= 1'b0;
       end
@@ -371,22 +397,18 @@ module tc_home
   localparam int DEPTH = 7;
 
   logic   track_live [2:DEPTH];
-  logic   track_shadow [2:DEPTH];
   track_t track_load [2:DEPTH];
   track_t track [2:DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 2; s <= DEPTH; s++) begin
-        track_live[s]   <= 1'b0;
-        track_shadow[s] <= 1'b0;
+        track_live[s] <= 1'b0;
       end
     end else begin
-      track_live[2]   <= sent_live & (sent.track.empty | grant);
-      track_shadow[2] <= sent_shadow;
+      track_live[2] <= sent_live & ~sent_shadow & (sent.track.empty | grant);
       for (int s = 3; s <= DEPTH; s++) begin
-        track_live[s]   <= track_live[s-1];
-        track_shadow[s] <= track_shadow[s-1];
+        track_live[s] <= track_live[s-1];
       end
     end
   end
@@ -451,7 +473,6 @@ module tc_home
     .resp_texel   (resp_texel),
     .expect_next  (track_live[DEPTH-1] & ~track[DEPTH-1].empty),
     .meta_valid   (track_live[DEPTH]),
-    .meta_shadow  (track_shadow[DEPTH]),
     .meta_empty   (answer.empty),
     .meta_first   (answer.first),
     .meta_last    (answer.last),
@@ -637,9 +658,11 @@ module tc_home
   // Checks
   // ==========================================================================
 
-  // A loss is never seen while a shadow is held, every expected response
-  // arrives, and the window SRAM sees one access per cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(lost && held_live));
+  // A loss is never seen while a shadow is held or a retry waits, a shadow
+  // is never granted, every expected response arrives, and the window SRAM
+  // sees one access per cycle.
+  assert property (@(posedge clk) disable iff (!rst_n) !(lost && (held_live || retry)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(sent_shadow && grant));
   assert property (@(posedge clk) disable iff (!rst_n) !answer_mismatch);
   assert property (@(posedge clk) disable iff (!rst_n) !(window_read && window_write));
 

@@ -20,7 +20,6 @@ module tc_merge
 
   // Lookup that the captured response answers
   input  logic                  meta_valid,
-  input  logic                  meta_shadow,
   input  logic                  meta_empty,
   input  logic                  meta_first,
   input  logic                  meta_last,
@@ -81,7 +80,7 @@ module tc_merge
   logic all_hit;
   logic all_hit_next;
 
-  assign used         = meta_valid & ~meta_shadow;
+  assign used         = meta_valid;
   assign status       = meta_empty ? STATUS_HIT : captured_status;
   assign all_hit_next = (meta_first | all_hit) & (status == STATUS_HIT);
   assign retire       = used & meta_last & meta_head & all_hit_next;
