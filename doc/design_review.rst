@@ -121,13 +121,15 @@ none), and the test or run that covers it.
          they are sampled, and the copies take                 reset through its synchronizer (design
          mixed or metastable values.                           specification, Section 7, and interface
                                                                specification, Section 8.5).
-   R19   Two homes that alternate between the      Medium      None yet. The oldest quad still wins, so no     test=conflict, which prints the
-         same two banks one cycle apart lose                   pipe starves, but the two-cycle resend keeps    random mix's quads per 1,000
-         grants in turn. A shadow copy still                   both homes in phase. A three-cycle penalty      cycles; the phased case stays
-         competes in arbitration, and the even                 reached only 1000 quads per 1,000 cycles in a   open in the README
-         two-cycle resend keeps the phases                     trial build. Found while the home was tested,
-         locked, so a slice test fell from 2000                after the plan was fixed.
-         to 727 quads per 1,000 cycles.
+   R19   Two homes that alternate between the      Medium      The lookup loaded behind a lost one keeps       test=phase
+         same two banks one cycle apart lose                   ``lookup_valid`` low and never takes a bank.
+         grants in turn. A shadow copy still                   Every second loss of a home waits one more
+         competes in arbitration, and the even                 cycle, so losses cost two and three cycles in
+         two-cycle resend keeps the phases                     turn and the loser falls out of step with the
+         locked, so a slice test fell from 2000                winner. Two pipes alternating between two
+         to 727 quads per 1,000 cycles.                        banks must return at least 1,800 quads per
+                                                               1,000 cycles (design specification, Section
+                                                               4.3).
    ====  ========================================  ==========  ==============================================  ================================
 
 R16 is open. The outline misses 7 mm\ :sup:`2` at both lane counts studied.

@@ -221,6 +221,10 @@ no two pipes in one bank in one cycle, return two quads per cycle in all. At
 fewer lanes a line takes one lookup for each ``TAP_LANES`` distinct texel
 positions that it needs.
 
+Pipes whose lookups meet in a bank lose cycles to arbitration. The design
+specification, Section 4.3, gives the throughput that two pipes alternating
+between the same two banks must reach.
+
 7.5 Line placement and replacement
 ----------------------------------
 

@@ -194,6 +194,8 @@ register.
   drives the winner onto that bank's ``bank_*`` inputs and ``lookup_grant``
   high to the winning home. A lookup presented in cycle t is granted or lost
   in cycle t. The home sees ``lookup_grant`` at the edge that ends cycle t.
+  At that edge it also reaches the ``lookup_valid`` register through one
+  gate, which withholds the next lookup after a loss (Section 4.3).
 - A bank with ``bank_hold`` high at the start of cycle t gets no lookup in
   cycle t.
 - Bank response. A lookup that reaches the bank's input register at edge e
@@ -292,12 +294,44 @@ no lookup.
 4.3 Issue and lost grants
 -------------------------
 
-Lookups leave the home in window order. A lookup that is not granted is sent
-again. The home learns of a lost grant one cycle late, when it has already
-issued the next lookup. It then sends the lost lookup again, followed by the
-one issued behind it, and discards the response to the first copy of that
-one. Each lost grant therefore costs two cycles, and lookups complete in
-order.
+Lookups leave the home in window order. The home learns whether a lookup
+was granted at the edge that ends the cycle in which it was presented, when
+the next lookup is already in the lookup register. A loss loads that next
+lookup, the shadow, with ``lookup_valid`` low, so that the shadow never takes
+a bank. The home then sends the lost lookup again, followed by the shadow,
+and lookups complete in order.
+
+A lost grant costs its home two and three cycles in turn, because every
+second loss reloads the lost lookup one cycle late. A fixed penalty would
+keep the loser in phase with a winner whose banks repeat with the same
+period. Take two homes, a and b, whose one-line hits alternate between banks
+0 and 1 in step. With a fixed two-cycle resend they would ask for the same
+bank in every cycle, so one bank would stand idle and at most 1,000 quads per
+1,000 cycles would return. A shadow that competed could also take a grant
+from the winner and push it back by the same amount. Table 5 follows a and b
+through a three-cycle loss.
+
+.. table:: Table 5. Two homes in step after a three-cycle loss
+
+   =====  ==========================  ==========================
+   Cycle  Home a                      Home b
+   =====  ==========================  ==========================
+   t      a0, bank 0, lost            b0, bank 0, granted
+   t+1    a1 withheld                 b1, bank 1, granted
+   t+2    none                        b2, bank 0, granted
+   t+3    a0, bank 0, granted         b3, bank 1, granted
+   t+4    a1, bank 1, granted         b4, bank 0, granted
+   =====  ==========================  ==========================
+
+From t+3 the homes ask for different banks in every cycle and do not meet
+again. A two-cycle loss leaves them in step, but it makes the loser's next
+loss a three-cycle one, so at most three losses (seven issue cycles) pass
+before the homes fall out of step. Homes that take three banks in turn fall
+out of step at a two-cycle loss in the same way. With oldest-first
+arbitration, two pipes that each offer a one-line hit in every cycle,
+alternating between the same two banks, must therefore return at least
+1,800 quads per 1,000 cycles in all, whatever the offset between them. The
+bound without conflicts is 2,000.
 
 4.4 Retirement and parking
 --------------------------
@@ -324,12 +358,6 @@ the head flag on the head's lookups. Younger quads replay behind the head as
 ordinary lookups. New quads are appended at the end of the window and are
 issued when the replay reaches them.
 
-A lookup that loses its grant costs its home two cycles. Two homes that
-alternate between the same two banks one cycle apart can therefore lose in
-turn for many cycles, because the even penalty keeps them in phase. The
-oldest quad still wins, so neither home starves, but throughput falls (design
-review R19).
-
 Replays and new quads share the window SRAMs' single port. While replay reads
 run, no quad leaves the skid buffer, so ``quad_ready`` falls once the skid
 holds two quads. Replay reads reach two quads every three cycles.
@@ -350,7 +378,7 @@ the window are zero. On retirement of the head the home pulses
 
 A granted lookup is never stalled. It passes these stages, one cycle each.
 
-.. table:: Table 5. Bank pipeline
+.. table:: Table 6. Bank pipeline
 
    =======  ===================================================================
    Stage    Step
