@@ -291,6 +291,15 @@ with a tap outside its window pulses ``rule`` each time it passes the
 splitter, and a quad with no tap in its window retires with zero texels and
 no lookup.
 
+The splitter takes the next quad in the cycle of the current quad's last
+lookup, so that quads follow each other without a gap. Below 16 lanes it
+must know a cycle ahead that a lookup is the last. For a later lookup it
+knows this from the positions that the previous lookup left, and for a
+quad's first lookup from the coordinates as they are loaded: a quad whose 16
+taps lie in one tile, at no more than ``TAP_LANES`` positions, takes one
+lookup. There, a quad that breaks the 5x5 rule can leave one idle cycle
+after its last lookup.
+
 4.3 Issue and lost grants
 -------------------------
 

@@ -337,6 +337,7 @@ module tc_splitter
     logic                 last_ahead;
 
     logic                 single_after;
+    logic                 single_load;
 
     always_comb begin
       logic [RANK_BITS-1:0] count;
@@ -356,11 +357,45 @@ module tc_splitter
       single_after = (lines == 3'd1);
     end
 
+    // A quad whose taps all lie in one tile, at no more positions than
+    // there are lanes, takes one lookup. It is found from the loaded
+    // coordinates alone, beside the window arithmetic, so that the first
+    // lookup of such a quad also frees the splitter.
+    always_comb begin
+      logic [15:0]          positions;
+      logic [RANK_BITS-1:0] count;
+      logic                 one_tile;
+
+      positions = '0;
+      one_tile  = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        one_tile = one_tile
+                 & (u[12*i+2 +: 10] == u[11:2]) & (u[12*i +: 2] != 2'b11)
+                 & (v[12*i+2 +: 10] == v[11:2]) & (v[12*i +: 2] != 2'b11);
+        for (int j = 0; j < 4; j++) begin
+          logic [1:0] column;
+          logic [1:0] row;
+
+          column = u[12*i +: 2] + 2'(j % 2);
+          row    = v[12*i +: 2] + 2'(j / 2);
+          positions[{row, column}] = 1'b1;
+        end
+      end
+
+      count = '0;
+      for (int q = 0; q < 16; q++) begin
+        count = count + {{(RANK_BITS-1){1'b0}}, positions[q]};
+      end
+      single_load = one_tile & (count <= RANK_BITS'(TAP_LANES));
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         last_ahead <= 1'b0;
-      end else if (clear || load) begin
+      end else if (clear) begin
         last_ahead <= 1'b0;
+      end else if (load) begin
+        last_ahead <= single_load;
       end else if (issue) begin
         if (total > RANK_BITS'(TAP_LANES)) begin
           last_ahead <= ~others & (total <= RANK_BITS'(2 * TAP_LANES));
@@ -371,6 +406,9 @@ module tc_splitter
     end
 
     assign done_soon = last_ahead;
+
+    // An early free is only ever taken on the last lookup
+    assert property (@(posedge clk) disable iff (!rst_n) !(issue && last_ahead && !next_done));
 
   end
 
