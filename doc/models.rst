@@ -22,10 +22,10 @@ guards is broken. Table 1 lists the runs.
    ==============  ===================================================  ==========  ======  ===================
    Run             Size                                                 States      Time    Result
    ==============  ===================================================  ==========  ======  ===================
-   messages_evict  2 homes, 2 quads per window, lines in bank 0         1,512,290   83 s    Pass
-   messages_cross  2 homes, 1 quad per window, lines in banks 0 and 1   96,355      5 s     Pass
-   pin_all         messages_evict with pins held by every parked quad   1,710,326   91 s    Deadlock, expected
-   bank_pipeline   1 bank, 1 home, every register of the bank           1,894,075   110 s   Pass
+   messages_evict  2 homes, 2 quads per window, lines in bank 0         1,509,730   71 s    Pass
+   messages_cross  2 homes, 1 quad per window, lines in banks 0 and 1   74,017      3 s     Pass
+   pin_all         messages_evict with pins held by every parked quad   1,709,018   75 s    Deadlock, expected
+   bank_pipeline   1 bank, 1 home, every register of the bank           1,894,075   102 s   Pass
    ==============  ===================================================  ==========  ======  ===================
 
 In every run three lines compete for the one set of two ways of bank 0,
@@ -62,8 +62,9 @@ another bank. The messages map onto model actions as Table 2 shows.
                        data or with an error, which leaves zeros
    Fill notice         Sent to every home, behind the answers already on their way
    Replay              A parked head reissues its window from the head
-   Lost grant          Two homes present lookups to one bank, one loses, and its
-                       next lookup goes once as a void copy whose answer is dropped
+   Lost grant          Two homes present lookups to one bank and one loses. Its
+                       next lookup is withheld from the banks, and both go again
+                       in order
    ==================  ============================================================
 
 2.2 Abstractions
@@ -244,9 +245,9 @@ state.
 4.4 Other rules made explicit
 -----------------------------
 
-- A void copy after a lost grant has every effect of a lookup in its bank. It
-  can allocate, pin and refuse. Its answer is dropped, and the lookup that it
-  copies goes again in order. The models found no harm in this.
+- The lookup behind a lost one is withheld from the banks, so a lost grant
+  changes nothing but the time at which the loser's lookups are granted, and
+  they are granted in order.
 - An error fill sends its notice like any fill. Without it, a head waiting on
   the line stops (Table 7).
 - A head whose line was refused, or whose line returned NOFILL before it
@@ -270,7 +271,7 @@ checked by hand with the messages_evict sizes and survives.
    ==========================  ============  =============================================
    Change                      Model         Check that failed
    ==========================  ============  =============================================
-   Void copy's answer kept     Messages      Response out of order
+   Lost lookup not sent again  Messages      Response out of order
    Head waits on a NOFILL      Messages      Deadlock
    Error fill without notice   Messages      Deadlock
    Victim may be pinned        Messages      A pin belongs to its home's head

@@ -59,7 +59,6 @@ type
     slot  : slot_t;
     bank  : bank_t;
     head  : boolean;
-    void  : boolean;
     holds : boolean;
   end;
 
@@ -150,24 +149,6 @@ begin
   return false;
 end;
 
-function next_todo(h : home_t; s0 : slot_t; b0 : bank_t;
-                   var s : slot_t; var b : bank_t): boolean;
-begin
-  for i : slot_t do
-    if i < home[h].count then
-      for j : bank_t do
-        if (i > s0 | (i = s0 & j > b0)) &
-           home[h].quad[i].lane[j].status = TODO then
-          s := i;
-          b := j;
-          return true;
-        end;
-      end;
-    end;
-  end;
-  return false;
-end;
-
 -- Answers that a replay will discard are kept as STALE: every answered line
 -- of the quads behind the first parked quad, and the hit lines of that quad.
 -- Only the state space depends on this.
@@ -223,17 +204,6 @@ var
 begin
   assert first_todo(h, s, b);
   return b;
-end;
-
--- The lookup behind the next one can go out as a void copy
-function void_ready(h : home_t): boolean;
-var
-  s : slot_t;
-  b : bank_t;
-  t : slot_t;
-  c : bank_t;
-begin
-  return first_todo(h, s, b) & next_todo(h, s, b, t, c) & room(h);
 end;
 
 -- ============================================================================
@@ -300,7 +270,7 @@ begin
       alias texel : bank[b].way[hitway].texel do
         assert texel.zero | b = 1 | texel.line = line "hit returns another line";
       end;
-      if PIN_ALL & !l.void & !l.holds then
+      if PIN_ALL & !l.holds then
         bank[b].holders[hitway] := bank[b].holders[hitway] + 1;
         m.pinway := hitway;
       end;
@@ -360,28 +330,22 @@ begin
     end;
   end;
 
-  -- The home drops the response to a void copy on arrival, by its time
-  if !l.void then
-    assert home[h].queued < INFLIGHT "too many lookups in flight";
-    home[h].inbox[home[h].queued] := m;
-    home[h].queued := home[h].queued + 1;
-  end;
+  assert home[h].queued < INFLIGHT "too many lookups in flight";
+  home[h].inbox[home[h].queued] := m;
+  home[h].queued := home[h].queued + 1;
 end;
 
 -- Granted: the bank takes the lookup, and its response starts back
-procedure issue(h : home_t; s : slot_t; b : bank_t; void : boolean);
+procedure issue(h : home_t; s : slot_t; b : bank_t);
 var
   l : lookup_t;
 begin
   l.slot := s;
   l.bank := b;
   l.head := s = 0;
-  l.void := void;
   l.holds := home[h].quad[s].lane[b].held;
-  if !void then
-    assert home[h].quad[s].lane[b].status = TODO "lookup not due";
-    home[h].quad[s].lane[b].status := SENT;
-  end;
+  assert home[h].quad[s].lane[b].status = TODO "lookup not due";
+  home[h].quad[s].lane[b].status := SENT;
   bank_lookup(h, l);
 end;
 
@@ -457,7 +421,7 @@ ruleset h : home_t do
     b : bank_t;
   begin
     assert first_todo(h, s, b);
-    issue(h, s, b, false);
+    issue(h, s, b);
   end;
 
   -- Responses arrive in grant order, a fixed time after the grant
@@ -573,29 +537,20 @@ end;
 
 -- Two homes present lookups to one bank in the same cycle and g is granted.
 -- Either home may win, which includes oldest first. Home h learns of its
--- loss a cycle late, when its next lookup is already out. That one is granted
--- once as a void copy (when void is set) and its response is dropped, and the
--- lost lookup and the next go again in order.
-ruleset h : home_t; g : home_t; void : boolean do
+-- loss when its next lookup is already loaded. That one is withheld from
+-- the banks, so both stay due and go again in order.
+ruleset h : home_t; g : home_t do
 
   rule "collide"
     h != g & issuable(h) & issuable(g) &
-    next_bank(h) = next_bank(g) &
-    (!void | void_ready(h))
+    next_bank(h) = next_bank(g)
   ==>
   var
     s : slot_t;
     b : bank_t;
-    t : slot_t;
-    c : bank_t;
   begin
     assert first_todo(g, s, b);
-    issue(g, s, b, false);
-    if void then
-      assert first_todo(h, s, b);
-      assert next_todo(h, s, b, t, c);
-      issue(h, t, c, true);
-    end;
+    issue(g, s, b);
   end;
 
 end;
