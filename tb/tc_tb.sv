@@ -1750,6 +1750,71 @@ module tc_tb;
   // Stamp window
   // --------------------------------------------------------------------------
 
+  // Hits on the lines that the stamp test primes
+  function automatic quad_t stamp_hit();
+    return make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1);
+  endfunction
+
+  logic [3:0] stream_pipes = '0;
+
+  task automatic stream_loop();
+    while (stream_pipes != 4'b0000) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        if (stream_pipes[p])
+          while (offer_queue[p].size() < 3)
+            send(p, stamp_hit());
+    end
+  endtask
+
+  // The oldest quad of a pipe waits at the stamp limit while younger quads
+  // of that pipe, taken hundreds of stamps later, are in flight behind it.
+  // Quad first waits on line_first, and quad second, right behind it, on
+  // line_second. Six hits follow, 60 cycles apart, while the other pipes
+  // stream. Once line_first is answered, first returns and second becomes
+  // the oldest, replays with the hits behind it and waits again, so the
+  // stamp limit must now count from second and not from any hit.
+  task automatic stamp_spread(int blocked, int tile);
+    logic [31:0] line_first;
+    logic [31:0] line_second;
+    int          mark;
+    int          waited;
+
+    wait_idle();
+    line_first  = line_address(u_ref.shadow[0], 10'(tile), 10'd600);
+    line_second = line_address(u_ref.shadow[0], 10'(tile + 1), 10'd600);
+    u_l2.held_lines[line_first]  = 1'b1;
+    u_l2.held_lines[line_second] = 1'b1;
+    mark = u_ref.stamp_stall_cycles;
+    send(blocked, make_quad(3'd0, 10'(tile), 10'd600, 1, 1));
+    send(blocked, make_quad(3'd0, 10'(tile + 1), 10'd600, 1, 1));
+    stream_pipes = 4'b1111 & ~(4'b0001 << blocked);
+    fork
+      stream_loop();
+    join_none
+    for (int n = 0; n < 6; n++) begin
+      cycles(60);
+      send(blocked, stamp_hit());
+    end
+    waited = 0;
+    while (u_ref.stamp_stall_cycles - mark < 50 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+
+    u_l2.held_lines.delete(line_first);
+    mark = u_ref.stamp_stall_cycles;
+    cycles(300);
+    u_l2.held_lines.delete();
+    wait_pipes(4'b0001 << blocked);
+    stream_pipes = 4'b0000;
+    wait_idle(20000);
+    $display("stamp spread: pipe %0d, ready held low %0d cycles behind the second quad",
+             blocked, u_ref.stamp_stall_cycles - mark);
+    assert (u_ref.stamp_stall_cycles - mark >= 150)
+      else fail($sformatf("stamp spread: pipe %0d never held the stamp limit behind its second quad", blocked));
+  endtask
+
   task automatic test_stamp();
     logic [31:0] line;
     int          base;
@@ -1758,6 +1823,7 @@ module tc_tb;
     int          waited;
     int          blocked;
     int          streamer;
+    int          kept;
 
     for (int p = 1; p < 4; p++)
       for (int n = 0; n < 16; n++)
@@ -1796,16 +1862,25 @@ module tc_tb;
         cycles(1);
         waited++;
       end
+
+      // Quads go on entering the window behind a waiting head until it is full
+      kept = u_ref.pending[blocked].size();
+      assert (kept >= 64)
+        else fail($sformatf("stamp turn %0d: pipe %0d took only %0d quads while its oldest waited",
+                            turn, blocked, kept));
       u_l2.held_lines.delete();
       wait_idle(20000);
-      $display("stamp turn %0d: pipe %0d waited from stamp %0d, lead reached %0d, ready held low %0d cycles",
-               turn, blocked, (base + 896 * turn) % 1024, u_ref.max_lead,
+      $display("stamp turn %0d: pipe %0d waited from stamp %0d with %0d quads taken, lead reached %0d, ready held low %0d cycles",
+               turn, blocked, (base + 896 * turn) % 1024, kept, u_ref.max_lead,
                u_ref.stamp_stall_cycles - mark);
       assert (u_ref.max_lead >= 480)
         else fail($sformatf("stamp turn %0d: lead reached only %0d", turn, u_ref.max_lead));
       assert (u_ref.stamp_stall_cycles - mark >= 150)
         else fail($sformatf("stamp turn %0d: ready never fell for the stamp window", turn));
     end
+
+    for (int p = 0; p < 4; p++)
+      stamp_spread(p, 600 + 10 * p);
   endtask
 
   // --------------------------------------------------------------------------
