@@ -661,7 +661,7 @@ module tc_tb;
     int    reads_before;
     int    measured_reads;
 
-    // Isolated one-line quads from every pipe, primed first
+    // Isolated one-line quads of one lookup from every pipe, primed first
     while (single.size() < 32) begin
       quad_t q;
       q = make_quad(3'(random_range(0, 7)), 10'(random_range(0, 15)), 10'(random_range(0, 15)), 1, 1);
@@ -673,9 +673,16 @@ module tc_tb;
     wait_idle();
     reads_before = u_l2.reads;
     foreach (single[n]) begin
-      send(n % 4, with_limit(single[n]));
+      send(n % 4, with_limit(one_lookup(single[n])));
       wait_idle();
     end
+
+    // Below 16 lanes the same lines again, with the lookups their taps need
+    if (tc_pkg::TAP_LANES < 16)
+      foreach (single[n]) begin
+        send(n % 4, with_limit(single[n]));
+        wait_idle();
+      end
     measured_reads = u_l2.reads - reads_before;
 
     // Four pipes streaming one-line quads, pipe p in bank p only
