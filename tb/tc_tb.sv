@@ -1955,10 +1955,13 @@ module tc_tb;
   initial begin
     string test;
     int    seed;
+    int    rounds;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
     random_seed(seed);
     $display("test %s, seed %0d, clk period %f ns, TAP_LANES %0d", test, seed, period_ns,
              tc_pkg::TAP_LANES);
@@ -1974,7 +1977,12 @@ module tc_tb;
       "regs":     test_regs();
       "stamp":    test_stamp();
       "rule":     test_rule();
-      "random":   test_random();
+      "random":
+        for (int round = 0; round < rounds; round++) begin
+          if (round > 0)
+            random_seed(seed + round);
+          test_random();
+        end
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
