@@ -765,6 +765,97 @@ module tc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Two pipes alternating between two banks
+  // --------------------------------------------------------------------------
+
+  localparam logic [2:0] PHASE_SLOT = 3'd4;
+
+  int         phase_bank [4]  = '{default: 0};
+  int         phase_count [4] = '{default: 0};
+  longint     phase_start [4] = '{default: 0};
+  logic [3:0] phase_pipes     = '0;
+
+  // Quad n of pipe p is a one-line hit in bank phase_bank[p] for even n and
+  // in its neighbour for odd n. Each bank holds four lines in four sets.
+  function automatic quad_t phase_quad(int p, int n);
+    int bank;
+    bank = phase_bank[p] ^ (n % 2);
+    return one_lookup(make_quad(PHASE_SLOT, 10'(2 * random_range(0, 3) + (bank & 1)),
+                                10'(40 + (bank >> 1)), 1, 1));
+  endfunction
+
+  task automatic phase_loop();
+    while (phase_pipes != 4'b0000) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        if (phase_pipes[p] && cycle >= phase_start[p])
+          while (offer_queue[p].size() < 3) begin
+            send(p, phase_quad(p, phase_count[p]));
+            phase_count[p]++;
+          end
+    end
+  endtask
+
+  // Pipe second starts offset cycles after pipe first, in the same bank
+  // order or the opposite one. Returns quads per 1,000 cycles of both pipes.
+  task automatic phase_case(int first, int second, int bank, bit opposite, int offset,
+                            output int rate);
+    int returned_before;
+
+    phase_bank[first]   = bank;
+    phase_bank[second]  = bank ^ int'(opposite);
+    phase_count[first]  = 0;
+    phase_count[second] = 0;
+    phase_start[first]  = cycle + 1;
+    phase_start[second] = cycle + 1 + longint'(offset);
+    phase_pipes = (4'b0001 << first) | (4'b0001 << second);
+    fork
+      phase_loop();
+    join_none
+
+    cycles(300);
+    returned_before = u_ref.returned[first] + u_ref.returned[second];
+    cycles(2000);
+    rate = (u_ref.returned[first] + u_ref.returned[second] - returned_before) / 2;
+    phase_pipes = 4'b0000;
+    wait_idle();
+    $display("phase: pipes %0d then %0d, %0d cycles apart, banks %0d and %0d in %s order: %0d quads per 1,000 cycles",
+             first, second, offset, bank, bank ^ 1, opposite ? "opposite" : "the same", rate);
+  endtask
+
+  task automatic test_phase();
+    int reads_before;
+    int rate;
+    int worst;
+
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++)
+        send(k, one_lookup(make_quad(PHASE_SLOT, 10'(2 * k + (bank & 1)), 10'(40 + (bank >> 1)), 1, 1)));
+    wait_idle();
+
+    reads_before = u_l2.reads;
+    worst = 2000;
+    for (int opposite = 0; opposite < 2; opposite++) begin
+      phase_case(0, 1, 0, opposite[0], 0, rate);
+      worst = rate < worst ? rate : worst;
+      for (int offset = 1; offset < 3; offset++) begin
+        phase_case(0, 1, 0, opposite[0], offset, rate);
+        worst = rate < worst ? rate : worst;
+        phase_case(1, 0, 0, opposite[0], offset, rate);
+        worst = rate < worst ? rate : worst;
+      end
+      phase_case(3, 2, 2, opposite[0], 1, rate);
+      worst = rate < worst ? rate : worst;
+    end
+    assert (u_l2.reads == reads_before)
+      else fail($sformatf("%0d line reads while only primed lines were used", u_l2.reads - reads_before));
+    $display("FIGURE phase_quads_per_kcycle %0d", worst);
+    assert (worst >= 1800)
+      else fail($sformatf("two pipes alternating between two banks return %0d quads per 1,000 cycles, below 1,800",
+                          worst));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Line placement and replacement
   // --------------------------------------------------------------------------
 
@@ -1970,6 +2061,7 @@ module tc_tb;
       "workload": test_workload();
       "latency":  test_latency();
       "conflict": test_conflict();
+      "phase":    test_phase();
       "miss":     test_miss();
       "commit":   test_commit();
       "reset":    test_reset();
