@@ -6,11 +6,11 @@ SIM_BUILD   := build/sim
 SIM_THREADS ?= 4
 SIM_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_SRAMS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_RUNS    := workload latency conflict miss commit reset error regs stamp rule random1 random2
-SIM_LANES4  := workload latency conflict miss
+SIM_RUNS    := workload latency conflict phase miss commit reset error regs stamp rule random
+SIM_LANES4  := workload latency conflict phase miss
 
 # A run's plusargs from its name, in the shell
-sim_args = $$(case $(1) in random*) echo "+test=random +seed=$${run\#random}";; *) echo "+test=$(1)";; esac)
+sim_args = $$(case $(1) in random) echo "+test=random +seed=1 +rounds=2";; *) echo "+test=$(1)";; esac)
 
 # $(call sim_files,PACKAGE): the file list, package first, kit models as libraries
 sim_files = $(1) tb/tc_tb_pkg.sv $(filter-out rtl/tc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
