@@ -83,8 +83,7 @@
       "+test=regs",
       "+test=stamp",
       "+test=rule",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2"
     ]
   },
   "spec": "doc/interface.rst",
