@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=latency",
       "+test=conflict",
+      "+test=phase",
       "+test=miss",
       "+test=commit",
       "+test=reset",
