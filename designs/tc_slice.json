@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=latency",
       "+test=conflict",
+      "+test=phase",
       "+test=miss",
       "+test=commit",
       "+test=reset",
@@ -73,8 +74,7 @@
       "+test=regs",
       "+test=stamp",
       "+test=rule",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -661,7 +661,7 @@ module tc_tb;
     int    reads_before;
     int    measured_reads;
 
-    // Isolated one-line quads from every pipe, primed first
+    // Isolated one-line quads of one lookup from every pipe, primed first
     while (single.size() < 32) begin
       quad_t q;
       q = make_quad(3'(random_range(0, 7)), 10'(random_range(0, 15)), 10'(random_range(0, 15)), 1, 1);
@@ -673,9 +673,16 @@ module tc_tb;
     wait_idle();
     reads_before = u_l2.reads;
     foreach (single[n]) begin
-      send(n % 4, with_limit(single[n]));
+      send(n % 4, with_limit(one_lookup(single[n])));
       wait_idle();
     end
+
+    // Below 16 lanes the same lines again, with the lookups their taps need
+    if (tc_pkg::TAP_LANES < 16)
+      foreach (single[n]) begin
+        send(n % 4, with_limit(single[n]));
+        wait_idle();
+      end
     measured_reads = u_l2.reads - reads_before;
 
     // Four pipes streaming one-line quads, pipe p in bank p only
@@ -755,6 +762,97 @@ module tc_tb;
     wait_idle();
     assert (u_l2.reads == reads_before)
       else fail($sformatf("%0d line reads while only primed lines were used", u_l2.reads - reads_before));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two pipes alternating between two banks
+  // --------------------------------------------------------------------------
+
+  localparam logic [2:0] PHASE_SLOT = 3'd4;
+
+  int         phase_bank [4]  = '{default: 0};
+  int         phase_count [4] = '{default: 0};
+  longint     phase_start [4] = '{default: 0};
+  logic [3:0] phase_pipes     = '0;
+
+  // Quad n of pipe p is a one-line hit in bank phase_bank[p] for even n and
+  // in its neighbour for odd n. Each bank holds four lines in four sets.
+  function automatic quad_t phase_quad(int p, int n);
+    int bank;
+    bank = phase_bank[p] ^ (n % 2);
+    return one_lookup(make_quad(PHASE_SLOT, 10'(2 * random_range(0, 3) + (bank & 1)),
+                                10'(40 + (bank >> 1)), 1, 1));
+  endfunction
+
+  task automatic phase_loop();
+    while (phase_pipes != 4'b0000) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        if (phase_pipes[p] && cycle >= phase_start[p])
+          while (offer_queue[p].size() < 3) begin
+            send(p, phase_quad(p, phase_count[p]));
+            phase_count[p]++;
+          end
+    end
+  endtask
+
+  // Pipe second starts offset cycles after pipe first, in the same bank
+  // order or the opposite one. Returns quads per 1,000 cycles of both pipes.
+  task automatic phase_case(int first, int second, int bank, bit opposite, int offset,
+                            output int rate);
+    int returned_before;
+
+    phase_bank[first]   = bank;
+    phase_bank[second]  = bank ^ int'(opposite);
+    phase_count[first]  = 0;
+    phase_count[second] = 0;
+    phase_start[first]  = cycle + 1;
+    phase_start[second] = cycle + 1 + longint'(offset);
+    phase_pipes = (4'b0001 << first) | (4'b0001 << second);
+    fork
+      phase_loop();
+    join_none
+
+    cycles(300);
+    returned_before = u_ref.returned[first] + u_ref.returned[second];
+    cycles(2000);
+    rate = (u_ref.returned[first] + u_ref.returned[second] - returned_before) / 2;
+    phase_pipes = 4'b0000;
+    wait_idle();
+    $display("phase: pipes %0d then %0d, %0d cycles apart, banks %0d and %0d in %s order: %0d quads per 1,000 cycles",
+             first, second, offset, bank, bank ^ 1, opposite ? "opposite" : "the same", rate);
+  endtask
+
+  task automatic test_phase();
+    int reads_before;
+    int rate;
+    int worst;
+
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++)
+        send(k, one_lookup(make_quad(PHASE_SLOT, 10'(2 * k + (bank & 1)), 10'(40 + (bank >> 1)), 1, 1)));
+    wait_idle();
+
+    reads_before = u_l2.reads;
+    worst = 2000;
+    for (int opposite = 0; opposite < 2; opposite++) begin
+      phase_case(0, 1, 0, opposite[0], 0, rate);
+      worst = rate < worst ? rate : worst;
+      for (int offset = 1; offset < 3; offset++) begin
+        phase_case(0, 1, 0, opposite[0], offset, rate);
+        worst = rate < worst ? rate : worst;
+        phase_case(1, 0, 0, opposite[0], offset, rate);
+        worst = rate < worst ? rate : worst;
+      end
+      phase_case(3, 2, 2, opposite[0], 1, rate);
+      worst = rate < worst ? rate : worst;
+    end
+    assert (u_l2.reads == reads_before)
+      else fail($sformatf("%0d line reads while only primed lines were used", u_l2.reads - reads_before));
+    $display("FIGURE phase_quads_per_kcycle %0d", worst);
+    assert (worst >= 1800)
+      else fail($sformatf("two pipes alternating between two banks return %0d quads per 1,000 cycles, below 1,800",
+                          worst));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1750,6 +1848,71 @@ module tc_tb;
   // Stamp window
   // --------------------------------------------------------------------------
 
+  // Hits on the lines that the stamp test primes
+  function automatic quad_t stamp_hit();
+    return make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1);
+  endfunction
+
+  logic [3:0] stream_pipes = '0;
+
+  task automatic stream_loop();
+    while (stream_pipes != 4'b0000) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        if (stream_pipes[p])
+          while (offer_queue[p].size() < 3)
+            send(p, stamp_hit());
+    end
+  endtask
+
+  // The oldest quad of a pipe waits at the stamp limit while younger quads
+  // of that pipe, taken hundreds of stamps later, are in flight behind it.
+  // Quad first waits on line_first, and quad second, right behind it, on
+  // line_second. Six hits follow, 60 cycles apart, while the other pipes
+  // stream. Once line_first is answered, first returns and second becomes
+  // the oldest, replays with the hits behind it and waits again, so the
+  // stamp limit must now count from second and not from any hit.
+  task automatic stamp_spread(int blocked, int tile);
+    logic [31:0] line_first;
+    logic [31:0] line_second;
+    int          mark;
+    int          waited;
+
+    wait_idle();
+    line_first  = line_address(u_ref.shadow[0], 10'(tile), 10'd600);
+    line_second = line_address(u_ref.shadow[0], 10'(tile + 1), 10'd600);
+    u_l2.held_lines[line_first]  = 1'b1;
+    u_l2.held_lines[line_second] = 1'b1;
+    mark = u_ref.stamp_stall_cycles;
+    send(blocked, make_quad(3'd0, 10'(tile), 10'd600, 1, 1));
+    send(blocked, make_quad(3'd0, 10'(tile + 1), 10'd600, 1, 1));
+    stream_pipes = 4'b1111 & ~(4'b0001 << blocked);
+    fork
+      stream_loop();
+    join_none
+    for (int n = 0; n < 6; n++) begin
+      cycles(60);
+      send(blocked, stamp_hit());
+    end
+    waited = 0;
+    while (u_ref.stamp_stall_cycles - mark < 50 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+
+    u_l2.held_lines.delete(line_first);
+    mark = u_ref.stamp_stall_cycles;
+    cycles(300);
+    u_l2.held_lines.delete();
+    wait_pipes(4'b0001 << blocked);
+    stream_pipes = 4'b0000;
+    wait_idle(20000);
+    $display("stamp spread: pipe %0d, ready held low %0d cycles behind the second quad",
+             blocked, u_ref.stamp_stall_cycles - mark);
+    assert (u_ref.stamp_stall_cycles - mark >= 150)
+      else fail($sformatf("stamp spread: pipe %0d never held the stamp limit behind its second quad", blocked));
+  endtask
+
   task automatic test_stamp();
     logic [31:0] line;
     int          base;
@@ -1758,6 +1921,7 @@ module tc_tb;
     int          waited;
     int          blocked;
     int          streamer;
+    int          kept;
 
     for (int p = 1; p < 4; p++)
       for (int n = 0; n < 16; n++)
@@ -1796,16 +1960,25 @@ module tc_tb;
         cycles(1);
         waited++;
       end
+
+      // Quads go on entering the window behind a waiting head until it is full
+      kept = u_ref.pending[blocked].size();
+      assert (kept >= 64)
+        else fail($sformatf("stamp turn %0d: pipe %0d took only %0d quads while its oldest waited",
+                            turn, blocked, kept));
       u_l2.held_lines.delete();
       wait_idle(20000);
-      $display("stamp turn %0d: pipe %0d waited from stamp %0d, lead reached %0d, ready held low %0d cycles",
-               turn, blocked, (base + 896 * turn) % 1024, u_ref.max_lead,
+      $display("stamp turn %0d: pipe %0d waited from stamp %0d with %0d quads taken, lead reached %0d, ready held low %0d cycles",
+               turn, blocked, (base + 896 * turn) % 1024, kept, u_ref.max_lead,
                u_ref.stamp_stall_cycles - mark);
       assert (u_ref.max_lead >= 480)
         else fail($sformatf("stamp turn %0d: lead reached only %0d", turn, u_ref.max_lead));
       assert (u_ref.stamp_stall_cycles - mark >= 150)
         else fail($sformatf("stamp turn %0d: ready never fell for the stamp window", turn));
     end
+
+    for (int p = 0; p < 4; p++)
+      stamp_spread(p, 600 + 10 * p);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1873,10 +2046,13 @@ module tc_tb;
   initial begin
     string test;
     int    seed;
+    int    rounds;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
     random_seed(seed);
     $display("test %s, seed %0d, clk period %f ns, TAP_LANES %0d", test, seed, period_ns,
              tc_pkg::TAP_LANES);
@@ -1885,6 +2061,7 @@ module tc_tb;
       "workload": test_workload();
       "latency":  test_latency();
       "conflict": test_conflict();
+      "phase":    test_phase();
       "miss":     test_miss();
       "commit":   test_commit();
       "reset":    test_reset();
@@ -1892,7 +2069,12 @@ module tc_tb;
       "regs":     test_regs();
       "stamp":    test_stamp();
       "rule":     test_rule();
-      "random":   test_random();
+      "random":
+        for (int round = 0; round < rounds; round++) begin
+          if (round > 0)
+            random_seed(seed + round);
+          test_random();
+        end
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
