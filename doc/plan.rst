@@ -461,6 +461,13 @@ when it passes B0 and for a fill beat when it passes B2. When the second beat
 of a line has been written, the way becomes valid and not pending, the miss
 entry is freed, and the fill notice is sent.
 
+A waiting fill beat raises ``bank_hold`` at once, whatever lookups wait, so
+a line is written within a few cycles of its last beat even while every
+home sends the bank a lookup in every cycle. A head that waits only for
+that line must then return at ``ret<p>_valid`` within 40 cycles of the
+beat with ``m_axi_rlast`` at the port, with the other pipes streaming hits
+to the same bank.
+
 Because the tag SRAM has one port, a lookup can read a set before an
 allocation in that set is written. The bank keeps every allocation whose tag
 write has not yet reached the lookups at B2 in an allocation bypass, and B2
