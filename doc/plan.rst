@@ -540,9 +540,9 @@ edge e+5 (Section 3.3). The hub takes the same ``bank_valid`` and
 ``bank_home`` of every bank into its own copy of the four B0 registers at edge
 e, computes the six settings from the copy, and carries them in step with
 B1 to B4. At the edge that loads the bank response register, the settings are
-loaded into four copies, each of which steers a quarter of the bits of every
-permuter, because one register would drive over a thousand select pins. The
-registers are listed below.
+loaded into sixteen copies, each of which steers a sixteenth of the bits of
+every permuter, because one register would drive over a thousand select pins
+spread over the network region. The registers are listed below.
 
 .. table:: Table 6. Setting registers of the return network
 
@@ -554,8 +554,8 @@ registers are listed below.
    ``settings[0]``          6     e+1, with B1  Settings computed from the copy of B0
    ``settings[1]`` to       18    e+2 to e+4    The same settings, in step with B2 to B4
    ``settings[3]``
-   ``switches[0]`` to       24    e+5           Four copies of the settings, each for a
-   ``switches[3]``                              quarter of the bits
+   ``switches[0]`` to       96    e+5           Sixteen copies of the settings, each for
+   ``switches[15]``                             a sixteenth of the bits
    =======================  ====  ============  ==========================================
 
 Reset clears every register, which is the setting for no response. The copy

@@ -34,10 +34,11 @@ module tc_ret_network
   // with the bank's response register.
   localparam int SETTING_STAGES = 4;
 
-  // Each setting drives over a thousand select pins. The response cycle's
-  // settings are held in four copies, each steering a quarter of the bits,
-  // to keep the fan-out trees shallow.
-  localparam int COPIES = 4;
+  // Each setting drives over a thousand select pins across the network
+  // region. The response cycle's settings are held in sixteen copies, each
+  // steering a sixteenth of the bits, so that each copy can stand by its
+  // bits and drive them through a shallow tree.
+  localparam int COPIES = 16;
 
   logic [3:0][WIDTH-1:0]          stage0;
   logic [3:0][WIDTH-1:0]          stage1;
