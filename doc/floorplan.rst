@@ -63,19 +63,20 @@ Figure 1. Placement.
 The four slices are instances of one GDS, placed mirrored only. A slice has
 all its hub pins on one edge, the south edge in orientation N, so every
 placement faces the strip. Slices 0 and 1, and slices 2 and 3, are separated
-by plain channels of 40 um, the widest that the specification allows, which
-makes the slices as wide as the long leg permits (w = k - 20 um). The
-placements are listed below.
+by plain channels of 9.6 um (the specification allows up to 40 um), which
+hold no cell and no wire, so the slices are as wide as the long leg permits
+(w = k - 4.8 um less the core margin). The placements are listed below.
 
 .. table:: Table 2. Slice placements
 
    ============  ===========  ============  ====================  ==============  =========
    Instance      Pipe, bank   Orientation   x                     y               Hub edge
    ============  ===========  ============  ====================  ==============  =========
-   ``u_slice0``  0            N             0 to k - 20           2k - h to 2k    South
-   ``u_slice1``  1            N             k + 20 to 2k          2k - h to 2k    South
-   ``u_slice2``  2            FS            k to 2k - 20          0 to h          North
-   ``u_slice3``  3            S             2k + 20 to 3k         0 to h          North
+   ``u_slice0``  0            N             0 to k - 4.8          2k - h to 2k    South
+   ``u_slice1``  1            N             k + 4.8 to 2k         2k - h to 2k    South
+   ``u_slice2``  2            FS            2k - 4.8 - w to       0 to h          North
+                                            2k - 4.8
+   ``u_slice3``  3            S             2k + 4.8 to 3k        0 to h          North
    ============  ===========  ============  ====================  ==============  =========
 
 In orientation N the slice's hub pins lie in three groups: the port group
@@ -144,9 +145,10 @@ the integration notes, Section 4.
                                      Table 3)
    ================================  ===============================================  ===================
 
-The 59 AR pins take 14 um at every track on Metal2 and Metal4, so they fit
-west of slice 3 and no AXI4 wire crosses either cut. An AR pin that cannot be
-placed there goes further east and adds one wire at cut N.
+The 59 AR pins take 27.84 um, one a track of 0.48 um on Metal2 and Metal4
+in turn, from 0.96 um east of the notch's inner corner. With the channel of
+9.6 um, all but the first nine lie east of cut N, so about 50 AR wires
+cross it beside the 1,169 of slice 3.
 
 2.4 Layers
 ----------
@@ -156,9 +158,9 @@ where their supply pins are. Metal5 straps cross the SRAMs' Metal4 supply
 pins. The top routes signals on Metal1 to Metal5 outside the slices, and its
 grid uses TopMetal1 and TopMetal2, joining the slices from TopMetal2. No top
 signal can cross a slice, so every hub wire runs in the strip or a channel.
-Metal1 is taken by cells, and Metal2 and Metal4 run north and south at a
-0.48 um pitch, so only Metal3 and Metal5 (0.42 um) carry wires along the
-strip.
+Metal2 and Metal4 run north and south at a 0.48 um pitch, so Metal1, Metal3
+and Metal5 (0.42 um) carry the wires along the strip. Metal1 is free where
+the strip holds no cells, but for the supply rail of each row.
 
 The slice's abstract shows no diffusion at its pins, so neither level's
 antenna check sees the other's side of a hub wire. The slice therefore puts
@@ -311,11 +313,13 @@ The wires of one slice and the crossings at each cut are listed below.
 4.2 Strip height
 ----------------
 
-The wires run along the strip on Metal3 and Metal5 at 0.42 um, at no more
-than 70% of the tracks, so a cut of n wires needs a strip of
-n x 0.42 / (2 x 0.70) = 0.3n um. The strip under the notch is half as high as
-in the long leg, so s is the larger of the height needed at cut N and half the
-height needed at cut W.
+The first estimate, in Tables 9 to 11, let the wires run along the strip on
+Metal3 and Metal5 at 0.42 um, at no more than 70% of the tracks, so a cut of
+n wires needs a strip of n x 0.42 / (2 x 0.70) = 0.3n um. The strip under
+the notch is half as high as in the long leg, so s is the larger of the
+height needed at cut N and half the height needed at cut W. The layout now
+sizes the strip from the routed fill and from the network region's own
+height (Section 5.1).
 
 .. table:: Table 9. Strip height at 70% track use (um)
 
