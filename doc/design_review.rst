@@ -34,11 +34,11 @@ none), and the test or run that covers it.
          cycles, it makes another home's granted   16 lanes    one cycle each, with their own positions, so    test=conflict built at 4 lanes
          lookup slip, so one home can get two                  each returns once at the fixed latency (design
          returns in one cycle.                                 specification, Sections 3.3 and 3.5).
-   R3    Homes 0 and 1 meet in bank 2 and home 0   Medium      The home sends the lost lookup again, then the  Message model and test=conflict
-         loses. It learns of it a cycle late, its              one issued behind it, and discards the first
-         next lookup is granted first and                      response to that one. A lost grant costs two
-         completes out of order, and every quad                cycles and lookups complete in order (design
-         behind it parks.                                      specification, Section 4.3).
+   R3    Homes 0 and 1 meet in bank 2 and home 0   Medium      The home sends the lost lookup again, and the   Message model and test=conflict
+         loses. It learns of it a cycle late, its              one loaded behind it is withheld rather than
+         next lookup is granted first and                      sent, so lookups complete in order. A lost
+         completes out of order, and every quad                grant costs two or three cycles (design
+         behind it parks.                                      specification, Section 4.3, and R19).
    R4    A quad hits line A under the old BASE,    Medium      The core works from committed copies. A BASE    test=commit
          BASE is written, and its missing line B               write starts a commit, which drains every quad
          is fetched under the new value. The quad              and read under the old values before the copy
@@ -104,12 +104,15 @@ none), and the test or run that covers it.
          heads hold 0 and 300. Those three meet                interface specification, Section 7.3).
          in one bank, each older than the next
          modulo 1024, and no lookup is granted.
-   R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open. The outline is estimated at 9.3 mm2 at    Floorplan and Budgets, Tables 10
-         at least 1,141 um high and leaves 42 um               16 lanes and 8.2 mm2 at 4 lanes, and within 7   and 11, and the outline in the
-         of strip under the notch, where its                   mm2 a slice could hold about 11,300 or 14,700   run record of every top
-         wires need about 390 um. At 4 lanes the               cells (Floorplan and Budgets, Section 5). The   floorplan
-         strip still falls short, and the lane                 target stays.
-         count was to follow the cell count.
+   R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open. With the slice at 62 %, the best routed   Floorplan and Budgets, Section
+         at least 1,141 um high and leaves 42 um               outline is 7.848 mm2 (strip sized from the      5.1, the run record Outline
+         of strip under the notch, where its                   routed fill, Metal1 in the strip, channels of   attempts, and sign-off's goal
+         wires need about 390 um. At 4 lanes the               9.6 um). It is bound by the network region,     outline_area_um2
+         strip still falls short, and the lane                 which needs about 600 um of the long leg's
+         count was to follow the cell count.                   strip, twice the strip under the notch. A
+                                                               strip of 233 um (7.491 mm2) and a build at 4
+                                                               lanes (7.229 mm2) overflowed there. The target
+                                                               stays.
    R17   Software writes BASE2 and gets its write  High        The write response of a BASE or INVALIDATE      test=commit, with a quad in the
          response while the commit request is                  write is held until the commit has completed,   first cycle after the write
          still in the synchronizer. A quad sent                and no other write is accepted meanwhile.       response
@@ -132,9 +135,9 @@ none), and the test or run that covers it.
                                                                4.3).
    ====  ========================================  ==========  ==============================================  ================================
 
-R16 is open. The outline misses 7 mm\ :sup:`2` at both lane counts studied.
-The target stays, and the miss is listed with its best figure only after three
-well-founded attempts.
+R16 is open. The outline misses 7 mm\ :sup:`2` in every attempt built so far,
+at 16 and at 4 lanes. The target stays, and the miss is listed with its best
+figure only after three well-founded attempts.
 
 2 Covering tests and runs
 =========================

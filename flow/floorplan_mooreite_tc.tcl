@@ -304,16 +304,20 @@ place_row $south_ports $south_start 0 1 0 $south_pitch $vertical_pin_layers
 
 # A pin that touches the obstruction over the notch counts as a short, and
 # a via dropped at a notch pin breaks cut spacing to it (three Via1 and Via4
-# markers at the south edge in run 55). On every layer the obstruction
-# therefore starts one spacing away from both notch edges, which leaves no
-# room for a wire beyond them.
+# markers at the south edge in run 55). On every signal layer the
+# obstruction therefore starts one spacing away from both notch edges, which
+# leaves no room for a wire beyond them. On the TopMetal layers, whose
+# supply straps end about a micron short of the notch, the obstruction
+# starts a TopMetal spacing away instead (26 markers at strap ends in run
+# 60).
 set notch_x [expr {round(2 * $k * $dbu)}]
 set notch_y [expr {round($k * $dbu)}]
-set notch_gap [expr {round($notch_pin_gap * $dbu)}]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box xMin] != $notch_x || [$box yMin] != $notch_y} continue
     set layer [$box getTechLayer]
+    set gap [expr {[string match TopMetal* [$layer getName]] ? $notch_supply_gap : $notch_pin_gap}]
+    set notch_gap [expr {round($gap * $dbu)}]
     set x1 [$box xMax]
     set y1 [$box yMax]
     odb::dbObstruction_destroy $obstruction
