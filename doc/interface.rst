@@ -225,6 +225,11 @@ Pipes whose lookups meet in a bank lose cycles to arbitration. The design
 specification, Section 4.3, gives the throughput that two pipes alternating
 between the same two banks must reach.
 
+A quad that is the oldest of its pipe and waits only for the fill of one
+line returns within 50 cycles of the handshake of that line's beat with
+``m_axi_rlast``, at every lane count, even while the other pipes send hits
+to the same bank in every cycle.
+
 7.5 Line placement and replacement
 ----------------------------------
 

@@ -463,10 +463,14 @@ entry is freed, and the fill notice is sent.
 
 A waiting fill beat raises ``bank_hold`` at once, whatever lookups wait, so
 a line is written within a few cycles of its last beat even while every
-home sends the bank a lookup in every cycle. A head that waits only for
-that line must then return at ``ret<p>_valid`` within 40 cycles of the
-beat with ``m_axi_rlast`` at the port, with the other pipes streaming hits
-to the same bank.
+home sends the bank a lookup in every cycle. The bound on the return of a
+head that waits for that line is given in the interface specification,
+Section 7.4. It adds up as follows, at the slow end: 32 cycles from the
+last beat's handshake to ``ret<p>_valid`` for a head of one lookup with no
+other line of the bank in flight, one cycle for each further lookup of the
+head (up to six at 4 lanes), up to seven for two beats of other lines that
+the bank took before it, and three for a lookup of the head lost to the
+hold of a younger line's beat, 48 cycles in all.
 
 Because the tag SRAM has one port, a lookup can read a set before an
 allocation in that set is written. The bank keeps every allocation whose tag
