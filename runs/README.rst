@@ -57,6 +57,24 @@ cut N. DRC is the router's own count.
    42    tc_slice     final           +0.021      0.00       +0.080  10 %          0      1.236 x 0.907 mm
    43    tc_slice     final           +0.022      0.00       +0.076  10 %          0      1.236 x 0.907 mm
    44    tc_slice     final           +0.022      0.00       +0.076  10 %          0      1.236 x 0.907 mm
+   45    tc_slice     final           -0.837      -79.88     +0.090  8.0 %         0      1.260 x 0.926 mm
+   46    mooreite_tc  global route    -0.050      -0.05      +0.100  cut N 74 %    none   L 8.305 mm2
+   47    tc_slice     final           +0.055      0.00       +0.058  --            0      1.193 x 0.979 mm
+   48    mooreite_tc  global route    -1.083      -11.33     +0.096  cut N 93 %    none   L 7.491 mm2
+   49    tc_slice     detail route    +0.023      0.00       +0.104  4.8 %         --     1.187 x 1.024 mm
+   50    mooreite_tc  global route    -0.959      -9.37      +0.088  cut N 89 %    none   L 7.229 mm2
+   51    tc_slice     final           +0.020      0.00       +0.083  7.5 %         0      1.239 x 0.941 mm
+   52    mooreite_tc  global route    -3.327      -29.25     +0.100  cut N 70 %    none   L 7.848 mm2
+   53    tc_slice     final           -0.232      -33.26     +0.078  6.8 %         0      1.269 x 0.922 mm
+   54    mooreite_tc  global route    -0.168      -0.44      +0.101  cut N 78 %    none   L 8.212 mm2
+   55    mooreite_tc  final           -0.034      -0.03      +0.096  --            3      L 7.848 mm2
+   56    mooreite_tc  detail route    --          --         --      --            16246  L 7.848 mm2
+   57    mooreite_tc  final           +0.146      0.00       +0.085  --            0      L 7.848 mm2
+   58    tc_slice     final           -1.804      -116.28    +0.096  7.1 %         0      1.239 x 0.941 mm
+   59    mooreite_tc  final           +0.042      0.00       +0.105  --            0      L 7.848 mm2
+   60    mooreite_tc  final           +0.007      0.00       +0.091  --            26     L 7.848 mm2
+   62    mooreite_tc  final           +0.009      0.00       +0.091  --            0      L 7.848 mm2
+   63    mooreite_tc  final           -0.250      -1.19      +0.096  --            0      L 7.848 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -92,6 +110,14 @@ density at 0.25 and a band of 40 um before the slice pins, built at 7 and
 at 8 threads with the same final DEF (SHA-1).
 Run 38 is the top that the flow builds; Sections 6 and 7 of
 ``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
+Runs 45 to 63 are the slice at 62 % utilization and the outline attempts,
+recorded in ``outline_attempts.rst``. Their overflow column gives, for the
+top, the higher use of Metal3 or Metal5 at cut N at global routing, where it
+was recorded. Run 49 stopped in its ECO stage, run 56 in detailed routing.
+From run 55 on the top has the return network set ahead, from run 59 the
+R19 fix in the slices, and from run 60 the settings in sixteen copies; the
+DRC of run 60 counts spacing markers at the ends of TopMetal1 straps, which
+the final stage reports and the ECO's count leaves out.
 Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``
 is generated: ``signoff run --record`` wrote it in the whole runs of both
 levels on the layouts of runs 44 and 38.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 57
+.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 63
 .. ============================================================================
 
 ==================================================================
-mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 57
+mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 63
 ==================================================================
 
 1 Cause
@@ -104,7 +104,32 @@ routing then had 819 more buffers and 530 more hold buffers, 469 gcell
 edges short of tracks in front of slice 2's network pins, and detailed
 routing ended with 16,246 violations, 14,000 of them within 400 um of (2,200,
 1,000) um. The bound was withdrawn. Run 57 keeps the notch obstruction one
-spacing away from both notch edges on every layer.
+spacing away from both notch edges on every layer and ends at +0.146 ns
+with no router violation.
+
+Run 58 is the slice with the R19 fix. Its timing repair after the clock
+tree and its ECO both ended worse than they began: the ECO took the
+splitter's path from ``u_home.u_window.pin_valid`` to
+``u_home.u_splitter.held_taps[3][10]`` from -0.453 to -1.804 ns, through
+a buffer chain of 0.85 ns from the select register and a ripple of ten
+gates of the window arithmetic. The splitter is the slice's critical logic
+and had +0.02 to +0.06 ns in runs 44, 47 and 51, so it is being given
+margin in the RTL.
+
+Runs 59 to 63 are the top with that slice. Run 59 (+0.042 ns) read
+-0.523 ns at global routing from ``u_ret_network.switches[2]``, one of four
+copies of the settings whose bits each drove about 260 select pins across
+the network region; with sixteen copies run 60 read +0.419 ns there and
+ended at +0.007 ns. Its final stage counted 26 spacing markers between the
+ends of TopMetal1 straps and the obstruction over the notch, which began one
+signal spacing inside the notch. The TopMetal layers keep 2 um, and run 62
+ends at +0.009 ns with no marker. Its worst paths run from a slice's bank
+response through the three permuter stages and back to a home, 3.73 ns in
+the hub against the hub budget of 3.15 ns, with gates of drive 1 and 2
+driving 350 to 920 um of strip wire. Run 63 raised the repair margin on
+the global routes to 0.45 ns and ended at -0.250 ns, so the margin went
+back to 0.15 ns, and the return network is being given a register stage in
+the RTL.
 
 5 Result
 ========
