@@ -734,6 +734,152 @@ module tc_tb;
     assert (measured_reads == 0)
       else fail($sformatf("%0d line reads while only primed lines were used", measured_reads));
     $display("FIGURE hit_latency_cycles %0d", u_ref.max_hit_latency);
+
+    test_fill_return();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fill to return under hits streamed to the same bank
+  // --------------------------------------------------------------------------
+
+  localparam logic [2:0] FILL_SLOT  = 3'd7;
+  localparam int         FILL_BOUND = 40;
+
+  quad_t      fill_hits [4][$];
+  logic [3:0] fill_pipes = '0;
+  int         fill_bank  = 0;
+
+  task automatic fill_stream_loop();
+    while (fill_pipes != 4'b0000) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        if (fill_pipes[p])
+          while (offer_queue[p].size() < 3)
+            send(p, fill_hits[fill_bank][random_range(0, fill_hits[fill_bank].size() - 1)]);
+    end
+  endtask
+
+  // A one-line quad on the first line of bank from tile (tx, ty) on that is
+  // not yet claimed and whose set has a way left
+  function automatic quad_t fill_claim(int bank, int tx, int ty);
+    quad_t      q;
+    logic [9:0] x;
+    logic [9:0] y;
+    for (int n = 0; n < 256; n++) begin
+      x = 10'(tx + 2 * (n % 16) + (bank & 1));
+      y = 10'(ty + 2 * (n / 16) + (bank >> 1));
+      if (line_claimed.exists({FILL_SLOT, morton(x, y)}))
+        continue;
+      q = make_quad(FILL_SLOT, x, y, 1, 1);
+      if (claim_lines(q))
+        return q;
+    end
+    fail($sformatf("no free set for a fill test line in bank %0d", bank));
+    return q;
+  endfunction
+
+  // The head of pipe waits for one line of bank, which the L2 holds, while
+  // the other three pipes send one-line hits to that bank in every cycle.
+  // The time runs from the edge that takes the read's RLAST beat to the
+  // edge at which the head's return is sampled.
+  task automatic fill_case(int pipe, int bank, output int figure);
+    quad_t       head;
+    split_t      tiles;
+    logic [31:0] line;
+    int          id;
+    int          waited;
+    int          reads_before;
+    int          streamed;
+    longint      beat_cycle;
+    longint      return_cycle;
+
+    head  = fill_claim(bank, 200, 200 + 8 * pipe);
+    tiles = split_quad(head.u, head.v);
+    line  = line_address(u_ref.shadow[FILL_SLOT], tiles.tx0, tiles.ty0);
+    u_l2.held_lines[line] = 1'b1;
+    reads_before = u_l2.reads;
+    send(pipe, head);
+
+    waited = 0;
+    while (u_l2.reads_of(line) == 0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    id = -1;
+    for (int k = 0; k < 32; k++)
+      if (u_l2.busy[k] && u_l2.address[k] == line)
+        id = k;
+    if (id < 0) begin
+      fail($sformatf("fill to return: the line of pipe %0d's head in bank %0d was not read", pipe, bank));
+      u_l2.held_lines.delete();
+      wait_idle();
+      figure = 0;
+      return;
+    end
+
+    fill_bank  = bank;
+    fill_pipes = 4'b1111 & ~(4'b0001 << pipe);
+    fork
+      fill_stream_loop();
+    join_none
+    cycles(60);
+
+    // Release the line, then find its last beat and the head's return
+    u_l2.held_lines.delete(line);
+    beat_cycle   = -1;
+    return_cycle = -1;
+    streamed     = 0;
+    waited = 0;
+    while (return_cycle < 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+      if (beat_cycle >= 0)
+        streamed += $countones(ret_valid & fill_pipes);
+      if (beat_cycle < 0 && m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rid == 5'(id) &&
+          m_axi_rlast === 1'b1)
+        beat_cycle = cycle;
+      if (ret_valid[pipe] === 1'b1)
+        return_cycle = cycle;
+    end
+    fill_pipes = 4'b0000;
+    wait_idle();
+
+    if (beat_cycle < 0 || return_cycle < beat_cycle) begin
+      fail($sformatf("fill to return: pipe %0d bank %0d, last beat at %0d and return at %0d",
+                     pipe, bank, beat_cycle, return_cycle));
+      figure = 0;
+      return;
+    end
+    figure = int'(return_cycle - beat_cycle);
+    $display("fill to return: pipe %0d, bank %0d: %0d cycles, with %0d hits of the other pipes returned",
+             pipe, bank, figure, streamed);
+    assert (figure <= FILL_BOUND)
+      else fail($sformatf("pipe %0d's head returned %0d cycles after the last beat of its line in bank %0d, bound %0d",
+                          pipe, figure, bank, FILL_BOUND));
+    assert (u_l2.reads - reads_before == 1)
+      else fail($sformatf("fill to return: %0d line reads besides the head's line", u_l2.reads - reads_before - 1));
+  endtask
+
+  task automatic test_fill_return();
+    int figure;
+    int worst;
+
+    u_l2.stray_pct = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < 12; n++)
+        fill_hits[b].push_back(one_lookup(fill_claim(b, 100, 100)));
+      foreach (fill_hits[b][n])
+        send(n % 4, fill_hits[b][n]);
+    end
+    wait_idle();
+
+    worst = 0;
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < 4; p++) begin
+        fill_case(p, b, figure);
+        worst = figure > worst ? figure : worst;
+      end
+    $display("FIGURE fill_return_cycles %0d", worst);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1317,9 +1463,12 @@ module tc_tb;
     set_s   = random_range(0, 63);
     wait_idle();
 
+    // The four quads take one lookup each, so that all four are looked up
+    // before the first parks. Below 16 lanes a quad of several lookups
+    // would leave the last ones to a replay that waits on the held lines.
     for (int k = 0; k < 4; k++) begin
       u_l2.held_lines[place_line(bank, set_s, tag + k)] = 1'b1;
-      send(holder, place_quad(bank, set_s, tag + k));
+      send(holder, one_lookup(place_quad(bank, set_s, tag + k)));
     end
     waited = 0;
     do begin
