@@ -23,11 +23,15 @@ sim_files = $(1) tb/tc_tb_pkg.sv $(filter-out rtl/tc_pkg.sv,$(sort $(wildcard rt
 sim_run = $(SIM) sim -f $(1) +define+FUNCTIONAL --top tc_tb --threads $(SIM_THREADS) --seed 1 \
 	$(call sim_args,$(2)) +period_ns=6.4516 > $(3) 2>&1 && tail -1 $(3) | grep -qx 'BENCH PASS'
 
+# $(call sim_figures,LOG): the run's FIGURE lines, indented under its verdict
+sim_figures = sed -n 's/^FIGURE /      /p' $(1)
+
 # Every bench run, four-state, at the package's lane count
 sim: $(SIM_BUILD)/files.f
 	@fails=0; for run in $(SIM_RUNS); do \
 		if $(call sim_run,$<,$$run,$(SIM_BUILD)/$$run.log); then echo "PASS  $$run"; \
 		else echo "FAIL  $$run ($(SIM_BUILD)/$$run.log)"; fails=$$((fails + 1)); fi; \
+		$(call sim_figures,$(SIM_BUILD)/$$run.log); \
 	done; test $$fails -eq 0
 
 $(SIM_BUILD)/files.f: FORCE
@@ -39,6 +43,7 @@ sim-lanes4: $(SIM_BUILD)/lanes4/files.f
 	@fails=0; for run in $(SIM_LANES4); do \
 		if $(call sim_run,$<,$$run,$(SIM_BUILD)/lanes4/$$run.log); then echo "PASS  $$run at 4 lanes"; \
 		else echo "FAIL  $$run at 4 lanes ($(SIM_BUILD)/lanes4/$$run.log)"; fails=$$((fails + 1)); fi; \
+		$(call sim_figures,$(SIM_BUILD)/lanes4/$$run.log); \
 	done; test $$fails -eq 0
 
 $(SIM_BUILD)/lanes4/files.f: FORCE
