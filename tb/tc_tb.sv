@@ -743,7 +743,7 @@ module tc_tb;
   // --------------------------------------------------------------------------
 
   localparam logic [2:0] FILL_SLOT  = 3'd7;
-  localparam int         FILL_BOUND = 40;
+  localparam int         FILL_BOUND = 50;
 
   quad_t      fill_hits [4][$];
   logic [3:0] fill_pipes = '0;
