@@ -51,6 +51,22 @@ module tc_home
   localparam int QUAD_BITS  = 48 + 48 + 3 + STAMP_BITS;
   localparam int LANE_FLAGS = (TAP_LANES < 16) ? TAP_LANES : 1;
 
+  // A quad in tile form, as the skid's stored entry and the window hold it.
+  // The stamp stays on top, where the skid reads it.
+  typedef struct packed {
+    logic [STAMP_BITS-1:0] stamp;
+    logic [2:0]            slot;
+    logic [15:0]           low;
+    logic [7:0]            row_second;
+    logic [7:0]            row_first;
+    logic [7:0]            column_second;
+    logic [7:0]            column_first;
+    logic [9:0]            row_tile;
+    logic [9:0]            column_tile;
+  } tiles_t;
+
+  localparam int TILE_BITS = $bits(tiles_t);
+
   typedef struct packed {
     logic                  empty;
     logic                  first;
@@ -94,26 +110,62 @@ module tc_home
   // ==========================================================================
 
   logic                  skid_valid;
-  logic [QUAD_BITS-1:0]  skid_data;
+  tiles_t                skid_data;
+  logic                  skid_stored_valid;
+  tiles_t                skid_stored_data;
   logic                  skid_pop;
   logic                  skid_kept_valid;
   logic [STAMP_BITS-1:0] skid_kept_stamp;
+  logic [QUAD_BITS-1:0]  entry_quad;
+  tiles_t                entry_tiles;
 
   tc_home_skid #(
-    .WIDTH (QUAD_BITS)
+    .QUAD_WIDTH (QUAD_BITS),
+    .TILE_WIDTH (TILE_BITS)
   ) u_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .quad_valid (quad_valid),
-    .quad_data  ({quad_stamp, quad_slot, quad_v, quad_u}),
-    .quad_ready (quad_ready),
-    .head_valid (skid_valid),
-    .head_data  (skid_data),
-    .pop        (skid_pop),
-    .kept_valid (skid_kept_valid),
-    .kept_stamp (skid_kept_stamp)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .quad_valid   (quad_valid),
+    .quad_data    ({quad_stamp, quad_slot, quad_v, quad_u}),
+    .quad_ready   (quad_ready),
+    .entry_data   (entry_quad),
+    .entry_tiles  (entry_tiles),
+    .head_valid   (skid_valid),
+    .head_data    (skid_data),
+    .stored_valid (skid_stored_valid),
+    .stored_data  (skid_stored_data),
+    .pop          (skid_pop),
+    .kept_valid   (skid_kept_valid),
+    .kept_stamp   (skid_kept_stamp)
   );
+
+  // ==========================================================================
+  // Tile form
+  // ==========================================================================
+
+  tc_home_axis u_column (
+    .coord      (entry_quad[47:0]),
+    .tile_first (entry_tiles.column_tile),
+    .in_first   (entry_tiles.column_first),
+    .in_second  (entry_tiles.column_second)
+  );
+
+  tc_home_axis u_row (
+    .coord      (entry_quad[95:48]),
+    .tile_first (entry_tiles.row_tile),
+    .in_first   (entry_tiles.row_first),
+    .in_second  (entry_tiles.row_second)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_tiles.low[4*i +: 4] = {entry_quad[48+12*i +: 2], entry_quad[12*i +: 2]};
+    end
+  end
+
+  assign entry_tiles.slot  = entry_quad[98:96];
+  assign entry_tiles.stamp = entry_quad[QUAD_BITS-1 -: STAMP_BITS];
 
   // ==========================================================================
   // Window storage
@@ -126,11 +178,11 @@ module tc_home
   logic                 replay_take;
   logic                 replay_valid;
   logic [5:0]           replay_entry;
-  logic [QUAD_BITS-1:0] replay_data;
+  tiles_t               replay_data;
   logic                 window_busy;
 
   tc_home_window #(
-    .WIDTH (QUAD_BITS)
+    .WIDTH (TILE_BITS)
   ) u_window (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -157,41 +209,51 @@ module tc_home
   logic                  split_load;
   logic                  split_free;
   logic                  split_issue;
-  logic [QUAD_BITS-1:0]  split_quad;
+  tiles_t                split_quad;
   logic [5:0]            split_entry;
   logic                  next_valid;
   lookup_t               next_lookup;
   logic [TAP_LANES-1:0]  next_lanes_full;
+  tiles_t                split_early;
+  logic                  split_from_entry;
 
-  assign split_quad  = replay_valid ? replay_data : skid_data;
-  assign split_entry = replay_valid ? replay_entry : tail_ptr[5:0];
+  // The entry quad's tile form arrives last, so it is chosen last
+  assign split_early      = replay_valid ? replay_data : skid_stored_data;
+  assign split_from_entry = ~replay_valid & ~skid_stored_valid;
+  assign split_quad       = split_from_entry ? entry_tiles : split_early;
+  assign split_entry      = replay_valid ? replay_entry : tail_ptr[5:0];
 
   tc_splitter u_splitter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .load       (split_load),
-    .u          (split_quad[47:0]),
-    .v          (split_quad[95:48]),
-    .slot       (split_quad[98:96]),
-    .stamp      (split_quad[QUAD_BITS-1 -: STAMP_BITS]),
-    .entry      (split_entry),
-    .clear      (park),
-    .free       (split_free),
-    .next_valid (next_valid),
-    .next_empty (next_lookup.track.empty),
-    .next_first (next_lookup.track.first),
-    .next_last  (next_lookup.track.last),
-    .next_bank  (next_lookup.track.bank),
-    .next_line  (next_lookup.line),
-    .next_pos   (next_lookup.track.pos),
-    .next_lanes (next_lanes_full),
-    .next_taps  (next_lookup.track.taps),
-    .next_low   (next_lookup.track.low),
-    .next_entry (next_lookup.track.entry),
-    .next_stamp (next_lookup.track.stamp),
-    .issue      (split_issue),
-    .rule       (rule)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .load          (split_load),
+    .column_tile   (split_quad.column_tile),
+    .row_tile      (split_quad.row_tile),
+    .column_first  (split_quad.column_first),
+    .column_second (split_quad.column_second),
+    .row_first     (split_quad.row_first),
+    .row_second    (split_quad.row_second),
+    .low           (split_quad.low),
+    .slot          (split_quad.slot),
+    .stamp         (split_quad.stamp),
+    .entry         (split_entry),
+    .clear         (park),
+    .free          (split_free),
+    .next_valid    (next_valid),
+    .next_empty    (next_lookup.track.empty),
+    .next_first    (next_lookup.track.first),
+    .next_last     (next_lookup.track.last),
+    .next_bank     (next_lookup.track.bank),
+    .next_line     (next_lookup.line),
+    .next_pos      (next_lookup.track.pos),
+    .next_lanes    (next_lanes_full),
+    .next_taps     (next_lookup.track.taps),
+    .next_low      (next_lookup.track.low),
+    .next_entry    (next_lookup.track.entry),
+    .next_stamp    (next_lookup.track.stamp),
+    .issue         (split_issue),
+    .rule          (rule)
   );
 
   assign next_lookup.track.lanes = next_lanes_full[LANE_FLAGS-1:0];
@@ -605,7 +667,7 @@ module tc_home
     end
     source_live[DEPTH+3]  = replay_valid;
     source_entry[DEPTH+3] = replay_entry;
-    source_stamp[DEPTH+3] = replay_data[QUAD_BITS-1 -: STAMP_BITS];
+    source_stamp[DEPTH+3] = replay_data.stamp;
 
     // Every match carries the same stamp
     head_seen       = 1'b0;

@@ -5,7 +5,6 @@
 module tc_home_axis (
   input  logic [47:0] coord,
   output logic [9:0]  tile_first,
-  output logic [9:0]  tile_second,
   output logic [7:0]  in_first,
   output logic [7:0]  in_second
 );
@@ -82,11 +81,9 @@ module tc_home_axis (
 
   // Window tiles and tap membership
   always_comb begin
-    tile_first  = '0;
-    tile_second = '0;
+    tile_first = '0;
     for (int m = 0; m < 4; m++) begin
-      tile_first  = tile_first  | ({10{pick[m]}} & tile[m]);
-      tile_second = tile_second | ({10{pick[m]}} & tile_next[m]);
+      tile_first = tile_first | ({10{pick[m]}} & tile[m]);
     end
 
     for (int i = 0; i < 4; i++) begin

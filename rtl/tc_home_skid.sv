@@ -5,7 +5,8 @@
 module tc_home_skid
   import tc_pkg::*;
 #(
-  parameter int WIDTH = 109
+  parameter int QUAD_WIDTH = 109,
+  parameter int TILE_WIDTH = 81
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,12 +14,18 @@ module tc_home_skid
 
   // Hub side
   input  logic                  quad_valid,
-  input  logic [WIDTH-1:0]      quad_data,
+  input  logic [QUAD_WIDTH-1:0] quad_data,
   output logic                  quad_ready,
 
-  // Oldest entry
+  // Entry quad, and the same quad in tile form
+  output logic [QUAD_WIDTH-1:0] entry_data,
+  input  logic [TILE_WIDTH-1:0] entry_tiles,
+
+  // Oldest entry, in tile form, and the stored entry alone
   output logic                  head_valid,
-  output logic [WIDTH-1:0]      head_data,
+  output logic [TILE_WIDTH-1:0] head_data,
+  output logic                  stored_valid,
+  output logic [TILE_WIDTH-1:0] stored_data,
   input  logic                  pop,
 
   // Entries kept at this edge, not counting a quad taken at it
@@ -30,23 +37,24 @@ module tc_home_skid
   // quad_ready is high, and quad_valid is only registered. A quad taken at
   // an edge is therefore known from the next cycle on, and quad_ready is
   // computed as if every edge with quad_ready high took a quad.
+  //
+  // The stored entry keeps the quad in tile form, which the home makes from
+  // the entry register, so that the tile arithmetic lies behind the entry
+  // register alone and both entries leave in the same form.
 
-  logic             entry_open;
-  logic             entry_arrival;
-  logic             entry_hold;
-  logic             entry_valid;
-  logic             entry_clk;
-  logic [WIDTH-1:0] entry_data;
+  logic                  entry_open;
+  logic                  entry_arrival;
+  logic                  entry_hold;
+  logic                  entry_valid;
+  logic                  entry_clk;
 
-  logic             stored_valid;
-  logic             stored_clk;
-  logic [WIDTH-1:0] stored_data;
+  logic                  stored_clk;
 
-  logic             stored_keep;
-  logic             entry_left;
-  logic             move;
-  logic             stored_next;
-  logic             hold_next;
+  logic                  stored_keep;
+  logic                  entry_left;
+  logic                  move;
+  logic                  stored_next;
+  logic                  hold_next;
 
   // Entry state
   assign entry_valid = entry_open ? entry_arrival : entry_hold;
@@ -100,14 +108,14 @@ module tc_home_skid
   end
 
   always_ff @(posedge stored_clk) begin
-    stored_data <= entry_data;
+    stored_data <= entry_tiles;
   end
 
   assign head_valid = stored_valid | entry_valid;
-  assign head_data  = stored_valid ? stored_data : entry_data;
+  assign head_data  = stored_valid ? stored_data : entry_tiles;
 
   assign kept_valid = stored_next;
-  assign kept_stamp = head_data[WIDTH-1 -: STAMP_BITS];
+  assign kept_stamp = head_data[TILE_WIDTH-1 -: STAMP_BITS];
 
   // An entry quad is never held while the entry register loads
   assert property (@(posedge clk) disable iff (!rst_n) !(quad_ready && hold_next));

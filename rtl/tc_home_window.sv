@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tc_home_window #(
-  parameter int WIDTH = 109
+  parameter int WIDTH = 81
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -9,10 +9,15 @@ module tc_splitter
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // Quad source
+  // Quad source, in tile form
   input  logic                  load,
-  input  logic [47:0]           u,
-  input  logic [47:0]           v,
+  input  logic [9:0]            column_tile,
+  input  logic [9:0]            row_tile,
+  input  logic [7:0]            column_first,
+  input  logic [7:0]            column_second,
+  input  logic [7:0]            row_first,
+  input  logic [7:0]            row_second,
+  input  logic [15:0]           low,
   input  logic [2:0]            slot,
   input  logic [STAMP_BITS-1:0] stamp,
   input  logic [5:0]            entry,
@@ -38,60 +43,6 @@ module tc_splitter
 );
 
   // ==========================================================================
-  // Window arithmetic
-  // ==========================================================================
-
-  logic [9:0]  column_first;
-  logic [9:0]  column_second;
-  logic [9:0]  row_first;
-  logic [9:0]  row_second;
-  logic [7:0]  column_in_first;
-  logic [7:0]  column_in_second;
-  logic [7:0]  row_in_first;
-  logic [7:0]  row_in_second;
-
-  tc_home_axis u_column (
-    .coord       (u),
-    .tile_first  (column_first),
-    .tile_second (column_second),
-    .in_first    (column_in_first),
-    .in_second   (column_in_second)
-  );
-
-  tc_home_axis u_row (
-    .coord       (v),
-    .tile_first  (row_first),
-    .tile_second (row_second),
-    .in_first    (row_in_first),
-    .in_second   (row_in_second)
-  );
-
-  // Taps of each line, line a + 2b at column a and row b of the window
-  logic [15:0] line_taps [4];
-  logic [15:0] low_bits;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      int pixel;
-      int column;
-      int row;
-
-      pixel  = k / 4;
-      column = 2 * pixel + (k % 2);
-      row    = 2 * pixel + ((k / 2) % 2);
-
-      line_taps[0][k] = column_in_first[column]  & row_in_first[row];
-      line_taps[1][k] = column_in_second[column] & row_in_first[row];
-      line_taps[2][k] = column_in_first[column]  & row_in_second[row];
-      line_taps[3][k] = column_in_second[column] & row_in_second[row];
-    end
-
-    for (int i = 0; i < 4; i++) begin
-      low_bits[4*i +: 4] = {v[12*i +: 2], u[12*i +: 2]};
-    end
-  end
-
-  // ==========================================================================
   // Held quad
   // ==========================================================================
 
@@ -102,10 +53,12 @@ module tc_splitter
   logic [5:0]            held_entry;
   logic [STAMP_BITS-1:0] held_stamp;
   logic [2:0]            held_slot;
-  logic [9:0]            held_column [2];
-  logic [9:0]            held_row [2];
-  logic [15:0]           held_taps [4];
+  logic [9:0]            held_column;
+  logic [9:0]            held_row;
+  logic [7:0]            held_column_in [2];
+  logic [7:0]            held_row_in [2];
   logic [15:0]           held_low;
+  logic [15:0]           line_taps [4];
   logic [3:0]            held_lines;
   logic                  outside;
   logic [3:0]            tap_position [16];
@@ -134,14 +87,32 @@ module tc_splitter
     end
   end
 
+  // Taps of each line, line a + 2b at column a and row b of the window. The
+  // held registers keep tap columns and rows rather than taps, which leaves
+  // the AND out of the load path.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      int pixel;
+      int column;
+      int row;
+
+      pixel  = k / 4;
+      column = 2 * pixel + (k % 2);
+      row    = 2 * pixel + ((k / 2) % 2);
+      for (int l = 0; l < 4; l++) begin
+        line_taps[l][k] = held_column_in[l % 2][column] & held_row_in[l / 2][row];
+      end
+    end
+  end
+
   // Lines with taps, tap positions and the rule, from the held quad
   always_comb begin
     logic [15:0] covered;
 
     covered = '0;
     for (int l = 0; l < 4; l++) begin
-      held_lines[l] = |held_taps[l];
-      covered       = covered | held_taps[l];
+      held_lines[l] = |line_taps[l];
+      covered       = covered | line_taps[l];
     end
 
     for (int k = 0; k < 16; k++) begin
@@ -173,15 +144,16 @@ module tc_splitter
   );
 
   always_ff @(posedge held_clk) begin
-    held_entry     <= entry;
-    held_stamp     <= stamp;
-    held_slot      <= slot;
-    held_column[0] <= column_first;
-    held_column[1] <= column_second;
-    held_row[0]    <= row_first;
-    held_row[1]    <= row_second;
-    held_taps      <= line_taps;
-    held_low       <= low_bits;
+    held_entry        <= entry;
+    held_stamp        <= stamp;
+    held_slot         <= slot;
+    held_column       <= column_tile;
+    held_row          <= row_tile;
+    held_column_in[0] <= column_first;
+    held_column_in[1] <= column_second;
+    held_row_in[0]    <= row_first;
+    held_row_in[1]    <= row_second;
+    held_low          <= low;
   end
 
   // ==========================================================================
@@ -190,15 +162,16 @@ module tc_splitter
 
   logic [1:0]  line_index;
   logic [19:0] morton;
-  logic [9:0]  column_tile;
-  logic [9:0]  row_tile;
+  logic [9:0]  line_column;
+  logic [9:0]  line_row;
 
+  // The second tile of the window is the first plus one, modulo 1024
   always_comb begin
-    column_tile = held_column[line_index[0]];
-    row_tile    = held_row[line_index[1]];
+    line_column = held_column + 10'(line_index[0]);
+    line_row    = held_row + 10'(line_index[1]);
     for (int b = 0; b < 10; b++) begin
-      morton[2*b]   = column_tile[b];
-      morton[2*b+1] = row_tile[b];
+      morton[2*b]   = line_column[b];
+      morton[2*b+1] = line_row[b];
     end
   end
 
@@ -206,7 +179,7 @@ module tc_splitter
   assign next_first = ~started;
   assign next_bank  = morton[1:0];
   assign next_line  = {held_slot, morton[19:2]};
-  assign next_taps  = held_taps[line_index];
+  assign next_taps  = line_taps[line_index];
   assign next_low   = held_low;
   assign next_entry = held_entry;
   assign next_stamp = held_stamp;
@@ -264,7 +237,7 @@ module tc_splitter
       for (int l = 0; l < 4; l++) begin
         wanted[l] = '0;
         for (int k = 0; k < 16; k++) begin
-          wanted[l][tap_position[k]] = wanted[l][tap_position[k]] | held_taps[l][k];
+          wanted[l][tap_position[k]] = wanted[l][tap_position[k]] | line_taps[l][k];
         end
         wanted[l] = wanted[l] & ~done[l];
       end
@@ -358,26 +331,24 @@ module tc_splitter
     end
 
     // A quad whose taps all lie in one tile, at no more positions than
-    // there are lanes, takes one lookup. It is found from the loaded
-    // coordinates alone, beside the window arithmetic, so that the first
-    // lookup of such a quad also frees the splitter.
+    // there are lanes, takes one lookup. It is found from the loaded quad,
+    // so that the first lookup of such a quad also frees the splitter. All
+    // taps lie in the first tile of the window exactly when every tap
+    // column and row is in it.
     always_comb begin
       logic [15:0]          positions;
       logic [RANK_BITS-1:0] count;
       logic                 one_tile;
 
       positions = '0;
-      one_tile  = 1'b1;
+      one_tile  = &column_first & &row_first;
       for (int i = 0; i < 4; i++) begin
-        one_tile = one_tile
-                 & (u[12*i+2 +: 10] == u[11:2]) & (u[12*i +: 2] != 2'b11)
-                 & (v[12*i+2 +: 10] == v[11:2]) & (v[12*i +: 2] != 2'b11);
         for (int j = 0; j < 4; j++) begin
           logic [1:0] column;
           logic [1:0] row;
 
-          column = u[12*i +: 2] + 2'(j % 2);
-          row    = v[12*i +: 2] + 2'(j / 2);
+          column = low[4*i +: 2] + 2'(j % 2);
+          row    = low[4*i + 2 +: 2] + 2'(j / 2);
           positions[{row, column}] = 1'b1;
         end
       end
