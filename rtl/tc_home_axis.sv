@@ -11,9 +11,49 @@ module tc_home_axis (
 
   // Tap coordinate 2i+o is pixel i's coordinate plus o (o = 0 or 1)
 
+  // Sign of a - b modulo 4096. The borrow into bit 11 is a compare of the
+  // low 11 bits, written as a tree because a subtractor is mapped as a
+  // ripple chain, too slow for this path.
+  function automatic logic difference_sign(input logic [11:0] a, input logic [11:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+
+    less  = '0;
+    equal = '1;
+    for (int k = 0; k < 11; k++) begin
+      less[k]  = ~a[k] & b[k];
+      equal[k] = ~(a[k] ^ b[k]);
+    end
+
+    for (int span = 1; span < 16; span = 2 * span) begin
+      for (int k = 0; k < 16; k += 2 * span) begin
+        less[k]  = less[k+span] | (equal[k+span] & less[k]);
+        equal[k] = equal[k+span] & equal[k];
+      end
+    end
+
+    return a[11] ^ b[11] ^ less[0];
+  endfunction
+
+  // a equals b plus one, modulo 1024. With x = a ^ b, the bits that differ
+  // must be a run from bit 0 up, over which b holds ones below its top.
+  // Each term looks at two neighbouring bits only, so no carry ripples.
+  function automatic logic one_after(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] x;
+    logic       match;
+
+    x     = a ^ b;
+    match = x[0];
+    for (int k = 0; k < 9; k++) begin
+      match = match & ~(x[k+1] ^ (x[k] & b[k]));
+    end
+    return match;
+  endfunction
+
   logic [11:0] pixel [4];
   logic [9:0]  tile [4];
-  logic [9:0]  tile_next [4];
+  logic [3:0]  carry;
+  logic [3:0]  negative;
   logic [3:0]  below [4];
   logic [3:0]  pick;
   logic [3:0]  same_tile [4];
@@ -23,32 +63,29 @@ module tc_home_axis (
   // Pixel coordinates and their tiles
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      pixel[i]     = coord[12*i +: 12];
-      tile[i]      = pixel[i][11:2];
-      tile_next[i] = pixel[i][11:2] + 10'd1;
+      pixel[i] = coord[12*i +: 12];
+      tile[i]  = pixel[i][11:2];
+      carry[i] = &pixel[i][1:0];
     end
   end
 
   // Order of the offsets d_i = pixel i - pixel 0, as signed 12-bit values.
   // d_a - d_b equals pixel a - pixel b modulo 4096 when d_a and d_b have the
-  // same sign, and otherwise the negative one is smaller, so every compare
-  // takes one subtraction.
+  // same sign, and otherwise the negative one is smaller. Only a > b is
+  // needed.
   always_comb begin
-    logic [11:0] offset [4];
-    logic [11:0] difference;
-    logic        same;
-
-    for (int i = 0; i < 4; i++) begin
-      offset[i] = pixel[i] - pixel[0];
+    negative[0] = 1'b0;
+    for (int a = 1; a < 4; a++) begin
+      negative[a] = difference_sign(pixel[a], pixel[0]);
     end
 
     for (int a = 0; a < 4; a++) begin
-      below[a][a] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        if (b != a) begin
-          difference  = pixel[a] - pixel[b];
-          same        = (offset[a][11] == offset[b][11]);
-          below[a][b] = same ? difference[11] : offset[a][11];
+      below[a] = '0;
+      for (int b = 0; b < a; b++) begin
+        if (negative[a] == negative[b]) begin
+          below[a][b] = difference_sign(pixel[a], pixel[b]);
+        end else begin
+          below[a][b] = negative[a];
         end
       end
     end
@@ -68,40 +105,42 @@ module tc_home_axis (
     end
   end
 
-  // Tile compares, formed beside the minimum search
+  // Tile of each pixel against every choice of the first tile, formed
+  // beside the order so that the pick only selects
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int m = 0; m < 4; m++) begin
         same_tile[i][m] = (tile[i] == tile[m]);
-        one_above[i][m] = (tile[i] == tile_next[m]);
-        one_below[i][m] = (tile_next[i] == tile[m]);
+        one_above[i][m] = one_after(tile[i], tile[m]);
+        one_below[i][m] = one_after(tile[m], tile[i]);
       end
     end
   end
 
-  // Window tiles and tap membership
+  // First tile
   always_comb begin
     tile_first = '0;
     for (int m = 0; m < 4; m++) begin
       tile_first = tile_first | ({10{pick[m]}} & tile[m]);
     end
+  end
 
+  // Tap membership. Plus one crosses into the next tile when the pixel ends
+  // its tile, which is known early, so it chooses after the pick.
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic carry;
-      logic plain_first;
-      logic plain_second;
-      logic carried_first;
+      logic in_tile;
+      logic after_tile;
+      logic before_tile;
 
-      // Plus one crosses into the next tile when the pixel ends its tile
-      plain_first   = |(pick & same_tile[i]);
-      plain_second  = |(pick & one_above[i]);
-      carried_first = |(pick & one_below[i]);
-      carry         = (pixel[i][1:0] == 2'b11);
+      in_tile     = |(pick & same_tile[i]);
+      after_tile  = |(pick & one_above[i]);
+      before_tile = |(pick & one_below[i]);
 
-      in_first[2*i]    = plain_first;
-      in_second[2*i]   = plain_second;
-      in_first[2*i+1]  = carry ? carried_first : plain_first;
-      in_second[2*i+1] = carry ? plain_first : plain_second;
+      in_first[2*i]    = in_tile;
+      in_second[2*i]   = after_tile;
+      in_first[2*i+1]  = carry[i] ? before_tile : in_tile;
+      in_second[2*i+1] = carry[i] ? in_tile : after_tile;
     end
   end
 
