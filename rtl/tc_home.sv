@@ -111,7 +111,7 @@ module tc_home
 
   logic                  skid_valid;
   tiles_t                skid_data;
-  logic                  skid_stored_valid;
+  logic                  skid_stored_select;
   tiles_t                skid_stored_data;
   logic                  skid_pop;
   logic                  skid_kept_valid;
@@ -123,21 +123,21 @@ module tc_home
     .QUAD_WIDTH (QUAD_BITS),
     .TILE_WIDTH (TILE_BITS)
   ) u_skid (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .quad_valid   (quad_valid),
-    .quad_data    ({quad_stamp, quad_slot, quad_v, quad_u}),
-    .quad_ready   (quad_ready),
-    .entry_data   (entry_quad),
-    .entry_tiles  (entry_tiles),
-    .head_valid   (skid_valid),
-    .head_data    (skid_data),
-    .stored_valid (skid_stored_valid),
-    .stored_data  (skid_stored_data),
-    .pop          (skid_pop),
-    .kept_valid   (skid_kept_valid),
-    .kept_stamp   (skid_kept_stamp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .quad_valid    (quad_valid),
+    .quad_data     ({quad_stamp, quad_slot, quad_v, quad_u}),
+    .quad_ready    (quad_ready),
+    .entry_data    (entry_quad),
+    .entry_tiles   (entry_tiles),
+    .head_valid    (skid_valid),
+    .head_data     (skid_data),
+    .stored_select (skid_stored_select),
+    .stored_data   (skid_stored_data),
+    .pop           (skid_pop),
+    .kept_valid    (skid_kept_valid),
+    .kept_stamp    (skid_kept_stamp)
   );
 
   // ==========================================================================
@@ -177,6 +177,7 @@ module tc_home
   logic                 window_flush;
   logic                 replay_take;
   logic                 replay_valid;
+  logic                 replay_select;
   logic [5:0]           replay_entry;
   tiles_t               replay_data;
   logic                 window_busy;
@@ -184,22 +185,23 @@ module tc_home
   tc_home_window #(
     .WIDTH (TILE_BITS)
   ) u_window (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .write        (window_write),
-    .write_entry  (tail_ptr[5:0]),
-    .write_data   (skid_data),
-    .read         (window_read),
-    .read_entry   (issue_ptr[5:0]),
-    .read_room    (read_room),
-    .flush        (window_flush),
-    .take         (replay_take),
-    .replay_valid (replay_valid),
-    .replay_entry (replay_entry),
-    .replay_data  (replay_data),
-    .busy         (window_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .write         (window_write),
+    .write_entry   (tail_ptr[5:0]),
+    .write_data    (skid_data),
+    .read          (window_read),
+    .read_entry    (issue_ptr[5:0]),
+    .read_room     (read_room),
+    .flush         (window_flush),
+    .take          (replay_take),
+    .replay_valid  (replay_valid),
+    .replay_select (replay_select),
+    .replay_entry  (replay_entry),
+    .replay_data   (replay_data),
+    .busy          (window_busy)
   );
 
   // ==========================================================================
@@ -218,8 +220,8 @@ module tc_home
   logic                  split_from_entry;
 
   // The entry quad's tile form arrives last, so it is chosen last
-  assign split_early      = replay_valid ? replay_data : skid_stored_data;
-  assign split_from_entry = ~replay_valid & ~skid_stored_valid;
+  assign split_early      = replay_select ? replay_data : skid_stored_data;
+  assign split_from_entry = ~replay_select & ~skid_stored_select;
   assign split_quad       = split_from_entry ? entry_tiles : split_early;
   assign split_entry      = replay_valid ? replay_entry : tail_ptr[5:0];
 

@@ -24,7 +24,7 @@ module tc_home_skid
   // Oldest entry, in tile form, and the stored entry alone
   output logic                  head_valid,
   output logic [TILE_WIDTH-1:0] head_data,
-  output logic                  stored_valid,
+  output logic                  stored_select,
   output logic [TILE_WIDTH-1:0] stored_data,
   input  logic                  pop,
 
@@ -48,6 +48,7 @@ module tc_home_skid
   logic                  entry_valid;
   logic                  entry_clk;
 
+  logic                  stored_valid;
   logic                  stored_clk;
 
   logic                  stored_keep;
@@ -68,18 +69,22 @@ module tc_home_skid
   assign stored_next = stored_keep | entry_left;
   assign hold_next   = stored_keep & entry_left;
 
+  // stored_select is a copy of stored_valid that steers the data alone, so
+  // that the control logic does not wait behind its buffer tree
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_open    <= 1'b0;
       entry_arrival <= 1'b0;
       entry_hold    <= 1'b0;
       stored_valid  <= 1'b0;
+      stored_select <= 1'b0;
       quad_ready    <= 1'b0;
     end else begin
       entry_open    <= quad_ready;
       entry_arrival <= quad_valid;
       entry_hold    <= hold_next;
       stored_valid  <= stored_next;
+      stored_select <= stored_next;
       if (quad_ready) begin
         quad_ready <= ~stored_next;
       end else begin
@@ -112,7 +117,7 @@ module tc_home_skid
   end
 
   assign head_valid = stored_valid | entry_valid;
-  assign head_data  = stored_valid ? stored_data : entry_tiles;
+  assign head_data  = stored_select ? stored_data : entry_tiles;
 
   assign kept_valid = stored_next;
   assign kept_stamp = head_data[TILE_WIDTH-1 -: STAMP_BITS];

@@ -22,6 +22,7 @@ module tc_home_window #(
   input  logic             flush,
   input  logic             take,
   output logic             replay_valid,
+  output logic             replay_select,
   output logic [5:0]       replay_entry,
   output logic [WIDTH-1:0] replay_data,
   output logic             busy
@@ -68,24 +69,50 @@ module tc_home_window #(
   // cycle c+1. The pin register is written only through its clock gate so
   // that nothing sits between the macro outputs and its D pins.
 
-  logic         reading;
-  logic [5:0]   reading_entry;
-  logic         pin_valid;
-  logic [5:0]   pin_entry;
+  logic             reading;
+  logic [5:0]       reading_entry;
+  logic             pin_valid;
+  logic             pin_next;
+  logic [5:0]       pin_entry;
   logic [WIDTH-1:0] pin_data;
-  logic         hold_valid;
-  logic [5:0]   hold_entry;
+  logic             hold_valid;
+  logic             hold_next;
+  logic             hold_select;
+  logic [5:0]       hold_entry;
   logic [WIDTH-1:0] hold_data;
-  logic         pin_clk;
-  logic         hold_clk;
-  logic         take_hold;
-  logic         take_pin;
-  logic         hold_load;
+  logic             pin_clk;
+  logic             hold_clk;
+  logic             take_hold;
+  logic             take_pin;
+  logic             hold_load;
 
   assign take_hold = take & hold_valid;
   assign take_pin  = take & ~hold_valid & pin_valid;
   assign hold_load = pin_valid & ~take_pin & (~hold_valid | take_hold);
 
+  always_comb begin
+    pin_next  = pin_valid;
+    hold_next = hold_valid;
+    if (flush) begin
+      pin_next  = 1'b0;
+      hold_next = 1'b0;
+    end else begin
+      if (reading) begin
+        pin_next = 1'b1;
+      end else if (take_pin | hold_load) begin
+        pin_next = 1'b0;
+      end
+      if (hold_load) begin
+        hold_next = 1'b1;
+      end else if (take_hold) begin
+        hold_next = 1'b0;
+      end
+    end
+  end
+
+  // hold_select and replay_select copy the valid bits for the data
+  // selects, which drive a whole quad, so that the control logic does not
+  // wait behind their buffer trees
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading       <= 1'b0;
@@ -93,29 +120,28 @@ module tc_home_window #(
       pin_valid     <= 1'b0;
       pin_entry     <= '0;
       hold_valid    <= 1'b0;
+      hold_select   <= 1'b0;
       hold_entry    <= '0;
-    end else if (flush) begin
-      reading    <= 1'b0;
-      pin_valid  <= 1'b0;
-      hold_valid <= 1'b0;
+      replay_select <= 1'b0;
     end else begin
-      reading <= read;
-      if (read) begin
-        reading_entry <= read_entry;
-      end
+      pin_valid     <= pin_next;
+      hold_valid    <= hold_next;
+      hold_select   <= hold_next;
+      replay_select <= pin_next | hold_next;
 
-      if (reading) begin
-        pin_valid <= 1'b1;
-        pin_entry <= reading_entry;
-      end else if (take_pin | hold_load) begin
-        pin_valid <= 1'b0;
-      end
-
-      if (hold_load) begin
-        hold_valid <= 1'b1;
-        hold_entry <= pin_entry;
-      end else if (take_hold) begin
-        hold_valid <= 1'b0;
+      if (flush) begin
+        reading <= 1'b0;
+      end else begin
+        reading <= read;
+        if (read) begin
+          reading_entry <= read_entry;
+        end
+        if (reading) begin
+          pin_entry <= reading_entry;
+        end
+        if (hold_load) begin
+          hold_entry <= pin_entry;
+        end
       end
     end
   end
@@ -146,7 +172,7 @@ module tc_home_window #(
   assign read_room    = ({1'b0, reading} + {1'b0, pin_valid} + {1'b0, hold_valid}) <= 2'd1;
   assign replay_valid = hold_valid | pin_valid;
   assign replay_entry = hold_valid ? hold_entry : pin_entry;
-  assign replay_data  = hold_valid ? hold_data : pin_data;
+  assign replay_data  = hold_select ? hold_data : pin_data;
   assign busy         = reading | pin_valid | hold_valid;
 
 endmodule
