@@ -92,8 +92,8 @@ module tc_home
   logic [6:0] head_ptr;
   logic [6:0] tail_ptr;
   logic [6:0] issue_ptr;
-  logic [6:0] head_next;
-  logic [6:0] tail_next;
+  logic [6:0] head_after;
+  logic [6:0] tail_after;
   logic       window_full;
   logic       parked;
   logic       replay_start;
@@ -104,6 +104,14 @@ module tc_home
   logic       park;
 
   assign window_full = (tail_ptr[5:0] == head_ptr[5:0]) & (tail_ptr[6] != head_ptr[6]);
+
+  // Entry e is the head after this edge
+  function automatic logic head_after_edge(input logic [5:0] e);
+    if (retire) begin
+      return (e == head_after[5:0]);
+    end
+    return (e == head_ptr[5:0]);
+  endfunction
 
   // ==========================================================================
   // Input skid
@@ -283,17 +291,25 @@ module tc_home
   assign split_load    = intake_run | replay_take;
   assign window_flush  = park;
 
-  assign tail_next = tail_ptr + {6'd0, window_write};
-  assign head_next = head_ptr + {6'd0, retire};
-
+  // Write and retire arrive late. Each pointer keeps its successor in a
+  // register of its own, so that they only choose between registers and
+  // their compares, and no carry runs behind them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_ptr  <= '0;
-      tail_ptr  <= '0;
-      issue_ptr <= '0;
+      head_ptr   <= 7'd0;
+      head_after <= 7'd1;
+      tail_ptr   <= 7'd0;
+      tail_after <= 7'd1;
+      issue_ptr  <= '0;
     end else begin
-      head_ptr <= head_next;
-      tail_ptr <= tail_next;
+      if (retire) begin
+        head_ptr   <= head_after;
+        head_after <= head_ptr + 7'd2;
+      end
+      if (window_write) begin
+        tail_ptr   <= tail_after;
+        tail_after <= tail_ptr + 7'd2;
+      end
       if (replay_start) begin
         issue_ptr <= head_ptr;
       end else if (window_read | intake_run) begin
@@ -385,9 +401,9 @@ module tc_home
       lookup_live <= ~park & ~parked & (retry | (lookup_load & ~lost_stretch));
       lookup_port <= lookup_port_take;
       if (retry) begin
-        lookup_head <= ~park & ~parked & (lookup_reg.track.entry == head_next[5:0]);
+        lookup_head <= ~park & ~parked & head_after_edge(lookup_reg.track.entry);
       end else begin
-        lookup_head <= lookup_load & ~lost_stretch & (lookup_next.track.entry == head_next[5:0]);
+        lookup_head <= lookup_load & ~lost_stretch & head_after_edge(lookup_next.track.entry);
       end
 
       // lookup_grant reaches this register through one gate, within the
@@ -638,16 +654,27 @@ module tc_home
 
   localparam int SOURCES = DEPTH + 4;
 
-  logic [5:0]            head_entry_next;
   logic [SOURCES-1:0]    source_live;
   logic [5:0]            source_entry [SOURCES];
   logic [STAMP_BITS-1:0] source_stamp [SOURCES];
-  logic                  head_seen;
-  logic [STAMP_BITS-1:0] head_seen_stamp;
+  logic [1:0]            head_seen;
+  logic [STAMP_BITS-1:0] head_seen_stamp [2];
+  logic                  window_empty;
+  logic                  window_last;
   logic                  window_empty_next;
 
-  assign head_entry_next   = head_next[5:0];
-  assign window_empty_next = (tail_next == head_next);
+  // Occupancy after this edge, from compares of the registers chosen by
+  // write and retire
+  assign window_empty = (tail_ptr == head_ptr);
+  assign window_last  = (tail_ptr == head_after);
+
+  always_comb begin
+    case ({window_write, retire})
+      2'b10:   window_empty_next = (tail_after == head_ptr);
+      2'b01:   window_empty_next = window_last;
+      default: window_empty_next = window_empty;
+    endcase
+  end
 
   always_comb begin
     source_live[0]  = next_valid;
@@ -671,13 +698,22 @@ module tc_home
     source_entry[DEPTH+3] = replay_entry;
     source_stamp[DEPTH+3] = replay_data.stamp;
 
-    // Every match carries the same stamp
-    head_seen       = 1'b0;
-    head_seen_stamp = '0;
+    // Every match carries the same stamp. Sources are matched with the head
+    // (index 0) and with its successor (index 1), and retire picks one late.
+    head_seen = '0;
+    for (int h = 0; h < 2; h++) begin
+      head_seen_stamp[h] = '0;
+    end
     for (int s = 0; s < SOURCES; s++) begin
-      if (source_live[s] && (source_entry[s] == head_entry_next)) begin
-        head_seen       = 1'b1;
-        head_seen_stamp = head_seen_stamp | source_stamp[s];
+      logic [1:0] match;
+
+      match[0] = (source_entry[s] == head_ptr[5:0]);
+      match[1] = (source_entry[s] == head_after[5:0]);
+      for (int h = 0; h < 2; h++) begin
+        if (source_live[s] && match[h]) begin
+          head_seen[h]       = 1'b1;
+          head_seen_stamp[h] = head_seen_stamp[h] | source_stamp[s];
+        end
       end
     end
   end
@@ -689,14 +725,21 @@ module tc_home
   logic [STAMP_BITS-1:0] head_kept_stamp;
 
   always_comb begin
-    head_kept_stamp = head_stamp;
-    if (tail_ptr == head_next) begin
-      if (window_write || skid_kept_valid) begin
-        head_kept_stamp = skid_kept_stamp;
+    logic [1:0]            alone;
+    logic [STAMP_BITS-1:0] kept [2];
+
+    alone = {window_last, window_empty};
+    for (int h = 0; h < 2; h++) begin
+      kept[h] = head_stamp;
+      if (alone[h]) begin
+        if (window_write || skid_kept_valid) begin
+          kept[h] = skid_kept_stamp;
+        end
+      end else if (head_seen[h]) begin
+        kept[h] = head_seen_stamp[h];
       end
-    end else if (head_seen) begin
-      head_kept_stamp = head_seen_stamp;
     end
+    head_kept_stamp = retire ? kept[1] : kept[0];
   end
 
   assign head_kept_valid = ~window_empty_next | skid_kept_valid;
