@@ -283,31 +283,74 @@ distinct positions than ``L`` is sent as several lookups.
 ----------
 
 The home keeps a window of 64 quads in acceptance order, in two
-``tc_sram_64x64`` macros. Entry e holds u, v, slot and stamp (109 bits) and is
-written when the quad enters the home. The oldest entry that has not retired
-is the head. Window pointers and per-entry state are flip-flops.
+``tc_sram_64x64`` macros. Entry e holds the quad in tile form (81 bits, Table
+4a) and is written when the quad enters the home. The oldest entry that has
+not retired is the head. Window pointers and per-entry state are flip-flops.
+The head and tail pointers each keep their successor in a register of their
+own, so that retirement and the window write, which are decided late in the
+cycle, only choose between registers.
+
+A quad is put into tile form once, from the home's input register, and the
+input skid's stored entry holds it in the same form. The fields are listed
+below. Tap 2i+o of an axis is pixel i's coordinate plus o (o = 0 or 1).
+
+.. table:: Table 4a. Tile form of a quad
+
+   ========================  ====  =====================================================
+   Field                     Bits  Content
+   ========================  ====  =====================================================
+   ``stamp``                 10    Acceptance stamp
+   ``slot``                  3     Texture slot
+   ``low``                   16    Bits 1:0 of u (bits 4i+1:4i) and v (bits 4i+3:4i+2)
+                                   of pixel i
+   ``row_second``            8     Tap row 2i+o lies in the second tile row of the window
+   ``row_first``             8     Tap row 2i+o lies in the first tile row
+   ``column_second``         8     Tap column 2i+o lies in the second tile column
+   ``column_first``          8     Tap column 2i+o lies in the first tile column
+   ``row_tile``              10    ty0, the first tile row of the window
+   ``column_tile``           10    tx0, the first tile column of the window
+   ========================  ====  =====================================================
 
 4.2 Splitter
 ------------
 
-The splitter finds the quad's window of 2x2 tiles (interface specification
-Section 5.2), the tile and position of every tap, and the taps of each line.
-Lines with no tap are skipped. Lines are issued in the order (tx0, ty0),
-(tx0+1, ty0), (tx0, ty0+1), (tx0+1, ty0+1). The splitter issues one lookup per
-cycle. Below 16 lanes a lookup takes the next ``TAP_LANES`` wanted positions
-of its line in ascending order, and unused lanes carry position 0. A quad
-with a tap outside its window pulses ``rule`` each time it passes the
-splitter, and a quad with no tap in its window retires with zero texels and
-no lookup.
+The splitter takes the quad's window of 2x2 tiles (interface specification
+Section 5.2) from its tile form, and finds the tile and position of every
+tap and the taps of each line. Lines with no tap are skipped. Lines are
+issued in the order (tx0, ty0), (tx0+1, ty0), (tx0, ty0+1), (tx0+1, ty0+1).
+The splitter issues one lookup per cycle. Below 16 lanes a lookup takes the
+next ``TAP_LANES`` wanted positions of its line in ascending order, and
+unused lanes carry position 0. A quad with a tap outside its window pulses
+``rule`` each time it passes the splitter, and a quad with no tap in its
+window retires with zero texels and no lookup.
 
 The splitter takes the next quad in the cycle of the current quad's last
 lookup, so that quads follow each other without a gap. Below 16 lanes it
 must know a cycle ahead that a lookup is the last. For a later lookup it
 knows this from the positions that the previous lookup left, and for a
-quad's first lookup from the coordinates as they are loaded: a quad whose 16
+quad's first lookup from the tile form as it is loaded: a quad whose 16
 taps lie in one tile, at no more than ``TAP_LANES`` positions, takes one
 lookup. There, a quad that breaks the 5x5 rule can leave one idle cycle
 after its last lookup.
+
+The splitter loads a quad from the replay read, from the skid's stored entry
+or from the input register, in that order of preference. The first two hold
+the tile form already. The input register's quad is put into tile form in
+the cycle in which it is loaded, and it is chosen last because its tile form
+arrives last. The valid bits that choose the source have copies that steer
+only the data, so that the control logic does not wait for the buffers of a
+quad-wide select.
+
+The tile arithmetic works on each axis alone. The pixel with the smallest
+offset is found from the signs of six differences modulo 4096, because
+d_a - d_b equals u_a - u_b modulo 4096 when d_a and d_b have the same sign,
+and otherwise the negative one is smaller. The sign of a 12-bit difference is
+taken from a compare of the low 11 bits, built as a tree. Beside the order,
+the tile of every pixel is compared with the tile of every other pixel and
+with that tile plus one, so that the smallest pixel only selects among the
+results. The splitter holds the tap columns and rows. It forms the taps of
+each line in the next cycle, while it chooses the line, and adds one to the
+first tile when the line lies in the second tile of the window.
 
 4.3 Issue and lost grants
 -------------------------
