@@ -51,6 +51,22 @@ module tc_home
   localparam int QUAD_BITS  = 48 + 48 + 3 + STAMP_BITS;
   localparam int LANE_FLAGS = (TAP_LANES < 16) ? TAP_LANES : 1;
 
+  // A quad in tile form, as the skid's stored entry and the window hold it.
+  // The stamp stays on top, where the skid reads it.
+  typedef struct packed {
+    logic [STAMP_BITS-1:0] stamp;
+    logic [2:0]            slot;
+    logic [15:0]           low;
+    logic [7:0]            row_second;
+    logic [7:0]            row_first;
+    logic [7:0]            column_second;
+    logic [7:0]            column_first;
+    logic [9:0]            row_tile;
+    logic [9:0]            column_tile;
+  } tiles_t;
+
+  localparam int TILE_BITS = $bits(tiles_t);
+
   typedef struct packed {
     logic                  empty;
     logic                  first;
@@ -76,8 +92,8 @@ module tc_home
   logic [6:0] head_ptr;
   logic [6:0] tail_ptr;
   logic [6:0] issue_ptr;
-  logic [6:0] head_next;
-  logic [6:0] tail_next;
+  logic [6:0] head_after;
+  logic [6:0] tail_after;
   logic       window_full;
   logic       parked;
   logic       replay_start;
@@ -89,31 +105,75 @@ module tc_home
 
   assign window_full = (tail_ptr[5:0] == head_ptr[5:0]) & (tail_ptr[6] != head_ptr[6]);
 
+  // Entry e is the head after this edge
+  function automatic logic head_after_edge(input logic [5:0] e);
+    if (retire) begin
+      return (e == head_after[5:0]);
+    end
+    return (e == head_ptr[5:0]);
+  endfunction
+
   // ==========================================================================
   // Input skid
   // ==========================================================================
 
   logic                  skid_valid;
-  logic [QUAD_BITS-1:0]  skid_data;
+  tiles_t                skid_data;
+  logic                  skid_stored_select;
+  tiles_t                skid_stored_data;
   logic                  skid_pop;
   logic                  skid_kept_valid;
   logic [STAMP_BITS-1:0] skid_kept_stamp;
+  logic [QUAD_BITS-1:0]  entry_quad;
+  tiles_t                entry_tiles;
 
   tc_home_skid #(
-    .WIDTH (QUAD_BITS)
+    .QUAD_WIDTH (QUAD_BITS),
+    .TILE_WIDTH (TILE_BITS)
   ) u_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .quad_valid (quad_valid),
-    .quad_data  ({quad_stamp, quad_slot, quad_v, quad_u}),
-    .quad_ready (quad_ready),
-    .head_valid (skid_valid),
-    .head_data  (skid_data),
-    .pop        (skid_pop),
-    .kept_valid (skid_kept_valid),
-    .kept_stamp (skid_kept_stamp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .quad_valid    (quad_valid),
+    .quad_data     ({quad_stamp, quad_slot, quad_v, quad_u}),
+    .quad_ready    (quad_ready),
+    .entry_data    (entry_quad),
+    .entry_tiles   (entry_tiles),
+    .head_valid    (skid_valid),
+    .head_data     (skid_data),
+    .stored_select (skid_stored_select),
+    .stored_data   (skid_stored_data),
+    .pop           (skid_pop),
+    .kept_valid    (skid_kept_valid),
+    .kept_stamp    (skid_kept_stamp)
   );
+
+  // ==========================================================================
+  // Tile form
+  // ==========================================================================
+
+  tc_home_axis u_column (
+    .coord      (entry_quad[47:0]),
+    .tile_first (entry_tiles.column_tile),
+    .in_first   (entry_tiles.column_first),
+    .in_second  (entry_tiles.column_second)
+  );
+
+  tc_home_axis u_row (
+    .coord      (entry_quad[95:48]),
+    .tile_first (entry_tiles.row_tile),
+    .in_first   (entry_tiles.row_first),
+    .in_second  (entry_tiles.row_second)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_tiles.low[4*i +: 4] = {entry_quad[48+12*i +: 2], entry_quad[12*i +: 2]};
+    end
+  end
+
+  assign entry_tiles.slot  = entry_quad[98:96];
+  assign entry_tiles.stamp = entry_quad[QUAD_BITS-1 -: STAMP_BITS];
 
   // ==========================================================================
   // Window storage
@@ -125,29 +185,31 @@ module tc_home
   logic                 window_flush;
   logic                 replay_take;
   logic                 replay_valid;
+  logic                 replay_select;
   logic [5:0]           replay_entry;
-  logic [QUAD_BITS-1:0] replay_data;
+  tiles_t               replay_data;
   logic                 window_busy;
 
   tc_home_window #(
-    .WIDTH (QUAD_BITS)
+    .WIDTH (TILE_BITS)
   ) u_window (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .write        (window_write),
-    .write_entry  (tail_ptr[5:0]),
-    .write_data   (skid_data),
-    .read         (window_read),
-    .read_entry   (issue_ptr[5:0]),
-    .read_room    (read_room),
-    .flush        (window_flush),
-    .take         (replay_take),
-    .replay_valid (replay_valid),
-    .replay_entry (replay_entry),
-    .replay_data  (replay_data),
-    .busy         (window_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .write         (window_write),
+    .write_entry   (tail_ptr[5:0]),
+    .write_data    (skid_data),
+    .read          (window_read),
+    .read_entry    (issue_ptr[5:0]),
+    .read_room     (read_room),
+    .flush         (window_flush),
+    .take          (replay_take),
+    .replay_valid  (replay_valid),
+    .replay_select (replay_select),
+    .replay_entry  (replay_entry),
+    .replay_data   (replay_data),
+    .busy          (window_busy)
   );
 
   // ==========================================================================
@@ -157,41 +219,51 @@ module tc_home
   logic                  split_load;
   logic                  split_free;
   logic                  split_issue;
-  logic [QUAD_BITS-1:0]  split_quad;
+  tiles_t                split_quad;
   logic [5:0]            split_entry;
   logic                  next_valid;
   lookup_t               next_lookup;
   logic [TAP_LANES-1:0]  next_lanes_full;
+  tiles_t                split_early;
+  logic                  split_from_entry;
 
-  assign split_quad  = replay_valid ? replay_data : skid_data;
-  assign split_entry = replay_valid ? replay_entry : tail_ptr[5:0];
+  // The entry quad's tile form arrives last, so it is chosen last
+  assign split_early      = replay_select ? replay_data : skid_stored_data;
+  assign split_from_entry = ~replay_select & ~skid_stored_select;
+  assign split_quad       = split_from_entry ? entry_tiles : split_early;
+  assign split_entry      = replay_valid ? replay_entry : tail_ptr[5:0];
 
   tc_splitter u_splitter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .load       (split_load),
-    .u          (split_quad[47:0]),
-    .v          (split_quad[95:48]),
-    .slot       (split_quad[98:96]),
-    .stamp      (split_quad[QUAD_BITS-1 -: STAMP_BITS]),
-    .entry      (split_entry),
-    .clear      (park),
-    .free       (split_free),
-    .next_valid (next_valid),
-    .next_empty (next_lookup.track.empty),
-    .next_first (next_lookup.track.first),
-    .next_last  (next_lookup.track.last),
-    .next_bank  (next_lookup.track.bank),
-    .next_line  (next_lookup.line),
-    .next_pos   (next_lookup.track.pos),
-    .next_lanes (next_lanes_full),
-    .next_taps  (next_lookup.track.taps),
-    .next_low   (next_lookup.track.low),
-    .next_entry (next_lookup.track.entry),
-    .next_stamp (next_lookup.track.stamp),
-    .issue      (split_issue),
-    .rule       (rule)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .load          (split_load),
+    .column_tile   (split_quad.column_tile),
+    .row_tile      (split_quad.row_tile),
+    .column_first  (split_quad.column_first),
+    .column_second (split_quad.column_second),
+    .row_first     (split_quad.row_first),
+    .row_second    (split_quad.row_second),
+    .low           (split_quad.low),
+    .slot          (split_quad.slot),
+    .stamp         (split_quad.stamp),
+    .entry         (split_entry),
+    .clear         (park),
+    .free          (split_free),
+    .next_valid    (next_valid),
+    .next_empty    (next_lookup.track.empty),
+    .next_first    (next_lookup.track.first),
+    .next_last     (next_lookup.track.last),
+    .next_bank     (next_lookup.track.bank),
+    .next_line     (next_lookup.line),
+    .next_pos      (next_lookup.track.pos),
+    .next_lanes    (next_lanes_full),
+    .next_taps     (next_lookup.track.taps),
+    .next_low      (next_lookup.track.low),
+    .next_entry    (next_lookup.track.entry),
+    .next_stamp    (next_lookup.track.stamp),
+    .issue         (split_issue),
+    .rule          (rule)
   );
 
   assign next_lookup.track.lanes = next_lanes_full[LANE_FLAGS-1:0];
@@ -219,17 +291,25 @@ module tc_home
   assign split_load    = intake_run | replay_take;
   assign window_flush  = park;
 
-  assign tail_next = tail_ptr + {6'd0, window_write};
-  assign head_next = head_ptr + {6'd0, retire};
-
+  // Write and retire arrive late. Each pointer keeps its successor in a
+  // register of its own, so that they only choose between registers and
+  // their compares, and no carry runs behind them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_ptr  <= '0;
-      tail_ptr  <= '0;
-      issue_ptr <= '0;
+      head_ptr   <= 7'd0;
+      head_after <= 7'd1;
+      tail_ptr   <= 7'd0;
+      tail_after <= 7'd1;
+      issue_ptr  <= '0;
     end else begin
-      head_ptr <= head_next;
-      tail_ptr <= tail_next;
+      if (retire) begin
+        head_ptr   <= head_after;
+        head_after <= head_ptr + 7'd2;
+      end
+      if (window_write) begin
+        tail_ptr   <= tail_after;
+        tail_after <= tail_ptr + 7'd2;
+      end
       if (replay_start) begin
         issue_ptr <= head_ptr;
       end else if (window_read | intake_run) begin
@@ -321,9 +401,9 @@ module tc_home
       lookup_live <= ~park & ~parked & (retry | (lookup_load & ~lost_stretch));
       lookup_port <= lookup_port_take;
       if (retry) begin
-        lookup_head <= ~park & ~parked & (lookup_reg.track.entry == head_next[5:0]);
+        lookup_head <= ~park & ~parked & head_after_edge(lookup_reg.track.entry);
       end else begin
-        lookup_head <= lookup_load & ~lost_stretch & (lookup_next.track.entry == head_next[5:0]);
+        lookup_head <= lookup_load & ~lost_stretch & head_after_edge(lookup_next.track.entry);
       end
 
       // lookup_grant reaches this register through one gate, within the
@@ -574,16 +654,27 @@ module tc_home
 
   localparam int SOURCES = DEPTH + 4;
 
-  logic [5:0]            head_entry_next;
   logic [SOURCES-1:0]    source_live;
   logic [5:0]            source_entry [SOURCES];
   logic [STAMP_BITS-1:0] source_stamp [SOURCES];
-  logic                  head_seen;
-  logic [STAMP_BITS-1:0] head_seen_stamp;
+  logic [1:0]            head_seen;
+  logic [STAMP_BITS-1:0] head_seen_stamp [2];
+  logic                  window_empty;
+  logic                  window_last;
   logic                  window_empty_next;
 
-  assign head_entry_next   = head_next[5:0];
-  assign window_empty_next = (tail_next == head_next);
+  // Occupancy after this edge, from compares of the registers chosen by
+  // write and retire
+  assign window_empty = (tail_ptr == head_ptr);
+  assign window_last  = (tail_ptr == head_after);
+
+  always_comb begin
+    case ({window_write, retire})
+      2'b10:   window_empty_next = (tail_after == head_ptr);
+      2'b01:   window_empty_next = window_last;
+      default: window_empty_next = window_empty;
+    endcase
+  end
 
   always_comb begin
     source_live[0]  = next_valid;
@@ -605,15 +696,24 @@ module tc_home
     end
     source_live[DEPTH+3]  = replay_valid;
     source_entry[DEPTH+3] = replay_entry;
-    source_stamp[DEPTH+3] = replay_data[QUAD_BITS-1 -: STAMP_BITS];
+    source_stamp[DEPTH+3] = replay_data.stamp;
 
-    // Every match carries the same stamp
-    head_seen       = 1'b0;
-    head_seen_stamp = '0;
+    // Every match carries the same stamp. Sources are matched with the head
+    // (index 0) and with its successor (index 1), and retire picks one late.
+    head_seen = '0;
+    for (int h = 0; h < 2; h++) begin
+      head_seen_stamp[h] = '0;
+    end
     for (int s = 0; s < SOURCES; s++) begin
-      if (source_live[s] && (source_entry[s] == head_entry_next)) begin
-        head_seen       = 1'b1;
-        head_seen_stamp = head_seen_stamp | source_stamp[s];
+      logic [1:0] match;
+
+      match[0] = (source_entry[s] == head_ptr[5:0]);
+      match[1] = (source_entry[s] == head_after[5:0]);
+      for (int h = 0; h < 2; h++) begin
+        if (source_live[s] && match[h]) begin
+          head_seen[h]       = 1'b1;
+          head_seen_stamp[h] = head_seen_stamp[h] | source_stamp[s];
+        end
       end
     end
   end
@@ -625,14 +725,21 @@ module tc_home
   logic [STAMP_BITS-1:0] head_kept_stamp;
 
   always_comb begin
-    head_kept_stamp = head_stamp;
-    if (tail_ptr == head_next) begin
-      if (window_write || skid_kept_valid) begin
-        head_kept_stamp = skid_kept_stamp;
+    logic [1:0]            alone;
+    logic [STAMP_BITS-1:0] kept [2];
+
+    alone = {window_last, window_empty};
+    for (int h = 0; h < 2; h++) begin
+      kept[h] = head_stamp;
+      if (alone[h]) begin
+        if (window_write || skid_kept_valid) begin
+          kept[h] = skid_kept_stamp;
+        end
+      end else if (head_seen[h]) begin
+        kept[h] = head_seen_stamp[h];
       end
-    end else if (head_seen) begin
-      head_kept_stamp = head_seen_stamp;
     end
+    head_kept_stamp = retire ? kept[1] : kept[0];
   end
 
   assign head_kept_valid = ~window_empty_next | skid_kept_valid;
