@@ -259,6 +259,50 @@ foreach slice $slices {
     }
 }
 
+# A path's launch, and its data time inside the slices and inside the top.
+# A register launches at its clock arrival, so its clock to output counts
+# to its own level. Every later step counts to the slices only where both
+# of its pins lie in one slice, so a wire between two slices, or between a
+# slice and the hub, counts to the top. A path from a port starts at the
+# port's arrival.
+proc owner_of {pin} {
+    expr {[get_property $pin is_port] ? "" : [slice_of [get_full_name $pin]]}
+}
+
+proc path_levels {end check} {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set points [get_property $end points]
+    set pin [[lindex $points 0] pin]
+    set previous [expr {[[lindex $points 0] arrival] * 1e9}]
+    set launch $previous
+    if {![get_property $pin is_port]} {
+        foreach candidate [get_pins -of_objects [get_property $pin instance]] {
+            if {[get_property $candidate is_register_clock]} {
+                set launch [clock_arrival $candidate $side]
+            }
+        }
+        if {$launch eq "nan"} {
+            puts "FLAT ERROR no clock arrival at the register of [get_full_name $pin]"
+            exit 1
+        }
+    }
+    set owner [owner_of $pin]
+    set parts [dict create slice 0.0 top 0.0]
+    dict set parts [expr {$owner eq "" ? "top" : "slice"}] [expr {$previous - $launch}]
+    foreach point [lrange $points 1 end] {
+        set arrival [expr {[$point arrival] * 1e9}]
+        set next [owner_of [$point pin]]
+        set level [expr {$owner ne "" && $next eq $owner ? "slice" : "top"}]
+        dict set parts $level [expr {[dict get $parts $level] + $arrival - $previous}]
+        set previous $arrival
+        set owner $next
+    }
+    list $launch [dict get $parts slice] [dict get $parts top]
+}
+
+set levels [open $out_dir/levels_$mode\_$corner.csv w]
+puts $levels "path,check,launch_ns,slice_ns,top_ns"
+
 set crossings [open $out_dir/crossings_$mode\_$corner.csv w]
 puts $crossings "mode,corner,check,path,slack_ns,startpoint,endpoint,slice,pin,direction,pin_arrival_ns,mean_arrival_ns,end_arrival_ns,margin_ns"
 set seen [dict create]
@@ -342,11 +386,90 @@ foreach slice $slices {
                 puts "FLAT ERROR a path through $slice/$port crosses no slice edge: $names"
                 exit 1
             }
+            puts $levels [join [list $path_count $check {*}[path_levels $end $check]] ,]
         }
     }
 }
 close $crossings
 close $quiet
+close $levels
+
+# ----------------------------------------------------------------------------
+# Worst path of each class
+# ----------------------------------------------------------------------------
+
+# Registers and SRAMs by level, and the ports. A class is a pair of
+# startpoint and endpoint sets, and one between slices pairs each slice with
+# the other three.
+set registers [dict create hub {}]
+foreach slice $slices {
+    dict set registers $slice {}
+}
+foreach cell [all_registers -edge_triggered] {
+    set owner [slice_of [get_full_name $cell]]
+    dict lappend registers [expr {$owner eq "" ? "hub" : $owner}] $cell
+}
+set hub_registers [dict get $registers hub]
+set slice_registers [concat {*}[lmap slice $slices {dict get $registers $slice}]]
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+set classes [list \
+    within_hub     [list [list $hub_registers $hub_registers]] \
+    hub_to_slice   [list [list $hub_registers $slice_registers]] \
+    slice_to_hub   [list [list $slice_registers $hub_registers]] \
+    slice_to_slice [lmap slice $slices {
+        list [dict get $registers $slice] \
+             [concat {*}[lmap other $slices {
+                 expr {$other eq $slice ? [continue] : [dict get $registers $other]}
+             }]]
+    }] \
+    within_slice   [lmap slice $slices {
+        list [dict get $registers $slice] [dict get $registers $slice]
+    }] \
+    port_to_slice  [list [list $inputs $slice_registers]] \
+    slice_to_port  [list [list $slice_registers $outputs]] \
+    port_to_hub    [list [list $inputs $hub_registers]] \
+    hub_to_port    [list [list $hub_registers $outputs]] \
+    port_to_port   [list [list $inputs $outputs]]]
+
+set class_file [open $out_dir/classes_$mode\_$corner.csv w]
+puts $class_file "class,check,slack_ns,startpoint,endpoint,launch_ns,arrival_ns,required_ns,slice_ns,top_ns"
+set class_report [open $out_dir/classes_$mode\_$corner.rpt w]
+foreach {class pairs} $classes {
+    foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach pair $pairs {
+            lassign $pair from to
+            foreach end [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1] {
+                if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+                    set worst $end
+                }
+            }
+        }
+        if {$worst eq ""} {
+            puts $class_file "$class,$check,none,,,,,,,"
+            continue
+        }
+        set start [get_property [lindex [get_property $worst points] 0] pin]
+        set stop  [get_property $worst endpoint]
+        lassign [path_levels $worst $check] launch in_slices in_top
+        puts $class_file [join [list $class $check [get_property $worst slack] [get_full_name $start] \
+            [get_full_name $stop] $launch [get_property $worst arrival] [get_property $worst required] \
+            $in_slices $in_top] ,]
+
+        # The same path in full, for the report
+        set origin [expr {[get_property $start is_port] ? $start : [get_property $start instance]}]
+        puts $class_report "Class $class, $check, $mode, $corner"
+        with_output_to_variable text {
+            report_checks -from $origin -to $stop -path_delay $delay -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 3
+        }
+        puts $class_report $text
+    }
+}
+close $class_file
+close $class_report
 
 # ----------------------------------------------------------------------------
 # Whole design
