@@ -10,6 +10,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/gatesim.mk
 include checks/checks.mk
+include flow/handoff.mk
 include tools/sim.mk
 include model/model.mk
 
