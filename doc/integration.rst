@@ -84,88 +84,114 @@ The rules are:
 4 Pin order
 ===========
 
-4.1 Rule
---------
+4.1 Order files
+---------------
 
-The pins are placed by the order rules below, and the top's LEF abstract
-gives their coordinates. Within a group the ports follow the order listed, and
-each bus starts with bit 0 at the end where its edge's order starts. The
-lengths assume a pin on every other track of two layers, and are estimates.
+The signal pins lie on four edges of the L: the west edge, the notch's west
+and south edges, where the L2 abuts the block, and the south edge. No signal
+pin lies on the north or east edge. ``make handoff`` writes an order file for
+each edge from the top's final DEF (``pins/west.csv``, ``pins/notch_west.csv``,
+``pins/notch_south.csv`` and ``pins/south.csv``), and ``pins/summary.txt``
+gives the span of each group. The columns of the order files are listed
+below.
+
+.. table:: Table 3. Columns of the pin order files
+
+   ============================  ============================================================
+   Column                        Content
+   ============================  ============================================================
+   ``order``                     Position along the edge from 1, counted from the end that
+                                 Sections 4.2 to 4.4 name
+   ``pin``                       Port name, one bit a row
+   ``group``                     ``req<p>``, ``ret<p>``, ``axi_r``, ``axi_ar``, ``axi_lite``,
+                                 ``test``, ``resets`` or ``clocks``
+   ``direction``                 ``input`` or ``output``
+   ``edge``                      ``west``, ``notch_west``, ``notch_south`` or ``south``
+   ``layer``                     Metal layer of the pin shape
+   ``x_um``, ``y_um``            Centre of the pin shape, from the block's southwest corner
+   ``x_min_um`` to ``y_max_um``  Corners of the pin shape
+   ============================  ============================================================
+
+Within a group the ports follow the order of Sections 4.2 to 4.4, and every
+bus starts with bit 0 at the end where its edge's order starts. Each pin is
+0.2 um wide and reaches 0.8 um into the block. Neighbouring pins alternate
+between the two layers of their edge. The positions below are those of the
+top as placed by run 38, read from the order files.
 
 4.2 West edge
 -------------
 
-The west edge holds the request and return ports of the four pipes, between
-the southwest corner of slice 0 (y = 2k - h) and the block's southwest corner.
-Pipe 0 is at the north, and each pipe has its request port above its return
-port. The order is listed below.
+The west edge holds the request and return ports of the four pipes, pipe 0
+at the north. Each pipe has its request port above its return port, in the
+order ``valid``, ``ready``, ``slot``, ``u``, ``v`` for the request and
+``valid``, ``texel`` for the return. The pins are on Metal3 and Metal5 at a
+pitch of 0.42 um. The groups are listed below, from the north.
 
-.. table:: Table 3. West edge, from the north
+.. table:: Table 4. West edge, from the north
 
-   =====  ====  ========  ======================================================  ====  ===========
-   Order  Pipe  Group     Ports                                                   Pins  Length (um)
-   =====  ====  ========  ======================================================  ====  ===========
-   1      0     Request   ``req0_valid``, ``req0_ready``, ``req0_slot[2:0]``,     101   42
-                          ``req0_u[47:0]``, ``req0_v[47:0]``
-   2      0     Return    ``ret0_valid``, ``ret0_texel[255:0]``                   257   108
-   3      1     Request   ``req1_*``, as pipe 0                                   101   42
-   4      1     Return    ``ret1_*``, as pipe 0                                   257   108
-   5      2     Request   ``req2_*``, as pipe 0                                   101   42
-   6      2     Return    ``ret2_*``, as pipe 0                                   257   108
-   7      3     Request   ``req3_*``, as pipe 0                                   101   42
-   8      3     Return    ``ret3_*``, as pipe 0                                   257   108
-   =====  ====  ========  ======================================================  ====  ===========
+   =====  ====  ==========  ====  ============  ===========  =========
+   Order  Pipe  Group       Pins  First y (um)  Last y (um)  Span (um)
+   =====  ====  ==========  ====  ============  ===========  =========
+   1      0     ``req0_*``  101   1479.24       1437.24      42.00
+   102    0     ``ret0_*``  257   1436.82       1329.30      107.52
+   359    1     ``req1_*``  101   1083.60       1041.60      42.00
+   460    1     ``ret1_*``  257   1041.18       933.66       107.52
+   717    2     ``req2_*``  101   688.38        646.38       42.00
+   818    2     ``ret2_*``  257   645.96        538.44       107.52
+   1075   3     ``req3_*``  101   292.74        250.74       42.00
+   1176   3     ``ret3_*``  257   250.32        142.80       107.52
+   =====  ====  ==========  ====  ============  ===========  =========
 
-The pins are on Metal3 and Metal5 and take about 601 um of the edge.
+Each pipe's 358 pins take 149.94 um, and the pipes start about 395.6 um
+apart.
 
 4.3 Notch edges
 ---------------
 
-The AXI4 read master's pins sit at the notch's inner corner, where the L2
-abuts the block. The read data channel is on the notch's west edge, from the
-corner northward, and the read address channel on the notch's south edge,
-from the corner eastward within 20 um. The order is listed below.
+The AXI4 read master's pins sit at the notch's inner corner, at x = 2534.40
+um and y = 1267.20 um. The read data channel is on the notch's west edge,
+from the corner northward, and the read address channel is on the notch's
+south edge, from the corner eastward. The groups are listed below.
 
-.. table:: Table 4. Notch edges
+.. table:: Table 5. Notch edges, from the corner
 
-   ============  ========================================================  ====  ===========  ===============
-   Edge          Ports, from the corner                                    Pins  Length (um)  Layers
-   ============  ========================================================  ====  ===========  ===============
-   Notch west    ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[4:0]``,   138   58           Metal3, Metal5
-                 ``m_axi_rresp[1:0]``, ``m_axi_rlast``,
-                 ``m_axi_rdata[127:0]``
-   Notch south   ``m_axi_arvalid``, ``m_axi_arready``,                     59    14           Metal2, Metal4
-                 ``m_axi_arid[4:0]``, ``m_axi_araddr[31:0]``,
-                 ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``,
-                 ``m_axi_arburst[1:0]``, ``m_axi_arcache[3:0]``,
-                 ``m_axi_arprot[2:0]``
-   ============  ========================================================  ====  ===========  ===============
+   ===========  =============================================================  ====  ==========  =========  =========  =======  ==========
+   Edge         Ports, in order                                                Pins  First (um)  Last (um)  Span (um)  Layers   Pitch (um)
+   ===========  =============================================================  ====  ==========  =========  =========  =======  ==========
+   Notch west   ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[4:0]``,        138   y 1282.26   y 1339.80  57.54      Metal3,  0.42
+                ``m_axi_rresp[1:0]``, ``m_axi_rlast``, ``m_axi_rdata[127:0]``                                          Metal5
+   Notch south  ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[4:0]``,     59    x 2535.36   x 2563.20  27.84      Metal2,  0.48
+                ``m_axi_araddr[31:0]``, ``m_axi_arlen[7:0]``,                                                          Metal4
+                ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``,
+                ``m_axi_arcache[3:0]``, ``m_axi_arprot[2:0]``
+   ===========  =============================================================  ====  ==========  =========  =========  =======  ==========
 
-The read address pins take every track on both layers to stay within 20 um of
-the corner.
+The read data pins start 15.06 um north of the corner. The read address
+pins take one track each, on Metal2 and Metal4 in turn, so they need 27.84
+um rather than the 14 um of Floorplan and Budgets, Section 2.3. The last 19
+of them, from ``m_axi_arlen[1]`` on, lie east of x = 2k + 20 um (2554.40
+um), above the strip in front of slice 3.
 
 4.4 South edge
 --------------
 
-The south edge holds the remaining ports along the hub block, from x = 0 to
-k. The clocks are at its east end, nearest the slices. The order is listed
-below, from the west.
+The south edge holds the remaining ports along the hub block. The clocks are
+at its east end, nearest the slices. The pins are on Metal2 and Metal4, and
+the groups are listed below, from the west.
 
-.. table:: Table 5. South edge, from the west
+.. table:: Table 6. South edge, from the west
 
-   =====  ===========  ============================================================  ====
-   Order  Group        Ports                                                         Pins
-   =====  ===========  ============================================================  ====
-   1      AXI4-Lite    ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``,                 98
-                       ``s_axil_ar*``, ``s_axil_r*``, each channel as listed in
-                       the interface specification, Table 6
-   2      Test         ``scan_en``, ``test_mode``, ``scan_in[20:0]``,                44
-                       ``scan_out[20:0]``
-   3      Resets       ``cfg_rst_n``, ``rst_n``                                      2
-   4      Clocks       ``cfg_clk``, ``clk``                                          2
-   =====  ===========  ============================================================  ====
-
-The pins are on Metal2 and Metal4.
+   =====  =========  =============================================================  ====  ============  ===========  =========
+   Order  Group      Ports, in order                                                Pins  First x (um)  Last x (um)  Span (um)
+   =====  =========  =============================================================  ====  ============  ===========  =========
+   1      AXI4-Lite  ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,  98    20.16         829.92       809.76
+                     ``s_axil_r*``, each channel as in the interface
+                     specification, Table 6
+   99     Test       ``scan_en``, ``test_mode``, ``scan_in[20:0]``,                 44    838.08        1197.12      359.04
+                     ``scan_out[20:0]``
+   143    Resets     ``cfg_rst_n``, ``rst_n``                                       2     1205.28       1213.92      8.64
+   145    Clocks     ``cfg_clk``, ``clk``                                           2     1222.08       1230.72      8.64
+   =====  =========  =============================================================  ====  ============  ===========  =========
 
 5 Port timing
 =============
@@ -190,27 +216,160 @@ address unit sends a quad only when it has room for the result.
 6 Hand-off views
 ================
 
-The Makefile builds each view from the routed database. They are listed
-below.
+6.1 Files
+---------
 
-.. table:: Table 6. Hand-off views
+``make handoff`` builds the views of both levels into ``build/handoff`` from
+the final databases of the slice and the top and nothing else. It reads them
+as they are. Only a database that is missing is made by the flow first,
+because the top's ``final.gds`` of run 38 is older than its ``final.odb``,
+though sign-off read it together with the same ``final.def``, and the GDS
+rule would otherwise merge it again. The files are listed below. ``LEVEL``
+is ``tc_slice`` or ``mooreite_tc``.
 
-   ============  ====================  =================================================
-   View          Levels                Content
-   ============  ====================  =================================================
-   GDS           Top, slice            Layout. The top's GDS holds the four slices
-   LEF           Top, slice            Outline, pins, and blockages on Metal1 to Metal5.
-                                       The top's supply pins are on TopMetal2
-   Liberty       Top, slice            Timing at slow (1.08 V, 125 C), typical (1.20 V,
-                                       25 C) and fast (1.32 V, -40 C). The fast corner's
-                                       SRAM models are characterized at -55 C
-   Netlist       Top, slice            Verilog with the scan chains stitched
-   SPEF          Top, slice            Parasitics at the three corners' RC
-   SDC           Top                   Constraints for the functional and shift modes
-   ============  ====================  =================================================
+.. table:: Table 7. Files of the hand-off
 
-The slice's port budgets are in Floorplan and Budgets, Section 9. The block's
-flat timing across both levels is reported by its sign-off run.
+   ==================================  =====  ==================================================  ========================
+   File                                Level  Content                                             Made from
+   ==================================  =====  ==================================================  ========================
+   ``gds/tc_slice.gds``                Slice  Layout                                              The flow's ``final.gds``
+   ``gds/mooreite_tc.gds``             Top    Layout with the four slices merged                  The flow's ``final.gds``
+   ``lef/tc_slice.lef``                Slice  Abstract: outline, pins, supply pins on TopMetal1,  The flow's slice views
+                                              Metal1 to TopMetal1 blocked
+   ``lef/mooreite_tc.lef``             Top    Abstract of Section 6.3                             ``final.odb`` and
+                                                                                                  ``final.def``
+   ``lib/LEVEL_CORNER.lib``            Both   Timing view at ``slow``, ``typ`` and ``fast``, one  The slice's flow views,
+                                              corner a session, with both clock trees propagated  the top's ``final.odb``
+   ``verilog/LEVEL.v``                 Both   Final netlist with the scan chains stitched         The flow's ``final.v``
+   ``spef/LEVEL_CORNER.spef``          Both   Parasitics at each corner's RC (Section 6.4)        The flow's extraction
+   ``sdc/LEVEL_MODE.sdc``              Both   Constraints of ``func`` and ``shift``, resolved     ``constraints/`` and
+                                              (Section 6.4)                                       ``final.odb``
+   ``pins/EDGE.csv``                   Top    Pin order of each edge (Section 4)                  ``final.def``
+   ``pins/summary.txt``                Top    Order and span of each pin group                    ``final.def``
+   ``timing/tc_slice_budgets.rst``     Both   The slice's port budgets beside flat setup and      Flat timing
+                                              hold, a table for each port group
+   ``timing/flat_timing.rst``          Both   Flat timing: worst path of each class, clock        Flat timing
+                                              arrivals, crossing paths against the budgets
+   ``timing/classes_MODE_CORNER.rpt``  Both   Each class's worst path in full                     Flat timing
+   ``timing/flat_budgets.txt``         Both   Items of the flat timing check                      Flat timing
+   ``checks/lef_gds.txt``              Top    The top's abstract read back against its GDS        Hand-off files
+   ``checks/port_timing.*``            Top    The top's views against the port delays             Hand-off files
+   ``MANIFEST.csv``                    Both   Every file with its level, run, commit, source,     Hand-off files
+                                              size and SHA-256
+   ==================================  =====  ==================================================  ========================
+
+``MANIFEST.csv`` gives for each file the run of its level, the last commit
+that changed a file from which that level's databases were built, and
+whether the whole sign-off run of a level read that file or the file it was
+made from. For slice run 44 and top run 38 these are commits 84676dd and
+77bb1bb. The GDS of both levels and the slice's abstract and views are files
+that sign-off read, and the constraints and pin order files were made from
+files that it read. Built with four threads, the hand-off of these runs took
+71 s.
+
+6.2 Timing views
+----------------
+
+The views are written from the routed databases with both clock trees
+propagated, so that every arc carries the clock insertion up to the block's
+registers. Each corner is written in a session of its own, because with
+several corners loaded the fast view takes the slow corner's clock to
+output. The constraints of these sessions have no driving cell, since the
+driver's delay would otherwise enter every arc, and they leave the test
+controls free, so that the views hold the scan paths too. The slice's views
+are those that the top was built and signed off with. The top's views hold
+the slices as their own views. The corners are listed below.
+
+.. table:: Table 8. Corners of the views
+
+   ========  =============  =============  =================
+   Corner    Cells          SRAM models    Capacitance scale
+   ========  =============  =============  =================
+   ``slow``  1.08 V, 125 C  1.08 V, 125 C  1.12
+   ``typ``   1.20 V, 25 C   1.20 V, 25 C   1.00
+   ``fast``  1.32 V, -40 C  1.32 V, -55 C  0.88
+   ========  =============  =============  =================
+
+The top's views carry the port timing of Floorplan and Budgets, Section 8.
+Measured from the mean clock arrival at the top's registers (2.631 ns for
+``clk`` at slow), each input's setup and hold and each output's delay leave
+the port delay of its interface outside the block. The test ports are held
+to their budget in scan shift, where they change, and the resets, whose
+bound is a maximum delay from the pin, are not held to a port delay. The
+views carry no derate for on-chip variation, which the integrator's own
+timing adds.
+
+6.3 Top abstract
+----------------
+
+The top's abstract is the layout tool's abstract with its obstructions drawn
+again. Its size is the 3,801.6 by 2,534.4 um box, and the L is given as a
+polygon on the ``OVERLAP`` layer, so that the L2 can be placed in the notch.
+Every signal pin is in the abstract, and ``VDD`` and ``VSS`` are pins on the
+top's TopMetal2 straps. Each layer from Metal1 to TopMetal2 is blocked over
+the L less its pin shapes, so that every signal pin is open at the block's
+edge and every supply strap is open to the integrator's TopMetal2 grid. The
+notch is blocked on every layer as the final DEF blocks it for the L2. On
+Metal2 to Metal5 those blockages stop 0.22 um from the notch edges, the
+clearance that the layout left between the notch pins and the L2.
+
+6.4 Parasitics and constraints
+------------------------------
+
+The flow extracts each level once and writes the extraction three times,
+with the capacitance scale of Table 8 in the unit line (``*C_UNIT 1.12 PF``
+at slow). Resistance is the same at all corners. A reader must apply the
+scale of the unit line, as the flow's own timing and the flat timing do.
+The slice's parasitics give 19 nets more than one entry, which the flow's
+timing sums.
+
+The constraints are the project's own, read in each mode on the final
+database after its extraction and written out with every choice made: the
+mode's clocks and case analysis, and each port delay with the register of
+the routed tree that the sign-off command's procedure chose as its
+reference at the slow corner. They need nothing outside the file. Read back
+on the final databases at the slow corner, each gives the same worst setup
+and hold slack as the constraints that it came from, at both levels in both
+modes.
+
+6.5 Checks
+----------
+
+``make handoff`` fails when one of its checks fails, except that a failing
+flat timing check is reported in the flat timing files and does not stop
+the hand-off. The checks and their results are listed below.
+
+.. table:: Table 9. Checks of the hand-off, slice run 44 and top run 38
+
+   ===========  =====================================================  ================================================
+   Check        Rule                                                   Result
+   ===========  =====================================================  ================================================
+   Read-back    The top's LEF and GDS give the same size and L, every  Passed: 1,826 shapes of 1,777 pins, an L of
+                LEF pin shape is a GDS pin shape with its name, and    8,028,979.2 um2 in both
+                the GDS has no other pin shape
+   Port timing  The top's views meet the port delays of Floorplan      Passed. Least margins +0.313 ns setup and
+                and Budgets, Section 8, from the mean clock arrival    +0.901 ns output at slow, +0.079 ns hold and
+                at the top's registers                                 +0.165 ns output hold at fast
+   Flat timing  No crossing path passes its budgets and fails flat,    Passed. Worst flat setup +0.022 ns (func, slow),
+                and no flat slack is negative                          hold +0.063 ns (fast)
+   ===========  =====================================================  ================================================
+
+In func mode at the slow corner the slice's own part of a crossing path
+exceeds its budget at 1,145 slice pins, although every such path passes
+flat. At the outputs it is over by up to 0.569 ns (``bank_resp_texel[185]``
+of slice 3), because the top loads some slice outputs well beyond the 100 fF
+that the slice's constraints assume: ``result_texel[88]`` of slice 2, for
+example, drives 270 fF from an ``sg13g2_buf_1``. At the inputs it is over
+by at most 0.078 ns. The budget tables in ``timing/tc_slice_budgets.rst`` give the
+least margin of each port group in each placement.
+
+``make handoff-faults`` plants a fault in each of the hand-off's own checks
+after its inputs are read and passes only when each fails on it: a moved pin
+and a deeper notch in the read-back, one nanosecond more setup on
+``req0_valid`` in the slow view, a request pin of pipe 0 among those of pipe 1 in the pin
+order, a lost pin in the abstract, swapped slow and fast parasitics, and a
+file missing from the manifest's list. The slice's port budgets are derived
+in Floorplan and Budgets, Section 9.
 
 7 Scan
 ======
@@ -218,7 +377,7 @@ flat timing across both levels is reported by its sign-off run.
 Every flip-flop is on one of 21 scan chains, and no chain mixes the two
 clock domains. The chains are listed below.
 
-.. table:: Table 7. Scan chains
+.. table:: Table 10. Scan chains
 
    ==========================  ===========  ================================
    Chains                      Clock        Contents
