@@ -264,8 +264,8 @@ whether the whole sign-off run of a level read that file or the file it was
 made from. For slice run 44 and top run 38 these are commits 84676dd and
 77bb1bb. The GDS of both levels and the slice's abstract and views are files
 that sign-off read, and the constraints and pin order files were made from
-files that it read. Built with four threads, the hand-off of these runs took
-71 s.
+files that it read. With four threads, two builds of the hand-off of these
+runs took 70 and 81 s.
 
 6.2 Timing views
 ----------------
