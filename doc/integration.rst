@@ -359,17 +359,17 @@ exceeds its budget at 1,145 slice pins, although every such path passes
 flat. At the outputs it is over by up to 0.569 ns (``bank_resp_texel[185]``
 of slice 3), because the top loads some slice outputs well beyond the 100 fF
 that the slice's constraints assume: ``result_texel[88]`` of slice 2, for
-example, drives 270 fF from an ``sg13g2_buf_1``. At the inputs it is over
-by at most 0.078 ns. The budget tables in ``timing/tc_slice_budgets.rst`` give the
-least margin of each port group in each placement.
+example, drives 270 fF from an ``sg13g2_buf_1``. At the inputs it is over by
+at most 0.078 ns. The budget tables in ``timing/tc_slice_budgets.rst`` give
+the least margin of each port group in each placement.
 
 ``make handoff-faults`` plants a fault in each of the hand-off's own checks
 after its inputs are read and passes only when each fails on it: a moved pin
 and a deeper notch in the read-back, one nanosecond more setup on
-``req0_valid`` in the slow view, a request pin of pipe 0 among those of pipe 1 in the pin
-order, a lost pin in the abstract, swapped slow and fast parasitics, and a
-file missing from the manifest's list. The slice's port budgets are derived
-in Floorplan and Budgets, Section 9.
+``req0_valid`` in the slow view, a request pin of pipe 0 among those of pipe
+1 in the pin order, a lost pin in the abstract, swapped slow and fast
+parasitics, and a file missing from the manifest's list. The slice's port
+budgets are derived in Floorplan and Budgets, Section 9.
 
 7 Scan
 ======
