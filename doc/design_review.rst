@@ -14,7 +14,10 @@ working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Every case that held is listed in
 Table 1. R1 to R13 come from the first check of the plan, R14 to R18 from a
-second check of the revised plan, and R19 from testing the home. Each row gives the failing case, its
+second check of the revised plan, R19 from testing the home, and R20 to R24
+from a check of the changes made after the plan was fixed (the return
+network set ahead, the R19 fix, the 4-lane splitter, the fill bound and the
+4-lane outline attempt). Each row gives the failing case, its
 severity, the fix as the specification now states it (or the reason for
 none), and the test or run that covers it.
 
@@ -133,6 +136,29 @@ none), and the test or run that covers it.
          to 727 quads per 1,000 cycles.                        banks must return at least 1,800 quads per
                                                                1,000 cycles (design specification, Section
                                                                4.3).
+   R20   Pipes 1 to 3 stream hits to bank 0 and    Medium      The bound is derived term by term (design       test=latency, fill to return
+         pipe 0's head waits for line X there,                 specification, Section 5.4) and stated at the   from every pipe in every bank
+         with younger quads of pipe 0 missing                  ports as 50 cycles from the RLAST handshake
+         other lines of bank 0. X is written 19                (interface specification, Section 7.4).
+         cycles after its last beat, behind
+         another line's beat, and a head lookup
+         is lost to that beat's hold: the head
+         returns 44 cycles (47 at 4 lanes) after
+         the beat, over the first bound of 40.
+   R21   The return network set ahead was never    Medium      Open. The top's last stage misses by 0.158 ns   Top flow to its final stage and
+         built through the flow, and its data                  on those paths (run 66). A register stage in    sign-off
+         path still runs from a slice's bank                   the network was built and overflowed the
+         response through three permuter stages                network region (run 64).
+         and back across the strip in one cycle.
+   R22   The bank response keeps its home field,   Low         Kept in this build, since the hub's assertion   The assertion in the return
+         which the hub no longer needs, although               compares the settings it derived with the       network, in every bench run
+         the slice is hardened again anyway.                   field. Two wires a slice at each cut.
+   R23   Attempt 3 leaves the AR wires out of cut  Low         The AR wires are counted: at 4 lanes cut N      Floorplan and Budgets, Section
+         N, about 50 beside slice 3's 815 at 4                 needs 172 um, k 1,205.2 um and the L 7.262      5.1
+         lanes.                                                mm2. The attempt misses 7 mm2 either way.
+   R24   Records still listed the 4-lane latency   Low         The records are brought up to date.             signoff/pending and the run
+         as open and R19 as costing throughput                                                                 records
+         after both were fixed.
    ====  ========================================  ==========  ==============================================  ================================
 
 R16 is open. The outline misses 7 mm\ :sup:`2` in every attempt built so far,

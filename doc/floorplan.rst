@@ -471,7 +471,9 @@ mm\ :sup:`2` with scan twins against 0.3038 at 16 lanes, because the lane
 select in the bank and the position logic of the splitter outweigh the
 narrower registers. The slice becomes 1,186.56 x 1,024.38 um (1.215
 mm\ :sup:`2`, above the slice's die-area goal of 1.17), k 1,202.4 um and the
-L 7.229 mm\ :sup:`2`. Global routing overflowed on 27,264 gcell edges, again
+L 7.229 mm\ :sup:`2`. The model left out the 50 AR wires that cross cut N
+(Section 2.3); with them cut N needs 172 um, k is about 1,205.2 um and the
+L 7.262 mm\ :sup:`2`. Global routing overflowed on 27,264 gcell edges, again
 in the network region of the long leg's strip of 348 um, with cut W at
 84.9 % and 86.5 % of Metal3 and Metal5.
 
