@@ -108,7 +108,7 @@ none), and the test or run that covers it.
          in one bank, each older than the next
          modulo 1024, and no lookup is granted.
    R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open. With the slice at 62 %, the best routed   Floorplan and Budgets, Section
-         at least 1,141 um high and leaves 42 um               outline is 7.848 mm2 (strip sized from the      5.1, the run record Outline
+         at least 1,141 um high and leaves 42 um               outline is 7.758 mm2 (strip sized from the      5.1, the run record Outline
          of strip under the notch, where its                   routed fill, Metal1 in the strip, channels of   attempts, and sign-off's goal
          wires need about 390 um. At 4 lanes the               9.6 um). It is bound by the network region,     outline_area_um2
          strip still falls short, and the lane                 which needs about 600 um of the long leg's

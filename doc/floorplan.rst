@@ -499,8 +499,10 @@ their figures.
               and channels of 10 um                                                      network region
    =========  =====================  ======  ====================  ========  ==========  ==========================
 
-Attempt 1b is the outline that the flow builds. None of the attempts meets
-7 mm\ :sup:`2`. At 16 lanes the long leg's strip must hold the network
+Attempt 1b is the outline that the flow builds. With the quad's tile form in
+the home (design specification, Section 4.1) the slice's cells shrink, and
+at 62 % the slice is 1,234.08 x 937.44 um, k 1,245.6 um and the L 7.758
+mm\ :sup:`2` (runs 65 and 66). None of the attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's strip must hold the network
 region, whose texel buses need about 600 um, and with it the strip under
 the notch is half as high.
 

@@ -75,6 +75,9 @@ cut N. DRC is the router's own count.
    60    mooreite_tc  final           +0.007      0.00       +0.091  --            26     L 7.848 mm2
    62    mooreite_tc  final           +0.009      0.00       +0.091  --            0      L 7.848 mm2
    63    mooreite_tc  final           -0.250      -1.19      +0.096  --            0      L 7.848 mm2
+   64    mooreite_tc  detail route    -0.072      -0.07      -0.016  --            21977  L 7.848 mm2
+   65    tc_slice     final           +0.019      0.00       +0.079  --            0      1.234 x 0.937 mm
+   66    mooreite_tc  final           -0.158      -1.10      +0.089  --            0      L 7.758 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -110,12 +113,15 @@ density at 0.25 and a band of 40 um before the slice pins, built at 7 and
 at 8 threads with the same final DEF (SHA-1).
 Run 38 is the top that the flow builds; Sections 6 and 7 of
 ``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
-Runs 45 to 63 are the slice at 62 % utilization and the outline attempts,
+Runs 45 to 66 are the slice at 62 % utilization and the outline attempts,
 recorded in ``outline_attempts.rst``. Their overflow column gives, for the
 top, the higher use of Metal3 or Metal5 at cut N at global routing, where it
 was recorded. Run 49 stopped in its ECO stage, run 56 in detailed routing.
 From run 55 on the top has the return network set ahead, from run 59 the
-R19 fix in the slices, and from run 60 the settings in sixteen copies; the
+R19 fix in the slices, from run 60 the settings in sixteen copies, and
+from run 64 the quad's tile form in the home; run 64 also has a register
+stage in the return network, and its WNS and hold are those of its global
+routing; the
 DRC of run 60 counts spacing markers at the ends of TopMetal1 straps, which
 the final stage reports and the ECO's count leaves out.
 Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 63
+.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 66
 .. ============================================================================
 
 ==================================================================
-mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 63
+mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 66
 ==================================================================
 
 1 Cause
@@ -128,14 +128,28 @@ response through the three permuter stages and back to a home, 3.73 ns in
 the hub against the hub budget of 3.15 ns, with gates of drive 1 and 2
 driving 350 to 920 um of strip wire. Run 63 raised the repair margin on
 the global routes to 0.45 ns and ended at -0.250 ns, so the margin went
-back to 0.15 ns, and the return network is being given a register stage in
-the RTL.
+back to 0.15 ns.
+
+The splitter's window arithmetic now runs once, on the home's input
+register, and the home keeps each quad in a tile form (design
+specification, Sections 4.1 and 4.2). Synthesis moved the worst path into
+the splitter from -0.542 to +0.387 ns. Run 64 added a register stage after
+the return network's middle stage: the hit latency would be 14 cycles, but
+the network region overflowed at global routing (4,610 gcell edges short of
+tracks, up to 228 % in front of slice 1's pins) and detailed routing ended
+with 21,977 violations, so the stage was not kept. Run 65 is the slice with
+the tile form alone: +0.019 ns, 61.67 % utilization, 1,234.08 x 937.44 um
+(1,156,885 um\ :sup:`2`). Its smaller core takes k to 1,245.6 um and the L
+to 7.758 mm\ :sup:`2`. Run 66, the top on that slice, routes without a
+violation and misses setup by 0.158 ns (TNS -1.10 ns) on the return
+network's paths, from slice 3 to slice 3 and from slice 3 to slice 0. Flat
+timing reads -0.134 ns on the same paths. That miss is open.
 
 5 Result
 ========
 
 None of the attempts meets 7 mm\ :sup:`2`. The best routed outline is
-attempt 1b, 7.848 mm\ :sup:`2`, bound by the network region in the long
+attempt 1b, 7.758 mm\ :sup:`2` with the slice of run 65, bound by the network region in the long
 leg's strip, which needs about 600 um for the texel buses of the return
 network. Attempt 2 (fewer wires across the cuts) is derived but not yet
 built, and attempt 3 at 4 lanes overflowed in the same region.
