@@ -451,6 +451,11 @@ points as ideal supplies; slice run 44).
    ``VSS``  0.161 %  1.207 %  1.368 %
    =======  =======  =======  ========================================
 
+These figures are those of run 38. On the layout of run 66 sign-off's grid
+check finds the TopMetal2 straps over the top row joined to the rest of the
+grid only through their own feed points, since the narrowed channel between
+slices 0 and 1 holds no TopMetal1 strap, so its drop is not judged yet.
+
 The worst drop of the top lies in slice 2, at the middle of the longest
 straps, which run 3.8 mm between the west and east edges. The figures
 count from the feed points, so whatever the GPU's own grid drops up to them
