@@ -146,7 +146,7 @@ checks-area-fault:
 		echo "slice area passed a planted fault"; exit 1; fi
 	grep -E '^AREA FAIL utilization' $(CHECKS_BUILD)/area_fault.txt
 
-# Slice 1 moved 20 um east widens its channel beyond the limit, and a
+# Slice 1 moved 40 um east widens its channel beyond the limit, and a
 # notch cut 10 um too deep breaks the L's proportions.
 checks-outline-fault:
 	@mkdir -p $(CHECKS_BUILD)

@@ -205,7 +205,7 @@ the expected item, as listed below.
                                  and the slice's other clock buffers       in slice 2
                                  derated by three
    ``checks-area-fault``         Half the slice's standard cells removed   ``AREA FAIL utilization``
-   ``checks-outline-fault``      Slice 1 moved 20 um east, and the notch   ``OUTLINE FAIL channel`` and
+   ``checks-outline-fault``      Slice 1 moved 40 um east, and the notch   ``OUTLINE FAIL channel`` and
                                  cut 10 um too deep                        ``OUTLINE FAIL notch``
    ``checks-sources-fault``      One feed point moved by 1 um              ``SOURCES FAIL stale``
    ``checks-current-fault``      A slice rail segment carrying 1 mA        ``CURRENT FAIL`` on Metal1

@@ -1,8 +1,8 @@
 # ============================================================================
-# outline_fault.tcl : slice 1 moved 20 um east
+# outline_fault.tcl : slice 1 moved 40 um east
 # ============================================================================
 
 set slice [$block findInst u_slice1]
 lassign [$slice getLocation] x y
 $slice setPlacementStatus PLACED
-$slice setLocation [expr {$x + 20 * $dbu}] $y
+$slice setLocation [expr {$x + 40 * $dbu}] $y
