@@ -113,6 +113,8 @@ density at 0.25 and a band of 40 um before the slice pins, built at 7 and
 at 8 threads with the same final DEF (SHA-1).
 Run 38 is the top that the flow builds; Sections 6 and 7 of
 ``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
+``antenna_strict.rst`` records a stricter reading of the kit's antenna deck
+on the top's GDS of run 38.
 Runs 45 to 66 are the slice at 62 % utilization and the outline attempts,
 recorded in ``outline_attempts.rst``. Their overflow column gives, for the
 top, the higher use of Metal3 or Metal5 at cut N at global routing, where it

@@ -1,0 +1,44 @@
+.. ============================================================================
+.. antenna_strict.rst : stricter antenna reading of the top's GDS
+.. ============================================================================
+
+==============================================================
+mooreite-tc: Stricter antenna reading of the top's GDS, run 38
+==============================================================
+
+1 Reason
+========
+
+The top's own antenna check sees a slice only as its abstract, which holds
+no diffusion and no gate area at its pins, and the kit's antenna deck
+credits a net with a diode wherever a diode lies on it, even one that only
+a higher metal joins. A hub wire that enters or leaves a slice is therefore
+judged on one side of the slice edge only. The kit's deck was read once
+more on the merged top GDS with that credit taken away, so that every
+gate's ratio counts the metal above it, diode or not, on every layer.
+
+2 Run
+=====
+
+The reading used a run-time copy of the kit's ``antenna.drc`` outside the
+repository, with the diode term removed from the ratio of every layer and
+from the diode presence flag, and the deck's own folder as its script
+folder. It ran in KLayout 0.30.8 in batch mode, with 4 threads, on the top's
+final GDS of run 38 (SHA-1 9e9d8013…, the four slices merged), top cell
+``mooreite_tc``, for 29 minutes.
+
+The layout was read whole: 6,500,242 Activ, 5,600,406 GatPoly, 11,608,320
+Metal1 and 383,610 Metal5 polygons, and 11,952 diode recognition shapes.
+
+3 Result
+========
+
+The report holds no marker in any of its 31 categories (Ant.a to Ant.i, on
+every metal and via layer). No gate of the top or of a slice has an antenna
+ratio above the limit of 200, so none lies above the 220 that would count
+as a fault. Nothing was fixed.
+
+The result rests on the diodes that both levels place: one beside the
+first gate of each slice input (560 in run 44) and one beside every gate
+that a slice output drives at the top (3,640 in run 38). The reading must
+be repeated on the top's GDS of the layout that is finally signed off.
