@@ -59,7 +59,8 @@ module tc_ref_model (
 
   int          quad_timeout  = 12000;
   int          offer_timeout = 12000;
-  int          stamp_bound   = 512;
+  int          stamp_limit   = 496;
+  int          stamp_edges   = 2;
   int          slow_report   = 0;
 
   int          accepted_total     = '0;
@@ -72,6 +73,8 @@ module tc_ref_model (
   int          max_hit_latency    = '0;
   int          max_lead           = '0;
   int          stamp_stall_cycles = '0;
+  int          max_rise_wait      = '0;
+  int          min_rise_lead      = 1024;
   int          later_epoch_quads  = '0;
 
   // --------------------------------------------------------------------------
@@ -92,6 +95,8 @@ module tc_ref_model (
   logic             core_reset_event = '0;
   int               reset_edges      = '0;
   logic             cfg_reset_event  = '0;
+  bit               window_armed     = '0;
+  int               rise_wait        = '0;
 
   // Reads outstanding at the AXI4 port, by ID
   logic             read_busy [32] = '{default: 0};
@@ -179,6 +184,7 @@ module tc_ref_model (
 
       // Quads in flight at a core reset are lost
       lost_total += outstanding();
+      window_armed = 1'b0;
       for (int p = 0; p < 4; p++) begin
         pending[p].delete();
         waiting[p] = 0;
@@ -366,12 +372,22 @@ module tc_ref_model (
         odd_quads++;
       any = 1;
     end
+    // Ready falls at a lead of stamp_limit and takes stamp_edges more
+    // accepting edges to reach the port, through the registered compare
+    // and the ready register
     if (any) begin
       lead = accept_index - oldest_stamp();
       if (lead > max_lead)
         max_lead = lead;
-      assert (lead < stamp_bound)
+      assert (lead <= stamp_limit + stamp_edges)
         else fail($sformatf("quad accepted %0d stamps ahead of the oldest quad not returned", lead));
+      if (window_armed && rise_wait > 0) begin
+        if (rise_wait > max_rise_wait)
+          max_rise_wait = rise_wait;
+        if (lead < min_rise_lead)
+          min_rise_lead = lead;
+        window_armed = 1'b0;
+      end
       accept_index++;
     end
   endtask
@@ -395,6 +411,14 @@ module tc_ref_model (
     if (req_ready == 4'b0000 && req_valid != 4'b0000 && outstanding() > 0 &&
         accept_index - 1 - oldest_stamp() >= 480)
       stamp_stall_cycles++;
+
+    // Cycles from the lead falling below the limit to the next acceptance
+    if (outstanding() > 0 && accept_index - 1 - oldest_stamp() >= stamp_limit) begin
+      window_armed = 1'b1;
+      rise_wait    = 0;
+    end else if (window_armed) begin
+      rise_wait++;
+    end
   endtask
 
   // --------------------------------------------------------------------------

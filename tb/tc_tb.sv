@@ -2071,6 +2071,7 @@ module tc_tb;
     int          blocked;
     int          streamer;
     int          kept;
+    int          start;
 
     for (int p = 1; p < 4; p++)
       for (int n = 0; n < 16; n++)
@@ -2080,12 +2081,15 @@ module tc_tb;
     // Each pipe in turn waits on one slow line while the others stream hits.
     // Turns start 896 stamps apart, so a pipe's two turns start 512 apart
     // (modulo 1024) and its stamps lie once in each half of the range, and
-    // some turns cross the wrap of the counter.
+    // some turns cross the wrap of the counter. Each pipe's turns are moved
+    // by 37 stamps more than the last pipe's, so that every low bit of the
+    // waiting stamp is zero in some turn.
     base = u_ref.accept_index;
     for (int turn = 0; turn < 8; turn++) begin
       blocked  = turn % 4;
       streamer = (blocked + 1) % 4;
-      gap = ((base + 896 * turn - u_ref.accept_index) % 1024 + 1024) % 1024;
+      start    = base + 896 * turn + 37 * blocked;
+      gap = ((start - u_ref.accept_index) % 1024 + 1024) % 1024;
       $display("stamp turn %0d: %0d stamps of padding", turn, gap);
       for (int n = 0; n < gap; n++)
         send(streamer, make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1));
@@ -2093,7 +2097,9 @@ module tc_tb;
 
       line = line_address(u_ref.shadow[0], 10'(500 + turn), 10'd500);
       u_l2.held_lines[line] = 1'b1;
-      u_ref.max_lead = 0;
+      u_ref.max_lead      = 0;
+      u_ref.max_rise_wait = 0;
+      u_ref.min_rise_lead = 1024;
       mark = u_ref.stamp_stall_cycles;
       send(blocked, make_quad(3'd0, 10'(500 + turn), 10'd500, 1, 1));
       for (int n = 0; n < 100; n++)
@@ -2117,10 +2123,11 @@ module tc_tb;
                             turn, blocked, kept));
       u_l2.held_lines.delete();
       wait_idle(20000);
-      $display("stamp turn %0d: pipe %0d waited from stamp %0d with %0d quads taken, lead reached %0d, ready held low %0d cycles",
-               turn, blocked, (base + 896 * turn) % 1024, kept, u_ref.max_lead,
-               u_ref.stamp_stall_cycles - mark);
-      assert (u_ref.max_lead >= 480)
+      $display("stamp turn %0d: pipe %0d waited from stamp %0d with %0d quads taken, lead reached %0d, ready held low %0d cycles, rose %0d cycles after the lead fell below %0d, at a lead of %0d",
+               turn, blocked, start % 1024, kept, u_ref.max_lead,
+               u_ref.stamp_stall_cycles - mark, u_ref.max_rise_wait, u_ref.stamp_limit,
+               u_ref.min_rise_lead);
+      assert (u_ref.max_lead >= u_ref.stamp_limit)
         else fail($sformatf("stamp turn %0d: lead reached only %0d", turn, u_ref.max_lead));
       assert (u_ref.stamp_stall_cycles - mark >= 150)
         else fail($sformatf("stamp turn %0d: ready never fell for the stamp window", turn));
@@ -2135,6 +2142,10 @@ module tc_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_rule();
+    quad_t q;
+    int    far_count;
+    int    step_count;
+
     // Well-formed quads across the wrap never set RULE
     mix_wrap_pct = 60;
     mix_area     = 8;
@@ -2158,6 +2169,44 @@ module tc_tb;
       for (int p = 0; p < 4; p++)
         send(p, random_quad());
     wait_idle();
+
+    // For every bit of the plus-one tile compare, on both axes and for every
+    // pair of first and far pixel, a pixel 2^step tiles from a neighbour of
+    // the first tile, with and without the compare's carry
+    step_count = 0;
+    for (int n = 0; n < 10 * 2 * 16 * 12; n++) begin
+      int variant;
+      int pair;
+      int first_pixel;
+      int far_pixel;
+      variant     = n % 12;
+      pair        = (n / 12) % 16;
+      first_pixel = pair % 4;
+      far_pixel   = pair / 4;
+      if (first_pixel == far_pixel)
+        continue;
+      q = make_step_quad(3'(random_range(0, 7)), variant % 2 == 1, n / (12 * 16 * 2),
+                         (n / (12 * 16)) % 2 == 1, first_pixel, far_pixel, (variant / 2) % 3,
+                         variant >= 6);
+      send(step_count % 4, q);
+      step_count++;
+    end
+    wait_idle();
+    $display("rule: %0d quads with a pixel at each bit of the tile compare", step_count);
+
+    // Pixels spread over nearly the whole range, wrapping at 4095
+    far_count = 0;
+    for (int n = 0; n < 150; n++)
+      for (int p = 0; p < 4; p++) begin
+        q = make_far_quad(3'(random_range(0, 7)));
+        if (split_quad(q.u, q.v).rule)
+          far_count++;
+        send(p, q);
+      end
+    wait_idle();
+    $display("rule: %0d of 600 far quads had taps outside their window", far_count);
+    assert (far_count >= 300)
+      else fail("rule: too few far quads broke their window");
   endtask
 
   // --------------------------------------------------------------------------

@@ -389,4 +389,106 @@ package tc_tb_pkg;
     return q;
   endfunction
 
+  // One axis of a quad whose pixels spread over nearly the whole 4096
+  // range: offsets from low cluster near 0, near 2048 and just below 4096,
+  // so that the smallest offset taken relative to pixel 0 sits next to a
+  // pixel that lies a tile or two below it through the wrap
+  function automatic logic [47:0] axis_far(logic [11:0] low);
+    logic [11:0] offset [4];
+    logic [47:0] c;
+    int          far_pixel;
+    far_pixel = random_range(0, 3);
+    for (int i = 0; i < 4; i++) begin
+      case (random_range(0, 3))
+        0:       offset[i] = 12'(random_range(0, 15));
+        1:       offset[i] = 12'(random_range(2036, 2060));
+        default: offset[i] = 12'(4096 - random_range(1, 12));
+      endcase
+    end
+    offset[far_pixel] = 12'(4096 - random_range(1, 12));
+    offset[(far_pixel + random_range(1, 3)) % 4] = 12'd0;
+    for (int i = 0; i < 4; i++)
+      c[12*i +: 12] = low + offset[i];
+    return c;
+  endfunction
+
+  // Quad with one or both axes spread over nearly the whole range, on a few
+  // tiles so that its lines are used again
+  function automatic quad_t make_far_quad(logic [2:0] slot);
+    quad_t       q;
+    logic [11:0] low_u;
+    logic [11:0] low_v;
+    low_u = {10'(random_range(0, 7) * 147 - 2), 2'(random32())};
+    low_v = {10'(random_range(0, 7) * 131 - 1), 2'(random32())};
+    q.u = axis_far(low_u);
+    q.v = axis_far(low_v);
+    if (chance(30))
+      q.u = axis_coords(low_u[11:2], random_range(1, 2));
+    else if (chance(30))
+      q.v = axis_coords(low_v[11:2], random_range(1, 2));
+    q.slot  = slot;
+    q.limit = 0;
+    return q;
+  endfunction
+
+  // One axis whose far pixel lies 2^step tiles from a neighbour of the first
+  // tile (first + 1 + 2^step, or first - 1 + 2^step when below is set), so
+  // that one bit of the plus-one tile compare decides its taps. align picks
+  // the tile whose low step + 1 bits are all ones (1 the first, 2 the far
+  // one), which makes the compare's carry run up to that bit.
+  function automatic logic [47:0] axis_step(int step, bit below, int first_pixel, int far_pixel,
+                                            int align, bit far_carry);
+    int          first_tile;
+    int          far_tile;
+    int          first;
+    int          far;
+    int          span;
+    int          coord [4];
+    logic [47:0] c;
+    int          ones;
+    ones       = (1 << (step + 1)) - 1;
+    first_tile = random_range(0, 1023);
+    if (align == 1)
+      first_tile = first_tile | ones;
+    far_tile = first_tile + (below ? -1 : 1) + (1 << step);
+    if (align == 2) begin
+      far_tile   = far_tile | ones;
+      first_tile = far_tile - (below ? -1 : 1) - (1 << step);
+    end
+    first = 4 * first_tile + random_range(0, 3);
+    far   = 4 * far_tile + (far_carry ? 3 : random_range(0, 3));
+    if (far < first)
+      far += 4096;
+    span = far - first;
+    for (int i = 0; i < 4; i++) begin
+      if (i == first_pixel)
+        coord[i] = first;
+      else if (i == far_pixel)
+        coord[i] = far;
+      else if (i == 0)
+        coord[i] = first + random_range((span > 2047) ? span - 2047 : 1, (span > 2048) ? 2048 : span);
+      else
+        coord[i] = first + random_range(1, (span < 7) ? span : 7);
+    end
+    for (int i = 0; i < 4; i++)
+      c[12*i +: 12] = 12'(coord[i]);
+    return c;
+  endfunction
+
+  // Quad with one such axis and a well-formed other axis
+  function automatic quad_t make_step_quad(logic [2:0] slot, bit rows, int step, bit below,
+                                           int first_pixel, int far_pixel, int align,
+                                           bit far_carry);
+    quad_t q;
+    q.u = axis_coords(10'(random32()), random_range(1, 2));
+    q.v = axis_coords(10'(random32()), random_range(1, 2));
+    if (rows)
+      q.v = axis_step(step, below, first_pixel, far_pixel, align, far_carry);
+    else
+      q.u = axis_step(step, below, first_pixel, far_pixel, align, far_carry);
+    q.slot  = slot;
+    q.limit = 0;
+    return q;
+  endfunction
+
 endpackage
