@@ -2062,6 +2062,92 @@ module tc_tb;
       else fail($sformatf("stamp spread: pipe %0d never held the stamp limit behind its second quad", blocked));
   endtask
 
+  // The oldest quad holds the stamp window while it is refused over and
+  // over. Quad first of pipe blocked waits on a held line and parks, and
+  // quad refused behind it waits unissued. The holder pipe then sends a
+  // dozen hits and fills the four ways of refused's set with held lines,
+  // and the other two pipes stream. Once first returns, refused is the oldest
+  // and is refused at every replay, with its stamp zero in its low eight
+  // bits, so that the hub must go on counting from its stamp.
+  task automatic stamp_refusal(int blocked, int target);
+    int          holder;
+    int          bank;
+    int          set_s;
+    int          gap;
+    int          mark;
+    int          waited;
+    int          fetched;
+    int          reads;
+    logic [31:0] line_first;
+
+    holder = (blocked + 1) % 4;
+    bank   = (blocked + 2) % 4;
+    set_s  = 40 + blocked;
+    wait_idle();
+    gap = ((target - 1 - u_ref.accept_index) % 1024 + 1024) % 1024;
+    for (int n = 0; n < gap; n++)
+      send(holder, stamp_hit());
+    wait_idle();
+
+    line_first = place_line((bank + 1) % 4, set_s, PLACE_TAG + 16);
+    u_l2.held_lines[line_first] = 1'b1;
+    send(blocked, place_quad((bank + 1) % 4, set_s, PLACE_TAG + 16));
+    cycles(20);
+    send(blocked, place_quad(bank, set_s, PLACE_TAG + 4));
+    cycles(4);
+    for (int n = 0; n < 12; n++)
+      send(holder, stamp_hit());
+    for (int k = 0; k < 4; k++) begin
+      u_l2.held_lines[place_line(bank, set_s, PLACE_TAG + k)] = 1'b1;
+      send(holder, one_lookup(place_quad(bank, set_s, PLACE_TAG + k)));
+    end
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      fetched = 0;
+      for (int k = 0; k < 4; k++)
+        fetched += u_l2.reads_of(place_line(bank, set_s, PLACE_TAG + k));
+    end while (fetched < 4 && waited < 1000);
+    assert (fetched == 4)
+      else fail($sformatf("stamp refusal: %0d of the four held lines of set %0d were fetched",
+                          fetched, set_s));
+    stream_pipes = 4'b1111 & ~(4'b0001 << blocked) & ~(4'b0001 << holder);
+    fork
+      stream_loop();
+    join_none
+
+    // First returns once the window has been full for a while
+    mark = u_ref.stamp_stall_cycles;
+    waited = 0;
+    while (u_ref.stamp_stall_cycles - mark < 100 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    u_l2.held_lines.delete(line_first);
+    waited = 0;
+    while (u_ref.pending[blocked].size() > 1 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // Refused is now the oldest and no way of its set may be taken
+    mark  = u_ref.stamp_stall_cycles;
+    reads = u_l2.bank_reads[bank];
+    cycles(200);
+    reads = u_l2.bank_reads[bank] - reads;
+    $display("stamp refusal: pipe %0d refused from stamp %0d, ready held low %0d of 200 cycles, %0d reads of bank %0d, lead reached %0d",
+             blocked, target, u_ref.stamp_stall_cycles - mark, reads, bank, u_ref.max_lead);
+    assert (u_ref.stamp_stall_cycles - mark >= 190)
+      else fail($sformatf("stamp refusal: pipe %0d's refused oldest quad did not hold the window", blocked));
+    assert (reads == 0)
+      else fail($sformatf("stamp refusal: %0d lines of bank %0d fetched while pipe %0d's oldest quad had no way",
+                          reads, bank, blocked));
+    u_l2.held_lines.delete();
+    stream_pipes = 4'b0000;
+    wait_idle(20000);
+  endtask
+
   task automatic test_stamp();
     logic [31:0] line;
     int          base;
@@ -2135,6 +2221,9 @@ module tc_tb;
 
     for (int p = 0; p < 4; p++)
       stamp_spread(p, 600 + 10 * p);
+
+    for (int p = 0; p < 4; p++)
+      stamp_refusal(p, 256 * p);
   endtask
 
   // --------------------------------------------------------------------------
