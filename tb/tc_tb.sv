@@ -2062,6 +2062,92 @@ module tc_tb;
       else fail($sformatf("stamp spread: pipe %0d never held the stamp limit behind its second quad", blocked));
   endtask
 
+  // The oldest quad holds the stamp window while it is refused over and
+  // over. Quad first of pipe blocked waits on a held line and parks, and
+  // quad refused behind it waits unissued. The holder pipe then sends a
+  // dozen hits and fills the four ways of refused's set with held lines,
+  // and the other two pipes stream. Once first returns, refused is the oldest
+  // and is refused at every replay, with its stamp zero in its low eight
+  // bits, so that the hub must go on counting from its stamp.
+  task automatic stamp_refusal(int blocked, int target);
+    int          holder;
+    int          bank;
+    int          set_s;
+    int          gap;
+    int          mark;
+    int          waited;
+    int          fetched;
+    int          reads;
+    logic [31:0] line_first;
+
+    holder = (blocked + 1) % 4;
+    bank   = (blocked + 2) % 4;
+    set_s  = 40 + blocked;
+    wait_idle();
+    gap = ((target - 1 - u_ref.accept_index) % 1024 + 1024) % 1024;
+    for (int n = 0; n < gap; n++)
+      send(holder, stamp_hit());
+    wait_idle();
+
+    line_first = place_line((bank + 1) % 4, set_s, PLACE_TAG + 16);
+    u_l2.held_lines[line_first] = 1'b1;
+    send(blocked, place_quad((bank + 1) % 4, set_s, PLACE_TAG + 16));
+    cycles(20);
+    send(blocked, place_quad(bank, set_s, PLACE_TAG + 4));
+    cycles(4);
+    for (int n = 0; n < 12; n++)
+      send(holder, stamp_hit());
+    for (int k = 0; k < 4; k++) begin
+      u_l2.held_lines[place_line(bank, set_s, PLACE_TAG + k)] = 1'b1;
+      send(holder, one_lookup(place_quad(bank, set_s, PLACE_TAG + k)));
+    end
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      fetched = 0;
+      for (int k = 0; k < 4; k++)
+        fetched += u_l2.reads_of(place_line(bank, set_s, PLACE_TAG + k));
+    end while (fetched < 4 && waited < 1000);
+    assert (fetched == 4)
+      else fail($sformatf("stamp refusal: %0d of the four held lines of set %0d were fetched",
+                          fetched, set_s));
+    stream_pipes = 4'b1111 & ~(4'b0001 << blocked) & ~(4'b0001 << holder);
+    fork
+      stream_loop();
+    join_none
+
+    // First returns once the window has been full for a while
+    mark = u_ref.stamp_stall_cycles;
+    waited = 0;
+    while (u_ref.stamp_stall_cycles - mark < 100 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    u_l2.held_lines.delete(line_first);
+    waited = 0;
+    while (u_ref.pending[blocked].size() > 1 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // Refused is now the oldest and no way of its set may be taken
+    mark  = u_ref.stamp_stall_cycles;
+    reads = u_l2.bank_reads[bank];
+    cycles(200);
+    reads = u_l2.bank_reads[bank] - reads;
+    $display("stamp refusal: pipe %0d refused from stamp %0d, ready held low %0d of 200 cycles, %0d reads of bank %0d, lead reached %0d",
+             blocked, target, u_ref.stamp_stall_cycles - mark, reads, bank, u_ref.max_lead);
+    assert (u_ref.stamp_stall_cycles - mark >= 190)
+      else fail($sformatf("stamp refusal: pipe %0d's refused oldest quad did not hold the window", blocked));
+    assert (reads == 0)
+      else fail($sformatf("stamp refusal: %0d lines of bank %0d fetched while pipe %0d's oldest quad had no way",
+                          reads, bank, blocked));
+    u_l2.held_lines.delete();
+    stream_pipes = 4'b0000;
+    wait_idle(20000);
+  endtask
+
   task automatic test_stamp();
     logic [31:0] line;
     int          base;
@@ -2071,6 +2157,7 @@ module tc_tb;
     int          blocked;
     int          streamer;
     int          kept;
+    int          start;
 
     for (int p = 1; p < 4; p++)
       for (int n = 0; n < 16; n++)
@@ -2080,12 +2167,15 @@ module tc_tb;
     // Each pipe in turn waits on one slow line while the others stream hits.
     // Turns start 896 stamps apart, so a pipe's two turns start 512 apart
     // (modulo 1024) and its stamps lie once in each half of the range, and
-    // some turns cross the wrap of the counter.
+    // some turns cross the wrap of the counter. Each pipe's turns are moved
+    // by 37 stamps more than the last pipe's, so that every low bit of the
+    // waiting stamp is zero in some turn.
     base = u_ref.accept_index;
     for (int turn = 0; turn < 8; turn++) begin
       blocked  = turn % 4;
       streamer = (blocked + 1) % 4;
-      gap = ((base + 896 * turn - u_ref.accept_index) % 1024 + 1024) % 1024;
+      start    = base + 896 * turn + 37 * blocked;
+      gap = ((start - u_ref.accept_index) % 1024 + 1024) % 1024;
       $display("stamp turn %0d: %0d stamps of padding", turn, gap);
       for (int n = 0; n < gap; n++)
         send(streamer, make_quad(3'd0, 10'(4 + random_range(0, 11)), 10'(random_range(0, 3)), 1, 1));
@@ -2093,7 +2183,9 @@ module tc_tb;
 
       line = line_address(u_ref.shadow[0], 10'(500 + turn), 10'd500);
       u_l2.held_lines[line] = 1'b1;
-      u_ref.max_lead = 0;
+      u_ref.max_lead      = 0;
+      u_ref.max_rise_wait = 0;
+      u_ref.min_rise_lead = 1024;
       mark = u_ref.stamp_stall_cycles;
       send(blocked, make_quad(3'd0, 10'(500 + turn), 10'd500, 1, 1));
       for (int n = 0; n < 100; n++)
@@ -2117,10 +2209,11 @@ module tc_tb;
                             turn, blocked, kept));
       u_l2.held_lines.delete();
       wait_idle(20000);
-      $display("stamp turn %0d: pipe %0d waited from stamp %0d with %0d quads taken, lead reached %0d, ready held low %0d cycles",
-               turn, blocked, (base + 896 * turn) % 1024, kept, u_ref.max_lead,
-               u_ref.stamp_stall_cycles - mark);
-      assert (u_ref.max_lead >= 480)
+      $display("stamp turn %0d: pipe %0d waited from stamp %0d with %0d quads taken, lead reached %0d, ready held low %0d cycles, rose %0d cycles after the lead fell below %0d, at a lead of %0d",
+               turn, blocked, start % 1024, kept, u_ref.max_lead,
+               u_ref.stamp_stall_cycles - mark, u_ref.max_rise_wait, u_ref.stamp_limit,
+               u_ref.min_rise_lead);
+      assert (u_ref.max_lead >= u_ref.stamp_limit)
         else fail($sformatf("stamp turn %0d: lead reached only %0d", turn, u_ref.max_lead));
       assert (u_ref.stamp_stall_cycles - mark >= 150)
         else fail($sformatf("stamp turn %0d: ready never fell for the stamp window", turn));
@@ -2128,6 +2221,9 @@ module tc_tb;
 
     for (int p = 0; p < 4; p++)
       stamp_spread(p, 600 + 10 * p);
+
+    for (int p = 0; p < 4; p++)
+      stamp_refusal(p, 256 * p);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2135,6 +2231,10 @@ module tc_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_rule();
+    quad_t q;
+    int    far_count;
+    int    step_count;
+
     // Well-formed quads across the wrap never set RULE
     mix_wrap_pct = 60;
     mix_area     = 8;
@@ -2158,6 +2258,44 @@ module tc_tb;
       for (int p = 0; p < 4; p++)
         send(p, random_quad());
     wait_idle();
+
+    // For every bit of the plus-one tile compare, on both axes and for every
+    // pair of first and far pixel, a pixel 2^step tiles from a neighbour of
+    // the first tile, with and without the compare's carry
+    step_count = 0;
+    for (int n = 0; n < 10 * 2 * 16 * 12; n++) begin
+      int variant;
+      int pair;
+      int first_pixel;
+      int far_pixel;
+      variant     = n % 12;
+      pair        = (n / 12) % 16;
+      first_pixel = pair % 4;
+      far_pixel   = pair / 4;
+      if (first_pixel == far_pixel)
+        continue;
+      q = make_step_quad(3'(random_range(0, 7)), variant % 2 == 1, n / (12 * 16 * 2),
+                         (n / (12 * 16)) % 2 == 1, first_pixel, far_pixel, (variant / 2) % 3,
+                         variant >= 6);
+      send(step_count % 4, q);
+      step_count++;
+    end
+    wait_idle();
+    $display("rule: %0d quads with a pixel at each bit of the tile compare", step_count);
+
+    // Pixels spread over nearly the whole range, wrapping at 4095
+    far_count = 0;
+    for (int n = 0; n < 150; n++)
+      for (int p = 0; p < 4; p++) begin
+        q = make_far_quad(3'(random_range(0, 7)));
+        if (split_quad(q.u, q.v).rule)
+          far_count++;
+        send(p, q);
+      end
+    wait_idle();
+    $display("rule: %0d of 600 far quads had taps outside their window", far_count);
+    assert (far_count >= 300)
+      else fail("rule: too few far quads broke their window");
   endtask
 
   // --------------------------------------------------------------------------
