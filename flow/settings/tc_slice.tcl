@@ -152,6 +152,8 @@ set corner_capacitance {
 set eco_rounds       3
 set eco_setup_margin 0.02
 set eco_hold_margin  0.02
+set eco_route_tries   4        ;# further router calls while violations remain
+set eco_route_seconds 900      ;# wall time of each
 
 # Clock gates from the RTL's wrapper, and the buffer that delays the clock
 # of one whose enable misses setup
