@@ -78,6 +78,7 @@ cut N. DRC is the router's own count.
    64    mooreite_tc  detail route    -0.072      -0.07      -0.016  --            21977  L 7.848 mm2
    65    tc_slice     final           +0.019      0.00       +0.079  --            0      1.234 x 0.937 mm
    66    mooreite_tc  final           -0.158      -1.10      +0.089  --            0      L 7.758 mm2
+   67    tc_slice     eco, failed     -1.573      -64.13     +0.011  --            3      1.266 x 0.919 mm
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
@@ -115,7 +116,7 @@ Run 38 is the top that the flow builds; Sections 6 and 7 of
 ``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
 ``antenna_strict.rst`` records a stricter reading of the kit's antenna deck
 on the top's GDS of run 38.
-Runs 45 to 66 are the slice at 62 % utilization and the outline attempts,
+Runs 45 to 67 are the slice at 62 % utilization and the outline attempts,
 recorded in ``outline_attempts.rst``. Their overflow column gives, for the
 top, the higher use of Metal3 or Metal5 at cut N at global routing, where it
 was recorded. Run 49 stopped in its ECO stage, run 56 in detailed routing.

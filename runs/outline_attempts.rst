@@ -1,9 +1,9 @@
 .. ============================================================================
-.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 66
+.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 67
 .. ============================================================================
 
 ==================================================================
-mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 66
+mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 67
 ==================================================================
 
 1 Cause
@@ -137,7 +137,11 @@ the splitter from -0.542 to +0.387 ns. Run 64 added a register stage after
 the return network's middle stage: the hit latency would be 14 cycles, but
 the network region overflowed at global routing (4,610 gcell edges short of
 tracks, up to 228 % in front of slice 1's pins) and detailed routing ended
-with 21,977 violations, so the stage was not kept. Run 65 is the slice with
+with 21,977 violations, so the stage was not kept. Run 67 tried it again
+with the long leg's strip held to 700 um; its slice, whose bank no longer
+sent the response's home, read -1.573 ns before its ECO, and the ECO
+stopped on the router retry setting that only the top's settings held
+(now given to the slice as well). The top was not reached. Run 65 is the slice with
 the tile form alone: +0.019 ns, 61.67 % utilization, 1,234.08 x 937.44 um
 (1,156,885 um\ :sup:`2`). Its smaller core takes k to 1,245.6 um and the L
 to 7.758 mm\ :sup:`2`. Run 66, the top on that slice, routes without a
