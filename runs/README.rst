@@ -88,60 +88,67 @@ cut N. DRC is the router's own count.
    73    mooreite_tc  final           +0.062      0.00       +0.094  cut N 72 %    0      L 7.758 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
-Placed slack after detailed placement: -0.161 ns (TNS -2.29 ns) for the
+Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
 slice and +0.074 ns for the top in runs 2 and 4, and -0.011 ns (TNS -0.03
 ns) and +0.189 ns in runs 5 and 6. Runs 5 and 6 are the CI run of commit
-238da61 on a clean checkout. The records are ``first_synthesis.rst`` (cell
-counts and the lane count), ``slice_floorplan.rst`` (runs 1 and 2),
-``top_floorplan.rst`` (runs 3 and 4), ``rtl_timing.rst`` (runs 5 and 6),
-``slice_routing.rst`` (runs 7 to 9 and 12), ``top_corner.rst`` (runs 10,
-11 and 13) and ``slice_closure.rst`` (runs 40 to 44).
-From run 41 on, the slice's final stage reads its wires with the kit's cut
-resistances and sign-off's capacitance scale at each corner, so its slack
-is about 0.15 ns lower than the same layout read as in runs 9 and 12. The
-figures of run 40 are the ECO stage's own, at those corners.
-The DRC of run 8 is that of a trial detailed routing of its global routes.
+238da61 on a clean checkout. The cell counts and the lane count are recorded
+in the run record First synthesis and lanes. Runs 1 to 13 have the records
+Slice floorplan (runs 1 and 2), Top floorplan (runs 3 and 4), RTL fixes from
+timing (runs 5 and 6), Slice routability (runs 7 to 9 and 12) and Top notch
+corner (runs 10, 11 and 13). The DRC of run 8 is that of a trial detailed
+routing of its global routes.
+
 Run 10 is the top of the CI run that landed the routed slice. Its slack at
 global routing fell from -0.859 to -1.140 ns with the slice of run 9. The
-slice's views are still written from ``detail_place`` with ideal clocks, so
-they hold none of the slice's clock tree (1.37 to 1.57 ns), and the cause of
-the loss was not traced. Once the views come from the routed slice, the
-top's clock tree must be balanced to that latency.
+slice's views were then still written from ``detail_place`` with ideal
+clocks, so they held none of the slice's clock tree (1.37 to 1.57 ns), and
+the cause of the loss was not traced. Once the views came from the routed
+slice, the top's clock tree had to be balanced to that latency.
+
 From run 20 on, the top's slack at global routing is behind its clock tree
-with the slices' views of their routed layout, and at the final stage on
-the ECO's extraction, which takes the kit's via resistances and scales the
+with the slices' views of their routed layout, and at the final stage on the
+ECO's extraction, which takes the kit's via resistances and scales the
 capacitance for each corner. Run 24 is the detailed routing of run 23,
 stopped after eight iterations, and run 26 that of run 25, which stopped in
-its ECO stage. Their record is ``top_routing.rst`` (runs 20 to 37). Runs
-28 to 34 kept only the figures that their record gives; ``--`` marks the
-others, and the WNS of runs 28 and 35 is the ECO's reading before its
-repair, that of run 31 the routed repair's own. Runs 35 to 37 are builds of
-this tree's flow at 8 threads, and run 38 the flow with the network region's
-density at 0.25 and a band of 40 um before the slice pins, built at 7 and
-at 8 threads with the same final DEF (SHA-1).
-Run 38 is the top that the flow builds; Sections 6 and 7 of
-``top_routing.rst`` give the whole sign-off runs of runs 37 and 38.
-``antenna_strict.rst`` records a stricter reading of the kit's antenna deck
-on the top's GDS of run 38.
+its ECO stage. Runs 20 to 38 are recorded in the run record Top strip, clock
+tree and routing, runs 20 to 38, whose Sections 6 and 7 give the whole
+sign-off runs of runs 37 and 38. Runs 28 to 34 kept only the figures that
+their record gives, and ``--`` marks the others. The WNS of runs 28 and 35
+is the ECO's reading before its repair, and that of run 31 is the routed
+repair's own. Runs 35 to 37 are builds of this tree's flow at 8 threads. Run
+38 has the network region's density at 0.25 and a band of 40 um before the
+slice pins, and was built at 7 and at 8 threads with the same final DEF
+(SHA-1). Run 38 was then the top that the flow built. The run record
+Stricter antenna reading of the top's GDS, runs 38 and 73, reads the kit's
+antenna deck more strictly on the GDS of both runs.
+
+Runs 40 to 44 are recorded in the run record Slice timing closure, runs 40
+to 44. From run 41 on, the slice's final stage reads its wires with the
+kit's cut resistances and sign-off's capacitance scale at each corner, so
+its slack is about 0.15 ns lower than the same layout read as in runs 9 and
+12. The figures of run 40 are the ECO stage's own, at those corners.
+
 Runs 45 to 67 are the slice at 62 % utilization and the outline attempts,
-recorded in ``outline_attempts.rst``. Their overflow column gives, for the
-top, the higher use of Metal3 or Metal5 at cut N at global routing, where it
-was recorded. Run 49 stopped in its ECO stage, run 56 in detailed routing.
-From run 55 on the top has the return network set ahead, from run 59 the
-R19 fix in the slices, from run 60 the settings in sixteen copies, and
-from run 64 the quad's tile form in the home; run 64 also has a register
-stage in the return network, and its WNS and hold are those of its global
-routing; the
-DRC of run 60 counts spacing markers at the ends of TopMetal1 straps, which
-the final stage reports and the ECO's count leaves out.
-Runs 68 to 73 are recorded in ``top_closure.rst``: run 68 is the flow of
-the runs 65 and 66 built again on an empty build folder, run 69 adds the
-top grid's straps in the channel between slices 0 and 1, run 70 the
-buffers at the slices' outputs of three or more loads, run 71 the ECO's
-buffers at loaded slice outputs, run 72 a via keep-out in the floorplan
-(not kept), and run 73 the ECO's reroute of the notch pins' nets. Run 73
-is the top that the flow builds.
-Lines of the sign-off runs are in ``signoff_excerpts.rst``. ``signoff.csv``
-is generated: ``signoff run --record`` wrote it in the whole runs of both
-levels on the layouts of runs 68 and 73 (``make signoff
-SIGNOFF_FLAGS=--record``, excerpts Section 7).
+recorded in the run record Slice at 62% and the outline attempts, runs 45 to
+67. Their overflow column gives, for the top, the higher use of Metal3 or
+Metal5 at cut N at global routing, where it was recorded. Run 49 stopped in
+its ECO stage, and run 56 in detailed routing. From run 55 on the top has
+the return network set ahead, from run 59 the R19 fix in the slices, from
+run 60 the settings in sixteen copies, and from run 64 the quad's tile form
+in the home. Run 64 also has a register stage in the return network, and its
+WNS and hold are those of its global routing. The DRC of run 60 counts
+spacing markers at the ends of TopMetal1 straps, which the final stage
+reports and the ECO's count leaves out.
+
+Runs 68 to 73 are recorded in the run record Top grid and setup closure,
+runs 68 to 73. Run 68 is the flow of runs 65 and 66 built again on an empty
+build folder. Run 69 adds the top grid's straps in the channel between
+slices 0 and 1, run 70 the buffers at the slices' outputs of three or more
+loads, run 71 the ECO's buffers at loaded slice outputs, run 72 a via
+keep-out in the floorplan (not kept), and run 73 the ECO's reroute of the
+notch pins' nets. Run 73 is the top that the flow builds.
+
+The lines of the sign-off runs are in the run record Sign-off report
+excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in
+the whole runs of both levels on the layouts of runs 68 and 73 (``make
+signoff SIGNOFF_FLAGS=--record``, Sign-off report excerpts, Section 7).

@@ -2,9 +2,9 @@
 .. antenna_strict.rst : stricter antenna reading of the top's GDS
 .. ============================================================================
 
-=====================================================================
+======================================================================
 mooreite-tc: Stricter antenna reading of the top's GDS, runs 38 and 73
-=====================================================================
+======================================================================
 
 1 Reason
 ========
@@ -40,8 +40,8 @@ as a fault. Nothing was fixed.
 
 The result rests on the diodes that both levels place: one beside the
 first gate of each slice input (560 in run 44) and one beside every gate
-that a slice output drives at the top (3,640 in run 38). The reading must
-be repeated on the top's GDS of the layout that is finally signed off.
+that a slice output drives at the top (3,640 in run 38). The reading was
+repeated on the top's GDS of run 73 (Section 4).
 
 4 Final layout, run 73
 ======================

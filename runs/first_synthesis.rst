@@ -35,7 +35,8 @@ A trial synthesis of the slice at ``TAP_LANES`` = 4 gave 17,643 cells, more
 than at 16, because each lookup then carries texel positions that the
 splitter must find and the bank must select by. The hub shrinks at 4 lanes,
 since its return network carries 64 texel bits in place of 256. The placed
-total at 16 lanes already lies within 5% of the plan, so ``TAP_LANES`` stays
-at 16, where the throughput goal of 2000 quads per 1,000 cycles is met
-(bench ``test=workload``). A build at 4 lanes was run only in scratch folders
-and misses the latency bound (``lanes4_latency`` in ``signoff/pending``).
+total at 16 lanes already lies within 5% of the planned 117,000 cells, so
+``TAP_LANES`` stays at 16, where the throughput goal of 2000 quads per 1,000
+cycles is met (bench ``test=workload``). A build at 4 lanes was run only in
+scratch folders and missed the latency bound until the splitter fix (README,
+Section 1.1). It meets it now.

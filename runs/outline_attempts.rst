@@ -1,5 +1,5 @@
 .. ============================================================================
-.. outline_attempts.rst : slice at 62% and the outline attempts, runs 45 to 67
+.. outline_attempts.rst : outline attempts, runs 45 to 67
 .. ============================================================================
 
 ==================================================================
@@ -143,11 +143,12 @@ sent the response's home, read -1.573 ns before its ECO, and the ECO
 stopped on the router retry setting that only the top's settings held
 (now given to the slice as well). The top was not reached. Run 65 is the slice with
 the tile form alone: +0.019 ns, 61.67 % utilization, 1,234.08 x 937.44 um
-(1,156,885 um\ :sup:`2`). Its smaller core takes k to 1,245.6 um and the L
+(1,156,876 um\ :sup:`2`). Its smaller core takes k to 1,245.6 um and the L
 to 7.758 mm\ :sup:`2`. Run 66, the top on that slice, routes without a
 violation and misses setup by 0.158 ns (TNS -1.10 ns) on the return
 network's paths, from slice 3 to slice 3 and from slice 3 to slice 0. Flat
-timing reads -0.134 ns on the same paths. That miss is open.
+timing reads -0.134 ns on the same paths. That miss was closed in run 70
+(run record Top grid and setup closure, Section 3).
 
 5 Result
 ========

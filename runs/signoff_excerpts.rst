@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff_excerpts.rst : lines of the sign-off runs in CI
+.. signoff_excerpts.rst : lines of the CI and whole sign-off runs
 .. ============================================================================
 
 =====================================
@@ -54,8 +54,9 @@ clocks and no parasitics.
 3 First whole run of the slice
 ==============================
 
-The slice of the CI build of commit f25e9f9 (run 12) was signed off whole
-with ``signoff run signoff/tc_slice.toml -j 4`` (22 minutes on 4 threads).
+The slice of the CI build of commit f25e9f9 (run 12) was run through the
+whole sign-off with ``signoff run signoff/tc_slice.toml -j 4`` (22 minutes
+on 4 threads).
 It failed seven checks. The lines below are the failures and the main
 figures.
 
@@ -88,10 +89,10 @@ crossings passed on the same build.
 
 The slice of this tree's flow (run 44: its final DEF is the same file, by
 SHA-1, as that of the build that made run 44's figures, and its GDS is
-written without time stamps) was signed off whole with ``signoff run
-signoff/tc_slice.toml -j 4 --record`` in about 15 minutes on 4 threads.
-Every check passed; the lines below are the timing, drop and clock items and
-the verdict. The top's sign-off below reads this run for its levels check.
+written without time stamps) was run through the whole sign-off with
+``signoff run signoff/tc_slice.toml -j 4 --record`` in about 15 minutes on
+4 threads. Every check passed. The lines below are the timing, drop and
+clock items and the verdict. The top's sign-off below reads this run for its levels check.
 
 ::
 
@@ -116,12 +117,12 @@ the verdict. The top's sign-off below reads this run for its levels check.
 5 Whole runs of the top
 =======================
 
-The top of run 37, with the slice of Section 4, was signed off whole with
-``signoff run signoff/mooreite_tc.toml -j 6 --record``. The first run
-failed structure and crossings, since the configuration had not yet
-declared the related clocks, the reset crossings and the port fields that
-the interface fixes; it was stopped once they were listed, and both checks
-then passed. The second failed lvs on the GDS, whose mirrored and turned
+The top of run 37, with the slice of Section 4, was run through the whole
+sign-off with ``signoff run signoff/mooreite_tc.toml -j 6 --record``. The
+first run failed structure and crossings, since the configuration had not
+yet declared the related clocks, the reset crossings and the port fields
+that the interface fixes. It was stopped once they were listed, and both
+checks then passed. The second failed lvs on the GDS, whose mirrored and turned
 slices lay 907.2 um south of their places:
 
 ::
@@ -170,12 +171,14 @@ led to run 38 (Section 6).
 ====================================
 
 The top of run 38 (the network region at 25% density and a 40 um band
-before the slice pins), with the slice of Section 4, was signed off whole
-with ``signoff run signoff/mooreite_tc.toml -j 6 --record`` in 58 minutes on
-6 threads, DRC 57 of them. A first run on the same layout had failed slack
-and electrical only because ``signoff/pending`` still held their rows of
-run 37 ("nothing fails under the pending row"); the rows were removed and
-the run was started again. Every check passed:
+before the slice pins), with the slice of Section 4, was run through the
+whole sign-off with ``signoff run signoff/mooreite_tc.toml -j 6 --record``
+in 58 minutes on 6 threads, DRC 57 of them. A first run on the same layout
+had failed slack and electrical only because ``signoff/pending`` still held
+their rows of run 37 ("nothing fails under the pending row"). The rows were
+removed and the run was started again. The outline goal was not yet in the
+limits, since it entered them at commit 02d13ca, so this pass did not judge
+the L's area. Every check passed:
 
 ::
 
@@ -206,9 +209,9 @@ the run was started again. Every check passed:
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder,
 started at commit e6cc57f, with 8 threads for the flow and ``-j 8`` for
-sign-off, and took 54 minutes in all: 17 for the flow of both levels, then
-each level signed off whole, then the own checks on what sign-off wrote and
-their planted faults. The flow gave the slice DEF of run 68 (SHA-1
+sign-off, and took 54 minutes in all. The flow of both levels took 17 of
+them. Each level was then run through the whole sign-off, and the project
+checks ran on what sign-off wrote, with their planted faults. The flow gave the slice DEF of run 68 (SHA-1
 4a3a85dc…) and the top DEF and GDS of run 73 (SHA-1 1d0cd036… and
 6a0e8044…). ``--record`` wrote ``runs/signoff.csv``.
 
@@ -218,6 +221,7 @@ The slice passed every check:
 
     PASS  slack        36 of 36 items passed, 39 s
           setup/func/slow_1p08V_125C 0.018569 ns, quad_v[6] to u_home.u_skid.entry_data[54]
+          hold/func/slow_1p08V_125C 0.30611 ns, fill_data[11] to u_bank.u_fill.beat_data[11]
           hold/func/fast_1p32V_m40C 0.077503 ns, fill_data[33] to u_bank.u_fill.beat_data[33]
     PASS  ir           drop/VDD 0.17275 % (at most 1.5); drop/VSS 0.17633 %
     PASS  mutants      all 86.667 % (at least 85), 26 of 30 caught
@@ -252,7 +256,7 @@ The top passed every check but its outline goal, which
     SIGNOFF OPEN mooreite_tc (not signed off): 29 passed; open: goals;
                  not applicable: frozen, rebuilt, faults, record
 
-The own checks then passed on the same files: slice utilization 61.67 %,
+The project checks then passed on the same files: slice utilization 61.67 %,
 channels of 9.6 um, flat timing +0.068 ns setup at the slow corner and
 +0.050 ns hold at the fast one with no crossing path within the budgets
 failing flat, clock insertion 1.342 ns (slice), 1.116 ns (top) and 2.661 ns
@@ -267,7 +271,7 @@ Metal1).
 output folder, ran on the same build right after Section 7, at commit
 4ee29de, whose changes since e6cc57f touch only documents, records and one
 planted fault's expected line. The release bars allow nothing open. The
-slice took 7 minutes and passed; the top took 12 minutes and failed on its
+slice took 7 minutes and passed. The top took 12 minutes and failed on its
 outline goal alone, the item that ``signoff/pending`` lists:
 
 ::

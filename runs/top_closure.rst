@@ -2,9 +2,9 @@
 .. top_closure.rst : top grid and setup closure, runs 68 to 73
 .. ============================================================================
 
-=====================================================
+======================================================
 mooreite-tc: Top grid and setup closure, runs 68 to 73
-=====================================================
+======================================================
 
 1 Starting point
 ================
@@ -63,7 +63,8 @@ registers.
 
 Each slice output with three or more loads now gets an ``sg13g2_buf_8`` at
 its pin before electrical repair at detailed placement (116 outputs in
-run 70). Table 1 gives the runs.
+run 70). Table 1 gives the runs, with ``--`` where a run kept no figure.
+Sign-off reads run 73 at +0.081 ns setup and +0.095 ns hold (Section 4).
 
 .. table:: Table 1. Top before and after, slow corner
 
@@ -74,6 +75,8 @@ run 70). Table 1 gives the runs.
    68   as run 66                   -0.168        -0.158      -1.098       +0.089    -0.134 / -- (run 66)
    69   channel straps              --            -0.252      -3.794       +0.089    not run
    70   and buffers at slice pins   -0.448        +0.029      0.000        +0.094    +0.038 / +0.225
+   71   and ECO buffers at outputs  --            +0.029      0.000        +0.094    --
+   73   and notch reroute           -0.448        +0.062      0.000        +0.094    +0.068 / +0.050
    ===  ==========================  ============  ==========  ===========  ========  =====================
 
 Run 70 reads -0.448 ns at global routing and +0.316 ns after the routed
@@ -134,9 +137,11 @@ and 0.541 of 0.600 (slice 3's ``head_stamp[9]``), and ended at +0.029 ns
 setup and +0.094 ns hold with no router violation, as run 70 did.
 Sign-off's electrical check then passed, and its routing check still
 failed on the one Via1 cut. Run 73 adds the notch reroute to run 71 on the
-floorplan of run 70: the ECO ends at +0.062 ns setup and +0.094 ns hold
-with no router violation, and sign-off's electrical, routing and slack
-checks, run alone, pass with +0.081 ns setup and +0.095 ns hold:
+floorplan of run 70. Its ECO ends at +0.062 ns setup and +0.094 ns hold
+with no router violation.
+
+Sign-off's electrical, routing and slack checks, run alone on run 73, pass
+with +0.081 ns setup and +0.095 ns hold:
 
 ::
 
@@ -146,4 +151,4 @@ checks, run alone, pass with +0.081 ns setup and +0.095 ns hold:
    figures: wire_length_um=8.73e+06 period_ns=6.4516 setup_slack_ns=0.081475 hold_slack_ns=0.095
 
 Run 73 is the top that the flow builds. Its whole sign-off is in the run
-record Sign-off report excerpts.
+record Sign-off report excerpts, Section 7.

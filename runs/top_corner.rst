@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_corner.rst : the notch corner at the top, runs 10, 11 and 13
+.. top_corner.rst : the top's notch corner, runs 10 to 13
 .. ============================================================================
 
 =================================================

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_routing.rst : top strip, clock tree and routing, runs 20 to 38
+.. top_routing.rst : top strip, clock tree and routing, runs 20-38
 .. ============================================================================
 
 ==============================================================
@@ -225,9 +225,12 @@ own reading with no pin over its slew or load limit. The ECO read -0.142 ns
 +0.089 ns, with no router or antenna violation. Flat timing on the flow's
 extraction passes at both corners in both modes: setup +0.022 ns at the
 slow corner and hold +0.063 ns at the fast corner, with no crossing path
-within the slices' budgets failing flat. ``cfg_clk`` takes 12 root buffers
-(2.816 ns against 2.829 ns of ``clk`` at the hub registers), and 3,640
-diodes stand at the gates that slices drive.
+within the slices' budgets failing flat. The top's tree reaches the slices'
+clock pins at up to 1.203 ns, and each slice's tree its registers and SRAMs
+up to 1.539 ns behind its pin, so the latest flat arrival is 2.810 ns, at a
+hub register. ``cfg_clk`` takes 12 root buffers (2.816 ns against 2.829 ns
+of ``clk`` at the hub registers), and 3,640 diodes stand at the gates that
+slices drive.
 
 8 Open items
 ============
