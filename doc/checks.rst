@@ -1,9 +1,9 @@
 .. ============================================================================
-.. checks.rst : own checks across the levels, limits and inputs
+.. checks.rst : project checks across the levels, limits and inputs
 .. ============================================================================
 
 =================================
-mooreite-tc: Own Layout Checks
+mooreite-tc: Checks Across Levels
 =================================
 
 1 Checks

@@ -9,10 +9,10 @@ mooreite-tc: Design Review
 1 Findings
 ==========
 
-The plan was checked against the requirements before design work began, by
-working concrete cases through it step by step: area and pin counts against
-the floorplan, timing budgets across boundaries and corners, the clock and
-power plans, and the design's own hazards. Every case that held is listed in
+The plan was checked before design work began, by working concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every failing case that could be shown is listed in
 Table 1. R1 to R13 come from the first check of the plan, R14 to R18 from a
 second check of the revised plan, R19 from testing the home, and R20 to R24
 from a check of the changes made after the plan was fixed (the return
@@ -48,10 +48,10 @@ none), and the test or run that covers it.
          returns texels of two textures.                       (interface specification, Sections 8.1 and
                                                                8.3).
    R5    Only heads pin lines, while the           Medium      None to the rule. Pins for every parked quad    Message model, the same model
-         requirements pin the hit lines of every               let two homes deadlock, each home's younger     with PIN_ALL set, which must
-         parked quad. A younger parked quad's hit              quads pinning a set that the other home's head  deadlock, and test=miss
-         line can be evicted and is fetched again              needs. Only head lookups pin (design
-         at replay.                                            specification, Section 5.3), and the cost is
+         specification's first draft pinned the                let two homes deadlock, each home's younger     with PIN_ALL set, which must
+         hit lines of every parked quad. A                     quads pinning a set that the other home's head  deadlock, and test=miss
+         younger parked quad's hit line can be                 needs. Only head lookups pin (design
+         evicted and is fetched again at replay.               specification, Section 5.3), and the cost is
                                                                an extra L2 read.
    R6    ``cfg_rst_n`` clears BASE while the AXI4  High        Each domain is reset only by its own            test=reset
          master samples it, and a read goes out                synchronized reset. The core reads committed
@@ -68,9 +68,9 @@ none), and the test or run that covers it.
    R8    BASE = 0x4000_0FF0 makes a two-beat read  Medium      BASE bits 4:0 read as zero and ignore writes,   test=regs, with an
          cross a 4 KB boundary, and BASE =                     so every read is 32-byte aligned (interface     assertion on every AR address
          0x4000_0008 shifts every texel.                       specification, Sections 6.1 and 9.1).
-   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamp, with an assertion
-         stamp range and then ranks younger than               ready falls while the newest stamp leads the    that a bank with a waiting
-         new quads. Three stamps spread over the               oldest unreturned quad by 496 or more (design   lookup and no hold grants one
+   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamp
+         stamp range and then ranks younger than               ready falls while the newest stamp leads the
+         new quads. Three stamps spread over the               oldest unreturned quad by 496 or more (design
          range leave no oldest lookup, and the                 specification, Section 6.3, and interface
          bank idles.                                           specification, Section 7.3).
    R10   Pixels at u = 0, 64, 128 and 192 put      Low to      Every quad is answered from the 2x2 tiles at    test=rule
@@ -147,7 +147,7 @@ none), and the test or run that covers it.
          the beat, over the first bound of 40.
    R21   The return network set ahead was never    Medium      Closed in the layout. The worst paths of run    Top flow to its final stage,
          built through the flow, and its data                  66 began at slice outputs that drove their      sign-off's slack check and the
-         path still runs from a slice's bank                   loads unbuffered across the strip. With a       own flat timing check
+         path still runs from a slice's bank                   loads unbuffered across the strip. With a       project's flat timing check
          response through three permuter stages                buffer at every slice output of three or more
          and back across the strip in one cycle.               loads the top meets setup at its final stage
                                                                (run 73). A register stage in the network was

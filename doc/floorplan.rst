@@ -49,7 +49,7 @@ cuts at which the strip's wires are counted (Section 4).
               | port stage,       |  u_slice2 (FS) |   |  u_slice3 (S)   |
               | registers         |                |   |                 |
     y = 0     +-------------------+----------------+   +-----------------+
-              0                   k              2k-20 2k+20             3k
+              0                   k             2k-4.8 2k+4.8            3k
                   south edge: AXI4-Lite, scan, resets, clocks
 
 Figure 1. Placement.
@@ -63,9 +63,10 @@ Figure 1. Placement.
 The four slices are instances of one GDS, placed mirrored only. A slice has
 all its hub pins on one edge, the south edge in orientation N, so every
 placement faces the strip. Slices 0 and 1, and slices 2 and 3, are separated
-by plain channels of 9.6 um (the specification allows up to 40 um), which
-hold no cell and no wire, so the slices are as wide as the long leg permits
-(w = k - 4.8 um less the core margin). The placements are listed below.
+by plain channels, which hold no cell and no wire, so the slices are as wide
+as the long leg permits (w = k - 4.8 um less the core margin). The channel is
+set at 10 um and is 9.6 um as built, on the 0.48 um grid. The specification
+allows up to 40 um. The placements are listed below.
 
 .. table:: Table 2. Slice placements
 
@@ -86,11 +87,10 @@ reverses it. The network groups of slices 1, 2 and 3 therefore lie within
 about 600 um of each other round the notch's inner corner at x = 2k, and only
 slice 0's network group, at x = k, is reached along the strip. Slice 1 takes
 orientation N rather than FN, since mirrored it would turn its network group
-toward slice 0 and add a second group's wires to the strip's long run. The
-mooreite-tc architecture plan (Section 8) draws slice 1 in FN. With slice 1
-in N, the wires at cut W fell from 87% and 82% of the Metal3 and Metal5
-tracks to 82% and 72% (runs 20 and 21 in ``runs/``).
-Slices 0 and 2 have their port groups toward the hub block.
+toward slice 0 and add a second group's wires to the strip's long run. With
+slice 1 in N, the wires at cut W fell from 87% and 82% of the Metal3 and
+Metal5 tracks to 82% and 72% (runs 20 and 21 in ``runs/``). Slices 0 and 2
+have their port groups toward the hub block.
 
 2.2 Strip and hub logic
 -----------------------
@@ -110,20 +110,19 @@ y = h to k, s high. The hub's logic is split in two places:
 This split gives the fewest wires at both cuts, because each cut then carries
 only one slice's network group.
 
-Both regions steer global placement only and are taken away before any
-buffer is added, since legalization keeps every cell that is not a member
-outside a region: repeaters and port buffers added later would otherwise be
-pushed away from their drivers. The channels between slices hold no cells,
-since a repeater there draws its wires through the slices' edges, and a band
-of 40 um in front of each slice's hub pins is kept free of cells, since those
-pins take every vertical track of Metal2 and Metal4 along their span. At 30%
-and 20 um the strip in front of slice 2's network pins asked 152% of what
+Both regions steer global placement only and are taken away before any buffer
+is added, since legalization keeps every cell that is not a member outside a
+region: repeaters and port buffers added later would otherwise be pushed away
+from their drivers. The channels between slices hold no cells, since a
+repeater there draws its wires through the slices' edges, and a band of 40 um
+in front of each slice's hub pins is kept free of cells, since those pins
+take every vertical track of Metal2 and Metal4 along their span. At 30% and
+20 um the strip in front of slice 2's network pins asked 152% of what
 detailed routing can fill and the top missed setup by 0.132 ns at sign-off
-(run 37 in ``runs/``); at 25% and 40 um it asked 139% and the top met timing
-(run 38). The
-strip under the notch, and its part 150 um west of the notch, hold no hub
-logic (a soft blockage), because every wire of slice 3 passes the notch's
-inner corner.
+(run 37 in ``runs/``). At 25% and 40 um it asked 139% and the top met timing
+(run 38). The strip under the notch, and its part 150 um west of the notch,
+hold no hub logic (a soft blockage), because every wire of slice 3 passes the
+notch's inner corner.
 
 2.3 Pin edges
 -------------
@@ -139,7 +138,7 @@ the integration notes, Section 4.
    West, y = 0 to 2k - h             ``req<p>_*`` and ``ret<p>_*``, pipe 0 at the     Metal3, Metal5
                                      north, request then return for each pipe
    Notch west, y = k to 2k - h       ``m_axi_r*``                                     Metal3, Metal5
-   Notch south, x = 2k to 2k + 20    ``m_axi_ar*``                                    Metal2, Metal4
+   Notch south, x = 2k to 2k + 28.8  ``m_axi_ar*``                                    Metal2, Metal4
    South, x = 0 to k                 ``s_axil_*``, test ports, resets, clocks         Metal2, Metal4
    Slice hub edge                    Every slice port (design specification,          Metal2, Metal4
                                      Table 3)
@@ -164,9 +163,10 @@ the strip holds no cells, but for the supply rail of each row.
 
 The slice's abstract shows no diffusion at its pins, so neither level's
 antenna check sees the other's side of a hub wire. The slice therefore puts
-an antenna diode beside the first gate of every input (560 in run 44, at
+an antenna diode beside the first gate of every input (560 in run 68, at
 most 29.6 um from the pin), and the top puts one beside every gate that a
-slice output drives (3,640 on 2,428 nets in run 38). Those top nets keep
+slice output drives (3,644 on 2,420 nets in run 73, and 20 more at the ECO's
+buffers). Those top nets keep
 their buffers from then on, since a buffer added later would be a gate
 without a diode, so they are repaired before the diodes with 40% of the
 load limit and 20% of the slew limit in hand.
@@ -274,7 +274,7 @@ strip, with the hub logic placed as Section 2.2 gives:
    These carry the AXI4 master's BASE look-up (a 3-bit slot out and BASE bits
    31:5 back), the error report (valid and a 27-bit line address) and a flag
    for reads outstanding.
-3. Cut N crosses the strip at x = 2k + 20 um, at the west edge of slice 3. It
+3. Cut N crosses the strip at x = 2k + 4.8 um, at the west edge of slice 3. It
    carries the network and port groups of slice 3 and its clock, reset and
    test wires. The AXI4 pins lie west of it (Section 2.3).
 4. Each bit is one wire whatever its direction. Fields that a slice ties to a
@@ -339,10 +339,11 @@ At 16 lanes the strip under the notch binds, and the long leg's strip runs at
 5 Outline against the target
 ============================
 
-The outline follows from three conditions. A slice is w = k - 20 um wide, so
-that two slices and a 40 um channel fill the long leg. A slice of area A is
-h = A / w high. The strip under the notch, k - h, is at least s. Together they
-give::
+The estimate below models the widest channel that the specification allows,
+40 um, and the outline follows from three conditions. A slice is w = k - 20
+um wide, so that two slices and a 40 um channel fill the long leg. A slice of
+area A is h = A / w high. The strip under the notch, k - h, is at least s.
+Together they give::
 
     k^2 - (20 + s) k + 20 s - A = 0
 
@@ -389,16 +390,16 @@ RTL freeze, and the miss stands open as R16 of the Design Review.
 
 The first floorplans came out smaller than these estimates, because the slice
 needs far fewer cells than estimated (13,467 at first synthesis). The slice
-is 1,236.48 by 907.20 um, k is 1,267.2 um and the L is 8.03 mm\ :sup:`2`,
+is 1,236.00 by 907.20 um, k is 1,267.2 um and the L is 8.03 mm\ :sup:`2`,
 still over the target (run records, Top floorplan, runs 3 and 4).
 
 At RTL freeze the routed slice's cells take 67.46% of its core less SRAMs
-and halos (0.3635 mm\ :sup:`2` of 0.5388 mm\ :sup:`2`, run 44, own area
+and halos (0.3635 mm\ :sup:`2` of 0.5388 mm\ :sup:`2`, run 44, area
 check). The outline that 62% slice utilization gives, at the same SRAM
-column and cell-free channel, is listed below; it is the outline that the
+column and cell-free channel, is listed below. It is the outline that the
 limits can carry as a goal.
 
-.. table:: Table 11a. Outline at 62% slice utilization, run 44
+.. table:: Table 11a. Outline at 62% slice utilization, derived from run 44
 
    ======================================  =====================================
    Item                                    Value
@@ -535,16 +536,15 @@ the hub block's south edge, to the clock pin of slice 3, about 3.1 mm at 16
 lanes (estimate from Table 10). All four slice clock pins are balanced to that
 arrival.
 
-As built (run 38 in ``runs/``, flat timing of both levels at the slow
-corner on the flow's extraction), the top's tree reaches the slices' clock
-pins at up to 1.203 ns, and each slice's tree its registers and SRAMs up to
-1.539 ns behind its pin, so the latest flat arrival is 2.810 ns, at a hub
-register. In runs 68 and 73 these are 1.116 ns, 1.342 ns and 2.661 ns. The top's
-tree takes the slices' clock pins as sinks with the insertion delay of their
-timing views, so that the hub registers are clocked about as late as the
-slices' own. ``cfg_clk`` is then delayed at its root by 12 ``sg13g2_buf_2``
-until the mean arrival at its registers (2.816 ns) meets that of ``clk`` at
-the hub registers (2.829 ns), on the clock tree stage's estimate.
+As built (runs 68 and 73, flat timing of both levels at the slow corner),
+the top's tree reaches the slices' clock pins at up to 1.116 ns, and each
+slice's tree its registers and SRAMs up to 1.342 ns behind its pin, so the
+latest flat arrival is 2.661 ns. The top's tree takes the slices' clock pins
+as sinks with the insertion delay of their timing views, so that the hub
+registers are clocked about as late as the slices' own. ``cfg_clk`` is then
+delayed at its root by 16 ``sg13g2_buf_2`` until the mean arrival at its
+registers (2.596 ns) meets that of ``clk`` at the hub registers (2.606 ns),
+on the clock tree stage's estimate in run 73.
 
 7 Power
 =======
@@ -658,9 +658,6 @@ below at 16 lanes, from the geometry of Table 10.
                              back
    ========================  ===========================  =========  ==================================
 
-The delays of these paths are measured on the first top floorplan, at the
-slow corner with 5% derates, and compared with H.
-
 9.3 Slice constraints
 ---------------------
 
@@ -684,5 +681,6 @@ slice stays the same in every placement. The constraints are listed below.
    Input delay, max        5.05 ns           6.452 - 0.2 - I
    Input delay, min        0.00 ns
    Input driver            ``sg13g2_buf_4``  As at the top
-   Output load             15 fF             As at the top
+   Output load             100 fF (15 fF on  Sized for the strip's first
+                           ``scan_out``)     repeater
    ======================  ================  ===============================

@@ -34,7 +34,7 @@ simulator's exit status is nonzero on a failure. The files are listed below.
    ``remove_reset.py``          Fault case: RTL copy with one register's reset taken out
    ===========================  ==================================================================
 
-The files are in ``tests/gate/``, and ``tools/gatesim.mk`` runs them.
+The files are in ``tests/gate/``, and ``make gate-tests`` runs them.
 
 2 Scan flush
 ============
@@ -72,29 +72,32 @@ which must be a scan flip-flop. Slice s carries top chains 4s to 4s+3.
 2.3 Results
 -----------
 
-Table 2 gives the lengths measured on the slice's final netlist of run 12
-and on the top's global-route netlist of run 13 with that slice netlist.
-Every chain matched its stitched length at both levels, and the stitched
-lengths added up to the 3,305 flip-flops of the slice and the 4,082 of the
-hub.
+Table 2 gives the lengths measured by ``make signoff`` on the slice's final
+netlist of run 68 and on the top's final netlist of run 73 with that slice
+netlist. Every chain matched its stitched length at both levels, and the
+stitched lengths added up to the 3,183 flip-flops of the slice and the
+4,214 of the hub. The shift took 2,452 cycles at the slice and 2,968 at the
+top.
 
-.. table:: Table 2. Measured chain lengths
+.. table:: Table 2. Measured chain lengths, runs 68 and 73
 
-   ===========  ===========  ========  ========  ======
-   Level        Chains       Stitched  Measured  Result
-   ===========  ===========  ========  ========  ======
-   tc_slice     0 to 2       826       826       Pass
-   tc_slice     3            827       827       Pass
-   mooreite_tc  4s to 4s+2   826       826       Pass
-   mooreite_tc  4s+3         827       827       Pass
-   mooreite_tc  16 to 18     934       934       Pass
-   mooreite_tc  19           935       935       Pass
-   mooreite_tc  20           345       345       Pass
-   ===========  ===========  ========  ========  ======
+   ===========  ============  ========  ========  ======
+   Level        Chains        Stitched  Measured  Result
+   ===========  ============  ========  ========  ======
+   tc_slice     0             795       795       Pass
+   tc_slice     1 to 3        796       796       Pass
+   mooreite_tc  4s            795       795       Pass
+   mooreite_tc  4s+1 to 4s+3  796       796       Pass
+   mooreite_tc  16 to 18      967       967       Pass
+   mooreite_tc  19            968       968       Pass
+   mooreite_tc  20            345       345       Pass
+   ===========  ============  ========  ========  ======
 
-The same lengths were measured on the slice's final netlist of run 41, and
-on the top's final netlist of run 27, which holds the top's clock tree,
-with the slice netlist that was built beside it.
+Earlier netlists had other lengths, because the RTL has changed since. The
+slice's final netlist of run 12 and the top's global-route netlist of run 13
+had chains of 826 and 827 flip-flops in each slice, 934 and 935 in the hub
+and 345 in chain 20 (3,305 flip-flops in the slice and 4,082 in the hub).
+The same lengths were measured on the final netlists of runs 41 and 27.
 
 3 Reset check
 =============
@@ -152,23 +155,24 @@ listed below.
 3.3 Results
 -----------
 
-Table 5 gives the results of the RTL, of the top's global-route netlist of
-run 13 with the slice's final netlist of run 12, and of the top's final
-netlist of run 27 with the slice netlist that was built beside it.
+Table 5 gives the results that ``make signoff`` gave for the RTL and for
+the top's final netlist of run 73 with the slice's final netlist of run 68.
 
-.. table:: Table 5. Reset check results
+.. table:: Table 5. Reset check results, runs 68 and 73
 
    ================  ========  ======  ==================  ===================  ======
    Design            Samples   Errors  Ready after step 1  Ready after step 3   Result
    ================  ========  ======  ==================  ===================  ======
    RTL               375       0       25 cycles           17 low, 21 high      Pass
-   Runs 13 and 12    375       0       25 cycles           17 low, 21 high      Pass
-   Run 27            375       0       25 cycles           17 low, 21 high      Pass
+   Runs 73 and 68    375       0       25 cycles           17 low, 21 high      Pass
    ================  ========  ======  ==================  ===================  ======
 
-Every ``ret<p>_texel`` bit was still unknown at the end of both runs, as no
-quad was sent. In the netlist 8 of the 21 ``scan_out`` bits were unknown,
-since the last flip-flop of those chains has no reset.
+In both, ``rst_n`` alone brought every ready high 26 cycles after its
+release. Every ``ret<p>_texel`` bit was still unknown at the end of both
+runs, as no quad was sent (1,024 of the 1,113 payload bits). In the netlist
+19 of the 21 ``scan_out`` bits were unknown, since the last flip-flop of
+those chains has no reset. The netlists of runs 13 with 12, and of run 27,
+gave the same ready figures with 8 ``scan_out`` bits unknown.
 
 4 Fault cases
 =============
@@ -182,10 +186,10 @@ only when the check fails for the planted reason. Table 6 lists them.
    Target                            Fault                                      Seen
    ================================  =========================================  ================================
    ``gate-flush-fault-tc_slice``     Slice netlist copy in which every          Chain 2 broken, following
-                                     connection of ``scan_in[2]`` reads         ``scan_in[1]`` after 826 cycles,
+                                     connection of ``scan_in[2]`` reads         ``scan_in[1]`` after 796 cycles,
                                      ``scan_in[1]``                             the other three chains pass
    ``gate-flush-fault-mooreite_tc``  Top netlist copy in which every            Chain 17 broken, following
-                                     connection of ``scan_in[17]`` reads        ``scan_in[16]`` after 934
+                                     connection of ``scan_in[17]`` reads        ``scan_in[16]`` after 967
                                      ``scan_in[16]``                            cycles, the other 20 pass
    ``gate-reset-fault-rtl``          RTL copy of ``tc_regs`` without the        ``s_axil_bvalid`` unknown from
                                      reset of the write response register       the first sample, 967 errors
@@ -195,8 +199,9 @@ only when the check fails for the planted reason. Table 6 lists them.
                                      high
    ================================  =========================================  ================================
 
-The fault cases were seen as listed on the netlists of runs 12 and 13, and
-again on those of runs 41 and 27.
+The fault cases were seen as listed by ``make signoff`` on the netlists of
+runs 68 and 73. On the netlists of runs 12 and 13, and of runs 41 and 27,
+they were seen in the same way, with the chain lengths of those runs.
 
 5 Targets
 =========
@@ -229,8 +234,8 @@ on two threads, and the four fault cases about 5 s.
 
 The simulations have no delays, so they show connectivity and reset
 behaviour, not timing. Shift timing is judged by sign-off in the shift mode.
-The netlist of run 13 was written at global routing, before the top's clock
-tree, and that of run 27 after it. The reset check runs with no traffic,
+The netlists of runs 68 and 73 are those of the final stage, with both clock
+trees. The reset check runs with no traffic,
 and each reset alone in mid-traffic is a run of the top-level testbench.
 Each check was seen to fail on one planted fault of each kind, not on a
 set of them.

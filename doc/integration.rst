@@ -168,9 +168,9 @@ south edge, from the corner eastward. The groups are listed below.
 
 The read data pins start 15.24 um north of the corner. The read address
 pins take one track each, on Metal2 and Metal4 in turn, so they need 27.84
-um rather than the 14 um of Floorplan and Budgets, Section 2.3. The last 19
-of them, from ``m_axi_arlen[1]`` on, lie east of x = 2k + 20 um (2511.20
-um), above the strip in front of slice 3.
+um. The last 50 of them, from ``m_axi_araddr[1]`` on, lie at or east of
+x = 2k + 4.8 um (2496.00 um), the west edge of slice 3, above the strip in
+front of slice 3.
 
 4.4 South edge
 --------------
@@ -209,9 +209,9 @@ figure.
 The delays assume that every input is driven by ``sg13g2_buf_4`` and every
 output drives 15 fF. A weaker driver or a larger load must be timed again
 with the block's views. The AXI4 delay is the tightest, because the L2 abuts
-the notch, so the L2's registers on these paths should sit at its edge. The return
-ports have no ready. The filter unit takes one return in every cycle, and its
-address unit sends a quad only when it has room for the result.
+the notch, so the L2's registers on these paths should sit at its edge. The
+return ports have no ready. The filter unit takes one return in every cycle,
+and its address unit sends a quad only when it has room for the result.
 
 6 Hand-off views
 ================
@@ -222,8 +222,8 @@ address unit sends a quad only when it has room for the result.
 ``make handoff`` builds the views of both levels into ``build/handoff`` from
 the final databases of the slice and the top and nothing else. It reads them
 as they are. Only a database that is missing is made by the flow first, so
-that the files handed off are those that sign-off read. The files are listed below. ``LEVEL``
-is ``tc_slice`` or ``mooreite_tc``.
+that the files handed off are those that sign-off read. The files are listed
+below. ``LEVEL`` is ``tc_slice`` or ``mooreite_tc``.
 
 .. table:: Table 7. Files of the hand-off
 
@@ -275,7 +275,7 @@ several corners loaded the fast view takes the slow corner's clock to
 output. The constraints of these sessions have no driving cell, since the
 driver's delay would otherwise enter every arc, and they leave the test
 controls free, so that the views hold the scan paths too. The slice's views
-are those that the top was built and signed off with. The top's views hold
+are the views that the top was built and checked with. The top's views hold
 the slices as their own views. The corners are listed below.
 
 .. table:: Table 8. Corners of the views
@@ -290,8 +290,8 @@ the slices as their own views. The corners are listed below.
 
 The top's views carry the port timing of Floorplan and Budgets, Section 8.
 Measured from the mean clock arrival at the top's registers (2.585 ns for
-``clk`` at slow in run 73), each input's setup and hold and each output's delay leave
-the port delay of its interface outside the block. The test ports are held
+``clk`` at slow in run 73), each input's setup and hold and each output's
+delay leave the port delay of its interface outside the block. The test ports are held
 to their budget in scan shift, where they change, and the resets, whose
 bound is a maximum delay from the pin, are not held to a port delay. The
 views carry no derate for on-chip variation, which the integrator's own
@@ -301,15 +301,16 @@ timing adds.
 ----------------
 
 The top's abstract is the layout tool's abstract with its obstructions drawn
-again. Its size is the 3,801.6 by 2,534.4 um box, and the L is given as a
-polygon on the ``OVERLAP`` layer, so that the L2 can be placed in the notch.
-Every signal pin is in the abstract, and ``VDD`` and ``VSS`` are pins on the
-top's TopMetal2 straps. Each layer from Metal1 to TopMetal2 is blocked over
-the L less its pin shapes, so that every signal pin is open at the block's
-edge and every supply strap is open to the integrator's TopMetal2 grid. The
-notch is blocked on every layer as the final DEF blocks it for the L2. On
-Metal2 to Metal5 those blockages stop 0.22 um from the notch edges, the
-clearance that the layout left between the notch pins and the L2.
+again. Its size is the 3,736.8 by 2,491.2 um box (run 73), and the L is
+given as a polygon on the ``OVERLAP`` layer, so that the L2 can be placed in
+the notch. Every signal pin is in the abstract, and ``VDD`` and ``VSS`` are
+pins on the top's TopMetal2 straps. Each layer from Metal1 to TopMetal2 is
+blocked over the L less its pin shapes, so that every signal pin is open at
+the block's edge and every supply strap is open to the integrator's
+TopMetal2 grid. The notch is blocked on every layer as the final DEF blocks
+it for the L2. On Metal2 to Metal5 those blockages stop 0.22 um from the
+notch edges, the clearance that the layout left between the notch pins and
+the L2.
 
 6.4 Parasitics and constraints
 ------------------------------

@@ -6,16 +6,15 @@
 mooreite-tc: Interface
 =========================
 
-1 Overview
-==========
+1 Design
+========
 
 mooreite-tc is the texture cache of a four-pipe GPU. Each of four texture
 address units sends quads on its request port and receives, in acceptance
 order, the 16 bilinear texels of each quad on its return port. Texels are
 fetched from the GPU L2 over a 128-bit AXI4 read master. Eight texture slots
-are programmed over an AXI4-Lite slave on ``cfg_clk``. This document gives
-everything that is seen at the ports, fully enough to verify the block from.
-The internal structure is described in the design specification.
+are programmed over an AXI4-Lite slave on ``cfg_clk``. The internal structure
+is described in the design specification.
 
 2 Clocks and resets
 ===================
@@ -84,7 +83,7 @@ must send a quad only when it has room for the result.
 
 Returns on port p are in the acceptance order of port p. Every accepted quad
 returns exactly once, unless ``rst_n`` is asserted before it returns (Section
-8.5). ``ret<p>_texel`` is undefined while ``ret<p>_valid`` is low.
+8.4). ``ret<p>_texel`` is undefined while ``ret<p>_valid`` is low.
 
 5 Texel addressing
 ==================

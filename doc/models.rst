@@ -29,9 +29,11 @@ guards is broken. Table 1 lists the runs.
    ==============  ===================================================  ==========  ======  ===================
 
 In every run three lines compete for the one set of two ways of bank 0,
-and each bank has two miss entries. Times are wall times of ``make model``
-on four threads, on a machine that was running other jobs. The bank
-pipeline model follows the bank RTL of this revision.
+and each bank has two miss entries. States and times are those of ``make
+model`` on four threads at commit 49febdb, whose message model is the
+current one. The bank pipeline model's figures are from commit 35ba119, and
+that model has not changed since. The bank pipeline model follows the bank
+RTL of this revision.
 
 2 Message model
 ===============
@@ -194,10 +196,11 @@ and Z share the set of bank 0.
 Neither head can allocate, and neither second quad can retire before its
 head. Each home's younger quad pins a way that the other home's head needs,
 which is the case in the design review (R5). With pins held by heads only,
-the messages_evict run, which differs only in ``PIN_ALL``, passes: a head pins at most one way of a set, and a set has as
-many ways as there are homes (4 and 4, 2 and 2 in the model), so some way
-not pinned by another head is always free or pending, and a pending way
-fills without any quad retiring.
+the messages_evict run, which differs only in ``PIN_ALL``, passes. A head
+pins at most one way of a set, and a set has as many ways as there are
+homes (4 and 4, 2 and 2 in the model), so some way not pinned by another
+head is always free or pending, and a pending way fills without any quad
+retiring.
 
 4.2 Fill notices that arrive before a quad becomes head
 -------------------------------------------------------
@@ -224,8 +227,8 @@ the home's RTL already works.
 -------------------------------------------
 
 The pipeline model found no fault in the bank RTL. The RTL differs from the
-design specification, Section 5, in ways that the specification should
-state.
+first reading of the design specification, Section 5, in the ways below,
+which the specification now states (Sections 5.1 and 5.4).
 
 - Valid bits, victim pointer, pending state and pins are read at B1 for the
   lookup entering B2, with the updates of the same edge merged in, and are

@@ -31,9 +31,9 @@ one bank. Pipe p's home is slice p, and bank b is slice b. The hub holds the
 port stage, the request and return networks, the fill path, the AXI4 master,
 the register file and the reset synchronizers.
 
-Every slice port is driven by a register or drives one, and every hub path
+Every slice port is driven by a register or drives one, and each hub path
 from a slice register to a slice register takes one cycle. The slice's port
-budgets are therefore the same in every placement.
+budgets are therefore the same in all four placements.
 
 .. table:: Table 1. Units and files
 
@@ -183,7 +183,7 @@ are synchronous to ``clk``.
    ``rule``                                  out   Rule
    ========================================  ====  ================================================
 
-Every output is driven by a register, and every input is captured by a
+Every output is driven by a register, and each input is captured by a
 register.
 
 3.3 Timing of each message
@@ -214,11 +214,11 @@ register.
 - Fill notice. A line that becomes valid is announced on
   ``bank_notice_*`` at the same edge as a response of a lookup that passes the
   compare stage in the cycle in which the line's state changes. The hub
-  broadcasts it to every home's ``notice_*`` in one hub cycle. A home
+  broadcasts it to each home's ``notice_*`` in one hub cycle. A home
   therefore never receives a response that says a line is pending after that
   line's notice.
 - Release. ``release_head`` is high for one cycle when the head retires. The
-  hub forwards it to ``bank_release[p]`` of every bank in one hub cycle.
+  hub forwards it to ``bank_release[p]`` of each bank in one hub cycle.
 - Miss and fill. ``miss_*`` holds a request until ``miss_ack``. A fill beat
   is offered on ``fill_*`` while ``fill_ready`` is high and is taken at the
   edge at which ``fill_valid`` is high.
@@ -226,7 +226,7 @@ register.
 3.4 Hub rules at the slice ports
 --------------------------------
 
-The hub keeps the following rules at every slice, and the slice relies on
+The hub keeps the following rules at each slice, and the slice relies on
 them.
 
 - The hub takes a miss request only if no read of that bank and entry is
@@ -367,7 +367,7 @@ second loss reloads the lost lookup one cycle late. A fixed penalty would
 keep the loser in phase with a winner whose banks repeat with the same
 period. Take two homes, a and b, whose one-line hits alternate between banks
 0 and 1 in step. With a fixed two-cycle resend they would ask for the same
-bank in every cycle, so one bank would stand idle and at most 1,000 quads per
+bank in each cycle, so one bank would stand idle and at most 1,000 quads per
 1,000 cycles would return. A shadow that competed could also take a grant
 from the winner and push it back by the same amount. Table 5 follows a and b
 through a three-cycle loss.
@@ -384,12 +384,12 @@ through a three-cycle loss.
    t+4    a1, bank 1, granted         b4, bank 0, granted
    =====  ==========================  ==========================
 
-From t+3 the homes ask for different banks in every cycle and do not meet
+From t+3 the homes ask for different banks in each cycle and do not meet
 again. A two-cycle loss leaves them in step, but it makes the loser's next
 loss a three-cycle one, so at most three losses (seven issue cycles) pass
 before the homes fall out of step. Homes that take three banks in turn fall
 out of step at a two-cycle loss in the same way. With oldest-first
-arbitration, two pipes that each offer a one-line hit in every cycle,
+arbitration, two pipes that each offer a one-line hit in each cycle,
 alternating between the same two banks, must therefore return at least
 1,800 quads per 1,000 cycles in all, whatever the offset between them. The
 bound without conflicts is 2,000.
@@ -506,7 +506,7 @@ entry is freed, and the fill notice is sent.
 
 A waiting fill beat raises ``bank_hold`` at once, whatever lookups wait, so
 a line is written within a few cycles of its last beat even while every
-home sends the bank a lookup in every cycle. The bound on the return of a
+home sends the bank a lookup in each cycle. The bound on the return of a
 head that waits for that line is given in the interface specification,
 Section 7.4. It adds up as follows, at the slow end: 32 cycles from the
 last beat's handshake to ``ret<p>_valid`` for a head of one lookup with no
@@ -557,7 +557,7 @@ granted to a bank whose ``bank_hold`` is high.
 ----------
 
 The stamp counter counts cycles in which at least one quad is accepted. The
-hub compares the newest stamp with every home's head stamp and with the stamps
+hub compares the newest stamp with each home's head stamp and with the stamps
 in the port stage. All ``req<p>_ready`` fall while the lead is 496 or more.
 This threshold leaves 16 stamps for the quads that can be accepted before
 ready falls, so that oldest-first stays a total order.
@@ -584,14 +584,14 @@ corner, from bank 0's response home to home 3's texels).
 A grant that the request network makes in cycle t is taken into the bank's B0
 register at edge e, which ends cycle t, and its response leaves the bank at
 edge e+5 (Section 3.3). The hub takes the same ``bank_valid`` and
-``bank_home`` of every bank into its own copy of the four B0 registers at edge
+``bank_home`` of each bank into its own copy of the four B0 registers at edge
 e, computes the six settings from the copy, and carries them in step with
 B1 to B4. At the edge that loads the bank response register, the settings are
 loaded into sixteen copies, each of which steers a sixteenth of the bits of
 every permuter, because one register would drive over a thousand select pins
 spread over the network region. The registers are listed below.
 
-.. table:: Table 6. Setting registers of the return network
+.. table:: Table 7. Setting registers of the return network
 
    =======================  ====  ============  ==========================================
    Register                 Bits  Loaded at     Content
@@ -607,7 +607,7 @@ spread over the network region. The registers are listed below.
 
 Reset clears every register, which is the setting for no response. The copy
 is exact because a bank's B0 register takes ``bank_valid`` and ``bank_home``
-at every edge, B1 to the response register pass them on with no stall, and
+at each edge, B1 to the response register pass them on with no stall, and
 both sides are reset by the same ``rst_n``. An assertion in
 ``tc_ret_network`` requires every copy to equal the settings computed from the
 valid and home fields of the responses in the same cycle.
@@ -626,8 +626,8 @@ BASE sit in the hub block beside the register file.
 6.6 Commit
 ----------
 
-A commit holds every ``req<p>_ready`` low, waits for every slice to be idle
-and every read to complete, pulses ``flush``, copies the register values into
+A commit holds every ``req<p>_ready`` low, waits for all slices to be idle
+and all reads to complete, pulses ``flush``, copies the register values into
 the core's committed copies, and lets ready rise again. The register side's
 request reaches the core through a synchronizer, and the acknowledgement comes
 back the same way.

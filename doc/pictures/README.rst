@@ -2,12 +2,27 @@
 .. README.rst : layout pictures
 .. ============================================================================
 
+================================
+mooreite-tc: Layout Pictures
+================================
+
+1 Pictures
+==========
+
 The pictures in this folder are generated. Each is drawn from a level's DEF
 by ``flow/picture.tcl`` (``make build/LEVEL/STAGE.png``, at 2.5 um per pixel
-for the slice and 3.5 for the top) and copied here, so that the layout can be
-judged without a build: both levels after detailed placement, and both
-after their final stage (``tc_slice_routed.png``, run 65, whose DEF run
-68 built again, and ``mooreite_tc_routed.png``, run 73), without the supply
-straps, which would
-hide the cells and wires. At the top each slice shows as its abstract: its
-pins and obstructions. Each shows the layout of the commit that adds it.
+for the slice and 3.5 for the top) and copied here, so that the layout can
+be judged without a build. The routed pictures leave out the supply straps,
+which would hide the cells and wires. At the top each slice shows as its
+abstract, with its pins and obstructions. The pictures are listed below.
+
+.. table:: Table 1. Pictures
+
+   ==========================  ==================  ==================================
+   Picture                     Stage               Run
+   ==========================  ==================  ==================================
+   ``tc_slice_placed.png``     Detailed placement  65, whose DEF run 68 built again
+   ``tc_slice_routed.png``     Final               65, whose DEF run 68 built again
+   ``mooreite_tc_placed.png``  Detailed placement  70
+   ``mooreite_tc_routed.png``  Final               73
+   ==========================  ==================  ==================================
