@@ -1,11 +1,11 @@
 # ============================================================================
-# checks.mk : own checks across the levels, and their planted faults
+# checks.mk : project checks across the levels, and their planted faults
 # ============================================================================
 
 CHECKS_BUILD ?= $(FLOW_BUILD)/checks
 PYTHON       ?= python3
 
-# Limits of the requirements and the floorplan specification
+# Limits (Floorplan and Budgets, Sections 2.1, 3, 6 and 7)
 INSERTION_SLICE_NS := 2.0
 INSERTION_TOP_NS   := 3.1
 INSERTION_FLAT_NS  := 5.1

@@ -1,5 +1,5 @@
 # ============================================================================
-# gds.py : GDS of a stage's DEF with the cells' own layouts
+# gds.py : GDS of a stage's DEF with cell layouts
 # ============================================================================
 
 import os

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# power_sources.py : supply feed points at the outline, from the final DEF
+# power_sources.py : supply feed points from the final DEF
 # ============================================================================
 
 import re

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the slice, one corner a session
+# views.tcl : slice abstract and timing views, per corner
 # ============================================================================
 
 source flow/open.tcl

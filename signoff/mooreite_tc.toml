@@ -11,7 +11,7 @@ design  = "designs/mooreite_tc.json"
 
 # cfg_clk is clk divided by two outside the block, its rising edges aligned
 # with clk's at the ports, and paths between the two are timed as
-# synchronous (the mooreite-tc architecture plan, Section 7).
+# synchronous (design specification, Section 7).
 related_clocks = [["cfg_clk", "clk"]]
 
 [files]

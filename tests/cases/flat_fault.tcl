@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_fault.tcl : slow hub cells on the reset path into slice 1
+# flat_fault.tcl : slow hub cells on slice 1's reset path
 # ============================================================================
 
 # Derates the hub's cells and wires on the worst reset path into slice 1 by

@@ -1,5 +1,5 @@
 # ============================================================================
-# insertion_fault.tcl : a broken and a slow clock tree in slice 2
+# insertion_fault.tcl : broken and slow clock tree in slice 2
 # ============================================================================
 
 # The cell that clocks the first register of slice 2 is cut from the
