@@ -1,12 +1,8 @@
 # ============================================================================
-# layout_rules.tcl : floorplan, pin, layer and scan rules of a placed level
+# layout_rules.tcl : floorplan, pin, layer and scan rules
 # ============================================================================
 
-# Reads the database named by PREVIOUS (the placed and stitched level) with
-# the flow's own settings, and fails on the first broken rule list. The rules
-# are those of the floorplan specification: utilization, keep-outs, pin
-# sides, macro orientation, scan chains and routing layers.
-
+# Rules of the placed level
 source flow/open.tcl
 open_previous
 

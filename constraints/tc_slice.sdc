@@ -67,14 +67,7 @@ set outside [at_mean_arrival clk]
 # Hub ports
 # ----------------------------------------------------------------------------
 
-# Every hub path runs from a slice register to a slice register in one
-# cycle, and the slice is one GDS, so one budget holds in all four
-# placements. Of the 6.25 ns left after uncertainty, 0.4 ns go to the spread
-# of the slices' clock pins and the derate of the clock paths that two
-# slices do not share, 1.5 ns to the output part (0.5 ns of register offset
-# from the mean, clock to output and wire) and 1.2 ns to the input part
-# (0.5 ns offset, wire and setup). That leaves 3.15 ns for the longest hub
-# path, a lookup from slice 0 through the request network to bank 3.
+# Port budgets (Floorplan and Budgets, Section 9)
 set hub_input_delay  5.05
 set hub_output_delay 4.75
 

@@ -302,14 +302,9 @@ set south_end   [expr {$slice2_x - $block_gap - $pin_corner_space}]
 set south_pitch [expr {($south_end - $south_start) / [row_length $south_ports 1.0]}]
 place_row $south_ports $south_start 0 1 0 $south_pitch $vertical_pin_layers
 
-# A pin that touches the obstruction over the notch counts as a short, and
-# a via dropped at a notch pin breaks cut spacing to it (three Via1 and Via4
-# markers at the south edge in run 55). On every signal layer the
-# obstruction therefore starts one spacing away from both notch edges, which
-# leaves no room for a wire beyond them. On the TopMetal layers, whose
-# supply straps end about a micron short of the notch, the obstruction
-# starts a TopMetal spacing away instead (26 markers at strap ends in run
-# 60).
+# The notch obstruction is moved one spacing in from both notch edges, one
+# TopMetal spacing on the TopMetal layers. Sign-off reads the notch itself
+# as an obstruction, so pins and vias at its edges need that clearance.
 set notch_x [expr {round(2 * $k * $dbu)}]
 set notch_y [expr {round($k * $dbu)}]
 foreach obstruction [$block getObstructions] {

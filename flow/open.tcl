@@ -171,18 +171,4 @@ proc capture_cells {net} {
     return $found
 }
 
-# The driver of each SRAM input
-proc driver_cells {sram} {
-    set found {}
-    foreach pin [$sram getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        foreach source [[$pin getNet] getITerms] {
-            if {[$source isOutputSignal] && ![[[$source getInst] getMaster] isBlock]} {
-                lappend found [$source getInst]
-            }
-        }
-    }
-    return $found
-}
-
 stage_hook open

@@ -1298,17 +1298,9 @@ module tc_tb;
                 "set held around a pinned way");
   endtask
 
-  // A pin also covers a line that the oldest quad finds pending. Pipe
-  // bank's quad misses line x of set s, which the L2 holds, while held
-  // lines of other sets, asked for by the other pipes in turn, take the
-  // lower miss entries. They are released once x is fetched. The next
-  // pipe's oldest quad then asks for x and for its neighbour in bank ^ 1,
-  // also held. Once x arrives and the first quad returns, only the second
-  // pins x, while a third pipe fetches three new lines of set s. They must
-  // go round x, which is never read again. The round runs twice, one way
-  // apart, so that x sits in ways of both parities. The specification does
-  // not say whether a younger quad's line is fetched while its oldest quad
-  // waits, so the entry of x is counted, not checked.
+  // Pin on a pending line
+  // The entry of x is counted, not checked, because the specification leaves
+  // open whether a younger quad's line is fetched while its oldest quad waits.
   int pending_rounds  = 0;
   int pending_entries = 0;
 
@@ -2148,17 +2140,9 @@ module tc_tb;
     wait_idle(20000);
   endtask
 
-  // The oldest quad retires at the stamp limit while a lookup of the quad
-  // right behind it, one stamp newer, waits behind a lost grant. Quad first
-  // of pipe front has four lines, the last held by the L2, and quad second
-  // has four lines that are all valid. The oldest quad of pipe back waits
-  // on the same held line, so that both pipes replay from one fill notice,
-  // and the quads behind it are one-line hits and misses chosen by pattern
-  // (digit k below 4: a hit in bank k, else a miss in bank k - 4). Each
-  // miss allocates, and its tag write holds the bank for one cycle four
-  // cycles after the lookup is sent, so the pattern decides which lookups
-  // of second lose their grant while first retires. Ready must then stay
-  // low, since the lead over second is still 496 or more.
+  // Stamp limit behind a lost grant
+  // Pattern digit k below 4 is a hit in bank k, and any other a miss in
+  // bank k - 4, whose tag write decides which lookups of second lose a grant.
   task automatic stamp_successor(int front, int turn, string pattern, int target);
     int          back;
     int          streamer;

@@ -19,13 +19,8 @@ set core_margin    2.0      ;# die edge to core, all sides
 set slice_halo     5.0      ;# rows cut round each slice
 set block_gap      20.0     ;# hub block to slice 2
 set corner_keepout 150.0    ;# strip west of the notch kept free of hub logic
-set network_density 0.25    ;# synthesized cell area over the region's area
-set pin_escape      40.0    ;# strip kept free of cells in front of slice pins
-
-# At a density of 0.30 and a band of 20 um, the strip in front of slice 2's
-# network pins asked 152% of what detailed routing can fill, and the routed
-# repair's rounds there were undone (run 37); at 0.25 and 40 um it asked
-# 139%, and the repair closed (run 38).
+set network_density 0.25    ;# synthesized cell area over the region's area (run 38)
+set pin_escape      40.0    ;# strip kept free of cells in front of slice pins (run 38)
 
 # k is a whole number of global routing cells (15 tracks of 0.48 um), so
 # that the notch's edges fall between cells rather than halving them.
