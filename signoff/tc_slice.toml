@@ -58,3 +58,10 @@ sdc  = ["constraints/tc_slice.sdc"]
 scheme = "other"
 from   = ["rst_n"]
 reason = "rst_n is the output of the hub's reset synchronizer: asserted asynchronously, released on a clk edge, and its release is bounded by the SDC's 3.5 ns maximum delay from the slice edge"
+
+# Slice bench with a hub model, for the rules that hold only at the slice's
+# own ports
+[[extra_bench]]
+top      = "tc_slice_tb"
+files    = ["tb/tc_slice_tb.sv"]
+plusargs = ["+test=park", "+test=random +seed=1", "+test=random +seed=2"]
