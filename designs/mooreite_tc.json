@@ -14,7 +14,6 @@
     "rtl/tc_commit.sv",
     "rtl/tc_fill_path.sv",
     "rtl/tc_home.sv",
-    "rtl/tc_home_axis.sv",
     "rtl/tc_home_skid.sv",
     "rtl/tc_home_window.sv",
     "rtl/tc_hub_status.sv",
@@ -23,6 +22,7 @@
     "rtl/tc_miss_queue.sv",
     "rtl/tc_permuter.sv",
     "rtl/tc_port_stage.sv",
+    "rtl/tc_quad_axis.sv",
     "rtl/tc_regs.sv",
     "rtl/tc_req_network.sv",
     "rtl/tc_reset_sync.sv",

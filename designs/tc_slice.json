@@ -5,7 +5,6 @@
     "rtl/tc_slice.sv",
     "rtl/tc_home.sv",
     "rtl/tc_home_skid.sv",
-    "rtl/tc_home_axis.sv",
     "rtl/tc_home_window.sv",
     "rtl/tc_splitter.sv",
     "rtl/tc_merge.sv",
@@ -45,6 +44,7 @@
       "rtl/tc_hub_status.sv",
       "rtl/tc_permuter.sv",
       "rtl/tc_port_stage.sv",
+      "rtl/tc_quad_axis.sv",
       "rtl/tc_regs.sv",
       "rtl/tc_req_network.sv",
       "rtl/tc_reset_sync.sv",

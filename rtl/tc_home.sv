@@ -10,12 +10,15 @@ module tc_home
   input  logic                    scan_en,
   input  logic                    test_mode,
 
-  // Quads from the port stage
+  // Quads from the port stage, in compact tile form
   input  logic                    quad_valid,
-  input  logic [47:0]             quad_u,
-  input  logic [47:0]             quad_v,
-  input  logic [2:0]              quad_slot,
   input  logic [STAMP_BITS-1:0]   quad_stamp,
+  input  logic [2:0]              quad_slot,
+  input  logic [15:0]             quad_low,
+  input  logic [9:0]              quad_column_tile,
+  input  logic [9:0]              quad_row_tile,
+  input  logic [7:0]              quad_column_offset,
+  input  logic [7:0]              quad_row_offset,
   output logic                    quad_ready,
 
   // Results
@@ -48,7 +51,7 @@ module tc_home
   output logic                    rule
 );
 
-  localparam int QUAD_BITS  = 48 + 48 + 3 + STAMP_BITS;
+  localparam int QUAD_BITS  = $bits(quad_t);
   localparam int LANE_FLAGS = (TAP_LANES < 16) ? TAP_LANES : 1;
 
   // A quad in tile form, as the skid's stored entry and the window hold it.
@@ -124,8 +127,17 @@ module tc_home
   logic                  skid_pop;
   logic                  skid_kept_valid;
   logic [STAMP_BITS-1:0] skid_kept_stamp;
-  logic [QUAD_BITS-1:0]  entry_quad;
+  quad_t                 quad_in;
+  quad_t                 entry_quad;
   tiles_t                entry_tiles;
+
+  assign quad_in = '{stamp:         quad_stamp,
+                     slot:          quad_slot,
+                     low:           quad_low,
+                     row_offset:    quad_row_offset,
+                     column_offset: quad_column_offset,
+                     row_tile:      quad_row_tile,
+                     column_tile:   quad_column_tile};
 
   tc_home_skid #(
     .QUAD_WIDTH (QUAD_BITS),
@@ -135,7 +147,7 @@ module tc_home
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .quad_valid    (quad_valid),
-    .quad_data     ({quad_stamp, quad_slot, quad_v, quad_u}),
+    .quad_data     (quad_in),
     .quad_ready    (quad_ready),
     .entry_data    (entry_quad),
     .entry_tiles   (entry_tiles),
@@ -152,28 +164,24 @@ module tc_home
   // Tile form
   // ==========================================================================
 
-  tc_home_axis u_column (
-    .coord      (entry_quad[47:0]),
-    .tile_first (entry_tiles.column_tile),
-    .in_first   (entry_tiles.column_first),
-    .in_second  (entry_tiles.column_second)
-  );
-
-  tc_home_axis u_row (
-    .coord      (entry_quad[95:48]),
-    .tile_first (entry_tiles.row_tile),
-    .in_first   (entry_tiles.row_first),
-    .in_second  (entry_tiles.row_second)
-  );
-
+  // Tap flags from the tile offsets
   always_comb begin
+    logic [3:0] column_carry;
+    logic [3:0] row_carry;
+
     for (int i = 0; i < 4; i++) begin
-      entry_tiles.low[4*i +: 4] = {entry_quad[48+12*i +: 2], entry_quad[12*i +: 2]};
+      column_carry[i] = &entry_quad.low[4*i +: 2];
+      row_carry[i]    = &entry_quad.low[4*i+2 +: 2];
     end
+    {entry_tiles.column_second, entry_tiles.column_first} = tap_tiles(entry_quad.column_offset, column_carry);
+    {entry_tiles.row_second, entry_tiles.row_first}       = tap_tiles(entry_quad.row_offset, row_carry);
   end
 
-  assign entry_tiles.slot  = entry_quad[98:96];
-  assign entry_tiles.stamp = entry_quad[QUAD_BITS-1 -: STAMP_BITS];
+  assign entry_tiles.column_tile = entry_quad.column_tile;
+  assign entry_tiles.row_tile    = entry_quad.row_tile;
+  assign entry_tiles.low         = entry_quad.low;
+  assign entry_tiles.slot        = entry_quad.slot;
+  assign entry_tiles.stamp       = entry_quad.stamp;
 
   // ==========================================================================
   // Window storage

@@ -25,6 +25,47 @@ package tc_pkg;
   localparam int HUB_CHAINS   = 4;
   localparam int TOP_CHAINS   = 4 * SLICE_CHAINS + HUB_CHAINS + 1;
 
+  // Quad in compact tile form, as the port stage holds it and the home
+  // takes it. Pixel i's offsets are in bits 2i+1:2i.
+  typedef struct packed {
+    logic [STAMP_BITS-1:0] stamp;
+    logic [2:0]            slot;
+    logic [15:0]           low;
+    logic [7:0]            row_offset;
+    logic [7:0]            column_offset;
+    logic [9:0]            row_tile;
+    logic [9:0]            column_tile;
+  } quad_t;
+
+  // Tile of a pixel against the window's first tile along one axis. The
+  // code is the tile offset modulo 4, with every tile that is not within
+  // one of the window folded into OFFSET_OUTSIDE. OFFSET_BEFORE occurs only
+  // for quads that break the 5x5 rule by nearly the whole texture, where a
+  // pixel's tap plus one wraps into the first tile.
+  localparam logic [1:0] OFFSET_FIRST   = 2'd0;
+  localparam logic [1:0] OFFSET_SECOND  = 2'd1;
+  localparam logic [1:0] OFFSET_OUTSIDE = 2'd2;
+  localparam logic [1:0] OFFSET_BEFORE  = 2'd3;
+
+  // Window tiles of the eight taps of one axis, {second, first}. Tap 2i+o
+  // lies in tile offset_i + (o AND carry_i), modulo 4, where carry_i is
+  // high when pixel i is the last texel of its tile.
+  function automatic logic [15:0] tap_tiles(input logic [7:0] offset, input logic [3:0] carry);
+    logic [7:0] first;
+    logic [7:0] second;
+
+    for (int i = 0; i < 4; i++) begin
+      for (int o = 0; o < 2; o++) begin
+        logic [1:0] tile;
+
+        tile            = offset[2*i +: 2] + 2'((o == 1) & carry[i]);
+        first[2*i+o]    = (tile == OFFSET_FIRST);
+        second[2*i+o]   = (tile == OFFSET_SECOND);
+      end
+    end
+    return {second, first};
+  endfunction
+
   // Response status
   localparam logic [1:0] STATUS_HIT     = 2'd0;
   localparam logic [1:0] STATUS_PENDING = 2'd1;

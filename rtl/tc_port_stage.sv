@@ -20,12 +20,15 @@ module tc_port_stage
   input  logic [47:0]                req_v,
   input  logic [2:0]                 req_slot,
 
-  // Quad to the home
+  // Quad to the home, in compact tile form
   output logic                       quad_valid,
-  output logic [47:0]                quad_u,
-  output logic [47:0]                quad_v,
-  output logic [2:0]                 quad_slot,
   output logic [STAMP_BITS-1:0]      quad_stamp,
+  output logic [2:0]                 quad_slot,
+  output logic [15:0]                quad_low,
+  output logic [9:0]                 quad_column_tile,
+  output logic [9:0]                 quad_row_tile,
+  output logic [7:0]                 quad_column_offset,
+  output logic [7:0]                 quad_row_offset,
   input  logic                       quad_ready,
 
   // Quads held here
@@ -40,16 +43,15 @@ module tc_port_stage
   output logic [255:0]               ret_texel
 );
 
-  typedef struct packed {
-    logic [47:0]           u;
-    logic [47:0]           v;
-    logic [2:0]            slot;
-    logic [STAMP_BITS-1:0] stamp;
-  } quad_t;
-
   quad_t incoming;
   quad_t head;
   quad_t spare;
+
+  logic [9:0]  column_tile;
+  logic [9:0]  row_tile;
+  logic [7:0]  column_offset;
+  logic [7:0]  row_offset;
+  logic [15:0] low;
 
   logic head_valid;
   logic spare_valid;
@@ -62,7 +64,35 @@ module tc_port_stage
   logic load_head;
   logic head_from_spare;
 
-  assign incoming = '{u: req_u, v: req_v, slot: req_slot, stamp: stamp};
+  // Tile form
+  // The window is found here, on the request input ahead of the skid
+  // entries, so that only the compact form crosses the hub strip. The axis
+  // logic follows the port's input delay in the acceptance cycle.
+  tc_quad_axis u_column (
+    .coord      (req_u),
+    .tile_first (column_tile),
+    .offset     (column_offset)
+  );
+
+  tc_quad_axis u_row (
+    .coord      (req_v),
+    .tile_first (row_tile),
+    .offset     (row_offset)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      low[4*i +: 4] = {req_v[12*i +: 2], req_u[12*i +: 2]};
+    end
+  end
+
+  assign incoming = '{stamp:         stamp,
+                      slot:          req_slot,
+                      low:           low,
+                      row_offset:    row_offset,
+                      column_offset: column_offset,
+                      row_tile:      row_tile,
+                      column_tile:   column_tile};
 
   assign accept    = req_valid & ready_q;
   assign take      = head_valid & quad_ready;
@@ -115,11 +145,14 @@ module tc_port_stage
   end
 
   assign req_ready  = ready_q;
-  assign quad_valid = head_valid;
-  assign quad_u     = head.u;
-  assign quad_v     = head.v;
-  assign quad_slot  = head.slot;
-  assign quad_stamp = head.stamp;
+  assign quad_valid         = head_valid;
+  assign quad_stamp         = head.stamp;
+  assign quad_slot          = head.slot;
+  assign quad_low           = head.low;
+  assign quad_column_tile   = head.column_tile;
+  assign quad_row_tile      = head.row_tile;
+  assign quad_column_offset = head.column_offset;
+  assign quad_row_offset    = head.row_offset;
 
   assign held_valid    = {spare_valid, head_valid};
   assign held_stamp[0] = head.stamp;

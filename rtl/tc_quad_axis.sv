@@ -1,15 +1,12 @@
 // ============================================================================
-// tc_home_axis.sv : tile window of a quad along one axis
+// tc_quad_axis.sv : tile window of a quad along one axis
 // ============================================================================
 
-module tc_home_axis (
+module tc_quad_axis (
   input  logic [47:0] coord,
   output logic [9:0]  tile_first,
-  output logic [7:0]  in_first,
-  output logic [7:0]  in_second
+  output logic [7:0]  offset
 );
-
-  // Tap coordinate 2i+o is pixel i's coordinate plus o (o = 0 or 1)
 
   // Sign of a - b modulo 4096. The borrow into bit 11 is a compare of the
   // low 11 bits, written as a tree because a subtractor is mapped as a
@@ -52,7 +49,6 @@ module tc_home_axis (
 
   logic [11:0] pixel [4];
   logic [9:0]  tile [4];
-  logic [3:0]  carry;
   logic [3:0]  negative;
   logic [3:0]  below [4];
   logic [3:0]  pick;
@@ -65,7 +61,6 @@ module tc_home_axis (
     for (int i = 0; i < 4; i++) begin
       pixel[i] = coord[12*i +: 12];
       tile[i]  = pixel[i][11:2];
-      carry[i] = &pixel[i][1:0];
     end
   end
 
@@ -125,8 +120,8 @@ module tc_home_axis (
     end
   end
 
-  // Tap membership. Plus one crosses into the next tile when the pixel ends
-  // its tile, which is known early, so it chooses after the pick.
+  // Tile offset of each pixel, as tc_pkg codes it. At most one of the
+  // three matches holds, so each code bit is one gate.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic in_tile;
@@ -137,10 +132,8 @@ module tc_home_axis (
       after_tile  = |(pick & one_above[i]);
       before_tile = |(pick & one_below[i]);
 
-      in_first[2*i]    = in_tile;
-      in_second[2*i]   = after_tile;
-      in_first[2*i+1]  = carry[i] ? before_tile : in_tile;
-      in_second[2*i+1] = carry[i] ? in_tile : after_tile;
+      offset[2*i]   = after_tile | before_tile;
+      offset[2*i+1] = ~(in_tile | after_tile);
     end
   end
 
