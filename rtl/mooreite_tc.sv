@@ -151,7 +151,6 @@ module mooreite_tc
 
   // Responses
   logic [3:0]                      bank_resp_valid;
-  logic [3:0][1:0]                 bank_resp_home;
   logic [3:0][1:0]                 bank_resp_status;
   logic [3:0][ENTRY_BITS-1:0]      bank_resp_entry;
   logic [3:0][LANE_BITS-1:0]       bank_resp_texel;
@@ -322,7 +321,6 @@ module mooreite_tc
     .bank_valid       (bank_valid),
     .bank_home        (bank_home),
     .bank_resp_valid  (bank_resp_valid),
-    .bank_resp_home   (bank_resp_home),
     .bank_resp_status (bank_resp_status),
     .bank_resp_entry  (bank_resp_entry),
     .bank_resp_texel  (bank_resp_texel),
@@ -331,16 +329,6 @@ module mooreite_tc
     .resp_entry       (resp_entry),
     .resp_texel       (resp_texel)
   );
-
-  // A home issues at most one lookup per cycle, so the responses of one cycle
-  // form a partial permutation, which the network relies on
-  for (genvar h = 0; h < 4; h++) begin : g_one_response
-    assert property (@(posedge clk) disable iff (!core_rst_n)
-      $onehot0({bank_resp_valid[3] & (bank_resp_home[3] == 2'(h)),
-                bank_resp_valid[2] & (bank_resp_home[2] == 2'(h)),
-                bank_resp_valid[1] & (bank_resp_home[1] == 2'(h)),
-                bank_resp_valid[0] & (bank_resp_home[0] == 2'(h))}));
-  end
 
   // ==========================================================================
   // AXI4 master and fill path
@@ -524,7 +512,6 @@ module mooreite_tc
     .bank_hold          (bank_hold[0]),
     .bank_release       (release_head),
     .bank_resp_valid    (bank_resp_valid[0]),
-    .bank_resp_home     (bank_resp_home[0]),
     .bank_resp_status   (bank_resp_status[0]),
     .bank_resp_entry    (bank_resp_entry[0]),
     .bank_resp_texel    (bank_resp_texel[0]),
@@ -586,7 +573,6 @@ module mooreite_tc
     .bank_hold          (bank_hold[1]),
     .bank_release       (release_head),
     .bank_resp_valid    (bank_resp_valid[1]),
-    .bank_resp_home     (bank_resp_home[1]),
     .bank_resp_status   (bank_resp_status[1]),
     .bank_resp_entry    (bank_resp_entry[1]),
     .bank_resp_texel    (bank_resp_texel[1]),
@@ -648,7 +634,6 @@ module mooreite_tc
     .bank_hold          (bank_hold[2]),
     .bank_release       (release_head),
     .bank_resp_valid    (bank_resp_valid[2]),
-    .bank_resp_home     (bank_resp_home[2]),
     .bank_resp_status   (bank_resp_status[2]),
     .bank_resp_entry    (bank_resp_entry[2]),
     .bank_resp_texel    (bank_resp_texel[2]),
@@ -710,7 +695,6 @@ module mooreite_tc
     .bank_hold          (bank_hold[3]),
     .bank_release       (release_head),
     .bank_resp_valid    (bank_resp_valid[3]),
-    .bank_resp_home     (bank_resp_home[3]),
     .bank_resp_status   (bank_resp_status[3]),
     .bank_resp_entry    (bank_resp_entry[3]),
     .bank_resp_texel    (bank_resp_texel[3]),

@@ -14,7 +14,6 @@ module tc_ret_network
 
   // Bank responses
   input  logic [3:0]                bank_resp_valid,
-  input  logic [3:0][1:0]           bank_resp_home,
   input  logic [3:0][1:0]           bank_resp_status,
   input  logic [3:0][2:0]           bank_resp_entry,
   input  logic [3:0][LANE_BITS-1:0] bank_resp_texel,
@@ -145,10 +144,16 @@ module tc_ret_network
     end
   end
 
-  // Settings against the responses' own homes
-  for (genvar c = 0; c < COPIES; c++) begin : g_check
+  // A home issues at most one lookup per cycle, so the grants in the copy of
+  // B0 form a partial permutation, which the settings rely on. The homes'
+  // response-order assertions check that each response arrives where and
+  // when it is expected.
+  for (genvar h = 0; h < 4; h++) begin : g_one_response
     assert property (@(posedge clk) disable iff (!rst_n)
-      switches[c] == switch_settings(bank_resp_valid, bank_resp_home));
+      $onehot0({b0_valid[3] & (b0_home[3] == 2'(h)),
+                b0_valid[2] & (b0_home[2] == 2'(h)),
+                b0_valid[1] & (b0_home[1] == 2'(h)),
+                b0_valid[0] & (b0_home[0] == 2'(h))}));
   end
 
   // Network inputs

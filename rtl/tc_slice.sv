@@ -60,7 +60,6 @@ module tc_slice
 
   // Bank response and fill notice
   output logic                    bank_resp_valid,
-  output logic [1:0]              bank_resp_home,
   output logic [1:0]              bank_resp_status,
   output logic [ENTRY_BITS-1:0]   bank_resp_entry,
   output logic [LANE_BITS-1:0]    bank_resp_texel,
@@ -139,7 +138,7 @@ module tc_slice
     .bank_hold         (bank_hold),
     .bank_release      (bank_release),
     .bank_resp_valid   (bank_resp_valid),
-    .bank_resp_home    (bank_resp_home),
+    .bank_resp_home    (),
     .bank_resp_status  (bank_resp_status),
     .bank_resp_entry   (bank_resp_entry),
     .bank_resp_texel   (bank_resp_texel),
