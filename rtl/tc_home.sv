@@ -131,13 +131,11 @@ module tc_home
   quad_t                 entry_quad;
   tiles_t                entry_tiles;
 
-  assign quad_in = '{stamp:         quad_stamp,
-                     slot:          quad_slot,
-                     low:           quad_low,
-                     row_offset:    quad_row_offset,
-                     column_offset: quad_column_offset,
-                     row_tile:      quad_row_tile,
-                     column_tile:   quad_column_tile};
+  assign quad_in = '{stamp:  quad_stamp,
+                     slot:   quad_slot,
+                     low:    quad_low,
+                     row:    '{offset: quad_row_offset, tile: quad_row_tile},
+                     column: '{offset: quad_column_offset, tile: quad_column_tile}};
 
   tc_home_skid #(
     .QUAD_WIDTH (QUAD_BITS),
@@ -173,12 +171,12 @@ module tc_home
       column_carry[i] = &entry_quad.low[4*i +: 2];
       row_carry[i]    = &entry_quad.low[4*i+2 +: 2];
     end
-    {entry_tiles.column_second, entry_tiles.column_first} = tap_tiles(entry_quad.column_offset, column_carry);
-    {entry_tiles.row_second, entry_tiles.row_first}       = tap_tiles(entry_quad.row_offset, row_carry);
+    {entry_tiles.column_second, entry_tiles.column_first} = tap_tiles(entry_quad.column.offset, column_carry);
+    {entry_tiles.row_second, entry_tiles.row_first}       = tap_tiles(entry_quad.row.offset, row_carry);
   end
 
-  assign entry_tiles.column_tile = entry_quad.column_tile;
-  assign entry_tiles.row_tile    = entry_quad.row_tile;
+  assign entry_tiles.column_tile = entry_quad.column.tile;
+  assign entry_tiles.row_tile    = entry_quad.row.tile;
   assign entry_tiles.low         = entry_quad.low;
   assign entry_tiles.slot        = entry_quad.slot;
   assign entry_tiles.stamp       = entry_quad.stamp;

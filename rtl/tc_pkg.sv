@@ -25,16 +25,21 @@ package tc_pkg;
   localparam int HUB_CHAINS   = 4;
   localparam int TOP_CHAINS   = 4 * SLICE_CHAINS + HUB_CHAINS + 1;
 
+  // Tile window of a quad along one axis: the first tile and the tile
+  // offset of each pixel from it, pixel i in bits 2i+1:2i
+  typedef struct packed {
+    logic [7:0] offset;
+    logic [9:0] tile;
+  } axis_t;
+
   // Quad in compact tile form, as the port stage holds it and the home
-  // takes it. Pixel i's offsets are in bits 2i+1:2i.
+  // takes it
   typedef struct packed {
     logic [STAMP_BITS-1:0] stamp;
     logic [2:0]            slot;
     logic [15:0]           low;
-    logic [7:0]            row_offset;
-    logic [7:0]            column_offset;
-    logic [9:0]            row_tile;
-    logic [9:0]            column_tile;
+    axis_t                 row;
+    axis_t                 column;
   } quad_t;
 
   // Tile of a pixel against the window's first tile along one axis. The
@@ -47,6 +52,23 @@ package tc_pkg;
   localparam logic [1:0] OFFSET_OUTSIDE = 2'd2;
   localparam logic [1:0] OFFSET_BEFORE  = 2'd3;
 
+  // Window that starts at the tile of the picked pixel (one-hot), or the
+  // kept one while load is low. The pick comes last and passes one AND-OR.
+  function automatic axis_t choose_window(
+    input logic [3:0]  pick,
+    input axis_t [3:0] window,
+    input logic        load,
+    input axis_t       kept
+  );
+    axis_t chosen;
+
+    chosen = {$bits(axis_t){~load}} & kept;
+    for (int m = 0; m < 4; m++) begin
+      chosen = chosen | ({$bits(axis_t){load & pick[m]}} & window[m]);
+    end
+    return chosen;
+  endfunction
+
   // Window tiles of the eight taps of one axis, {second, first}. Tap 2i+o
   // lies in tile offset_i + (o AND carry_i), modulo 4, where carry_i is
   // high when pixel i is the last texel of its tile.
@@ -58,9 +80,9 @@ package tc_pkg;
       for (int o = 0; o < 2; o++) begin
         logic [1:0] tile;
 
-        tile            = offset[2*i +: 2] + 2'((o == 1) & carry[i]);
-        first[2*i+o]    = (tile == OFFSET_FIRST);
-        second[2*i+o]   = (tile == OFFSET_SECOND);
+        tile          = offset[2*i +: 2] + 2'((o == 1) & carry[i]);
+        first[2*i+o]  = (tile == OFFSET_FIRST);
+        second[2*i+o] = (tile == OFFSET_SECOND);
       end
     end
     return {second, first};

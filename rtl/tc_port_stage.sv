@@ -43,14 +43,16 @@ module tc_port_stage
   output logic [255:0]               ret_texel
 );
 
-  quad_t incoming;
-  quad_t head;
-  quad_t spare;
+  quad_t       head;
+  quad_t       head_kept;
+  quad_t       head_next;
+  quad_t       spare;
+  quad_t       spare_next;
 
-  logic [9:0]  column_tile;
-  logic [9:0]  row_tile;
-  logic [7:0]  column_offset;
-  logic [7:0]  row_offset;
+  logic [3:0]  column_pick;
+  logic [3:0]  row_pick;
+  axis_t [3:0] column_window;
+  axis_t [3:0] row_window;
   logic [15:0] low;
 
   logic head_valid;
@@ -63,21 +65,22 @@ module tc_port_stage
   logic spare_valid_next;
   logic load_head;
   logic head_from_spare;
+  logic load_new;
 
   // Tile form
   // The window is found here, on the request input ahead of the skid
   // entries, so that only the compact form crosses the hub strip. The axis
   // logic follows the port's input delay in the acceptance cycle.
   tc_quad_axis u_column (
-    .coord      (req_u),
-    .tile_first (column_tile),
-    .offset     (column_offset)
+    .coord  (req_u),
+    .pick   (column_pick),
+    .window (column_window)
   );
 
   tc_quad_axis u_row (
-    .coord      (req_v),
-    .tile_first (row_tile),
-    .offset     (row_offset)
+    .coord  (req_v),
+    .pick   (row_pick),
+    .window (row_window)
   );
 
   always_comb begin
@@ -85,14 +88,6 @@ module tc_port_stage
       low[4*i +: 4] = {req_v[12*i +: 2], req_u[12*i +: 2]};
     end
   end
-
-  assign incoming = '{stamp:         stamp,
-                      slot:          req_slot,
-                      low:           low,
-                      row_offset:    row_offset,
-                      column_offset: column_offset,
-                      row_tile:      row_tile,
-                      column_tile:   column_tile};
 
   assign accept    = req_valid & ready_q;
   assign take      = head_valid & quad_ready;
@@ -135,13 +130,30 @@ module tc_port_stage
   end
 
   // Skid entries
+  // A new quad's window is chosen by its pick in the same AND-OR that
+  // selects between the new quad and the kept entry, because the pick is
+  // the last signal of the acceptance cycle.
+  assign load_new = load_head & ~head_from_spare;
+
+  always_comb begin
+    head_kept = head_from_spare ? spare : head;
+
+    head_next.stamp  = load_new ? stamp : head_kept.stamp;
+    head_next.slot   = load_new ? req_slot : head_kept.slot;
+    head_next.low    = load_new ? low : head_kept.low;
+    head_next.column = choose_window(column_pick, column_window, load_new, head_kept.column);
+    head_next.row    = choose_window(row_pick, row_window, load_new, head_kept.row);
+
+    spare_next.stamp  = accept ? stamp : spare.stamp;
+    spare_next.slot   = accept ? req_slot : spare.slot;
+    spare_next.low    = accept ? low : spare.low;
+    spare_next.column = choose_window(column_pick, column_window, accept, spare.column);
+    spare_next.row    = choose_window(row_pick, row_window, accept, spare.row);
+  end
+
   always_ff @(posedge clk) begin
-    if (load_head) begin
-      head <= head_from_spare ? spare : incoming;
-    end
-    if (accept) begin
-      spare <= incoming;
-    end
+    head  <= head_next;
+    spare <= spare_next;
   end
 
   assign req_ready  = ready_q;
@@ -149,10 +161,10 @@ module tc_port_stage
   assign quad_stamp         = head.stamp;
   assign quad_slot          = head.slot;
   assign quad_low           = head.low;
-  assign quad_column_tile   = head.column_tile;
-  assign quad_row_tile      = head.row_tile;
-  assign quad_column_offset = head.column_offset;
-  assign quad_row_offset    = head.row_offset;
+  assign quad_column_tile   = head.column.tile;
+  assign quad_row_tile      = head.row.tile;
+  assign quad_column_offset = head.column.offset;
+  assign quad_row_offset    = head.row.offset;
 
   assign held_valid    = {spare_valid, head_valid};
   assign held_stamp[0] = head.stamp;

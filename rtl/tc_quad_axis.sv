@@ -2,10 +2,12 @@
 // tc_quad_axis.sv : tile window of a quad along one axis
 // ============================================================================
 
-module tc_quad_axis (
+module tc_quad_axis
+  import tc_pkg::*;
+(
   input  logic [47:0] coord,
-  output logic [9:0]  tile_first,
-  output logic [7:0]  offset
+  output logic [3:0]  pick,
+  output axis_t [3:0] window
 );
 
   // Sign of a - b modulo 4096. The borrow into bit 11 is a compare of the
@@ -51,7 +53,6 @@ module tc_quad_axis (
   logic [9:0]  tile [4];
   logic [3:0]  negative;
   logic [3:0]  below [4];
-  logic [3:0]  pick;
   logic [3:0]  same_tile [4];
   logic [3:0]  one_above [4];
   logic [3:0]  one_below [4];
@@ -112,28 +113,15 @@ module tc_quad_axis (
     end
   end
 
-  // First tile
+  // Window for each choice of the first pixel, with each pixel's tile
+  // offset in the OFFSET codes of the package
   always_comb begin
-    tile_first = '0;
     for (int m = 0; m < 4; m++) begin
-      tile_first = tile_first | ({10{pick[m]}} & tile[m]);
-    end
-  end
-
-  // Tile offset of each pixel, as tc_pkg codes it. At most one of the
-  // three matches holds, so each code bit is one gate.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic in_tile;
-      logic after_tile;
-      logic before_tile;
-
-      in_tile     = |(pick & same_tile[i]);
-      after_tile  = |(pick & one_above[i]);
-      before_tile = |(pick & one_below[i]);
-
-      offset[2*i]   = after_tile | before_tile;
-      offset[2*i+1] = ~(in_tile | after_tile);
+      window[m].tile = tile[m];
+      for (int i = 0; i < 4; i++) begin
+        window[m].offset[2*i]   = one_above[i][m] | one_below[i][m];
+        window[m].offset[2*i+1] = ~(same_tile[i][m] | one_above[i][m]);
+      end
     end
   end
 
