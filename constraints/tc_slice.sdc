@@ -79,8 +79,8 @@ set hub_input_delay  5.05
 set hub_output_delay 4.75
 
 # Home
-set home_inputs [get_ports {quad_valid quad_u* quad_v* quad_slot* quad_stamp*
-                            lookup_grant resp_* notice_*}]
+set home_inputs [get_ports {quad_valid quad_stamp* quad_slot* quad_low* quad_column_*
+                            quad_row_* lookup_grant resp_* notice_*}]
 set home_outputs [get_ports {quad_ready result_* head_* lookup_valid
                              lookup_bank* lookup_line* lookup_stamp* lookup_head
                              lookup_pos* release_head}]
