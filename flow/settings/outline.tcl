@@ -16,7 +16,7 @@ set lane_bits     [expr {16 * $lanes}]
 # Port group, to the port stage in the hub block
 # Message         bits
 set port_group [dict create \
-    quad           110 \
+    quad           66 \
     home_ready     1 \
     result         257 \
     head           11 \
@@ -34,7 +34,7 @@ set network_group [dict create \
     bank_lookup    [expr {25 + $position_bits}] \
     hold           1 \
     releases       4 \
-    bank_response  [expr {8 + $lane_bits}] \
+    bank_response  [expr {6 + $lane_bits}] \
     fill_notice    4 \
     miss           25 \
     miss_taken     1 \
