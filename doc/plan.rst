@@ -46,7 +46,8 @@ budgets are therefore the same in every placement.
    Splitter                slice  ``tc_splitter``        Lines and taps of a quad, lookups
    Merge                   slice  ``tc_merge``           Texel placement and retirement
    Bank                    slice  ``tc_bank``            Tag pipeline, state, pins, miss queue, fills
-   Port stage              hub    ``tc_port_stage``      Skid buffer and return register of one pipe
+   Port stage              hub    ``tc_port_stage``      Tile window, skid buffer and return register
+                                                         of one pipe
    Request network         hub    ``tc_req_network``     Oldest-first arbiter for each bank
    Return network          hub    ``tc_ret_network``     4x4 Benes network of 2x2 permuters, set
                                                          from registers
@@ -82,7 +83,9 @@ A line is named by ``{slot[2:0], m[19:2]}`` (21 bits). The bank number is
    ===============  ================  ==========================================  ==========  =======
    Message          From, to          Fields                                      Bits (16)   Bits (4)
    ===============  ================  ==========================================  ==========  =======
-   Quad             hub, home         valid, u[48], v[48], slot[3], stamp[10]     110         110
+   Quad             hub, home         valid, stamp[10], slot[3], low[16],         66          66
+                                      column_tile[10], row_tile[10],
+                                      column_offset[8], row_offset[8]
    Home ready       home, hub         ready                                       1           1
    Result           home, hub         valid, texel[256]                           257         257
    Head             home, hub         valid, stamp[10]                            11          11
@@ -95,8 +98,7 @@ A line is named by ``{slot[2:0], m[19:2]}`` (21 bits). The bank number is
    Bank lookup      hub, bank         valid, line[21], head, home[2], pos[P]      26          41
    Hold             bank, hub         hold                                        1           1
    Releases         hub, bank         release[4]                                  4           4
-   Bank response    bank, hub         valid, status[2], entry[3], texel[16 L],    264         72
-                                      home[2] (read by an assertion only)
+   Bank response    bank, hub         valid, status[2], entry[3], texel[16 L]     262         70
    Fill notice      bank, hub         valid, entry[3]                             4           4
    Miss             bank, hub         valid, line[21], entry[3]                   25          25
    Miss taken       hub, bank         ack                                         1           1
@@ -110,12 +112,9 @@ A line is named by ``{slot[2:0], m[19:2]}`` (21 bits). The bank number is
 Clock, reset and the test ports (``scan_en``, ``test_mode``, ``scan_in[3:0]``,
 ``scan_out[3:0]``) come in addition.
 
-The home field of the bank response is the one field that its receiver can
-derive. The hub sets the return network from its own copy of the grants
-(Section 6.4) and reads the field only in the assertion that checks those
-settings, so the field has no load at the top. It stays at the slice's ports
-so that the hardened slice is unchanged. The counts of Table 2 keep it, so
-they are two wires high at each cut of the strip.
+The quad crosses in compact tile form (Section 4.1), which the port stage
+makes from u and v. The bank response names no home, because the hub sets
+the return network from its own copy of the grants (Section 6.4).
 
 3.2 Slice ports
 ---------------
@@ -133,9 +132,13 @@ are synchronous to ``clk``.
    ``scan_in[3:0]``                          in    Chain inputs
    ``scan_out[3:0]``                         out   Chain outputs
    ``quad_valid``                            in    Quad
-   ``quad_u[47:0]``, ``quad_v[47:0]``
-   ``quad_slot[2:0]``
    ``quad_stamp[9:0]``
+   ``quad_slot[2:0]``
+   ``quad_low[15:0]``
+   ``quad_column_tile[9:0]``,
+   ``quad_row_tile[9:0]``
+   ``quad_column_offset[7:0]``,
+   ``quad_row_offset[7:0]``
    ``quad_ready``                            out   Home ready
    ``result_valid``                          out   Result
    ``result_texel[255:0]``
@@ -163,7 +166,6 @@ are synchronous to ``clk``.
    ``bank_hold``                             out   Hold
    ``bank_release[3:0]``                     in    Releases, home p in bit p
    ``bank_resp_valid``                       out   Bank response
-   ``bank_resp_home[1:0]``
    ``bank_resp_status[1:0]``
    ``bank_resp_entry[2:0]``
    ``bank_resp_texel[16L-1:0]``
@@ -290,9 +292,50 @@ The head and tail pointers each keep their successor in a register of their
 own, so that retirement and the window write, which are decided late in the
 cycle, only choose between registers.
 
-A quad is put into tile form once, from the home's input register, and the
-input skid's stored entry holds it in the same form. The fields are listed
-below. Tap 2i+o of an axis is pixel i's coordinate plus o (o = 0 or 1).
+The port stage finds the window of each quad (Section 6.1) and sends it in
+compact form, whose fields are listed below. Pixel i's offsets are in bits
+2i+1:2i of ``column_offset`` and ``row_offset``.
+
+.. table:: Table 4b. Compact tile form of a quad, as it crosses the hub
+
+   ========================  ====  =====================================================
+   Field                     Bits  Content
+   ========================  ====  =====================================================
+   ``stamp``                 10    Acceptance stamp
+   ``slot``                  3     Texture slot
+   ``low``                   16    Bits 1:0 of u (bits 4i+1:4i) and v (bits 4i+3:4i+2)
+                                   of pixel i
+   ``column_tile``           10    tx0, the first tile column of the window
+   ``row_tile``              10    ty0, the first tile row of the window
+   ``column_offset``         8     Offset code of pixel i's tile column from tx0
+   ``row_offset``            8     Offset code of pixel i's tile row from ty0
+   ========================  ====  =====================================================
+
+An offset code is the tile offset modulo 4, with every tile that is neither
+in the window nor one before it coded as 2. The codes are listed below.
+
+.. table:: Table 4c. Tile offset codes
+
+   ====  ============================================================
+   Code  Pixel's tile
+   ====  ============================================================
+   0     The first tile of the window
+   1     The second tile of the window
+   2     Any other tile
+   3     The tile before the first
+   ====  ============================================================
+
+Code 3 arises only for a quad that breaks the 5x5 rule by nearly the whole
+texture (a pixel 4,089 or more texels after the smallest, modulo 4096). The
+pixel's tap plus one then wraps into the first tile, and it must be answered
+from there. A code saturated at 2 would lose that tap.
+
+The home expands the compact form into the tile form of Table 4a from its
+input register, with a few gates, and the input skid's stored entry holds
+the tile form. Tap 2i+o of an axis is pixel i's coordinate plus o (o = 0 or
+1). It lies in the tile offset_i + c, modulo 4, where c is 1 when o is 1 and
+pixel i's low two bits along that axis are both 1, and 0 otherwise. The tap
+is in the first tile when that sum is 0 and in the second when it is 1.
 
 .. table:: Table 4a. Tile form of a quad
 
@@ -335,20 +378,13 @@ after its last lookup.
 
 The splitter loads a quad from the replay read, from the skid's stored entry
 or from the input register, in that order of preference. The first two hold
-the tile form already. The input register's quad is put into tile form in
-the cycle in which it is loaded, and it is chosen last because its tile form
-arrives last. The valid bits that choose the source have copies that steer
+the tile form already. The input register's quad is expanded into tile form
+in the cycle in which it is loaded, and it is chosen last because its tile
+form arrives last. The valid bits that choose the source have copies that steer
 only the data, so that the control logic does not wait for the buffers of a
 quad-wide select.
 
-The tile arithmetic works on each axis alone. The pixel with the smallest
-offset is found from the signs of six differences modulo 4096, because
-d_a - d_b equals u_a - u_b modulo 4096 when d_a and d_b have the same sign,
-and otherwise the negative one is smaller. The sign of a 12-bit difference is
-taken from a compare of the low 11 bits, built as a tree. Beside the order,
-the tile of every pixel is compared with the tile of every other pixel and
-with that tile plus one, so that the smallest pixel only selects among the
-results. The splitter holds the tap columns and rows. It forms the taps of
+The splitter holds the tap columns and rows. It forms the taps of
 each line in the next cycle, while it chooses the line, and adds one to the
 first tile when the line lies in the second tile of the window.
 
@@ -540,8 +576,22 @@ idle.
 --------------
 
 Each request port has a two-entry skid buffer, so ``req<p>_ready`` comes from
-a register. The port stage gives each accepted quad its stamp. Each return
-port has a register.
+a register. The port stage gives each accepted quad its stamp and finds its
+tile window, and the skid entries hold the quad in the compact form of Table
+4b. Each return port has a register.
+
+The window is found on the request inputs in the cycle in which the quad is
+accepted, after the port's input delay of 2.6 ns, so the logic is kept
+shallow. It works on each axis alone (``tc_quad_axis``). The pixel with the
+smallest offset d_i = u_i - u_0 is found from the signs of six differences
+modulo 4096, because d_a - d_b equals u_a - u_b modulo 4096 when d_a and d_b
+have the same sign, and otherwise the negative one is smaller. The sign of a
+12-bit difference is taken from a compare of the low 11 bits, built as a
+tree. Beside the order, the tile of every pixel is compared with the tile of
+every other pixel, with that tile plus one and with that tile less one, which
+gives the window and offset codes for each choice of the first pixel. The
+pick of the smallest pixel then selects among them in the same AND-OR that
+loads the skid entries, so that it passes one select.
 
 6.2 Request network
 -------------------
@@ -575,8 +625,8 @@ same pair of homes. The middle stage then sorts by pair of homes and the last
 stage by home.
 
 The permuters are set from hub registers, so that in the response cycle only
-the responses pass through them. Setting them from the homes that the
-responses carry put the decode in the response cycle, after the crossing of
+the responses pass through them. Setting them from a home field carried
+with the responses put the decode in the response cycle, after the crossing of
 the hub strip and ahead of the 262 bits of each permuter, and that path was
 the top's worst (sign-off of run 38, +0.028 ns of setup slack at the slow
 corner, from bank 0's response home to home 3's texels).
@@ -609,8 +659,9 @@ Reset clears every register, which is the setting for no response. The copy
 is exact because a bank's B0 register takes ``bank_valid`` and ``bank_home``
 at every edge, B1 to the response register pass them on with no stall, and
 both sides are reset by the same ``rst_n``. An assertion in
-``tc_ret_network`` requires every copy to equal the settings computed from the
-valid and home fields of the responses in the same cycle.
+``tc_ret_network`` requires the grants in the copy to name each home at most
+once, which the settings rely on. Each home's merge asserts that a response
+arrives exactly in the cycles in which one of its lookups expects it.
 
 6.5 Fill path and AXI4 master
 -----------------------------
