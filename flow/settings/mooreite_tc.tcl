@@ -51,7 +51,8 @@ set network_cells   {u_req_network.* u_ret_network.* u_fill_path.* u_axi_master.
 
 # Slice pins of the port group, which runs to the port stage in the hub
 # block; the slices' other pins belong to the networks.
-set port_group_pins {quad_valid quad_u quad_v quad_slot quad_stamp quad_ready
+set port_group_pins {quad_valid quad_low quad_column_tile quad_row_tile quad_column_offset
+                     quad_row_offset quad_slot quad_stamp quad_ready
                      result_valid result_texel head_valid head_stamp idle rule flush}
 
 # ----------------------------------------------------------------------------
