@@ -85,6 +85,52 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 # Rounds of repair
 # ----------------------------------------------------------------------------
 
+# An input whose net a repair buffered keeps its diode behind the buffer,
+# so the new first gate gets a diode of its own (run 74).
+proc restore_port_diodes {block} {
+    global port_diode
+    set master [[ord::get_db] findMaster $port_diode]
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [$bterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gate NULL
+        set nearest 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[$cell getMaster] eq $master} {
+                incr diodes
+                continue
+            }
+            if {[[$cell getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            set box [$cell getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)
+                                + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            if {$gate eq "NULL" || $distance < $nearest} {
+                set gate $cell
+                set nearest $distance
+            }
+        }
+        if {$diodes > 0 || $gate eq "NULL"} continue
+
+        set diode [odb::dbInst_create $block $master eco_port_diode_[$bterm getId]]
+        [$diode findITerm A] connect $net
+        set box [$gate getBBox]
+        $diode setOrient [$gate getOrient]
+        $diode setLocation [$box xMax] [$box yMin]
+        $diode setPlacementStatus PLACED
+        $diode setDoNotTouch 1
+        incr placed
+    }
+    return $placed
+}
+
 # Each round repairs slew and capacitance, then setup, then hold, on the
 # extracted wires. Cells that keep their master are locked while the new and
 # resized ones are made legal, so that the routes of the rest stay. The
@@ -225,6 +271,9 @@ while {$round < $eco_rounds} {
 
     repair_timing -setup {*}$setup_args
     repair_timing -hold {*}$hold_args
+    if {[info exists port_diode]} {
+        puts $record "round $round: port diodes restored [restore_port_diodes $block]"
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
