@@ -136,9 +136,11 @@ set reset_port_buffer sg13g2_buf_4
 # A slice output that fans out across the strip drove its loads unbuffered
 # to the end: slice 3's lookup_stamp[0] reached six loads over 1,070 um and
 # took 3.07 ns behind the slice's clock pin against 2.29 ns into one buffer
-# (run 66). Such outputs get a buffer at the pin before repair.
+# (run 66). Such outputs get a buffer at the pin before repair. Two loads
+# are enough: slice 3's lookup_stamp[6] took 3.12 ns into two loads 0.163 pF
+# away (run 77).
 set block_output_buffer sg13g2_buf_8
-set block_output_fanout 3
+set block_output_fanout 2
 
 set place_density    0.60
 set place_pins_again 0
