@@ -32,10 +32,13 @@ module tc_slice_tb;
   logic [SLICE_CHAINS-1:0] scan_out;
 
   logic                    quad_valid;
-  logic [47:0]             quad_u;
-  logic [47:0]             quad_v;
-  logic [2:0]              quad_slot;
   logic [STAMP_BITS-1:0]   quad_stamp;
+  logic [2:0]              quad_slot;
+  logic [15:0]             quad_low;
+  logic [9:0]              quad_column_tile;
+  logic [9:0]              quad_row_tile;
+  logic [7:0]              quad_column_offset;
+  logic [7:0]              quad_row_offset;
   logic                    quad_ready;
 
   logic                    result_valid;
@@ -68,7 +71,6 @@ module tc_slice_tb;
   logic [3:0]              bank_release;
 
   logic                    bank_resp_valid;
-  logic [1:0]              bank_resp_home;
   logic [1:0]              bank_resp_status;
   logic [ENTRY_BITS-1:0]   bank_resp_entry;
   logic [LANE_BITS-1:0]    bank_resp_texel;
@@ -159,6 +161,11 @@ module tc_slice_tb;
     logic [2:0]            slot;
     logic [47:0]           u;
     logic [47:0]           v;
+    logic [15:0]           low;
+    logic [9:0]            column_tile;
+    logic [9:0]            row_tile;
+    logic [7:0]            column_offset;
+    logic [7:0]            row_offset;
     int                    lines;
     logic [1:0]            bank [4];
     logic [20:0]           line [4];
@@ -171,11 +178,36 @@ module tc_slice_tb;
     longint                wait_cycle [$];
   endclass
 
+  // One axis of the compact form. The window starts at the tile of the
+  // smallest coordinate, each taken relative to pixel 0 as a signed 12-bit
+  // difference. A pixel's code is its tile offset from there, modulo 1024
+  // tiles: 0 and 1 inside the window, 3 for the tile before it, 2 otherwise.
+  function automatic void compact_axis(input logic [47:0] coordinate, output logic [9:0] tile,
+                                       output logic [7:0] offset);
+    int smallest;
+    smallest = 0;
+    for (int i = 1; i < 4; i++) begin
+      int difference;
+      difference = int'(signed'(12'(coordinate[12*i +: 12] - coordinate[11:0])));
+      if (difference < smallest) smallest = difference;
+    end
+    tile = 10'(((int'(coordinate[11:0]) + smallest + 4096) % 4096) >> 2);
+
+    for (int i = 0; i < 4; i++) begin
+      int step;
+      step = (int'(coordinate[12*i+2 +: 10]) - int'(tile) + 1024) % 1024;
+      case (step)
+        0:       offset[2*i +: 2] = 2'd0;
+        1:       offset[2*i +: 2] = 2'd1;
+        1023:    offset[2*i +: 2] = 2'd3;
+        default: offset[2*i +: 2] = 2'd2;
+      endcase
+    end
+  endfunction
+
   // Pixel i at (u + (i & 1), v + (i >> 1)), so the taps cover 3x3 texels
   function automatic Quad make_quad(input logic [2:0] slot, input int u, input int v);
     Quad quad;
-    int  column_min;
-    int  row_min;
     int  tx0;
     int  ty0;
     bit  used [4];
@@ -187,19 +219,15 @@ module tc_slice_tb;
       quad.v[12*i +: 12] = 12'((v + (i >> 1)) % 4096);
     end
 
-    // Window of 2x2 tiles from the smallest column and row
-    column_min = 0;
-    row_min    = 0;
-    for (int i = 1; i < 4; i++) begin
-      int du;
-      int dv;
-      du = int'(signed'(12'(quad.u[12*i +: 12] - quad.u[11:0])));
-      dv = int'(signed'(12'(quad.v[12*i +: 12] - quad.v[11:0])));
-      if (du < column_min) column_min = du;
-      if (dv < row_min) row_min = dv;
+    // Compact form, whose window also names the lines
+    compact_axis(quad.u, quad.column_tile, quad.column_offset);
+    compact_axis(quad.v, quad.row_tile, quad.row_offset);
+    for (int i = 0; i < 4; i++) begin
+      quad.low[4*i +: 2]   = quad.u[12*i +: 2];
+      quad.low[4*i+2 +: 2] = quad.v[12*i +: 2];
     end
-    tx0 = ((int'(quad.u[11:0]) + column_min + 4096) % 4096) >> 2;
-    ty0 = ((int'(quad.v[11:0]) + row_min + 4096) % 4096) >> 2;
+    tx0 = int'(quad.column_tile);
+    ty0 = int'(quad.row_tile);
 
     // Taps
     for (int l = 0; l < 4; l++) used[l] = 1'b0;
@@ -411,30 +439,33 @@ module tc_slice_tb;
   // cycle from slice register to slice register does.
 
   task automatic drive_idle();
-    quad_valid   = 1'b0;
-    quad_u       = '0;
-    quad_v       = '0;
-    quad_slot    = '0;
-    quad_stamp   = '0;
-    lookup_grant = 1'b0;
-    resp_valid   = 1'b0;
-    resp_status  = '0;
-    resp_entry   = '0;
-    resp_texel   = '0;
-    notice_valid = '0;
-    notice_entry = '0;
-    bank_valid   = 1'b0;
-    bank_line    = '0;
-    bank_head    = 1'b0;
-    bank_home    = '0;
-    bank_pos     = '0;
-    bank_release = '0;
-    miss_ack     = 1'b0;
-    fill_valid   = 1'b0;
-    fill_entry   = '0;
-    fill_beat    = 1'b0;
-    fill_data    = '0;
-    flush        = 1'b0;
+    quad_valid         = 1'b0;
+    quad_stamp         = '0;
+    quad_slot          = '0;
+    quad_low           = '0;
+    quad_column_tile   = '0;
+    quad_row_tile      = '0;
+    quad_column_offset = '0;
+    quad_row_offset    = '0;
+    lookup_grant       = 1'b0;
+    resp_valid         = 1'b0;
+    resp_status        = '0;
+    resp_entry         = '0;
+    resp_texel         = '0;
+    notice_valid       = '0;
+    notice_entry       = '0;
+    bank_valid         = 1'b0;
+    bank_line          = '0;
+    bank_head          = 1'b0;
+    bank_home          = '0;
+    bank_pos           = '0;
+    bank_release       = '0;
+    miss_ack           = 1'b0;
+    fill_valid         = 1'b0;
+    fill_entry         = '0;
+    fill_beat          = 1'b0;
+    fill_data          = '0;
+    flush              = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -545,10 +576,6 @@ module tc_slice_tb;
       fail($sformatf("bank response valid %b, a lookup was given six cycles before: %b",
                      bank_resp_valid, bank_given[back]));
     end
-    if (bank_resp_valid && bank_resp_home !== bank_given_home[back]) begin
-      fail($sformatf("bank response for home %0d, lookup was from home %0d", bank_resp_home,
-                     bank_given_home[back]));
-    end
     if (bank_resp_valid && bank_resp_status == STATUS_HIT
         && bank_resp_texel !== line_texels(2'(OWN_BANK), bank_given_line[back])) begin
       fail($sformatf("bank HIT for line %h with wrong texels", bank_given_line[back]));
@@ -558,7 +585,8 @@ module tc_slice_tb;
     end
     bank_given[back] = 1'b0;
 
-    own   = bank_resp_valid && bank_resp_home == 2'd0;
+    // The response names no home, so it goes where the hub gave the lookup
+    own   = bank_resp_valid && bank_given_home[back] == 2'd0;
     model = model_resp_valid[slot];
     resp_valid  = own | model;
     resp_status = own ? bank_resp_status : model_resp_status[slot];
@@ -870,11 +898,14 @@ module tc_slice_tb;
 
     quad_ready_before = quad_ready;
     if (to_send.size() > 0 && (offer || quad_offered)) begin
-      quad_valid = 1'b1;
-      quad_u     = to_send[0].u;
-      quad_v     = to_send[0].v;
-      quad_slot  = to_send[0].slot;
-      quad_stamp = to_send[0].stamp;
+      quad_valid         = 1'b1;
+      quad_stamp         = to_send[0].stamp;
+      quad_slot          = to_send[0].slot;
+      quad_low           = to_send[0].low;
+      quad_column_tile   = to_send[0].column_tile;
+      quad_row_tile      = to_send[0].row_tile;
+      quad_column_offset = to_send[0].column_offset;
+      quad_row_offset    = to_send[0].row_offset;
     end else begin
       quad_valid = 1'b0;
     end
