@@ -1,15 +1,14 @@
 // ============================================================================
-// tc_home_axis.sv : tile window of a quad along one axis
+// tc_quad_axis.sv : tile window of a quad along one axis
 // ============================================================================
 
-module tc_home_axis (
+module tc_quad_axis
+  import tc_pkg::*;
+(
   input  logic [47:0] coord,
-  output logic [9:0]  tile_first,
-  output logic [7:0]  in_first,
-  output logic [7:0]  in_second
+  output logic [3:0]  pick,
+  output axis_t [3:0] window
 );
-
-  // Tap coordinate 2i+o is pixel i's coordinate plus o (o = 0 or 1)
 
   // Sign of a - b modulo 4096. The borrow into bit 11 is a compare of the
   // low 11 bits, written as a tree because a subtractor is mapped as a
@@ -52,10 +51,8 @@ module tc_home_axis (
 
   logic [11:0] pixel [4];
   logic [9:0]  tile [4];
-  logic [3:0]  carry;
   logic [3:0]  negative;
   logic [3:0]  below [4];
-  logic [3:0]  pick;
   logic [3:0]  same_tile [4];
   logic [3:0]  one_above [4];
   logic [3:0]  one_below [4];
@@ -65,7 +62,6 @@ module tc_home_axis (
     for (int i = 0; i < 4; i++) begin
       pixel[i] = coord[12*i +: 12];
       tile[i]  = pixel[i][11:2];
-      carry[i] = &pixel[i][1:0];
     end
   end
 
@@ -117,30 +113,15 @@ module tc_home_axis (
     end
   end
 
-  // First tile
+  // Window for each choice of the first pixel, with each pixel's tile
+  // offset in the OFFSET codes of the package
   always_comb begin
-    tile_first = '0;
     for (int m = 0; m < 4; m++) begin
-      tile_first = tile_first | ({10{pick[m]}} & tile[m]);
-    end
-  end
-
-  // Tap membership. Plus one crosses into the next tile when the pixel ends
-  // its tile, which is known early, so it chooses after the pick.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic in_tile;
-      logic after_tile;
-      logic before_tile;
-
-      in_tile     = |(pick & same_tile[i]);
-      after_tile  = |(pick & one_above[i]);
-      before_tile = |(pick & one_below[i]);
-
-      in_first[2*i]    = in_tile;
-      in_second[2*i]   = after_tile;
-      in_first[2*i+1]  = carry[i] ? before_tile : in_tile;
-      in_second[2*i+1] = carry[i] ? in_tile : after_tile;
+      window[m].tile = tile[m];
+      for (int i = 0; i < 4; i++) begin
+        window[m].offset[2*i]   = one_above[i][m] | one_below[i][m];
+        window[m].offset[2*i+1] = ~(same_tile[i][m] | one_above[i][m]);
+      end
     end
   end
 
