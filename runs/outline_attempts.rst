@@ -1,9 +1,9 @@
 .. ============================================================================
-.. outline_attempts.rst : outline attempts, runs 45 to 67
+.. outline_attempts.rst : outline attempts, runs 45 to 78
 .. ============================================================================
 
 ==================================================================
-mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 67
+mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 78
 ==================================================================
 
 1 Cause
@@ -150,11 +150,85 @@ network's paths, from slice 3 to slice 3 and from slice 3 to slice 0. Flat
 timing reads -0.134 ns on the same paths. That miss was closed in run 70
 (run record Top grid and setup closure, Section 3).
 
-5 Result
+5 Attempt 2: the compact quad
+=============================
+
+The quad crossed the strip as four pixels' coordinates, 110 wires, and the
+home put it into tile form. In attempt 2 the port stage finds the window on
+its request input, and the quad crosses in compact tile form, 66 wires
+(design specification, Sections 4.1 and 6.1). The bank response drops its
+home field. The change names the outline miss as sign-off reported it for
+run 73 (``goals: outline_area_um2 7.7576e6 > 7e6``). Floorplan and Budgets,
+Section 5.1, derives it: cut N falls from 1,169 to 1,123 wires and cut W
+from 2,028 to 1,894, both still below what the network region's 600 um
+give, so only the smaller slice can shorten k.
+
+A check of the change before it was built found three faults (Design Review,
+R25 to R27). An offset saturated at 2 lost a tap of a pixel one tile before
+the window in a quad that breaks the 5x5 rule, so code 3 now marks that
+tile. The miter ``tests/cases/axis_miter.sh`` proves the port stage's window
+and the home's expansion equal to the former axis logic over all 2\ :sup:`48`
+coordinates of one axis (``SAT proof finished - no model found: SUCCESS!``),
+and fails with the saturated code and with the carry left out. The sign-off
+function checks on the RTL of the change passed: throughput 2000 quads per
+1,000 cycles, hit latency 13 cycles, coverage 99.44 % of lines and 99.29 %
+of branches at the top and 100 % of both in the slice, mutants 28 of 30 and
+18 of 20 at the top, 27 of 30 and 17 of 20 in the slice with the slice
+testbench.
+
+The runs are listed below.
+
+.. table:: Table 2. Attempt 2, runs 74 to 78
+
+   =====  ===========  =====================================  ==========  =========  ============================
+   Run    Level        Change                                 Stage       WNS (ns)   Result
+   =====  ===========  =====================================  ==========  =========  ============================
+   74     tc_slice     Compact quad                           detail      +0.049     ECO stopped: ``rst_n`` lost
+                                                              route                  its diode
+   75     mooreite_tc  On run 74's detailed routing           global      +0.175     no edge short, cut N 65.8 %
+                                                              route                  of Metal3
+   76     tc_slice     ECO gives a buffered input a diode     final       -0.002     sign-off +0.003 ns, 1,222.56
+                                                                                     x 926.10 um
+   77     mooreite_tc  On run 76                              final       -0.132     sign-off -0.128 ns, no router
+                                                                                     violation, L 7.668 mm2
+   78     mooreite_tc  Buffers at slice outputs with two      final       +0.173     sign-off +0.147 ns, no router
+                       loads                                                         violation, L 7.668 mm2
+   =====  ===========  =====================================  ==========  =========  ============================
+
+The slice's synthesized cell area with scan twins fell from 0.2982 to
+0.2851 mm\ :sup:`2`, and the floorplan sized it at 1,222.56 x 926.10 um
+against 1,234.08 x 937.44. k fell by one step of 7.2 um to 1,238.4 um and
+the L from 7.758 to 7.668 mm\ :sup:`2`. At global routing the top left no
+gcell edge short of tracks (run 73: 3), with 734 tracks of overflow against
+2,837, and the strip's cuts carried fewer wires:
+
+::
+
+    run 73   cut W  Metal3 879 (60.7 %)  Metal5 960 (66.3 %)   cut N  Metal3 495 (68.4 %)  Metal5 518 (71.5 %)
+    run 75   cut W  Metal3 751 (51.2 %)  Metal5 871 (59.4 %)   cut N  Metal3 482 (65.8 %)  Metal5 481 (65.6 %)
+
+Run 74's ECO stopped on its own check that every input keeps a diode:
+``1 inputs reach a gate without a diode, first rst_n``. The ECO's electrical
+repair buffered ``rst_n`` at the pin, which left the port's diode behind the
+buffer. The ECO now places a diode beside the new first gate of any input
+that a repair buffered, and run 76 passed with one diode added.
+
+Run 77 missed setup by 0.132 ns. The worst path left slice 3 at
+``lookup_stamp[6]`` 3.12 ns after its clock pin, into two loads and 0.163
+pF of strip wire, and reached slice 1's ``bank_line[6]`` through the
+arbiter. The pin buffer of run 70 went only to outputs with three loads or
+more. Run 78 buffers outputs with two loads too (1,130 in all, against 116)
+and ends at +0.173 ns, +0.147 ns at sign-off, with hold at +0.096 ns.
+
+The design moved to attempt 2, and its layouts were rebuilt and signed off
+whole as run 79 (run record Sign-off report excerpts, Section 9).
+
+6 Result
 ========
 
 None of the attempts meets 7 mm\ :sup:`2`. The best routed outline is
-attempt 1b, 7.758 mm\ :sup:`2` with the slice of run 65, bound by the network region in the long
-leg's strip, which needs about 600 um for the texel buses of the return
-network. Attempt 2 (fewer wires across the cuts) is derived but not yet
-built, and attempt 3 at 4 lanes overflowed in the same region.
+attempt 2 on the strip of attempt 1b, 7.668 mm\ :sup:`2` (run 78), bound
+by the network region in the long leg's strip, which needs about 600 um for
+the texel buses of the return network. Attempt 1a's strip of 233 um (7.491
+mm\ :sup:`2`) and attempt 3 at 4 lanes (7.229 mm\ :sup:`2`) overflowed in
+that region.
