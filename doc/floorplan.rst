@@ -147,7 +147,7 @@ the integration notes, Section 4.
 The 59 AR pins take 27.84 um, one a track of 0.48 um on Metal2 and Metal4
 in turn, from 0.96 um east of the notch's inner corner. With the channel of
 9.6 um, all but the first nine lie east of cut N, so about 50 AR wires
-cross it beside the 1,169 of slice 3.
+cross it beside the 1,123 of slice 3.
 
 2.4 Layers
 ----------
@@ -204,7 +204,7 @@ face the last band. Each band is a soft placement blockage that holds only
 the SRAMs' capture registers, which are moved to their pins after global
 placement. A wiring channel 45.6 um wide and free of cells runs over the
 full height between the column and the logic, and the hub pins start under
-it. The slices of Table 10 (at least 1,263 um wide and 1,015 um high) leave
+it. The slices of Table 10 (at least 1,252 um wide and 1,021 um high) leave
 room beside the column for the rest of the logic.
 
 3.2 Logic
@@ -288,10 +288,10 @@ The wires of one slice and the crossings at each cut are listed below.
    ======================================  ==============  ==============
    Group                                   16 lanes        4 lanes
    ======================================  ==============  ==============
-   Port group, to the hub block            382             382
-   Network group, to the networks          775             421
+   Port group, to the hub block            338             338
+   Network group, to the networks          773             419
    Clock, reset and test                   12              12
-   Pins on the hub edge                    1,169           815
+   Pins on the hub edge                    1,123           769
    ======================================  ==============  ==============
 
 .. table:: Table 8. Wires across each cut
@@ -299,15 +299,15 @@ The wires of one slice and the crossings at each cut are listed below.
    ====  ======================================  ==============  ==============
    Cut   Wires                                   16 lanes        4 lanes
    ====  ======================================  ==============  ==============
-   W     Network group of slice 0                775             421
-   W     Port groups of pipes 1 to 3             1,146           1,146
+   W     Network group of slice 0                773             419
+   W     Port groups of pipes 1 to 3             1,014           1,014
    W     Clock, reset and test, four regions     48              48
    W     Hub block to the networks               59              59
-   W     Total                                   2,028           1,674
-   N     Network group of slice 3                775             421
-   N     Port group of pipe 3                    382             382
+   W     Total                                   1,894           1,540
+   N     Network group of slice 3                773             419
+   N     Port group of pipe 3                    338             338
    N     Clock, reset and test of slice 3        12              12
-   N     Total                                   1,169           815
+   N     Total                                   1,123           769
    ====  ======================================  ==============  ==============
 
 4.2 Strip height
@@ -326,10 +326,10 @@ height (Section 5.1).
    ======================================  ==============  ==============
    Item                                    16 lanes        4 lanes
    ======================================  ==============  ==============
-   Needed at cut W, long leg               608             502
-   Needed at cut N, under the notch        351             245
-   Strip under the notch, s                351             251
-   Strip in the long leg, 2s               701             502
+   Needed at cut W, long leg               568             462
+   Needed at cut N, under the notch        337             231
+   Strip under the notch, s                337             231
+   Strip in the long leg, 2s               674             462
    Binding cut                             N               W
    ======================================  ==============  ==============
 
@@ -354,18 +354,18 @@ and the L's area is 5k\ :sup:`2`. The results are listed below.
    ======================================  ==============  ==============
    Item                                    16 lanes        4 lanes
    ======================================  ==============  ==============
-   k (um)                                  1,366           1,283
-   Box, 3k by 2k (um)                      4,097 x 2,731   3,849 x 2,566
-   Slice, w by h (um)                      1,346 x 1,015   1,263 x 1,032
-   L area, 5k2 (mm2)                       9.32            8.23
-   Over the 7 mm2 target (mm2)             2.32            1.23
-   West edge below slice 0, 2k - h (um)    1,716           1,534
+   k (um)                                  1,358           1,272
+   Box, 3k by 2k (um)                      4,073 x 2,715   3,816 x 2,544
+   Slice, w by h (um)                      1,338 x 1,021   1,252 x 1,041
+   L area, 5k2 (mm2)                       9.22            8.09
+   Over the 7 mm2 target (mm2)             2.22            1.09
+   West edge below slice 0, 2k - h (um)    1,695           1,503
    West edge for 1,432 pins (um)           601             601
-   Hub edge for a slice's pins (um)        561             391
+   Hub edge for a slice's pins (um)        539             369
    ======================================  ==============  ==============
 
 The outline misses the 7 mm\ :sup:`2` target at both lane counts, by about
-2.3 mm\ :sup:`2` at 16 lanes and 1.2 mm\ :sup:`2` at 4 lanes. Table 11 shows
+2.2 mm\ :sup:`2` at 16 lanes and 1.1 mm\ :sup:`2` at 4 lanes. Table 11 shows
 what the target leaves for a slice once the strip is in place.
 
 .. table:: Table 11. What the 7 mm2 outline leaves, estimate
@@ -374,14 +374,14 @@ what the target leaves for a slice once the strip is in place.
    Item                                    16 lanes        4 lanes
    ======================================  ==============  ==============
    k (um)                                  1,183           1,183
-   Largest slice (mm2)                     0.968           1.084
-   Cell area that fits at 62% (mm2)        0.237           0.309
-   Cells at 21 um2                         11,275          14,696
+   Largest slice (mm2)                     0.984           1.108
+   Cell area that fits at 62% (mm2)        0.247           0.323
+   Cells at 21 um2                         11,749          15,386
    Cell area estimated (mm2)               0.483           0.444
    ======================================  ==============  ==============
 
-Within 7 mm\ :sup:`2` a slice could hold about 11,300 cells at 16 lanes or
-14,700 at 4 lanes, against the 23,000 estimated. The pin edges are not the
+Within 7 mm\ :sup:`2` a slice could hold about 11,700 cells at 16 lanes or
+15,400 at 4 lanes, against the 23,000 estimated. The pin edges are not the
 limit (Table 10). The hub block, k by h, holds about 0.45 mm\ :sup:`2` of hub
 cells (25,000 at about 18 um\ :sup:`2`, estimate) and has room to spare,
 since the L's shape fixes its size. The 7 mm\ :sup:`2` target stays. The
@@ -452,17 +452,22 @@ x 941.22 um, the strip under the notch 300 um, k 1,252.8 um and the L
 tracks (the tightest at 132 % near slice 2's network pins), with cut N at
 69.0 % of Metal3, 69.8 % of Metal5 and 35.9 % of Metal1.
 
-Attempt 2 takes wires off the binding cuts in the RTL. The steering of the
-return network is no longer sent with the response (design specification,
-Section 6.4), which leaves the bank's home field unread, two wires a
-slice. A quad could cross to its home as the window of its 2 x 2 tiles and
-each pixel's place in it, 66 bits in place of 110, which would take 44
-wires off cut N and 132 off cut W. Neither changes k while the network
-region holds the long leg's strip at 600 um, since cut N then needs only
-about 240 um of the 300 that it has. What the network region needs is set
-by the texel buses of the return network (four 264-bit bank responses in
-and four 262-bit responses out), which cannot narrow at 16 lanes without
-taking a second cycle for a line. This attempt has not been built.
+Attempt 2 takes wires off the binding cuts in the RTL. The port stage finds
+a quad's window of 2 x 2 tiles on its request input, and the quad crosses to
+its home in compact tile form (design specification, Section 4.1), 66 wires
+in place of 110. The bank response also drops its home field, which the
+return network no longer reads (Section 6.4). Cut N falls from 1,169 to
+1,123 wires and cut W from 2,028 to 1,894 (Tables 7 and 8), which need 224
+and 377 um of strip by the model of attempt 1a. Both are below the 300 and
+600 um that the network region holds, so the wires alone do not shorten k.
+The slice, however, loses its two axis units and 44 bits of its input
+registers. Its synthesized cell area with scan twins falls from 0.2982 to
+0.2851 mm\ :sup:`2`, and at 62 % the slice is 1,222.56 x 926.10 um, so k
+falls by one step of 7.2 um to 1,238.4 um and the L to 7.668
+mm\ :sup:`2` (runs 74 to 78). The gain comes from the slice, not from the
+strip. What the network region needs is set by the texel buses of the return
+network (four 262-bit bank responses in and four 262-bit responses out),
+which cannot narrow at 16 lanes without taking a second cycle for a line.
 
 Attempt 3 changes the slice. At 4 lanes a lookup returns 64 texel bits, so
 cut N falls to 815 wires and cut W to 1,674, and with the model of attempt
@@ -498,15 +503,16 @@ their figures.
               10 um
    49, 50     3: 4 lanes, with 1a    167     1,186.56 x 1,024.38   1,202.4   7.229       27,264 edges short in the
               and channels of 10 um                                                      network region
+   74 to 78   2: compact quad, with  300     1,222.56 x 926.10     1,238.4   7.668       no edge short
+              1b
    =========  =====================  ======  ====================  ========  ==========  ==========================
 
-Attempt 1b is the outline that the flow builds. With the quad's tile form in
-the home (design specification, Section 4.1) the slice's cells shrink, and
-at 62 % the slice is 1,234.08 x 937.44 um, k 1,245.6 um and the L 7.758
-mm\ :sup:`2` (runs 65 and 66, and the signed-off runs 68 and 73). None of
-the attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's strip must
-hold the network region, whose texel buses need about 600 um, and with it
-the strip under the notch is half as high. Attempt 2 has not been built.
+Attempt 2 on the outline of attempt 1b is the outline that the flow builds.
+None of the attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's strip
+must hold the network region, whose texel buses need about 600 um, and with
+it the strip under the notch is half as high. The best routed outline is
+7.668 mm\ :sup:`2` (run 78), with k 1,238.4 um against the 1,183 um of the
+target.
 
 6 Clocks
 ========
