@@ -14,10 +14,11 @@ through it step by step: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Every failing case that could be shown is listed in
 Table 1. R1 to R13 come from the first check of the plan, R14 to R18 from a
-second check of the revised plan, R19 from testing the home, and R20 to R24
+second check of the revised plan, R19 from testing the home, R20 to R24
 from a check of the changes made after the plan was fixed (the return
 network set ahead, the R19 fix, the 4-lane splitter, the fill bound and the
-4-lane outline attempt). Each row gives the failing case, its
+4-lane outline attempt), and R25 to R27 from a check of the compact quad of
+the second outline attempt, made before it was built. Each row gives the failing case, its
 severity, the fix as the specification now states it (or the reason for
 none), and the test or run that covers it.
 
@@ -107,12 +108,13 @@ none), and the test or run that covers it.
          heads hold 0 and 300. Those three meet                interface specification, Section 7.3).
          in one bank, each older than the next
          modulo 1024, and no lookup is granted.
-   R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open. With the slice at 62 %, the best routed   Floorplan and Budgets, Section
-         at least 1,141 um high and leaves 42 um               outline is 7.758 mm2 (strip sized from the      5.1, the run record Outline
-         of strip under the notch, where its                   routed fill, Metal1 in the strip, channels of   attempts, and sign-off's goal
-         wires need about 390 um. At 4 lanes the               9.6 um). It is bound by the network region,     outline_area_um2
-         strip still falls short, and the lane                 which needs about 600 um of the long leg's
-         count was to follow the cell count.                   strip, twice the strip under the notch. A
+   R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open after three attempts. With the slice at    Floorplan and Budgets, Section
+         at least 1,141 um high and leaves 42 um               62 %, the best routed outline is 7.668 mm2      5.1, the run record Outline
+         of strip under the notch, where its                   (strip sized from the routed fill, Metal1 in    attempts, and sign-off's goal
+         wires need about 390 um. At 4 lanes the               the strip, channels of 9.6 um, the compact      outline_area_um2
+         strip still falls short, and the lane                 quad). It is bound by the network region,
+         count was to follow the cell count.                   which needs about 600 um of the long leg's
+                                                               strip, twice the strip under the notch. A
                                                                strip of 233 um (7.491 mm2) and a build at 4
                                                                lanes (7.229 mm2) overflowed there. The target
                                                                stays.
@@ -162,11 +164,32 @@ none), and the test or run that covers it.
    R24   Records still listed the 4-lane latency   Low         The records are brought up to date.             signoff/pending and the run
          as open and R19 as costing throughput                                                                 records
          after both were fixed.
+   R25   Pixel u of a quad that breaks the 5x5     High,       Offset code 3 marks the tile before the         The axis miter
+         rule at 2048, 4095, 0 and 2048: the       fixed       window, and the expansion adds the tap's carry  (tests/cases/axis_miter.sh) over
+         window starts at tile 0 and pixel 1 lies              modulo 4 (design specification, Section 4.1,    all 2^48 coordinates of one
+         in tile 1023, one before it, with low                 Table 4c). Two bits a pixel and axis still      axis, which fails on the
+         bits 3. Its tap at column 0 lies in the               suffice.                                        saturated code; test=rule
+         window, but an offset saturated at 2
+         puts it in neither tile, so its texel is
+         lost.
+   R26   The port stage's request path takes the   Medium,     The window of a new quad is chosen in the       Sign-off slack at the top and
+         axis logic behind the 2.6 ns input        resolved    skid's entry select (design specification,      the flat timing check, run 79;
+         delay: 3.65 ns remain, and synthesis                  Section 6.1). Hit latency stays at 13 cycles.   test=latency
+         alone gave -0.147 ns before the window
+         select was moved into the entry select.
+   R27   Without the bank response's home field,   Low, open   The return network asserts that the grants in   test=random and test=workload
+         a wrong return network setting that                   its copy of B0 form a partial permutation,      (texels); the assertion fires on
+         swaps the responses of two homes granted              which its settings rely on. A wrong setting is  a planted copy whose homes are
+         in one cycle passes every assertion in                seen by the testbench as wrong texels, or as a  all 0
+         the design.                                           hang where both responses are PENDING, not by
+                                                               an assertion at its cause.
    ====  ========================================  ==========  ==============================================  ================================
 
-R16 is open. The outline misses 7 mm\ :sup:`2` in every attempt built so far,
-at 16 and at 4 lanes. The target stays, and the miss is listed with its best
-figure only after three well-founded attempts.
+R16 is open. The outline misses 7 mm\ :sup:`2` in each of the three attempts,
+which were all built and recorded: a strip sized from the router's fill, the
+compact quad with fewer wires across the cuts, and a slice at 4 lanes. The
+target stays, and the miss is listed with its best figure, 7.668
+mm\ :sup:`2`.
 
 2 Covering tests and runs
 =========================
