@@ -148,8 +148,10 @@ set corner_capacitance {
 
 # The ECO's extraction reads setup about 0.07 ns worse at the slow corner
 # than sign-off's own, so small margins suffice. Hold inside the slice
-# reads a few picoseconds worse in flat timing of both levels.
-set eco_rounds       3
+# reads a few picoseconds worse in flat timing of both levels. Run 76's
+# third round still gained 0.015 ns and ended at -0.002 ns, so a fourth
+# round is allowed.
+set eco_rounds       4
 set eco_setup_margin 0.02
 set eco_hold_margin  0.02
 set eco_route_tries   4        ;# further router calls while violations remain
