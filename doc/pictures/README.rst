@@ -21,8 +21,8 @@ abstract, with its pins and obstructions. The pictures are listed below.
    ==========================  ==================  ==================================
    Picture                     Stage               Run
    ==========================  ==================  ==================================
-   ``tc_slice_placed.png``     Detailed placement  76, whose DEF run 79 built again
-   ``tc_slice_routed.png``     Final               76, whose DEF run 79 built again
-   ``mooreite_tc_placed.png``  Detailed placement  78, whose DEF run 79 built again
-   ``mooreite_tc_routed.png``  Final               78, whose DEF run 79 built again
+   ``tc_slice_placed.png``     Detailed placement  79
+   ``tc_slice_routed.png``     Final               79
+   ``mooreite_tc_placed.png``  Detailed placement  79
+   ``mooreite_tc_routed.png``  Final               79
    ==========================  ==================  ==================================
