@@ -464,7 +464,7 @@ The slice, however, loses its two axis units and 44 bits of its input
 registers. Its synthesized cell area with scan twins falls from 0.2982 to
 0.2851 mm\ :sup:`2`, and at 62 % the slice is 1,222.56 x 926.10 um, so k
 falls by one step of 7.2 um to 1,238.4 um and the L to 7.668
-mm\ :sup:`2` (runs 74 to 78). The gain comes from the slice, not from the
+mm\ :sup:`2` (runs 74 to 79). The gain comes from the slice, not from the
 strip. What the network region needs is set by the texel buses of the return
 network (four 262-bit bank responses in and four 262-bit responses out),
 which cannot narrow at 16 lanes without taking a second cycle for a line.
@@ -503,7 +503,7 @@ their figures.
               10 um
    49, 50     3: 4 lanes, with 1a    167     1,186.56 x 1,024.38   1,202.4   7.229       27,264 edges short in the
               and channels of 10 um                                                      network region
-   74 to 78   2: compact quad, with  300     1,222.56 x 926.10     1,238.4   7.668       no edge short
+   74 to 79   2: compact quad, with  300     1,222.56 x 926.10     1,238.4   7.668       no edge short
               1b
    =========  =====================  ======  ====================  ========  ==========  ==========================
 
@@ -511,7 +511,7 @@ Attempt 2 on the outline of attempt 1b is the outline that the flow builds.
 None of the attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's strip
 must hold the network region, whose texel buses need about 600 um, and with
 it the strip under the notch is half as high. The best routed outline is
-7.668 mm\ :sup:`2` (run 78), with k 1,238.4 um against the 1,183 um of the
+7.668 mm\ :sup:`2` (run 79), with k 1,238.4 um against the 1,183 um of the
 target.
 
 6 Clocks

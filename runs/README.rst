@@ -91,6 +91,8 @@ cut N. DRC is the router's own count.
    76    tc_slice     final           -0.002      -0.00      +0.088  --            0      1.223 x 0.926 mm
    77    mooreite_tc  final           -0.132      -0.75      +0.101  cut N 67 %    0      L 7.668 mm2
    78    mooreite_tc  final           +0.173      0.00       +0.096  --            0      L 7.668 mm2
+   79    tc_slice     final           +0.011      0.00       +0.088  --            0      1.223 x 0.926 mm
+   79    mooreite_tc  final           +0.114      0.00       +0.101  --            0      L 7.668 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -135,7 +137,7 @@ its slack is about 0.15 ns lower than the same layout read as in runs 9 and
 
 Runs 45 to 67 are the slice at 62 % utilization and the outline attempts,
 recorded in the run record Slice at 62% and the outline attempts, runs 45 to
-78. Their overflow column gives, for the top, the higher use of Metal3 or
+79. Their overflow column gives, for the top, the higher use of Metal3 or
 Metal5 at cut N at global routing, where it was recorded. Run 49 stopped in
 its ECO stage, and run 56 in detailed routing. From run 55 on the top has
 the return network set ahead, from run 59 the R19 fix in the slices, from
@@ -153,10 +155,11 @@ loads, run 71 the ECO's buffers at loaded slice outputs, run 72 a via
 keep-out in the floorplan (not kept), and run 73 the ECO's reroute of the
 notch pins' nets. Run 73 was then the top that the flow built.
 
-Runs 74 to 78 are the second outline attempt, the compact quad, recorded in
-the run record Slice at 62% and the outline attempts, runs 45 to 78,
+Runs 74 to 79 are the second outline attempt, the compact quad, recorded in
+the run record Slice at 62% and the outline attempts, runs 45 to 79,
 Section 5. The WNS of run 74 is that of its detailed routing, since its ECO
-stopped. Run 78 is the top that the flow builds, on the slice of run 76.
+stopped. Run 79 gives the slice's ECO a fourth round and builds the top on
+that slice. It is the layout that the flow builds.
 
 The lines of the sign-off runs are in the run record Sign-off report
 excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. outline_attempts.rst : outline attempts, runs 45 to 78
+.. outline_attempts.rst : outline attempts, runs 45 to 79
 .. ============================================================================
 
 ==================================================================
-mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 78
+mooreite-tc: Slice at 62% and the outline attempts, runs 45 to 79
 ==================================================================
 
 1 Cause
@@ -178,7 +178,7 @@ testbench.
 
 The runs are listed below.
 
-.. table:: Table 2. Attempt 2, runs 74 to 78
+.. table:: Table 2. Attempt 2, runs 74 to 79
 
    =====  ===========  =====================================  ==========  =========  ============================
    Run    Level        Change                                 Stage       WNS (ns)   Result
@@ -193,6 +193,8 @@ The runs are listed below.
                                                                                      violation, L 7.668 mm2
    78     mooreite_tc  Buffers at slice outputs with two      final       +0.173     sign-off +0.147 ns, no router
                        loads                                                         violation, L 7.668 mm2
+   79     both         Slice ECO with a fourth round, top on  final       +0.011,    no router violation, L 7.668
+                       that slice                                         +0.114     mm2
    =====  ===========  =====================================  ==========  =========  ============================
 
 The slice's synthesized cell area with scan twins fell from 0.2982 to
@@ -220,14 +222,23 @@ arbiter. The pin buffer of run 70 went only to outputs with three loads or
 more. Run 78 buffers outputs with two loads too (1,130 in all, against 116)
 and ends at +0.173 ns, +0.147 ns at sign-off, with hold at +0.096 ns.
 
-The design moved to attempt 2, and its layouts were rebuilt and signed off
-whole as run 79 (run record Sign-off report excerpts, Section 9).
+The flow's own check of the final stage, which CI runs, failed on run 76's
+slice at -0.002 ns, although sign-off read +0.003 ns. Its ECO's third round
+had still gained 0.015 ns, so run 79 allows a fourth, which ends at +0.011
+ns. The top on that slice ends at +0.114 ns. Sign-off's ``ir`` check then
+found the committed feed points off the straps of the smaller outline
+(``power.sources: ['TopMetal2', 2490.2, 2423.78] lies on no wire of VSS``),
+and they were written again from run 79's DEF.
+
+The design moved to attempt 2. Run 79 is its layout, which one ``make
+signoff`` from an empty build folder rebuilt with the same DEFs and signed
+off whole (run record Sign-off report excerpts, Section 9).
 
 6 Result
 ========
 
 None of the attempts meets 7 mm\ :sup:`2`. The best routed outline is
-attempt 2 on the strip of attempt 1b, 7.668 mm\ :sup:`2` (run 78), bound
+attempt 2 on the strip of attempt 1b, 7.668 mm\ :sup:`2` (runs 78 and 79), bound
 by the network region in the long leg's strip, which needs about 600 um for
 the texel buses of the return network. Attempt 1a's strip of 233 um (7.491
 mm\ :sup:`2`) and attempt 3 at 4 lanes (7.229 mm\ :sup:`2`) overflowed in
