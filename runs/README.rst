@@ -126,8 +126,8 @@ repair's own. Runs 35 to 37 are builds of this tree's flow at 8 threads. Run
 38 has the network region's density at 0.25 and a band of 40 um before the
 slice pins, and was built at 7 and at 8 threads with the same final DEF
 (SHA-1). Run 38 was then the top that the flow built. The run record
-Stricter antenna reading of the top's GDS, runs 38 and 73, reads the kit's
-antenna deck more strictly on the GDS of both runs.
+Stricter antenna reading of the top's GDS, runs 38, 73 and 79, reads the
+kit's antenna deck more strictly on the GDS of those runs.
 
 Runs 40 to 44 are recorded in the run record Slice timing closure, runs 40
 to 44. From run 41 on, the slice's final stage reads its wires with the

@@ -2,9 +2,9 @@
 .. antenna_strict.rst : stricter antenna reading of the top's GDS
 .. ============================================================================
 
-======================================================================
-mooreite-tc: Stricter antenna reading of the top's GDS, runs 38 and 73
-======================================================================
+==========================================================================
+mooreite-tc: Stricter antenna reading of the top's GDS, runs 38, 73 and 79
+==========================================================================
 
 1 Reason
 ========
@@ -57,3 +57,19 @@ has a ratio above 200 and none above the 220 that would count as a fault.
 Nothing was fixed. The top places 3,644 diodes beside gates that a slice
 output drives, and the ECO one more beside each of the 20 buffers that it
 puts at loaded slice outputs.
+
+5 Final layout, run 79
+======================
+
+The design then moved to the compact quad, and the same reading ran on the
+top's final GDS of run 79 (SHA-1 f9cba929…, the four slices of run 79
+merged), with the same copy of the deck, 4 threads and top cell
+``mooreite_tc``, for 17 minutes. It read 6,445,471 Activ, 5,549,928
+GatPoly, 11,571,683 Metal1 and 333,275 Metal5 polygons, and 11,692 diode
+recognition shapes.
+
+The report holds no marker in any of its 31 categories, so no gate has a
+ratio above 200 and none above the 220 that would count as a fault.
+Nothing was fixed. The top places 3,689 diodes on 2,420 nets beside gates
+that a slice output drives, and the ECO one more beside each of the 3
+buffers that it puts at loaded slice outputs.
