@@ -163,9 +163,10 @@ the strip holds no cells, but for the supply rail of each row.
 
 The slice's abstract shows no diffusion at its pins, so neither level's
 antenna check sees the other's side of a hub wire. The slice therefore puts
-an antenna diode beside the first gate of every input (560 in run 68, at
-most 29.6 um from the pin), and the top puts one beside every gate that a
-slice output drives (3,644 on 2,420 nets in run 73, and 20 more at the ECO's
+an antenna diode beside the first gate of every input (516 in run 79, at
+most 20.0 um from the pin, and one more that its ECO placed behind the
+buffer on ``rst_n``), and the top puts one beside every gate that a slice
+output drives (3,689 on 2,420 nets in run 79, and 3 more at the ECO's
 buffers). Those top nets keep
 their buffers from then on, since a buffer added later would be a gate
 without a diode, so they are repaired before the diodes with 40% of the
@@ -542,15 +543,18 @@ the hub block's south edge, to the clock pin of slice 3, about 3.1 mm at 16
 lanes (estimate from Table 10). All four slice clock pins are balanced to that
 arrival.
 
-As built (runs 68 and 73, flat timing of both levels at the slow corner),
-the top's tree reaches the slices' clock pins at up to 1.116 ns, and each
-slice's tree its registers and SRAMs up to 1.342 ns behind its pin, so the
-latest flat arrival is 2.661 ns. The top's tree takes the slices' clock pins
-as sinks with the insertion delay of their timing views, so that the hub
+As built (run 79, flat timing of both levels at the slow corner), the top's
+tree reaches the slices' clock pins between 0.906 and 1.003 ns, within the
+planned spread of 0.1 ns, and each slice's tree its registers and SRAMs
+1.388 to 1.868 ns behind its pin. The latest flat arrival is 2.898 ns, at a
+register of the AXI4 master. The top's tree takes the slices' clock pins as
+sinks with the insertion delay of their timing views, so that the hub
 registers are clocked about as late as the slices' own. ``cfg_clk`` is then
 delayed at its root by 16 ``sg13g2_buf_2`` until the mean arrival at its
-registers (2.596 ns) meets that of ``clk`` at the hub registers (2.606 ns),
-on the clock tree stage's estimate in run 73.
+registers (2.820 ns) meets that of ``clk`` at the hub registers (2.823 ns),
+on the clock tree stage's estimate in run 79. On the routed top of run 79
+the mean arrivals at slow are 2.711 ns for ``cfg_clk`` and 2.731 ns for
+``clk``, as the hand-off's port check reads them from the timing views.
 
 7 Power
 =======
