@@ -292,8 +292,9 @@ the slices as their own views. The corners are listed below.
 
 The top's views carry the port timing of Floorplan and Budgets, Section 8.
 Measured from the mean clock arrival at the top's registers (2.731 ns for
-``clk`` and 2.711 ns for ``cfg_clk`` at slow in run 79), each input's setup and hold and each output's
-delay leave the port delay of its interface outside the block. The test ports are held
+``clk`` and 2.711 ns for ``cfg_clk`` at slow in run 79), each input's setup
+and hold and each output's delay leave the port delay of its interface
+outside the block. The test ports are held
 to their budget in scan shift, where they change, and the resets, whose
 bound is a maximum delay from the pin, are not held to a port delay. The
 views carry no derate for on-chip variation, which the integrator's own
@@ -357,8 +358,8 @@ the hand-off. The checks and their results are listed below.
 
 In func mode at the slow corner of run 79 the slice's own part of a
 crossing path exceeds its budget at 1,738 slice pins, although every such
-path passes flat, because the hub's part of it is shorter than its share. The top
-loads some slice outputs well beyond the 100 fF that the slice's
+path passes flat, because the hub's part of it is shorter than its share.
+The top loads some slice outputs well beyond the 100 fF that the slice's
 constraints assume. The budget tables in ``timing/tc_slice_budgets.rst``
 give the least margin of each port group in each placement, the lowest
 -0.455 ns at the result group of slice 3.
@@ -393,8 +394,8 @@ shift ``scan_en`` and ``test_mode`` are high, and ``rst_n`` and ``cfg_rst_n``
 are held high, because ``test_mode`` connects the reset ports straight to the
 flip-flops. The SRAMs are disabled while ``test_mode`` is high. The chain
 lengths and order are those of the hand-off netlist, and the longest chain
-takes 880 shift cycles. The block is timed in
-two modes, functional and scan shift.
+takes 880 shift cycles. The block is timed in two modes, functional and
+scan shift.
 
 8 Programming
 =============
@@ -443,8 +444,9 @@ from the top's final DEF.
 In run 79 there are 48 feed points of ``VDD`` and 50 of ``VSS``. The static
 drop at those points is listed below, at the typical corner's power of the
 sign-off workload. The slice's figures are from the sign-off of slice run
-79 by ``make signoff``. The top's are from a sign-off run of the ``ir``
-check alone on top run 79, with the points as ideal supplies.
+79 by ``make signoff``. The top's are from a partial sign-off run on the
+layout of top run 79 (the routing, slack, electrical and ``ir`` checks),
+with the points as ideal supplies.
 
 .. table:: Table 11. Static IR drop with the outline feed
 
@@ -459,8 +461,9 @@ A TopMetal1 strap of each net in the 9.6 um channel between slices 0 and
 1 joins the TopMetal2 straps over the top row to the rest of the grid.
 
 The worst drop of the top lies in the strip's network region, at about
-x = 2,020 um (``VDD``) and 2,090 um (``VSS``) and y = 1,130 um. The figures count from the feed points, so whatever the GPU's
-own grid drops up to them comes on top and belongs to the GPU's budget.
-Every grid segment and cut stays within the technology LEF's DC current
-limits, the worst at 56.3 % (``VSS`` Metal1 rail beside slice 2's hub edge,
-top run 73). The current density check was not run on run 79.
+x = 2,020 um (``VDD``) and 2,090 um (``VSS``) and y = 1,130 um. The
+figures count from the feed points, so whatever the GPU's own grid drops up
+to them comes on top and belongs to the GPU's budget. In top run 73 every
+grid segment and cut stayed within the technology LEF's DC current limits,
+the worst at 56.3 % (``VSS`` Metal1 rail beside slice 2's hub edge). The
+current density check has not been run on run 79.
