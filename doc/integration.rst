@@ -443,27 +443,29 @@ from the top's final DEF.
 
 In run 79 there are 48 feed points of ``VDD`` and 50 of ``VSS``. The static
 drop at those points is listed below, at the typical corner's power of the
-sign-off workload. The slice's figures are from the sign-off of slice run
-79 by ``make signoff``. The top's are from a partial sign-off run on the
-layout of top run 79 (the routing, slack, electrical and ``ir`` checks),
-with the points as ideal supplies.
+sign-off workload, from the ``ir`` check of ``make signoff`` on run 79 at
+both levels, with the points as ideal supplies. The top's figures include
+the power of the four slices, 69.5 mW each at the slice's sign-off and
+348 mW in all with the hub. They are read from the check's own solver logs,
+as the top's sign-off report was not yet written.
 
 .. table:: Table 11. Static IR drop with the outline feed
 
    =======  =======  =======  ========================================
    Net      Slice    Top      Both levels, at most 3 % together
    =======  =======  =======  ========================================
-   ``VDD``  0.170 %  0.600 %  0.770 %
-   ``VSS``  0.161 %  0.642 %  0.803 %
+   ``VDD``  0.170 %  1.243 %  1.413 %
+   ``VSS``  0.161 %  1.124 %  1.284 %
    =======  =======  =======  ========================================
 
 A TopMetal1 strap of each net in the 9.6 um channel between slices 0 and
 1 joins the TopMetal2 straps over the top row to the rest of the grid.
 
-The worst drop of the top lies in the strip's network region, at about
-x = 2,020 um (``VDD``) and 2,090 um (``VSS``) and y = 1,130 um. The
-figures count from the feed points, so whatever the GPU's own grid drops up
-to them comes on top and belongs to the GPU's budget. In top run 73 every
-grid segment and cut stayed within the technology LEF's DC current limits,
-the worst at 56.3 % (``VSS`` Metal1 rail beside slice 2's hub edge). The
-current density check has not been run on run 79.
+The worst drop of the top lies at the supply pins of slice 2, at about
+x = 1,867 um and y = 467 um, the middle of the longest straps, which run
+3.7 mm between the west and east edges. The figures count from the feed
+points, so whatever the GPU's own grid drops up to them comes on top and
+belongs to the GPU's budget. In top run 73 every grid segment and cut
+stayed within the technology LEF's DC current limits, the worst at 56.3 %
+(``VSS`` Metal1 rail beside slice 2's hub edge). The current density check
+has not been run on run 79.
