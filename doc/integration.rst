@@ -208,6 +208,13 @@ it. The block's Liberty views carry the arrival at the port registers, so a
 path through a port is timed at the integrator's level with no further
 figure.
 
+In the sign-off of run 79 every port register is clocked close to that
+mean. At the slow corner the top's registers lie within 0.114 ns of it on
+``clk`` and 0.044 ns on ``cfg_clk``, and the slice's within 0.136 ns, all
+against 0.5 ns. The same sign-off gives the top a worst setup slack of
++0.138 ns at the slow corner and a worst hold slack of +0.101 ns at the fast
+corner, timed with the slice's views.
+
 The delays assume that every input is driven by ``sg13g2_buf_4`` and every
 output drives 15 fF. A weaker driver or a larger load must be timed again
 with the block's views. The AXI4 delay is the tightest, because the L2 abuts
@@ -446,8 +453,7 @@ drop at those points is listed below, at the typical corner's power of the
 sign-off workload, from the ``ir`` check of ``make signoff`` on run 79 at
 both levels, with the points as ideal supplies. The top's figures include
 the power of the four slices, 69.5 mW each at the slice's sign-off and
-348 mW in all with the hub. They are read from the check's own solver logs,
-as the top's sign-off report was not yet written.
+348 mW in all with the hub.
 
 .. table:: Table 11. Static IR drop with the outline feed
 
