@@ -172,11 +172,11 @@ none), and the test or run that covers it.
          window, but an offset saturated at 2
          puts it in neither tile, so its texel is
          lost.
-   R26   The port stage's request path takes the   Medium,     The window of a new quad is chosen in the       Sign-off slack at the top and
-         axis logic behind the 2.6 ns input        resolved    skid's entry select (design specification,      the flat timing check, run 79;
-         delay: 3.65 ns remain, and synthesis                  Section 6.1). Hit latency stays at 13 cycles.   test=latency
-         alone gave -0.147 ns before the window
-         select was moved into the entry select.
+   R26   The port stage's request path takes the   Medium,     The window of a new quad is chosen in the       Sign-off slack at the top, run
+         axis logic behind the 2.6 ns input        resolved    skid's entry select (design specification,      79; test=latency
+         delay: 3.65 ns remain, and synthesis                  Section 6.1). Hit latency stays at 13 cycles.
+         alone gave -0.147 ns before the window                The path is the top's worst at sign-off,
+         select was moved into the entry select.               +0.138 ns from req3_u[5] (run 79).
    R27   Without the bank response's home field,   Low, open   The return network asserts that the grants in   test=random and test=workload
          a wrong return network setting that                   its copy of B0 form a partial permutation,      (texels); the assertion fires on
          swaps the responses of two homes granted              which its settings rely on. A wrong setting is  a planted copy whose homes are

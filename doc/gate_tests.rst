@@ -191,10 +191,10 @@ only when the check fails for the planted reason. Table 6 lists them.
    Target                            Fault                                      Seen
    ================================  =========================================  ================================
    ``gate-flush-fault-tc_slice``     Slice netlist copy in which every          Chain 2 broken, following
-                                     connection of ``scan_in[2]`` reads         ``scan_in[1]`` after 796 cycles,
+                                     connection of ``scan_in[2]`` reads         ``scan_in[1]`` after 783 cycles,
                                      ``scan_in[1]``                             the other three chains pass
    ``gate-flush-fault-mooreite_tc``  Top netlist copy in which every            Chain 17 broken, following
-                                     connection of ``scan_in[17]`` reads        ``scan_in[16]`` after 967
+                                     connection of ``scan_in[17]`` reads        ``scan_in[16]`` after 879
                                      ``scan_in[16]``                            cycles, the other 20 pass
    ``gate-reset-fault-rtl``          RTL copy of ``tc_regs`` without the        ``s_axil_bvalid`` unknown from
                                      reset of the write response register       the first sample, 967 errors
@@ -204,11 +204,10 @@ only when the check fails for the planted reason. Table 6 lists them.
                                      high
    ================================  =========================================  ================================
 
-The fault cases were seen as listed by ``make signoff`` on the netlists of
-runs 68 and 73, and the chain lengths in Table 6 are theirs. On the
-netlists of runs 12 and 13, and of runs 41 and 27, they were seen in the
-same way, with the chain lengths of those runs. They have not been run on
-the netlists of run 79.
+The fault cases were seen as listed by ``make gate-faults`` on the
+netlists of run 79, and the chain lengths in Table 6 are theirs. On the
+netlists of runs 12 and 13, of runs 41 and 27 and of runs 68 and 73, they
+were seen in the same way, with the chain lengths of those runs.
 
 5 Targets
 =========

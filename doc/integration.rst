@@ -471,7 +471,6 @@ The worst drop of the top lies at the supply pins of slice 2, at about
 x = 1,867 um and y = 467 um, the middle of the longest straps, which run
 3.7 mm between the west and east edges. The figures count from the feed
 points, so whatever the GPU's own grid drops up to them comes on top and
-belongs to the GPU's budget. In top run 73 every grid segment and cut
-stayed within the technology LEF's DC current limits, the worst at 56.3 %
-(``VSS`` Metal1 rail beside slice 2's hub edge). The current density check
-has not been run on run 79.
+belongs to the GPU's budget. In run 79 every grid segment and cut of both
+levels stayed within the technology LEF's DC current limits, the worst at
+44.8 % (the top's ``VSS`` Metal1 rail at x = 2,301 um, y = 1,017 um).
