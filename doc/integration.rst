@@ -268,11 +268,12 @@ below. ``LEVEL`` is ``tc_slice`` or ``mooreite_tc``.
 ``MANIFEST.csv`` gives for each file the run of its level, the last commit
 that changed a file from which that level's databases were built, and
 whether the whole sign-off run of a level read that file or the file it was
-made from. For run 79 this is commit e64963e at both levels, and the
-hand-off was made at commit 5d7d08f. That hand-off was built before any
-sign-off report of run 79 existed, so its manifest compares no file with
-the inputs of sign-off and gives ``-`` in that column for every file. With
-four threads, the build of the hand-off of run 79 took 65 s.
+made from. For run 79 this is commit e64963e at both levels. The hand-off
+of the release was made at commit d98207a after its whole sign-off, and its
+manifest finds 15 of its 37 files read by a sign-off run or made from a file
+that one read. The other 22 (Liberty, SDC, pin orders and check reports)
+are made for the integrator alone. With four threads, the build of the
+hand-off took 66 s.
 
 6.2 Timing views
 ----------------

@@ -163,5 +163,6 @@ that slice. It is the layout that the flow builds.
 
 The lines of the sign-off runs are in the run record Sign-off report
 excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in
-the whole runs of both levels on the layouts of runs 68 and 73 (``make
-signoff SIGNOFF_FLAGS=--record``, Sign-off report excerpts, Section 7).
+the whole runs of both levels on the layouts of run 79 (``make signoff
+SIGNOFF_FLAGS=--record`` at commit d98207a, Sign-off report excerpts,
+Section 9).

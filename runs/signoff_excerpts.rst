@@ -287,3 +287,65 @@ outline goal alone, the item that ``signoff/pending`` lists:
           fail outline_area_um2: 7.7576e+06 (at most 7e+06)
     SIGNOFF FAIL mooreite_tc (not signed off): 30 passed; failed: goals;
                  not applicable: frozen, rebuilt, faults
+
+9 Whole sign-off of run 79, SIGNOFF PASS and OPEN
+=================================================
+
+The design then moved to the compact quad (run record Slice at 62% and the
+outline attempts, Section 5). ``make signoff SIGNOFF_FLAGS=--record`` ran
+from an empty build folder on a clean checkout of commit d98207a, with 8
+threads for the flow and ``-j 8`` for sign-off, and took 51 minutes in all,
+8 of them for the flow of both levels. The flow gave the DEFs and GDS of
+run 79 (slice DEF SHA-1 7202572d…, top DEF a8cdee7d… and GDS f9cba929…).
+Each level was then run through the whole sign-off, and the project checks
+ran on what sign-off wrote, with their planted faults. ``--record`` wrote
+``runs/signoff.csv``. An earlier run of the same layouts at commit 5d7d08f
+gave the same verdicts and figures.
+
+The slice passed every check:
+
+::
+
+    PASS  slack        36 of 36 items passed, 121 s
+          setup/func/slow_1p08V_125C 0.003209 ns, quad_slot[1] to u_home.u_skid.entry_data[53]
+          hold/func/slow_1p08V_125C 0.32902 ns; hold/func/fast_1p32V_m40C 0.088467 ns
+    PASS  ir           drop/VDD 0.17008 % (at most 1.5); drop/VSS 0.16067 %
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.13554 ns (at most 0.5), mean 1.637
+    PASS  mutants      all 90 % (at least 85), 27 of 30 caught
+                       control 85 % (at least 70), 17 of 20 caught
+    PASS  coverage     lines 100 % (649 of 649); branches 100 % (201 of 201)
+    PASS  lvs          compared 34161 instances, 19524 nets and 1125 ports
+    PASS  drc          3 of 3 items passed, 728 s
+    PASS  goals        die_area_um2 1.1322e+06 (at most 1.17e+06)
+    SIGNOFF PASS tc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top passed every check but its outline goal, which
+``signoff/pending`` lists:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 102 s
+          capacitance/func/slow_1p08V_125C: 0 pins over; worst rebuffer1615/Y 292.8 fF (at most 300)
+    PASS  slack        45 of 45 items passed, 103 s
+          setup/func/slow_1p08V_125C 0.13809 ns, req3_u[5] to g_port[3].u_port_stage.spare[5]
+          hold/func/slow_1p08V_125C 0.3282 ns; hold/func/fast_1p32V_m40C 0.10092 ns
+    PASS  ir           drop/VDD 1.2429 % (at most 1.5), 14.9 mV at u_slice2;
+                       drop/VSS 1.1236 %, at the 48 and 50 points of power.sources
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.11396 ns (at most 0.5), mean 2.78
+    PASS  coverage     lines 99.441 %; branches 99.286 %
+    PASS  mutants      all 93.333 % (28 of 30 caught); control 90 % (18 of 20 caught)
+    PASS  lvs          compared 225277 instances, 38132 nets and 1777 ports
+    PASS  drc          3 of 3 items passed, 1794 s
+    OPEN  goals        3 of 4 items passed
+          fail outline_area_um2: 7.6682e+06 (at most 7e+06) [open]
+    SIGNOFF OPEN mooreite_tc (not signed off): 29 passed; open: goals;
+                 not applicable: frozen, rebuilt, faults, record
+
+The project checks then passed on the same files: slice utilization 62.39 %,
+channels of 9.6 um, flat timing +0.128 ns setup at the slow corner and
++0.099 ns hold at the fast one with no crossing path within the budgets
+failing flat, clock insertion 1.846 ns (slice), 1.005 ns (top) and 2.895 ns
+(flat), the IR split at 1.413 % (VDD) and 1.284 % (VSS) for both levels,
+and current density at most 44.8 % of the technology LEF's limit (top VSS,
+Metal1). ``make handoff`` then built every view from the same build in 66 s
+and passed its own checks (integration notes, Section 6).
