@@ -349,3 +349,31 @@ failing flat, clock insertion 1.846 ns (slice), 1.005 ns (top) and 2.895 ns
 and current density at most 44.8 % of the technology LEF's limit (top VSS,
 Metal1). ``make handoff`` then built every view from the same build in 66 s
 and passed its own checks (integration notes, Section 6).
+
+10 Release runs of run 79
+=========================
+
+``signoff run signoff/NAME.toml --release -j 8``, each level with its own
+output folder, ran on the same build right after Section 9, from the same
+checkout of commit d98207a. The release bars allow nothing open, and the
+slice's own testbench, an extra bench, does not count there. The slice took
+8 minutes and passed, with 26 of 30 and 16 of 20 mutants caught by the
+block-level testbench alone. The top took 13 minutes and failed on its
+outline goal alone, the item that ``signoff/pending`` lists:
+
+::
+
+    tc_slice
+    PASS  mutants      all 86.667 % (at least 85), 26 of 30 caught
+                       control 80 % (at least 70), 16 of 20 caught
+    PASS  drc          3 of 3 items passed, 307 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    mooreite_tc
+    PASS  drc          3 of 3 items passed, 646 s
+    PASS  record       23 of 23 items passed, 0 s
+    FAIL  goals        3 of 4 items passed, 0 s
+          fail outline_area_um2: 7.6682e+06 (at most 7e+06)
+    SIGNOFF FAIL mooreite_tc (not signed off): 30 passed; failed: goals;
+                 not applicable: frozen, rebuilt, faults
