@@ -28,18 +28,24 @@ if {[info exists global_route_repair] && $global_route_repair} {
         -congestion_report_file $reports/$stage.congestion.rpt
 }
 
-# Wires across each cut of the strip, by layer, against the tracks there
+# Wires across each cut, by layer, against the tracks there. A cut is a
+# line upright at x (across the strip) or level at y, from low to high.
 if {[llength $strip_cuts]} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set record [open $reports/$stage.strip.txt w]
-    foreach {cut x y0 y1} [strip_cut_lines $block] {
+    foreach {cut axis at low high} [strip_cut_lines $block] {
         set crossing [dict create]
         foreach net [$block getNets] {
             set layers {}
             foreach guide [$net getGuides] {
                 set box [$guide getBox]
-                if {[$box xMin] < $x && [$box xMax] > $x && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                if {$axis eq "x"} {
+                    set across [expr {[$box xMin] < $at && [$box xMax] > $at && [$box yMax] > $low && [$box yMin] < $high}]
+                } else {
+                    set across [expr {[$box yMin] < $at && [$box yMax] > $at && [$box xMax] > $low && [$box xMin] < $high}]
+                }
+                if {$across} {
                     lappend layers [[$guide getLayer] getName]
                 }
             }
@@ -47,11 +53,12 @@ if {[llength $strip_cuts]} {
                 dict incr crossing $layer
             }
         }
-        set height [expr {double($y1 - $y0) / $dbu}]
-        puts $record [format "cut %s at x = %.2f um, strip %.2f um high" $cut [expr {double($x) / $dbu}] $height]
+        set length [expr {double($high - $low) / $dbu}]
+        set pitch  [expr {$axis eq "x" ? $strip_pitch : 0.48}]
+        puts $record [format "cut %s at %s = %.2f um, %.2f um long" $cut $axis [expr {double($at) / $dbu}] $length]
         foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
             set wires  [expr {[dict exists $crossing $layer] ? [dict get $crossing $layer] : 0}]
-            set tracks [expr {int($height / $strip_pitch)}]
+            set tracks [expr {int($length / $pitch)}]
             puts $record [format "  %-7s %6d wires  %6d tracks  %5.1f %%" $layer $wires $tracks \
                               [expr {100.0 * $wires / $tracks}]]
         }

@@ -191,17 +191,22 @@ set hold_margin        0.10
 set signal_layers Metal1-Metal5
 set clock_layers  Metal2-Metal5
 
-# Cuts at which the strip's wires are counted: W between slices 0 and 1,
-# N at the west edge of slice 3
-set strip_cuts {W N}
+# Cuts at which the hub wires are counted: W between slices 0 and 1, E
+# between slices 1 and 2, N at the west edge of slice 3, each across the
+# strip, and H along the hub block's north edge, which every wire into
+# the hub block crosses upright.
+set strip_cuts {W E N H}
 proc strip_cut_lines {block} {
     set slice0 [[$block findInst u_slice0] getBBox]
     set slice1 [[$block findInst u_slice1] getBBox]
     set slice2 [[$block findInst u_slice2] getBBox]
     set slice3 [[$block findInst u_slice3] getBBox]
     set core   [$block getCoreArea]
-    list W [expr {([$slice0 xMax] + [$slice1 xMin]) / 2}] [$slice2 yMax] [$slice0 yMin] \
-         N [expr {[$slice3 xMin] - 1000}] [$slice3 yMax] [expr {[$slice1 yMin] - ([$slice1 yMin] - [$slice3 yMax]) / 2}]
+    set middle [expr {[$slice1 yMin] - ([$slice1 yMin] - [$slice3 yMax]) / 2}]
+    list W x [expr {([$slice0 xMax] + [$slice1 xMin]) / 2}] [$slice2 yMax] [$slice0 yMin] \
+         E x [expr {([$slice2 xMin] + [$slice2 xMax]) / 2}] [$slice2 yMax] [$slice1 yMin] \
+         N x [expr {[$slice3 xMin] - 1000}] [$slice3 yMax] $middle \
+         H y [$slice2 yMax] [$core xMin] [expr {[$slice2 xMin] - 1000}]
 }
 
 # Layer   share of tracks held back from global routing
