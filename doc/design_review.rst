@@ -17,8 +17,9 @@ Table 1. R1 to R13 come from the first check of the plan, R14 to R18 from a
 second check of the revised plan, R19 from testing the home, R20 to R24
 from a check of the changes made after the plan was fixed (the return
 network set ahead, the R19 fix, the 4-lane splitter, the fill bound and the
-4-lane outline attempt), and R25 to R27 from a check of the compact quad of
-the second outline attempt, made before it was built. Each row gives the failing case, its
+4-lane outline attempt), R25 to R27 from a check of the compact quad of
+the second outline attempt, made before it was built, and R28 to R31 from a
+check of the fourth outline attempt, made before its trial. Each row gives the failing case, its
 severity, the fix as the specification now states it (or the reason for
 none), and the test or run that covers it.
 
@@ -116,8 +117,9 @@ none), and the test or run that covers it.
          count was to follow the cell count.                   which needs about 600 um of the long leg's
                                                                strip, twice the strip under the notch. A
                                                                strip of 233 um (7.491 mm2) and a build at 4
-                                                               lanes (7.229 mm2) overflowed there. The target
-                                                               stays.
+                                                               lanes (7.229 mm2) overflowed there, and so did
+                                                               the networks at x = k with a strip of 243 um
+                                                               (6.971 mm2, attempt 4). The target stays.
    R17   Software writes BASE2 and gets its write  High        The write response of a BASE or INVALIDATE      test=commit, with a quad in the
          response while the commit request is                  write is held until the commit has completed,   first cycle after the write
          still in the synchronizer. A quad sent                and no other write is accepted meanwhile.       response
@@ -183,11 +185,35 @@ none), and the test or run that covers it.
          in one cycle passes every assertion in                seen by the testbench as wrong texels, or as a  all 0
          the design.                                           hang where both responses are PENDING, not by
                                                                an assertion at its cause.
+   R28   All four network groups (4 x 773) and     High        The networks stand partly south of y = h and    Global routing of runs 91 to
+         all four port groups (4 x 338) into the               partly in the strip, with the wires across      95, cut H (run record Outline
+         hub block cross its north edge at y = h               y = h counted in every trial. That edge never   attempt 4)
+         on Metal2 and Metal4: with clock, test                went over 68 % of Metal2 or 82 % of Metal4.
+         and AXI4 wires about 4,550 against                    The strip at x = k did (R16).
+         about 4,840 tracks, less about 13 %
+         under the TopMetal1 via stacks.
+   R29   Cut N sized from run 48's 93.2 % of       High        The strips are sized from the highest fill      Floorplan and Budgets, Section
+         Metal3, which no detailed routing                     carried through detailed routing, Metal3 and    5.1
+         carried: at the 77.8 % of run 38 cut N                Metal5 at 77.8 % and Metal1 at half its free
+         needs about 242 um, so k must be 1,180.8              tracks: 243 um at cut N, k = 1,180.8 um.
+         um and the slice must shrink 3.6 to 5.2
+         %, not 2.6 %.
+   R30   A lookup is granted or lost in the cycle  High        No register stage is added. Slice 3's request   Slack at global routing, run 91
+         that it is presented, and the slice's                 and return paths must close in one hub cycle,   (run record Outline attempt 4)
+         return latency is fixed at its ports and              as in release 1.0. In run 91 the return paths
+         checked by the testbench, so no register              into slice 3 missed by up to 0.731 ns at
+         stage can be added to slice 3's network               global routing, across the overflowed strip.
+         paths, and one GDS serves all four
+         slices.
+   R31   The notch's south edge west of cut N is   Medium      The AXI4 pins stand on the notch's west edge,   Pin placement of runs 91 to 95
+         4.8 um long and holds about nine of the               read address first from the corner (about 83
+         59 AR pins.                                           um for 197 pins).
    ====  ========================================  ==========  ==============================================  ================================
 
-R16 is open. The outline misses 7 mm\ :sup:`2` in each of the three attempts,
+R16 is open. The outline misses 7 mm\ :sup:`2` in each of the four attempts,
 which were all built and recorded: a strip sized from the router's fill, the
-compact quad with fewer wires across the cuts, and a slice at 4 lanes. The
+compact quad with fewer wires across the cuts, a slice at 4 lanes, and the
+networks moved to x = k, whose trial overflowed at global routing. The
 target stays, and the miss is listed with its best figure, 7.668
 mm\ :sup:`2`.
 

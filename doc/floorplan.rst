@@ -484,6 +484,29 @@ L 7.262 mm\ :sup:`2`. Global routing overflowed on 27,264 gcell edges, again
 in the network region of the long leg's strip of 348 um, with cut W at
 84.9 % and 86.5 % of Metal3 and Metal5.
 
+Attempt 4 moves the networks to x = k, where the network groups of slices 0
+to 2 meet once slice 1 is placed in FN and slice 2 in S, partly into the hub
+block's northeast corner and partly into the strip. It is derived for the
+target itself. k moves on the grid of 7.2 um, and 5k\ :sup:`2` of at most 7
+mm\ :sup:`2` gives k = 1,180.8 um (6.971 mm\ :sup:`2`), since 1,188.0 um
+already gives 7.057 mm\ :sup:`2`. The top's margins of 2.4 um and 3.78 um and
+the half channel of 4.8 um leave a slice of at most k - 7.2 = 1,173.6 um by
+k - 7.56 - s. The strip is sized from detailed routing: Metal3 and Metal5 at
+77.8 % (the highest fill carried across cut N, run 38) and Metal1 at half of
+the seven tracks in nine that its rail leaves, so n wires need 0.42n / 1.945
+um. Cut N's 1,123 wires then need 243 um, and cut E between slices 1 and 2,
+which carries slice 3's wires, the port groups of pipes 1 and 2, the AXI4
+wires and test wires (2,020 in all), needs 436 um of the long leg's 486. The
+slice is then at most 1,173.6 x 930.24 um (1.092 mm\ :sup:`2`). The trial
+built it at 1,170.24 x 929.88 um with run 79's cells, and the top at k =
+1,180.8 um through global routing in five splits of the hub logic (runs 90
+to 95). Each overflowed round x = k, where cut W carried 2,265 to 2,963
+wires against 1,170 tracks on each of Metal3 and Metal5. Every wire of
+slices 1 to 3 reaches the hub block only across x = k inside the strip, so
+cut W takes the port groups of pipes 1 to 3 and at least one slice's network
+group beside the networks' own cells and wires, wherever they stand (run
+record Outline attempt 4). No run was taken to detailed routing.
+
 The results are listed below, with the run record Outline attempts for
 their figures.
 
@@ -506,12 +529,18 @@ their figures.
               and channels of 10 um                                                      network region
    74 to 79   2: compact quad, with  300     1,222.56 x 926.10     1,238.4   7.668       no edge short
               1b
+   90 to 95   4: networks at x = k,  243     1,170.24 x 929.88     1,180.8   6.971       22,782 to 78,229 tracks
+              slices 1 and 2 turned                                                      short round x = k, cut W
+              and slice at 67.7 %                                                        at 88 to 106 %
+              for the trial
    =========  =====================  ======  ====================  ========  ==========  ==========================
 
 Attempt 2 on the outline of attempt 1b is the outline that the flow builds.
-None of the attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's strip
-must hold the network region, whose texel buses need about 600 um, and with
-it the strip under the notch is half as high. The best routed outline is
+None of the four attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's
+strip must hold the network region, whose texel buses need about 600 um, and
+with it the strip under the notch is half as high. Moving the networks to
+x = k does not free the strip, because the wires of slices 1 to 3 reach the
+hub block only through it (attempt 4). The best routed outline is
 7.668 mm\ :sup:`2` (run 79), with k 1,238.4 um against the 1,183 um of the
 target.
 

@@ -93,6 +93,13 @@ cut N. DRC is the router's own count.
    78    mooreite_tc  final           +0.173      0.00       +0.096  --            0      L 7.668 mm2
    79    tc_slice     final           +0.011      0.00       +0.088  --            0      1.223 x 0.926 mm
    79    mooreite_tc  final           +0.114      0.00       +0.101  --            0      L 7.668 mm2
+   90    tc_slice     detail route,   -0.223      -8.30      -0.215  --            2,318  1.170 x 0.930 mm
+                      failed
+   91    mooreite_tc  global route    -0.930      -20.13     +0.041  cut W 99 %    none   L 6.971 mm2
+   92    mooreite_tc  global route    -0.019      -0.02      -0.002  cut W 91 %    none   L 6.971 mm2
+   93    mooreite_tc  global route    -2.908      -61.70     +0.076  cut W 106 %   none   L 6.971 mm2
+   94    mooreite_tc  global route    -1.873      -126.74    +0.028  cut W 92 %    none   L 6.971 mm2
+   95    mooreite_tc  global route    -1.159      -99.96     -0.061  cut W 101 %   none   L 6.971 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -160,6 +167,12 @@ the run record Slice at 62% and the outline attempts, runs 45 to 79,
 Section 5. The WNS of run 74 is that of its detailed routing, since its ECO
 stopped. Run 79 gives the slice's ECO a fourth round and builds the top on
 that slice. It is the layout that the flow builds.
+
+Runs 90 to 95 are the trial of the fourth outline attempt, the networks at
+x = k, recorded in the run record Outline attempt 4. Their WNS and hold are
+those of global routing, run 90's DRC column counts the shorts at which its
+detailed routing stopped, and the top's overflow column gives cut W, which
+binds there, in place of cut N.
 
 The lines of the sign-off runs are in the run record Sign-off report
 excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in

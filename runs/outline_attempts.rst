@@ -243,3 +243,6 @@ by the network region in the long leg's strip, which needs about 600 um for
 the texel buses of the return network. Attempt 1a's strip of 233 um (7.491
 mm\ :sup:`2`) and attempt 3 at 4 lanes (7.229 mm\ :sup:`2`) overflowed in
 that region.
+A fourth attempt, which moves the networks to x = k, overflowed at global
+routing in every split of the hub logic that was tried (run record Outline
+attempt 4, runs 90 to 95).

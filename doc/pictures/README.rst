@@ -18,11 +18,12 @@ abstract, with its pins and obstructions. The pictures are listed below.
 
 .. table:: Table 1. Pictures
 
-   ==========================  ==================  ==================================
+   ==========================  ==================  ==============================================
    Picture                     Stage               Run
-   ==========================  ==================  ==================================
+   ==========================  ==================  ==============================================
    ``tc_slice_placed.png``     Detailed placement  79
    ``tc_slice_routed.png``     Final               79
    ``mooreite_tc_placed.png``  Detailed placement  79
    ``mooreite_tc_routed.png``  Final               79
-   ==========================  ==================  ==================================
+   ``attempt4_placed.png``     Detailed placement  91, outline attempt 4 (not built further)
+   ==========================  ==================  ==============================================
