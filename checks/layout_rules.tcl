@@ -197,17 +197,43 @@ if {$level eq "tc_slice"} {
         pass "7 SRAMs, each R0 or MX"
     }
 
-    # No standard cell inside an SRAM's halo
-    set halo [expr {round($sram_halo * $dbu) - 1}]
+    # No standard cell on an SRAM, within its halo in front of the pin edge
+    # or in the gap behind it. Half the back-to-back gap is kept on each
+    # side, so that a pair's gap counts once in the free area below.
+    set core [$block getCoreArea]
+    set keepouts {}
+    foreach sram $srams {
+        set sbox [$sram getBBox]
+        set below 0
+        set above 0
+        foreach iterm [$sram getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {[$pin yMin] + [$pin yMax] < [$sbox yMin] + [$sbox yMax]} {
+                incr below
+            } else {
+                incr above
+            }
+        }
+        set halo [expr {round($sram_halo * $dbu)}]
+        set back [expr {round($back_gap / 2.0 * $dbu)}]
+        set keep [odb::Rect]
+        if {$below > $above} {
+            $keep init [$sbox xMin] [expr {max([$core yMin], [$sbox yMin] - $halo)}] \
+                       [$sbox xMax] [expr {min([$core yMax], [$sbox yMax] + $back)}]
+        } else {
+            $keep init [$sbox xMin] [expr {max([$core yMin], [$sbox yMin] - $back)}] \
+                       [$sbox xMax] [expr {min([$core yMax], [$sbox yMax] + $halo)}]
+        }
+        lappend keepouts $keep
+    }
+
+    # A cell that abuts a keep-out does not lie inside it.
     set intruders 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        foreach sram $srams {
-            set keep [odb::Rect]
-            set sbox [$sram getBBox]
-            $keep init [expr {[$sbox xMin] - $halo}] [expr {[$sbox yMin] - $halo}] \
-                       [expr {[$sbox xMax] + $halo}] [expr {[$sbox yMax] + $halo}]
+        foreach keep $keepouts {
             if {[overlaps $box $keep]} {
                 incr intruders
                 break
@@ -215,18 +241,16 @@ if {$level eq "tc_slice"} {
         }
     }
     if {$intruders} {
-        fault "$intruders cells lie inside an SRAM halo of $sram_halo um"
+        fault "$intruders cells lie on an SRAM, within its halo of $sram_halo um or behind it"
     } else {
-        pass "no cell inside the SRAM halos"
+        pass "no cell on an SRAM, in front of its pin edge or behind it"
     }
 
     # Utilization of the core less the SRAMs and their halos, standard cells
     # at synthesis and after placement
-    set core [$block getCoreArea]
     set free [expr {[um [$core dx]] * [um [$core dy]]}]
-    foreach sram $srams {
-        set sbox [$sram getBBox]
-        set free [expr {$free - ([um [$sbox dx]] + 2 * $sram_halo) * ([um [$sbox dy]] + 2 * $sram_halo)}]
+    foreach keep $keepouts {
+        set free [expr {$free - [um [$keep dx]] * [um [$keep dy]]}]
     }
     set cell_area 0.0
     foreach inst [$block getInsts] {

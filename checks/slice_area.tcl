@@ -43,7 +43,6 @@ set target [expr {$::env(AREA_TARGET) / 100.0}]
 if {abs($utilization - $target) > 1e-6} {
     puts "AREA NOTE the floorplan sizes the slice for [expr {100 * $utilization}] %"
 }
-set sram_keep   $sram_halo
 set slice_edge  $core_margin
 
 source flow/settings/mooreite_tc.tcl
@@ -53,8 +52,9 @@ set top_edge    $core_margin
 # Core less SRAMs and their halos
 # ----------------------------------------------------------------------------
 
-# The halos are joined and cut at the core edge, so that the gap between
-# two SRAMs back to back counts once.
+# An SRAM keeps out its halo in front of its pin edge and half the
+# back-to-back gap behind it, cut at the core edge, so that a pair's gap
+# counts once.
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -68,11 +68,24 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr sram_count
     set box [$inst getBBox]
+    set below 0
+    set above 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]} {
+            incr below
+        } else {
+            incr above
+        }
+    }
+    set south [expr {$below > $above ? $sram_halo : $back_gap / 2.0}]
+    set north [expr {$below > $above ? $back_gap / 2.0 : $sram_halo}]
     lappend boxes [list \
-        [expr {max($core_x0, [um [$box xMin]] - $sram_keep)}] \
-        [expr {max($core_y0, [um [$box yMin]] - $sram_keep)}] \
-        [expr {min($core_x1, [um [$box xMax]] + $sram_keep)}] \
-        [expr {min($core_y1, [um [$box yMax]] + $sram_keep)}]]
+        [expr {max($core_x0, [um [$box xMin]])}] \
+        [expr {max($core_y0, [um [$box yMin]] - $south)}] \
+        [expr {min($core_x1, [um [$box xMax]])}] \
+        [expr {min($core_y1, [um [$box yMax]] + $north)}]]
 }
 if {$sram_count != 7} {
     puts "AREA ERROR $sram_count SRAMs in $database, 7 expected"
@@ -102,6 +115,24 @@ proc union_area {boxes} {
     return $area
 }
 set keepout   [union_area $boxes]
+
+# The floorplan sized the slice for its own reckoning of the keep-out, which
+# the layout must still have.
+set record [file join [file dirname $database] reports floorplan.txt]
+if {![file readable $record]} {
+    puts "AREA ERROR missing floorplan record '$record'"
+    exit 1
+}
+set file [open $record]
+set found [regexp -line {^SRAM keep-out\s+([0-9.]+) mm2} [read $file] -> planned]
+close $file
+if {!$found} {
+    puts "AREA ERROR no SRAM keep-out line in '$record'"
+    exit 1
+}
+set planned [expr {$planned * 1e6}]
+item [expr {abs($keepout - $planned) <= 0.001 * $planned ? "PASS" : "FAIL"}] keepout \
+    [format %.0f $keepout] [format "um2 of SRAMs and halos, %.0f um2 in the floorplan's record" $planned]
 set free_area [expr {$core_area - $keepout}]
 set stack_height [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] -
                         [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]}]

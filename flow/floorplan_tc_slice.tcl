@@ -101,14 +101,16 @@ foreach {item orientation} $stack {
     }
     set previous sram
 }
-set stack_least [expr {$sram_heights + $bands * $band_least + $sram_halo}]
+set stack_least [expr {$sram_heights + $bands * $band_least}]
 
-# Keep-out of the SRAM column: the SRAMs, their halo towards the logic
-# column and a halo on each side of every band, and the gaps between
-# back-to-back pairs. The bands and the wiring channel east of the stack
+# Keep-out of the SRAM column: the SRAMs, the gaps between back-to-back
+# pairs and a halo in front of every pin edge, two in each band but the
+# first, which faces the tag SRAM alone. The top SRAM's back edge lies on
+# the core's north edge. The bands and the wiring channel east of the stack
 # count as logic area, as in the utilization that the specification sets.
-set stack_width  [expr {$sram_width + $sram_halo + $sram_channel}]
-set keepout_area [expr {($sram_width + $sram_halo) * ($sram_heights + 2 * $bands * $sram_halo)}]
+set pin_edges    [expr {2 * $bands - 1}]
+set stack_width  [expr {$sram_width + $sram_channel}]
+set keepout_area [expr {$sram_width * ($sram_heights + $pin_edges * $sram_halo)}]
 set fixed_area   [expr {$keepout_area + $cell_area * $cell_growth / $utilization}]
 
 # The slice's width and height follow the L: the top needs a slice width
@@ -166,13 +168,14 @@ foreach {item orientation} $stack {
     set previous sram
 }
 
-# Halo: no rows beside an SRAM or in a back-to-back gap
-cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+# No rows in front of a pin edge or in a back-to-back gap. The west edge is
+# the core's and the east edge meets the channel, so no halo is cut there.
+cut_rows -halo_width_x 0 -halo_width_y $sram_halo
 
 # No wire can cross an SRAM upright, so every band is left at its east end.
 # A channel free of cells between the stack and the logic column takes the
 # bands' wires down to the hub edge, apart from the column's own wiring.
-set channel_x [expr {$margin_x + $sram_width + $sram_halo}]
+set channel_x [expr {$margin_x + $sram_width}]
 odb::dbBlockage_create $block \
     [expr {round($channel_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
     [expr {round(($channel_x + $sram_channel) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]

@@ -17,11 +17,14 @@ set utilization  0.62       ;# of the core less the SRAMs and their halos
 # synthesized cells with their scan twins, run 44: 0.3635 over 0.3038 mm2
 set cell_growth  1.1965
 set core_margin  2.0        ;# die edge to core, all sides
-set sram_halo    5.0        ;# cell keep-out round each SRAM
-set back_gap     4.0        ;# between two SRAMs back to back
 set band_least   50.0       ;# logic band in front of a pin edge
 set logic_least  120.0      ;# logic column beside the SRAMs
 set sram_channel 45.6       ;# wiring channel east of the SRAMs, free of cells
+
+# An SRAM keeps cells off only in front of its pin edge. Its other edges
+# face the core edge, the cell-free channel or the SRAM behind it.
+set sram_halo    5.0        ;# in front of a pin edge
+set back_gap     4.0        ;# between two SRAMs back to back, without rows
 
 # SRAM roles by instance name
 set tag_pattern    {*u_tags*}
