@@ -72,6 +72,72 @@ if {[info exists block_output_buffer]} {
 
 repair_design
 
+# The repair gives every tied pin a tie cell of its own, 1,422 of them at
+# the slice's SRAM pins. Neighbouring tied pins of one block share a tie
+# cell instead, in groups along its edge that keep within the fanout limit,
+# and the shared nets are held so that later repairs keep them whole.
+if {[info exists tie_group]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+    set tied [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $tie_masters} continue
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {![[[$load getInst] getMaster] isBlock]} continue
+        set box  [$load getBBox]
+        dict lappend tied "[[$load getInst] getName] $master" \
+            [list [expr {([$box xMin] + [$box xMax]) / 2}] $load $inst]
+    }
+
+    set span   [expr {round($tie_group_span * $dbu)}]
+    set shared 0
+    set freed  0
+    dict for {key pins} $tied {
+        set groups {}
+        set group  {}
+        foreach pin [lsort -integer -index 0 $pins] {
+            if {[llength $group] == $tie_group
+                || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $pin
+        }
+        lappend groups $group
+        foreach group $groups {
+            set keeper [lindex $group 0 2]
+            set net    [[lindex $group 0 1] getNet]
+            foreach pin [lrange $group 1 end] {
+                set load [lindex $pin 1]
+                set tie  [lindex $pin 2]
+                set old  [$load getNet]
+                $load disconnect
+                $load connect $net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old
+                incr freed
+            }
+            set middle [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+            set width  [[$keeper getMaster] getWidth]
+            $keeper setLocation [expr {$middle - $width / 2}] [lindex [$keeper getLocation] 1]
+            $net setDoNotTouch 1
+            incr shared
+        }
+    }
+    puts "tie cells shared by block pins: $shared, removed $freed"
+}
+
 # Setup is repaired on legal places, since repairs made on the overlapping
 # global placement were lost again in legalization.
 stage_hook detail_place

@@ -83,6 +83,10 @@ set input_buffer  sg13g2_buf_4
 set place_density 0.68
 set place_pins_again 1
 
+# Tied SRAM pins that share one tie cell, and the widest span of a group
+set tie_group      8
+set tie_group_span 100.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
