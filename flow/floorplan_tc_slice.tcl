@@ -113,21 +113,24 @@ set stack_width  [expr {$sram_width + $sram_channel}]
 set keepout_area [expr {$sram_width * ($sram_heights + $pin_edges * $sram_halo)}]
 set fixed_area   [expr {$keepout_area + $cell_area * $cell_growth / $utilization}]
 
-# The slice's width and height follow the L: the top needs a slice width
-# plus half a channel to equal its height plus the strip under the notch.
-set width_over_height [expr {$strip_notch + 2 * $core_margin - $channel / 2.0}]
+# Rows and sites; the margins too are whole rows and sites.
+set row_height  [microns [[$db findMaster sg13g2_inv_1] getHeight]]
+set site_width  [microns [[$db findMaster sg13g2_fill_1] getWidth]]
+set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# The slice's width and height follow the L. Across the long leg k holds a
+# slice, half a channel and the top's margin, and down the box a slice,
+# the strip under the notch and the top's two margins. The top's margins
+# are the slice's own.
+set half_channel [expr {floor($channel / 2.0 / $site_width) * $site_width}]
+set width_over_height [expr {$strip_notch + 4 * $margin_y - 3 * $margin_x - $half_channel}]
 set core_height [expr {(-$width_over_height
                         + sqrt($width_over_height ** 2 + 4 * $fixed_area)) / 2.0}]
 set core_height [expr {max($core_height, $stack_least)}]
 set core_width  [expr {max($fixed_area / $core_height, $stack_width + $logic_least)}]
-
-# Rows and sites; the margins too are whole rows and sites.
-set row_height  [microns [[$db findMaster sg13g2_inv_1] getHeight]]
-set site_width  [microns [[$db findMaster sg13g2_fill_1] getWidth]]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
