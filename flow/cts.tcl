@@ -71,8 +71,23 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# SRAM outputs reach their capture registers with nothing between. The
+# repair otherwise buffered 397 of them in the slice while it sized all
+# cells together, which cost their paths 0.14 ns of setup.
+set sram_outputs {}
+foreach sram [sram_instances [ord::get_db_block]] {
+    foreach pin [$sram getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend sram_outputs [$pin getNet]
+            [$pin getNet] setDoNotTouch 1
+        }
+    }
+}
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+foreach net $sram_outputs {
+    $net setDoNotTouch 0
+}
 detailed_placement
 check_placement
 

@@ -35,8 +35,14 @@ foreach sram [sram_instances $block] {
     }
 }
 
+# A level may keep timing-driven placement from buffering and sizing, so
+# that the repairs are made on legal places in detailed placement.
+set place_args [list -density $place_density]
+if {[info exists place_resize_overflow]} {
+    lappend place_args -keep_resize_below_overflow $place_resize_overflow
+}
 stage_hook place
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven {*}$place_args
 
 set moved 0
 foreach sram [sram_instances $block] {
