@@ -14,8 +14,8 @@ set block_libs {slow {} typ {} fast {}}
 set utilization  0.62       ;# of the core less the SRAMs and their halos
 
 # The routed slice's cells (tree, repair, port buffers and diodes) over the
-# synthesized cells with their scan twins, run 44: 0.3635 over 0.3038 mm2
-set cell_growth  1.1965
+# synthesized cells with their scan twins, run 80: 0.3285 over 0.2851 mm2
+set cell_growth  1.1521
 set core_margin  2.0        ;# die edge to core, all sides
 set band_least   50.0       ;# logic band in front of a pin edge
 set logic_least  120.0      ;# logic column beside the SRAMs
