@@ -131,11 +131,16 @@ that the top's parasitics are estimated, and its figures are estimates.
 ---------------------
 
 The standard cells of the slice's final database, without fill and decap
-cells, are set against its core less the SRAMs and their 5 um halos. The
-halos are joined and cut at the core edge. The kit has no well taps, and a
-tap cell would count as a cell, as antenna diodes do. The wiring channel
-beside the SRAM stack is free of cells but counts as core, and the figure
-without it is given in a note.
+cells, are set against its core less the SRAMs and their halos. Each SRAM
+keeps out its halo of 5 um in front of its pin edge, which is found from
+its pins, and half the back-to-back gap behind it. The boxes are joined and
+cut at the core edge, so that the gap of a pair counts once. The kit has no
+well taps, and a tap cell would count as a cell, as antenna diodes do. The
+wiring channel beside the SRAM stack is free of cells but counts as core,
+and the figure without it is given in a note. The keep-out must equal the
+floorplan's own reckoning in its record (``reports/floorplan.txt`` beside
+the database) within 0.1 %, so that the slice is judged against the area
+that it was sized for.
 
 The check also gives the outline that exactly 62 % would give. The core then
 holds the same SRAMs and halos and the cells at 62 %, and is shaped as the
@@ -204,7 +209,9 @@ the expected item, as listed below.
                                  of slice 2 cut from the timing graph,     and ``INSERTION FAIL slice``
                                  and the slice's other clock buffers       in slice 2
                                  derated by three
-   ``checks-area-fault``         Half the slice's standard cells removed   ``AREA FAIL utilization``
+   ``checks-area-fault``         Half the slice's standard cells removed,  ``AREA FAIL utilization``
+                                 and the top SRAM mirrored so that its     (``AREA FAIL keepout`` is
+                                 pin edge faces the core edge              printed beside it)
    ``checks-outline-fault``      Slice 1 moved 40 um east, and the notch   ``OUTLINE FAIL channel`` and
                                  cut 10 um too deep                        ``OUTLINE FAIL notch``
    ``checks-sources-fault``      One feed point moved by 1 um              ``SOURCES FAIL stale``

@@ -179,21 +179,30 @@ load limit and 20% of the slew limit in hand.
 -------------------
 
 A slice holds seven single-port macros. Each has its pins along one long edge
-and a placement halo of 5 um on every side, which keeps cells off the macro
-edge where the capture flip-flops reach the pins. The macros and halos of one
-slice are listed below.
+and a placement halo of 5 um in front of that edge, which keeps cells off
+the macro where the capture flip-flops reach the pins. The other edges take
+no halo: the west edges lie on the core edge, the east edges face the
+cell-free wiring channel, the SRAMs of a back-to-back pair stand 4 um apart
+with no rows between them, and the top SRAM's back edge lies on the core's
+north edge. The macros, halos and gaps of one slice are listed below.
 
 .. table:: Table 4. SRAMs in one slice
 
    ====================================  =====  ================  ==========  ==========
    Macro                                 Count  Size (um)         Area (mm2)  Halo (mm2)
    ====================================  =====  ================  ==========  ==========
-   ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   0.373       0.037
-   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    3      784.48 x 64.36    0.151       0.026
-   Total                                 7                        0.524       0.062
+   ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      784.48 x 118.78   0.373       0.016
+   ``RM_IHPSG13_1P_64x64_c2_bm_bist``    3      784.48 x 64.36    0.151       0.012
+   Back-to-back gaps of 4 um             3                                    0.009
+   Total                                 7                        0.524       0.037
    ====================================  =====  ================  ==========  ==========
 
-The macros stack in one column 794 um wide and 738 um high with their halos,
+The keep-out of the column is the macros' width times their heights, three
+gaps and seven halos, 784.48 x (668.20 + 3 x 4 + 7 x 5) um = 0.5611
+mm\ :sup:`2`. Up to run 79 every SRAM had its halo on all four sides, and
+the keep-out was 0.5686 mm\ :sup:`2`.
+
+The macros stack in one column 784 um wide and 715 um high with their halos,
 along the slice's west edge in orientation N, with their pin edges facing
 four logic bands. From south to north the column holds the tag SRAM, data
 row 0, data rows 2 and 1, data row 3 and window SRAM 0, and window SRAM 1.
@@ -252,6 +261,63 @@ unchanged.
    Cells at 62% utilization                0.779           0.717
    Slice                                   1.366           1.303
    ======================================  ==============  ==============
+
+3.3 Slice for the outline of 7 mm2
+----------------------------------
+
+The L meets 7 mm\ :sup:`2` at k = 1,180.8 um, the largest step of the
+7.2 um outline grid below 1,183 um, where 5k\ :sup:`2` is 6.971
+mm\ :sup:`2`. The strip under the notch is narrowed to s = 242 um for that
+outline, from what detailed routing can fill at cut N. Across the long leg k holds
+a slice, half a channel (4.8 um) and the top's margin (2.4 um), and down the
+box a slice, the strip under the notch and the top's two margins (3.78 um
+each), so the slice must fit the bounds below.
+
+.. table:: Table 6a. Slice for k = 1,180.8 um
+
+   ==========================================  ================  ===================================
+   Item                                        Value             Derivation
+   ==========================================  ================  ===================================
+   Slice die width                             <= 1,173.6 um     k - 4.8 - 2.4
+   Slice die height                            <= 931.24 um      k - s - 2 x 3.78
+   Slice core                                  <= 1,168.8 x      Slice margins of 2.4 um (5 sites)
+                                               923.68 um         and 3.78 um (one row)
+   Core width less height                      245.12 um         s + 4 x 3.78 - 3 x 2.4 - 4.8, so
+                                                                 that both bounds bind together
+   SRAM keep-out plus cells at 62 %            <= 1.0801 mm2     923.9 x 1,169.0 um before the core
+                                                                 is rounded to 2,435 sites and 244
+                                                                 rows
+   SRAM keep-out                               0.5611 mm2        Table 4
+   Routed cells                                <= 0.3218 mm2     0.62 x (1.0801 - 0.5611)
+   ==========================================  ================  ===================================
+
+The floorplan sizes the core from the synthesized cells with their scan
+twins times the measured growth of the routed cells, at 62 %, and shapes it
+with the difference of Table 6a. Run 79's slice held 0.3430 mm\ :sup:`2` of
+routed cells, 6.6 % above the bound. The halos of Section 3.1, tie cells
+shared by neighbouring SRAM pins and repairs made on legal places brought
+that down to 0.3285 mm\ :sup:`2` in run 80 and 0.3311 mm\ :sup:`2` in run
+81 (run record Slice area recovery). The slice that results is listed
+below against the bounds.
+
+.. table:: Table 6b. Slice as built at s = 242 um
+
+   ==========================================  ======================  ======================
+   Item                                        Run 79 (s = 300 um)     Run 81
+   ==========================================  ======================  ======================
+   Slice die                                   1,222.56 x 926.10 um    1,178.88 x 937.44 um
+   Slice core                                  1,217.76 x 918.54 um    1,174.08 x 929.88 um
+   SRAM keep-out                               0.5686 mm2              0.5611 mm2
+   Routed cells                                0.3430 mm2              0.3311 mm2
+   Utilization, area check                     62.39 %                 62.39 %
+   k                                           1,238.4 um              1,188.0 um
+   L                                           7.668 mm2               7.057 mm2
+   ==========================================  ======================  ======================
+
+Run 81's die is 6.2 um higher than the bound of Table 6a, so k is one step
+of 7.2 um above the target and the L 0.057 mm\ :sup:`2` above 7
+mm\ :sup:`2`. Meeting the bound takes about 0.009 mm\ :sup:`2` fewer
+routed cells than run 81 has, or 0.015 mm\ :sup:`2` less keep-out.
 
 4 Hub wires and strip
 =====================
