@@ -93,6 +93,8 @@ cut N. DRC is the router's own count.
    78    mooreite_tc  final           +0.173      0.00       +0.096  --            0      L 7.668 mm2
    79    tc_slice     final           +0.011      0.00       +0.088  --            0      1.223 x 0.926 mm
    79    mooreite_tc  final           +0.114      0.00       +0.101  --            0      L 7.668 mm2
+   80    tc_slice     final           +0.022      0.00       +0.086  --            0      1.188 x 0.945 mm
+   81    tc_slice     final           +0.016      0.00       +0.063  --            0      1.179 x 0.937 mm
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -160,6 +162,14 @@ the run record Slice at 62% and the outline attempts, runs 45 to 79,
 Section 5. The WNS of run 74 is that of its detailed routing, since its ECO
 stopped. Run 79 gives the slice's ECO a fourth round and builds the top on
 that slice. It is the layout that the flow builds.
+
+Runs 80 and 81 recover the slice's area for an outline of k = 1,180.8 um,
+recorded in the run record Slice area recovery, runs 80 and 81. Both are
+built with the strip under the notch at 242 um, which the committed outline
+settings do not yet give. Run 80 has the pin-edge halos, the shared tie
+cells, the core's new shape and the repairs on legal places, and run 81
+adds the cell growth of run 80. Five trials on the way to run 80 are in
+that record only.
 
 The lines of the sign-off runs are in the run record Sign-off report
 excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in
