@@ -113,6 +113,13 @@ run signoff/tc_slice.toml --only slack,electrical,routing`` on run 81.
                                                +0.088                                        +0.066
    ==========================================  =====================  =====================  =====================
 
+On run 81 sign-off's checks of macros, grid, placement, antennas, power,
+IR drop (0.198 % on VDD, 0.168 % on VSS), DRC and LVS passed too, each run
+alone with ``--only``, as did its early run on the placed DEF. The layout
+rules, the flow's clean check and the equivalence of the final netlist
+with the RTL passed, and the planted faults of the rules and the area check
+failed as they must.
+
 The flow's typical corner of run 81 was timed apart, one corner a session,
 on the final extraction scaled as the ECO scales it. The area check on run
 81 reads::
@@ -174,7 +181,8 @@ um\ :sup:`2` between runs of the same settings on dies of different size
 (runs 80 and 81). The 4 um back-to-back gaps (0.0094 mm\ :sup:`2` of
 keep-out) and the 5 um pin-edge halos were not changed.
 
-Not run: the whole sign-off, the function checks (no RTL changed), and a
+Not run: the whole sign-off and its checks of function, gate-level
+simulation, crossings, corners, clocks and goals (no RTL changed), and a
 build with the committed outline settings, whose strip under the notch is
 still 300 um. The fault case of the area check now plants two faults, and
 its make target asserts only the utilization item; the keep-out item was
