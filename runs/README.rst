@@ -93,6 +93,8 @@ cut N. DRC is the router's own count.
    78    mooreite_tc  final           +0.173      0.00       +0.096  --            0      L 7.668 mm2
    79    tc_slice     final           +0.011      0.00       +0.088  --            0      1.223 x 0.926 mm
    79    mooreite_tc  final           +0.114      0.00       +0.101  --            0      L 7.668 mm2
+   80    tc_slice     final           +0.022      0.00       +0.086  --            0      1.188 x 0.945 mm
+   81    tc_slice     final           +0.016      0.00       +0.063  --            0      1.179 x 0.937 mm
    90    tc_slice     detail route,   -0.223      -8.30      -0.215  --            2,318  1.170 x 0.930 mm
                       failed
    91    mooreite_tc  global route    -0.930      -20.13     +0.041  cut W 99 %    none   L 6.971 mm2
@@ -168,6 +170,14 @@ Section 5. The WNS of run 74 is that of its detailed routing, since its ECO
 stopped. Run 79 gives the slice's ECO a fourth round and builds the top on
 that slice. It is the layout that the flow builds.
 
+Runs 80 and 81 recover the slice's area for an outline of k = 1,180.8 um,
+recorded in the run record Slice area recovery, runs 80 and 81. Both are
+built with the strip under the notch at 242 um, the target of the fourth
+outline attempt, which the outline settings do not give since that attempt
+missed (run record Outline attempt 4). Run 80 has the pin-edge halos, the shared tie
+cells, the core's new shape and the repairs on legal places, and run 81
+adds the cell growth of run 80. Five trials on the way to run 80 are in
+that record only.
 Runs 90 to 95 are the trial of the fourth outline attempt, the networks at
 x = k, recorded in the run record Outline attempt 4. Their WNS and hold are
 those of global routing, run 90's DRC column counts the shorts at which its

@@ -14,14 +14,17 @@ set block_libs {slow {} typ {} fast {}}
 set utilization  0.62       ;# of the core less the SRAMs and their halos
 
 # The routed slice's cells (tree, repair, port buffers and diodes) over the
-# synthesized cells with their scan twins, run 44: 0.3635 over 0.3038 mm2
-set cell_growth  1.1965
+# synthesized cells with their scan twins, run 80: 0.3285 over 0.2851 mm2
+set cell_growth  1.1521
 set core_margin  2.0        ;# die edge to core, all sides
-set sram_halo    5.0        ;# cell keep-out round each SRAM
-set back_gap     4.0        ;# between two SRAMs back to back
 set band_least   50.0       ;# logic band in front of a pin edge
 set logic_least  120.0      ;# logic column beside the SRAMs
 set sram_channel 45.6       ;# wiring channel east of the SRAMs, free of cells
+
+# An SRAM keeps cells off only in front of its pin edge. Its other edges
+# face the core edge, the cell-free channel or the SRAM behind it.
+set sram_halo    5.0        ;# in front of a pin edge
+set back_gap     4.0        ;# between two SRAMs back to back, without rows
 
 # SRAM roles by instance name
 set tag_pattern    {*u_tags*}
@@ -79,6 +82,15 @@ set input_buffer  sg13g2_buf_4
 
 set place_density 0.68
 set place_pins_again 1
+
+# Timing-driven placement keeps none of its buffers and sizes: on rough
+# places it added 23,400 um2, and detailed placement repairs the same
+# paths with about 4,000 um2 less by the clock tree.
+set place_resize_overflow 0.0
+
+# Tied SRAM pins that share one tie cell, and the widest span of a group
+set tie_group      8
+set tie_group_span 100.0
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
