@@ -174,10 +174,11 @@ Runs 80 and 81 recover the slice's area for an outline of k = 1,180.8 um,
 recorded in the run record Slice area recovery, runs 80 and 81. Both are
 built with the strip under the notch at 242 um, the target of the fourth
 outline attempt, which the outline settings do not give since that attempt
-missed (run record Outline attempt 4). Run 80 has the pin-edge halos, the shared tie
-cells, the core's new shape and the repairs on legal places, and run 81
-adds the cell growth of run 80. Five trials on the way to run 80 are in
-that record only.
+missed (run record Outline attempt 4). Run 80 has the pin-edge halos, the
+shared tie cells, the core's new shape and the repairs on legal places, and
+run 81 adds the cell growth of run 80. Five trials on the way to run 80 are
+in that record only.
+
 Runs 90 to 95 are the trial of the fourth outline attempt, the networks at
 x = k, recorded in the run record Outline attempt 4. Their WNS and hold are
 those of global routing, run 90's DRC column counts the shorts at which its
