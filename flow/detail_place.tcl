@@ -48,7 +48,10 @@ if {[info exists reset_ports]} {
     }
 }
 
-# Outputs of hardened blocks with many loads
+# Outputs of hardened blocks with many loads. The buffers are kept from the
+# repairs, which took out all but 78 of 1,151 (run 96): the net from a
+# block output is held from the diode stage on, so an unbuffered one keeps
+# its whole length, and only the buffer's own net can be repaired later.
 if {[info exists block_output_buffer]} {
     set block [ord::get_db_block]
     set buffered 0
@@ -62,8 +65,9 @@ if {[info exists block_output_buffer]} {
             set box [$iterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-            insert_buffer -buffer_cell $block_output_buffer -net [$net getName] \
-                -location [list $x $y] -buffer_name block_output -net_name block_output
+            set buffer [insert_buffer -buffer_cell $block_output_buffer -net [$net getName] \
+                -location [list $x $y] -buffer_name block_output -net_name block_output]
+            [$block findInst [get_full_name $buffer]] setDoNotTouch 1
             incr buffered
         }
     }
