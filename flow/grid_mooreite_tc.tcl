@@ -19,12 +19,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# The upright TopMetal1 straps stand every half pitch, VDD and VSS in turn.
+# They are set so that the channel between slices 0 and 1, at x = k, lies
+# midway between two of them, since the channel's own straps run down into
+# the strip beside them: at k = 1,224 um the former offset put a VSS strap
+# across the middle of the channel (run 96).
+set die_box   [[ord::get_db_block] getDieArea]
+set core_box  [[ord::get_db_block] getCoreArea]
+set k         [expr {double([$die_box xMax] - [$die_box xMin]) / 3.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set core_x    [expr {double([$core_box xMin]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set half      [expr {$strap_pitch / 2.0}]
+set offset_x  [expr {fmod($k - $core_x - $half / 2.0, $half)}]
+
 # TopMetal2 carries the top's supply pins and runs over the slices.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
     -pitch $strap_pitch -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
-    -offset $strap_offset
+    -offset $offset_x
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width \
     -pitch $strap_pitch -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
     -offset $strap_offset
@@ -70,8 +82,50 @@ odb::dbBox_create $via $upper [expr {-$half_x}] [expr {-$half_y}] $half_x $half_
 odb::dbBox_create $via $cut -450 -1430 450 -530
 odb::dbBox_create $via $cut -450 530 450 1430
 
+# Below the slices the straps run into the strip, where a TopMetal1 strap
+# of the core grid can stand beside the channel (x = 1,220 um at k = 1,224
+# um). The two straps take the order in which neither comes within spacing
+# of a core strap of the other net.
+proc meets_other {net_name x_low x_high y_low y_high} {
+    global block lower
+    set spacing [$lower getSpacing]
+    foreach other {VDD VSS} {
+        if {$other eq $net_name} continue
+        foreach swire [[$block findNet $other] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $lower} continue
+                if {[$box xMax] + $spacing > $x_low && [$box xMin] - $spacing < $x_high
+                    && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+                    puts [format "channel strap %s at x %.2f to %.2f meets %s TopMetal1 at x %.2f to %.2f, y %.2f to %.2f" \
+                              $net_name [expr {$x_low / 1000.0}] [expr {$x_high / 1000.0}] $other \
+                              [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] \
+                              [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set order {}
+foreach names {{VDD VSS} {VSS VDD}} {
+    set x_low $x_first
+    set clear 1
+    foreach name $names {
+        if {[meets_other $name $x_low [expr {$x_low + $width}] $y_low $y_high]} { set clear 0 }
+        set x_low [expr {$x_low + $width + $gap}]
+    }
+    if {$clear} {
+        set order $names
+        break
+    }
+}
+if {![llength $order]} {
+    error "both orders of the channel straps meet a core strap of the other net"
+}
+
 set x_low $x_first
-foreach name {VDD VSS} {
+foreach name $order {
     set net    [$block findNet $name]
     set x_high [expr {$x_low + $width}]
     set x_mid  [expr {$x_low + $half_x}]
