@@ -147,6 +147,7 @@ checks-area-fault:
 	if $(call area_run,tests/cases/area_fault.tcl) > $(CHECKS_BUILD)/area_fault.txt 2>&1; then \
 		echo "slice area passed a planted fault"; exit 1; fi
 	grep -E '^AREA FAIL utilization' $(CHECKS_BUILD)/area_fault.txt
+	grep -E '^AREA FAIL keepout' $(CHECKS_BUILD)/area_fault.txt
 
 # Slice 1 moved 40 um east widens its channel beyond the limit, and a
 # notch cut 10 um too deep breaks the L's proportions.
