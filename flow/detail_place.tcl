@@ -31,6 +31,25 @@ estimate_parasitics -placement
 buffer_ports -inputs {*}[expr {$input_buffer eq "" ? "" : [list -buffer_cell $input_buffer]}]
 buffer_ports -outputs {*}[expr {$output_buffer eq "" ? "" : [list -buffer_cell $output_buffer]}]
 
+# Where the level asks, the input buffers are kept from the repairs, which
+# took out the buffer of req2_u[42] at the top and left the port on logic
+# (run 97, sign-off's electrical check).
+if {[info exists keep_input_buffers] && $keep_input_buffers} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} continue
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            $buffer setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "input buffers kept from the repairs: $kept"
+}
+
 # The reset inputs that the level lists each get a buffer of their own,
 # kept from later repairs, since timing repair took them out again.
 if {[info exists reset_ports]} {

@@ -130,6 +130,7 @@ set sync_first_stage {*stage1*}
 # Outputs drive the specification's 15 fF load.
 set output_buffer ""
 set input_buffer  ""
+set keep_input_buffers 1         ;# port buffers held from the repairs
 set reset_ports       {rst_n cfg_rst_n}
 set reset_port_buffer sg13g2_buf_4
 
