@@ -163,14 +163,16 @@ the strip holds no cells, but for the supply rail of each row.
 
 The slice's abstract shows no diffusion at its pins, so neither level's
 antenna check sees the other's side of a hub wire. The slice therefore puts
-an antenna diode beside the first gate of every input (516 in run 79, at
-most 20.0 um from the pin, and one more that its ECO placed behind the
-buffer on ``rst_n``), and the top puts one beside every gate that a slice
-output drives (3,689 on 2,420 nets in run 79, and 3 more at the ECO's
-buffers). Those top nets keep
-their buffers from then on, since a buffer added later would be a gate
-without a diode, so they are repaired before the diodes with 40% of the
-load limit and 20% of the slew limit in hand.
+an antenna diode beside the first gate of every input (516 in run 96, at
+most 28.0 um from the pin), and the top puts one beside every gate that a
+slice output drives (2,439 on 2,420 nets in run 98, and 4 more at the ECO's
+buffers). Those top nets keep their buffers from then on, since a buffer
+added later would be a gate without a diode, so they are repaired before
+the diodes with 40% of the load limit and 20% of the slew limit in hand. A
+slice output of two loads or more gets a buffer at its pin that the
+repairs keep, so that its long wire lies behind the buffer, where later
+repairs can reach it (run record The recovered slice in the L of attempt
+2).
 
 3 Slice area
 ============
@@ -300,24 +302,26 @@ that down to 0.3285 mm\ :sup:`2` in run 80 and 0.3311 mm\ :sup:`2` in run
 81 (run record Slice area recovery). The slice that results is listed
 below against the bounds.
 
-.. table:: Table 6b. Slice as built at s = 242 um
+.. table:: Table 6b. Slice as built
 
-   ==========================================  ======================  ======================
-   Item                                        Run 79 (s = 300 um)     Run 81
-   ==========================================  ======================  ======================
-   Slice die                                   1,222.56 x 926.10 um    1,178.88 x 937.44 um
-   Slice core                                  1,217.76 x 918.54 um    1,174.08 x 929.88 um
-   SRAM keep-out                               0.5686 mm2              0.5611 mm2
-   Routed cells                                0.3430 mm2              0.3311 mm2
-   Utilization, area check                     62.39 %                 62.39 %
-   k                                           1,238.4 um              1,188.0 um
-   L                                           7.668 mm2               7.057 mm2
-   ==========================================  ======================  ======================
+   ==========================================  ======================  ======================  ======================
+   Item                                        Run 79 (s = 300 um)     Run 81 (s = 242 um)     Run 96 (s = 300 um)
+   ==========================================  ======================  ======================  ======================
+   Slice die                                   1,222.56 x 926.10 um    1,178.88 x 937.44 um    1,212.00 x 910.98 um
+   Slice core                                  1,217.76 x 918.54 um    1,174.08 x 929.88 um    1,207.20 x 903.42 um
+   SRAM keep-out                               0.5686 mm2              0.5611 mm2              0.5611 mm2
+   Routed cells                                0.3430 mm2              0.3311 mm2              0.3295 mm2
+   Utilization, area check                     62.39 %                 62.39 %                 62.22 %
+   k                                           1,238.4 um              1,188.0 um              1,224.0 um
+   L                                           7.668 mm2               7.057 mm2               7.491 mm2
+   ==========================================  ======================  ======================  ======================
 
 Run 81's die is 6.2 um higher than the bound of Table 6a, so k is one step
 of 7.2 um above the target and the L 0.057 mm\ :sup:`2` above 7
 mm\ :sup:`2`. Meeting the bound takes about 0.009 mm\ :sup:`2` fewer
-routed cells than run 81 has, or 0.015 mm\ :sup:`2` less keep-out.
+routed cells than run 81 has, or 0.015 mm\ :sup:`2` less keep-out. Since
+the fourth outline attempt missed, the strip under the notch stays at 300
+um, and the same flow sizes the slice of run 96 for it.
 
 4 Hub wires and strip
 =====================
@@ -595,20 +599,24 @@ their figures.
               and channels of 10 um                                                      network region
    74 to 79   2: compact quad, with  300     1,222.56 x 926.10     1,238.4   7.668       no edge short
               1b
+   96 to 98   2 with the recovered   300     1,212.00 x 910.98     1,224.0   7.491       no edge short
+              slice (Section 3.3)
    90 to 95   4: networks at x = k,  243     1,170.24 x 929.88     1,180.8   6.971       22,782 to 78,229 tracks
               slices 1 and 2 turned                                                      short round x = k, cut W
               and slice at 67.7 %                                                        at 88 to 106 %
               for the trial
    =========  =====================  ======  ====================  ========  ==========  ==========================
 
-Attempt 2 on the outline of attempt 1b is the outline that the flow builds.
-None of the four attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's
+Attempt 2 on the outline of attempt 1b, with the slice of Section 3.3
+sized for it, is the outline that the flow builds. None of the four
+attempts meets 7 mm\ :sup:`2`. At 16 lanes the long leg's
 strip must hold the network region, whose texel buses need about 600 um, and
 with it the strip under the notch is half as high. Moving the networks to
 x = k does not free the strip, because the wires of slices 1 to 3 reach the
-hub block only through it (attempt 4). The best routed outline is
-7.668 mm\ :sup:`2` (run 79), with k 1,238.4 um against the 1,183 um of the
-target.
+hub block only through it (attempt 4). The recovered slice, 1,212.00 x
+910.98 um in that outline, takes k to 1,224.0 um and the L to 7.491
+mm\ :sup:`2` (runs 96 to 98), the best routed outline, against k of at
+most 1,180.8 um for the target.
 
 6 Clocks
 ========
@@ -638,17 +646,17 @@ the hub block's south edge, to the clock pin of slice 3, about 3.1 mm at 16
 lanes (estimate from Table 10). All four slice clock pins are balanced to that
 arrival.
 
-As built (run 79, flat timing of both levels at the slow corner), the top's
-tree reaches the slices' clock pins between 0.906 and 1.003 ns, within the
+As built (run 98, flat timing of both levels at the slow corner), the top's
+tree reaches the slices' clock pins between 1.012 and 1.091 ns, within the
 planned spread of 0.1 ns, and each slice's tree its registers and SRAMs
-1.388 to 1.868 ns behind its pin. The latest flat arrival is 2.898 ns, at a
+1.231 to 1.575 ns behind its pin. The latest flat arrival is 2.757 ns, at a
 register of the AXI4 master. The top's tree takes the slices' clock pins as
 sinks with the insertion delay of their timing views, so that the hub
 registers are clocked about as late as the slices' own. ``cfg_clk`` is then
 delayed at its root by 16 ``sg13g2_buf_2`` until the mean arrival at its
-registers (2.820 ns) meets that of ``clk`` at the hub registers (2.823 ns),
-on the clock tree stage's estimate in run 79. On the routed top of run 79
-the mean arrivals at slow are 2.711 ns for ``cfg_clk`` and 2.731 ns for
+registers (2.675 ns) meets that of ``clk`` at the hub registers (2.641 ns),
+on the clock tree stage's estimate in run 98. On the routed top of run 98
+the mean arrivals at slow are 2.533 ns for ``cfg_clk`` and 2.588 ns for
 ``clk``, as the hand-off's port check reads them from the timing views.
 
 7 Power

@@ -73,13 +73,13 @@ which must be a scan flip-flop. Slice s carries top chains 4s to 4s+3.
 -----------
 
 Table 2 gives the lengths measured by ``make gate-tests`` on the slice's
-final netlist of run 79 and on the top's final netlist of run 79 with that
+final netlist of run 96 and on the top's final netlist of run 98 with that
 slice netlist. Every chain matched its stitched length at both levels, and
 the stitched lengths added up to the 3,133 flip-flops of the slice and the
 3,862 of the hub. The shift took 2,416 cycles at the slice and 2,704 at the
 top.
 
-.. table:: Table 2. Measured chain lengths, run 79
+.. table:: Table 2. Measured chain lengths, runs 96 and 98
 
    ===========  ============  ========  ========  ======
    Level        Chains        Stitched  Measured  Result
@@ -93,7 +93,8 @@ top.
    mooreite_tc  20            345       345       Pass
    ===========  ============  ========  ========  ======
 
-Earlier netlists had other lengths, because the RTL has changed since. The
+The netlists of run 79 had the same lengths. Earlier netlists had other
+lengths, because the RTL has changed since. The
 final netlists of slice run 68 and top run 73, measured by ``make signoff``,
 had chains of 795 and 796 flip-flops in each slice, 967 and 968 in the hub
 and 345 in chain 20 (3,183 flip-flops in the slice and 4,214 in the hub).
@@ -159,24 +160,25 @@ listed below.
 -----------
 
 Table 5 gives the results that ``make gate-tests`` gave for the RTL of
-commit 5d7d08f and for the top's final netlist of run 79 with the slice's
-final netlist of run 79.
+commit 8334257 and for the top's final netlist of run 98 with the slice's
+final netlist of run 96.
 
-.. table:: Table 5. Reset check results, run 79
+.. table:: Table 5. Reset check results, run 98
 
    ================  ========  ======  ==================  ===================  ======
    Design            Samples   Errors  Ready after step 1  Ready after step 3   Result
    ================  ========  ======  ==================  ===================  ======
    RTL               375       0       25 cycles           17 low, 21 high      Pass
-   Run 79            375       0       25 cycles           17 low, 21 high      Pass
+   Run 98            375       0       25 cycles           17 low, 21 high      Pass
    ================  ========  ======  ==================  ===================  ======
 
 In both, ``rst_n`` alone brought every ready high 26 cycles after its
 release. Every ``ret<p>_texel`` bit was still unknown at the end of both
 runs, as no quad was sent (1,024 of the 1,113 payload bits). In the netlist
-10 of the 21 ``scan_out`` bits were unknown, since the last flip-flop of
-those chains has no reset, and at RTL none. The netlists of runs 73 with
-68 gave the same ready figures with 19 ``scan_out`` bits unknown, and those
+12 of the 21 ``scan_out`` bits were unknown, since the last flip-flop of
+those chains has no reset, and at RTL none. The netlists of run 79 gave
+the same ready figures with 10 ``scan_out`` bits unknown, those of runs 73
+with 68 with 19, and those
 of runs 13 with 12, and of run 27, with 8.
 
 4 Fault cases
@@ -205,7 +207,7 @@ only when the check fails for the planted reason. Table 6 lists them.
    ================================  =========================================  ================================
 
 The fault cases were seen as listed by ``make gate-faults`` on the
-netlists of run 79, and the chain lengths in Table 6 are theirs. On the
+netlists of runs 96 and 98, and the chain lengths in Table 6 are theirs. On the
 netlists of runs 12 and 13, of runs 41 and 27 and of runs 68 and 73, they
 were seen in the same way, with the chain lengths of those runs.
 
@@ -240,7 +242,7 @@ on two threads, and the four fault cases about 5 s.
 
 The simulations have no delays, so they show connectivity and reset
 behaviour, not timing. Shift timing is judged by sign-off in the shift mode.
-The netlists of run 79 are those of the final stage, with both clock
+The netlists of runs 96 and 98 are those of the final stage, with both clock
 trees. The reset check runs with no traffic,
 and each reset alone in mid-traffic is a run of the top-level testbench.
 Each check was seen to fail on one planted fault of each kind, not on a

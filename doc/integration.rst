@@ -42,8 +42,8 @@ between the two arrivals, and any difference is taken from the slack of the
 paths between the domains, which the block's flat timing reports.
 
 The insertion delay from ``clk`` to any register or SRAM inside the block is
-at most 5.1 ns (Floorplan and Budgets, Section 6). In run 79 the latest
-arrival is 2.898 ns at the slow corner and 1.338 ns at the fast corner, from
+at most 5.1 ns (Floorplan and Budgets, Section 6). In run 98 the latest
+arrival is 2.757 ns at the slow corner and 1.235 ns at the fast corner, from
 the flat insertion check of both levels. The block gates its own clocks, and
 both clocks must run whenever a reset is released.
 
@@ -118,7 +118,7 @@ Within a group the ports follow the order of Sections 4.2 to 4.4, and every
 bus starts with bit 0 at the end where its edge's order starts. Each pin is
 0.2 um wide and reaches 0.8 um into the block. Neighbouring pins alternate
 between the two layers of their edge. The positions below are those of the
-top as placed by run 79, read from the order files.
+top as placed by run 98, read from the order files.
 
 4.2 West edge
 -------------
@@ -134,24 +134,24 @@ pitch of 0.42 um. The groups are listed below, from the north.
    =====  ====  ==========  ====  ============  ===========  =========
    Order  Pipe  Group       Pins  First y (um)  Last y (um)  Span (um)
    =====  ====  ==========  ====  ============  ===========  =========
-   1      0     ``req0_*``  101   1412.88       1370.88      42.00
-   102    0     ``ret0_*``  257   1370.46       1262.94      107.52
-   359    1     ``req1_*``  101   1036.56       994.56       42.00
-   460    1     ``ret1_*``  257   994.14        886.62       107.52
-   717    2     ``req2_*``  101   659.82        617.82       42.00
-   818    2     ``ret2_*``  257   617.40        509.88       107.52
-   1075   3     ``req3_*``  101   283.50        241.50       42.00
-   1176   3     ``ret3_*``  257   241.08        133.56       107.52
+   1      0     ``req0_*``  101   1399.86       1357.86      42.00
+   102    0     ``ret0_*``  257   1357.44       1249.92      107.52
+   359    1     ``req1_*``  101   1026.90       984.90       42.00
+   460    1     ``ret1_*``  257   984.48        876.96       107.52
+   717    2     ``req2_*``  101   654.36        612.36       42.00
+   818    2     ``ret2_*``  257   611.94        504.42       107.52
+   1075   3     ``req3_*``  101   281.40        239.40       42.00
+   1176   3     ``ret3_*``  257   238.98        131.46       107.52
    =====  ====  ==========  ====  ============  ===========  =========
 
-Each pipe's 358 pins take 149.94 um, and the pipes start about 376.5 um
+Each pipe's 358 pins take 149.94 um, and the pipes start about 373.0 um
 apart.
 
 4.3 Notch edges
 ---------------
 
-The AXI4 read master's pins sit at the notch's inner corner, at x = 2476.80
-um and y = 1238.40 um. The read data channel is on the notch's west edge,
+The AXI4 read master's pins sit at the notch's inner corner, at x = 2448.00
+um and y = 1224.00 um. The read data channel is on the notch's west edge,
 from the corner northward, and the read address channel is on the notch's
 south edge, from the corner eastward. The groups are listed below.
 
@@ -160,18 +160,18 @@ south edge, from the corner eastward. The groups are listed below.
    ===========  =============================================================  ====  ==========  =========  =========  =======  ==========
    Edge         Ports, in order                                                Pins  First (um)  Last (um)  Span (um)  Layers   Pitch (um)
    ===========  =============================================================  ====  ==========  =========  =========  =======  ==========
-   Notch west   ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[4:0]``,        138   y 1253.70   y 1311.24  57.54      Metal3,  0.42
+   Notch west   ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[4:0]``,        138   y 1239.00   y 1296.54  57.54      Metal3,  0.42
                 ``m_axi_rresp[1:0]``, ``m_axi_rlast``, ``m_axi_rdata[127:0]``                                          Metal5
-   Notch south  ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[4:0]``,     59    x 2477.76   x 2505.60  27.84      Metal2,  0.48
+   Notch south  ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[4:0]``,     59    x 2448.96   x 2476.80  27.84      Metal2,  0.48
                 ``m_axi_araddr[31:0]``, ``m_axi_arlen[7:0]``,                                                          Metal4
                 ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``,
                 ``m_axi_arcache[3:0]``, ``m_axi_arprot[2:0]``
    ===========  =============================================================  ====  ==========  =========  =========  =======  ==========
 
-The read data pins start 15.30 um north of the corner. The read address
+The read data pins start 15.00 um north of the corner. The read address
 pins take one track each, on Metal2 and Metal4 in turn, so they need 27.84
 um. The last 51 of them, from ``m_axi_araddr[1]`` on, lie at or east of
-x = 2k + 4.8 um (2481.60 um), the west edge of slice 3, above the strip in
+x = 2k + 4.8 um (2452.80 um), the west edge of slice 3, above the strip in
 front of slice 3.
 
 4.4 South edge
@@ -186,13 +186,13 @@ the groups are listed below, from the west.
    =====  =========  =============================================================  ====  ============  ===========  =========
    Order  Group      Ports, in order                                                Pins  First x (um)  Last x (um)  Span (um)
    =====  =========  =============================================================  ====  ============  ===========  =========
-   1      AXI4-Lite  ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,  98    20.16         810.24       790.08
+   1      AXI4-Lite  ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,  98    20.16         798.24       778.08
                      ``s_axil_r*``, each channel as in the interface
                      specification, Table 6
-   99     Test       ``scan_en``, ``test_mode``, ``scan_in[20:0]``,                 44    818.40        1168.80      350.40
+   99     Test       ``scan_en``, ``test_mode``, ``scan_in[20:0]``,                 44    806.40        1151.04      344.64
                      ``scan_out[20:0]``
-   143    Resets     ``cfg_rst_n``, ``rst_n``                                       2     1176.96       1185.12      8.16
-   145    Clocks     ``cfg_clk``, ``clk``                                           2     1193.28       1201.44      8.16
+   143    Resets     ``cfg_rst_n``, ``rst_n``                                       2     1159.20       1167.36      8.16
+   145    Clocks     ``cfg_clk``, ``clk``                                           2     1175.52       1183.20      7.68
    =====  =========  =============================================================  ====  ============  ===========  =========
 
 5 Port timing
@@ -208,11 +208,11 @@ it. The block's Liberty views carry the arrival at the port registers, so a
 path through a port is timed at the integrator's level with no further
 figure.
 
-In the sign-off of run 79 every port register is clocked close to that
-mean. At the slow corner the top's registers lie within 0.114 ns of it on
-``clk`` and 0.044 ns on ``cfg_clk``, and the slice's within 0.136 ns, all
+In the sign-off of run 98 every port register is clocked close to that
+mean. At the slow corner the top's registers lie within 0.126 ns of it on
+``clk`` and 0.023 ns on ``cfg_clk``, and the slice's within 0.173 ns, all
 against 0.5 ns. The same sign-off gives the top a worst setup slack of
-+0.138 ns at the slow corner and a worst hold slack of +0.101 ns at the fast
++0.165 ns at the slow corner and a worst hold slack of +0.096 ns at the fast
 corner, timed with the slice's views.
 
 The delays assume that every input is driven by ``sg13g2_buf_4`` and every
@@ -268,12 +268,13 @@ below. ``LEVEL`` is ``tc_slice`` or ``mooreite_tc``.
 ``MANIFEST.csv`` gives for each file the run of its level, the last commit
 that changed a file from which that level's databases were built, and
 whether the whole sign-off run of a level read that file or the file it was
-made from. For run 79 this is commit e64963e at both levels. The hand-off
-of the release was made at commit d98207a after its whole sign-off, and its
-manifest finds 15 of its 37 files read by a sign-off run or made from a file
-that one read. The other 22 (Liberty, SDC, pin orders and check reports)
-are made for the integrator alone. With four threads, the build of the
-hand-off took 66 s.
+made from. For runs 96 and 98 this is commit 8334257 at both levels. The
+hand-off of release 1.0 was made at commit d98207a after its whole
+sign-off, and its manifest finds 15 of its 37 files read by a sign-off run
+or made from a file that one read. The other 22 (Liberty, SDC, pin orders
+and check reports) are made for the integrator alone. The hand-off of run
+98 was made the same way after its whole sign-off at commit 8334257, in 55
+s with four threads.
 
 6.2 Timing views
 ----------------
@@ -299,8 +300,8 @@ the slices as their own views. The corners are listed below.
    ========  =============  =============  =================
 
 The top's views carry the port timing of Floorplan and Budgets, Section 8.
-Measured from the mean clock arrival at the top's registers (2.731 ns for
-``clk`` and 2.711 ns for ``cfg_clk`` at slow in run 79), each input's setup
+Measured from the mean clock arrival at the top's registers (2.588 ns for
+``clk`` and 2.533 ns for ``cfg_clk`` at slow in run 98), each input's setup
 and hold and each output's delay leave the port delay of its interface
 outside the block. The test ports are held
 to their budget in scan shift, where they change, and the resets, whose
@@ -312,7 +313,7 @@ timing adds.
 ----------------
 
 The top's abstract is the layout tool's abstract with its obstructions drawn
-again. Its size is the 3,715.2 by 2,476.8 um box (run 79), and the L is
+again. Its size is the 3,672.0 by 2,448.0 um box (run 98), and the L is
 given as a polygon on the ``OVERLAP`` layer, so that the L2 can be placed in
 the notch. Every signal pin is in the abstract, and ``VDD`` and ``VSS`` are
 pins on the top's TopMetal2 straps. Each layer from Metal1 to TopMetal2 is
@@ -331,7 +332,7 @@ with the capacitance scale of Table 8 in the unit line (``*C_UNIT 1.12 PF``
 at slow). Resistance is the same at all corners. A reader must apply the
 scale of the unit line, as the flow's own timing and the flat timing do.
 The slice's parasitics of run 68 gave 19 nets more than one entry, which
-the flow's timing sums. Those of run 79 give every net one entry.
+the flow's timing sums. Those of runs 79 and 98 give every net one entry.
 
 The constraints are the project's own, read in each mode on the final
 database after its extraction and written out with every choice made: the
@@ -349,28 +350,28 @@ modes.
 flat timing check is reported in the flat timing files and does not stop
 the hand-off. The checks and their results are listed below.
 
-.. table:: Table 9. Checks of the hand-off, run 79 at both levels
+.. table:: Table 9. Checks of the hand-off, runs 96 and 98
 
    ===========  =====================================================  ================================================
    Check        Rule                                                   Result
    ===========  =====================================================  ================================================
    Read-back    The top's LEF and GDS give the same size and L, every  Passed: 1,824 shapes of 1,777 pins, an L of
-                LEF pin shape is a GDS pin shape with its name, and    7,668,172.8 um2 in both
+                LEF pin shape is a GDS pin shape with its name, and    7,490,880.0 um2 in both
                 the GDS has no other pin shape
-   Port timing  The top's views meet the port delays of Floorplan      Passed. Least margins +0.206 ns setup and
-                and Budgets, Section 8, from the mean clock arrival    +1.227 ns output at slow, +0.087 ns hold and
-                at the top's registers                                 +0.170 ns output hold at fast
-   Flat timing  No crossing path passes its budgets and fails flat,    Passed. Worst flat setup +0.078 ns (func, slow),
-                and no flat slack is negative                          hold +0.099 ns (fast)
+   Port timing  The top's views meet the port delays of Floorplan      Passed. Least margins +0.242 ns setup and
+                and Budgets, Section 8, from the mean clock arrival    +1.217 ns output at slow, +0.076 ns hold and
+                at the top's registers                                 +0.145 ns output hold at fast
+   Flat timing  No crossing path passes its budgets and fails flat,    Passed. Worst flat setup +0.068 ns (func, slow),
+                and no flat slack is negative                          hold +0.075 ns (fast)
    ===========  =====================================================  ================================================
 
-In func mode at the slow corner of run 79 the slice's own part of a
-crossing path exceeds its budget at 1,738 slice pins, although every such
+In func mode at the slow corner of run 98 the slice's own part of a
+crossing path exceeds its budget at 721 slice pins, although every such
 path passes flat, because the hub's part of it is shorter than its share.
 The top loads some slice outputs well beyond the 100 fF that the slice's
 constraints assume. The budget tables in ``timing/tc_slice_budgets.rst``
 give the least margin of each port group in each placement, the lowest
--0.455 ns at the result group of slice 3.
+-0.331 ns at the result group of slice 3.
 
 ``make handoff-faults`` plants a fault in each of the hand-off's own checks
 after its inputs are read and passes only when each fails on it: a moved pin
@@ -385,12 +386,12 @@ budgets are derived in Floorplan and Budgets, Section 9.
 
 Every flip-flop is on one of 21 scan chains, and no chain mixes the two
 clock domains. The chains are listed below, with their lengths in the
-final netlists of run 79 as the scan flush measured them.
+final netlists of runs 96 and 98 as the scan flush measured them.
 
 .. table:: Table 10. Scan chains
 
    ==========================  ===========  ================================  ==========================
-   Chains                      Clock        Contents                          Flip-flops, run 79
+   Chains                      Clock        Contents                          Flip-flops, runs 96, 98
    ==========================  ===========  ================================  ==========================
    0 to 15                     ``clk``      Slice s on chains 4s to 4s + 3    783, and 784 on 4s + 3
    16 to 19                    ``clk``      Hub                               879, and 880 on 19
@@ -449,29 +450,30 @@ short leg, and the notch's west edge. The feed points are listed in
 ``signoff/mooreite_tc.power.toml``, which ``make power-sources`` writes
 from the top's final DEF.
 
-In run 79 there are 48 feed points of ``VDD`` and 50 of ``VSS``. The static
+In run 98 there are 48 feed points of ``VDD`` and 50 of ``VSS``. The static
 drop at those points is listed below, at the typical corner's power of the
-sign-off workload, from the ``ir`` check of ``make signoff`` on run 79 at
-both levels, with the points as ideal supplies. The top's figures include
-the power of the four slices, 69.5 mW each at the slice's sign-off and
-348 mW in all with the hub.
+sign-off workload, from the ``ir`` check of ``make signoff`` on runs 96 and
+98, with the points as ideal supplies. The top's figures include the power
+of the four slices, 69.9 mW each at the slice's sign-off and 358 mW in all
+with the hub.
 
 .. table:: Table 11. Static IR drop with the outline feed
 
    =======  =======  =======  ========================================
    Net      Slice    Top      Both levels, at most 3 % together
    =======  =======  =======  ========================================
-   ``VDD``  0.170 %  1.243 %  1.413 %
-   ``VSS``  0.161 %  1.124 %  1.284 %
+   ``VDD``  0.153 %  1.243 %  1.396 %
+   ``VSS``  0.163 %  1.222 %  1.385 %
    =======  =======  =======  ========================================
 
 A TopMetal1 strap of each net in the 9.6 um channel between slices 0 and
 1 joins the TopMetal2 straps over the top row to the rest of the grid.
 
 The worst drop of the top lies at the supply pins of slice 2, at about
-x = 1,867 um and y = 467 um, the middle of the longest straps, which run
+x = 1,849 um and y = 459 um, the middle of the longest straps, which run
 3.7 mm between the west and east edges. The figures count from the feed
 points, so whatever the GPU's own grid drops up to them comes on top and
-belongs to the GPU's budget. In run 79 every grid segment and cut of both
-levels stayed within the technology LEF's DC current limits, the worst at
-44.8 % (the top's ``VSS`` Metal1 rail at x = 2,301 um, y = 1,017 um).
+belongs to the GPU's budget. In runs 96 and 98 every grid segment and cut
+of both levels stayed within the technology LEF's DC current limits, the
+worst at 52.1 % (the top's ``VSS`` Metal1 rail at x = 2,246 um, y = 1,236
+um).

@@ -6,8 +6,8 @@ HANDOFF_DIR  ?= $(FLOW_BUILD)/handoff
 HANDOFF_WORK ?= $(FLOW_BUILD)/handoff_work
 
 # Runs of runs/ that built the final databases
-HANDOFF_RUN_tc_slice    ?= 79
-HANDOFF_RUN_mooreite_tc ?= 79
+HANDOFF_RUN_tc_slice    ?= 96
+HANDOFF_RUN_mooreite_tc ?= 98
 
 handoff_levels  := tc_slice mooreite_tc
 handoff_corners := slow typ fast

@@ -102,6 +102,10 @@ cut N. DRC is the router's own count.
    93    mooreite_tc  global route    -2.908      -61.70     +0.076  cut W 106 %   none   L 6.971 mm2
    94    mooreite_tc  global route    -1.873      -126.74    +0.028  cut W 92 %    none   L 6.971 mm2
    95    mooreite_tc  global route    -1.159      -99.96     -0.061  cut W 101 %   none   L 6.971 mm2
+   96    tc_slice     final           +0.021      0.00       +0.097  --            0      1.212 x 0.911 mm
+   96    mooreite_tc  final           -0.087      -0.28      +0.097  --            1      L 7.491 mm2
+   97    mooreite_tc  final           +0.138      0.00       +0.102  --            0      L 7.491 mm2
+   98    mooreite_tc  final           +0.151      0.00       +0.095  cut N 70 %    0      L 7.491 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -135,7 +139,7 @@ repair's own. Runs 35 to 37 are builds of this tree's flow at 8 threads. Run
 38 has the network region's density at 0.25 and a band of 40 um before the
 slice pins, and was built at 7 and at 8 threads with the same final DEF
 (SHA-1). Run 38 was then the top that the flow built. The run record
-Stricter antenna reading of the top's GDS, runs 38, 73 and 79, reads the
+Stricter antenna reading of the top's GDS, runs 38, 73, 79 and 98, reads the
 kit's antenna deck more strictly on the GDS of those runs.
 
 Runs 40 to 44 are recorded in the run record Slice timing closure, runs 40
@@ -168,7 +172,7 @@ Runs 74 to 79 are the second outline attempt, the compact quad, recorded in
 the run record Slice at 62% and the outline attempts, runs 45 to 79,
 Section 5. The WNS of run 74 is that of its detailed routing, since its ECO
 stopped. Run 79 gives the slice's ECO a fourth round and builds the top on
-that slice. It is the layout that the flow builds.
+that slice. It is the layout of release 1.0.
 
 Runs 80 and 81 recover the slice's area for an outline of k = 1,180.8 um,
 recorded in the run record Slice area recovery, runs 80 and 81. Both are
@@ -185,8 +189,14 @@ those of global routing, run 90's DRC column counts the shorts at which its
 detailed routing stopped, and the top's overflow column gives cut W, which
 binds there, in place of cut N.
 
+Runs 96 to 98 build the recovered slice in the L of attempt 2, with the
+strip under the notch at 300 um, recorded in the run record The recovered
+slice in the L of attempt 2, runs 96 to 98. Run 97 holds the buffers at the
+slices' outputs and sets the top grid clear of the channel, and run 98
+holds the input port buffers. Run 98 is the layout that the flow builds.
+
 The lines of the sign-off runs are in the run record Sign-off report
 excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in
-the whole runs of both levels on the layouts of run 79 (``make signoff
-SIGNOFF_FLAGS=--record`` at commit d98207a, Sign-off report excerpts,
-Section 9).
+the whole runs of both levels on the layouts of runs 96 and 98 (``make
+signoff SIGNOFF_FLAGS=--record`` at commit 8334257, Sign-off report
+excerpts, Section 11).

@@ -2,9 +2,9 @@
 .. antenna_strict.rst : stricter antenna reading of the top's GDS
 .. ============================================================================
 
-==========================================================================
-mooreite-tc: Stricter antenna reading of the top's GDS, runs 38, 73 and 79
-==========================================================================
+==============================================================================
+mooreite-tc: Stricter antenna reading of the top's GDS, runs 38, 73, 79 and 98
+==============================================================================
 
 1 Reason
 ========
@@ -73,3 +73,21 @@ ratio above 200 and none above the 220 that would count as a fault.
 Nothing was fixed. The top places 3,689 diodes on 2,420 nets beside gates
 that a slice output drives, and the ECO one more beside each of the 3
 buffers that it puts at loaded slice outputs.
+
+6 Final layout, run 98
+======================
+
+The slice's area was then recovered and the top built on it (run record
+The recovered slice in the L of attempt 2). The same reading ran on the
+top's final GDS of run 98 (SHA-1 d46def27…, the four slices of run 96
+merged), with the same copy of the deck, 4 threads and top cell
+``mooreite_tc``, for 22 minutes. It read 6,397,559 Activ, 5,506,090
+GatPoly, 11,514,815 Metal1 and 333,619 Metal5 polygons, and 9,068 diode
+recognition shapes.
+
+The report holds no marker in any of its 31 categories, so no gate has a
+ratio above 200 and none above the 220 that would count as a fault.
+Nothing was fixed. The top now keeps a buffer at each slice output of two
+loads or more, so it places 2,439 diodes on 2,420 nets beside gates that a
+slice output drives, and the ECO one more beside each of the 4 buffers that
+it puts at loaded slice outputs.

@@ -140,5 +140,7 @@ networks stand. At s = 300 um the slice would have to be at most 1,173.6 x
 873.24 um, a core of about 1.01 mm\ :sup:`2`, which leaves 0.45
 mm\ :sup:`2` beside the SRAMs and their halos, room at 62 % for 0.28
 mm\ :sup:`2` of routed cells against the 0.2851 mm\ :sup:`2` that synthesis
-gives before any tree or repair. The best routed outline stays 7.668
-mm\ :sup:`2` (run 79).
+gives before any tree or repair. The best routed outline was then 7.668
+mm\ :sup:`2` (run 79). The slice area recovery took it to 7.491
+mm\ :sup:`2` in the outline of attempt 2 (run 98, run record The recovered
+slice in the L of attempt 2).

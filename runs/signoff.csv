@@ -6,20 +6,20 @@ mooreite_tc,bench_power_from_ns,7642
 mooreite_tc,bench_power_to_ns,33450
 mooreite_tc,bench_quads_per_kcycle,2000
 mooreite_tc,bench_random_quads_per_kcycle,2204
-mooreite_tc,cell_area_um2,564993
-mooreite_tc,core_area_um2,5.69428e+06
-mooreite_tc,die_area_um2,9.20181e+06
+mooreite_tc,cell_area_um2,582680
+mooreite_tc,core_area_um2,5.57253e+06
+mooreite_tc,die_area_um2,8.98906e+06
 mooreite_tc,excepted_endpoints,1696
 mooreite_tc,exceptions,6
-mooreite_tc,hold_slack_ns,0.100924
+mooreite_tc,hold_slack_ns,0.095705
 mooreite_tc,max_delays_ns,21
-mooreite_tc,outline_area_um2,7.66817e+06
+mooreite_tc,outline_area_um2,7.49088e+06
 mooreite_tc,period_ns,6.4516
-mooreite_tc,power_mw,348.134
-mooreite_tc,setup_slack_ns,0.138089
-mooreite_tc,synth_cells,24067
+mooreite_tc,power_mw,358.103
+mooreite_tc,setup_slack_ns,0.165121
+mooreite_tc,synth_cells,23660
 mooreite_tc,timed_endpoints,23494
-mooreite_tc,wire_length_um,8.47734e+06
+mooreite_tc,wire_length_um,8.42735e+06
 tc_slice,bench_fill_return_cycles,32
 tc_slice,bench_hit_latency_cycles,13
 tc_slice,bench_phase_quads_per_kcycle,2000
@@ -27,16 +27,16 @@ tc_slice,bench_power_from_ns,7642
 tc_slice,bench_power_to_ns,33450
 tc_slice,bench_quads_per_kcycle,2000
 tc_slice,bench_random_quads_per_kcycle,2204
-tc_slice,cell_area_um2,342960
-tc_slice,core_area_um2,1.11856e+06
-tc_slice,die_area_um2,1.13221e+06
-tc_slice,excepted_endpoints,4240
+tc_slice,cell_area_um2,329477
+tc_slice,core_area_um2,1.09061e+06
+tc_slice,die_area_um2,1.10411e+06
+tc_slice,excepted_endpoints,4236
 tc_slice,exceptions,6
-tc_slice,hold_slack_ns,0.088467
+tc_slice,hold_slack_ns,0.096739
 tc_slice,max_delays_ns,3.5
 tc_slice,period_ns,6.4516
-tc_slice,power_mw,69.4966
-tc_slice,setup_slack_ns,0.003209
+tc_slice,power_mw,69.9053
+tc_slice,setup_slack_ns,0.019272
 tc_slice,synth_cells,12155
-tc_slice,timed_endpoints,16432
-tc_slice,wire_length_um,1.69688e+06
+tc_slice,timed_endpoints,16430
+tc_slice,wire_length_um,1.6925e+06

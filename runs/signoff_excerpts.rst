@@ -377,3 +377,71 @@ outline goal alone, the item that ``signoff/pending`` lists:
           fail outline_area_um2: 7.6682e+06 (at most 7e+06)
     SIGNOFF FAIL mooreite_tc (not signed off): 30 passed; failed: goals;
                  not applicable: frozen, rebuilt, faults
+
+11 Whole sign-off of runs 96 and 98, SIGNOFF PASS and OPEN
+==========================================================
+
+After the fourth outline attempt the slice's area was recovered and the top
+built on it in the outline of attempt 2 (run record The recovered slice in
+the L of attempt 2). ``make signoff SIGNOFF_FLAGS=--record`` ran from an
+empty build folder on a clean checkout of commit 8334257, with 8 threads for
+the flow and ``-j 8`` for sign-off, and took 54 minutes in all, with a
+stricter antenna reading of the same GDS alongside. The flow gave the DEFs
+and GDS of runs 96 and 98 (slice DEF SHA-1 a2021a53…, top DEF e93bbd0e… and
+GDS d46def27…), the same as the layout built before. ``--record`` wrote
+``runs/signoff.csv``.
+
+The slice passed every check:
+
+::
+
+    PASS  slack        36 of 36 items passed
+          setup/func/slow_1p08V_125C 0.019272 ns, bank_line[6] to u_bank.b0_line[6]
+          setup typ 0.48144 ns, fast 0.72892 ns
+          hold/func/slow_1p08V_125C 0.30947 ns; typ 0.17551 ns; fast 0.096739 ns
+    PASS  ir           drop/VDD 0.1535 % (at most 1.5); drop/VSS 0.1625 %
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.17251 ns (at most 0.5), mean 1.447
+    PASS  mutants      all 90 % (at least 85), 27 of 30 caught
+                       control 85 % (at least 70), 17 of 20 caught
+    PASS  coverage     lines 100 % (649 of 649); branches 100 % (201 of 201)
+    PASS  lvs          compared 31128 instances, 17616 nets and 1125 ports
+    PASS  drc          3 of 3 items passed, 619 s
+    PASS  goals        die_area_um2 1.1041e+06 (at most 1.17e+06)
+    SIGNOFF PASS tc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top passed every check but its outline goal, which
+``signoff/pending`` lists:
+
+::
+
+    PASS  electrical   19 of 19 items passed
+          capacitance/func/slow_1p08V_125C: 0 pins over; worst max_cap13655/X 291.7 fF (at most 300)
+    PASS  slack        45 of 45 items passed
+          setup/func/slow_1p08V_125C 0.16512 ns, u_slice0/bank_resp_texel[93] to u_slice1/resp_texel[93]
+          setup typ 1.4982 ns, fast 2.1884 ns
+          hold/func/slow_1p08V_125C 0.316 ns; typ 0.18024 ns; fast 0.095705 ns
+    PASS  ir           drop/VDD 1.2429 % (at most 1.5), 14.9 mV at u_slice2;
+                       drop/VSS 1.2221 %, at the 48 and 50 points of power.sources
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.12555 ns (at most 0.5), mean 2.644
+    PASS  coverage     lines 99.441 %; branches 99.286 %
+    PASS  mutants      all 93.333 % (28 of 30 caught); control 90 % (18 of 20 caught)
+    PASS  lvs          compared 221095 instances, 40437 nets and 1777 ports
+    PASS  drc          3 of 3 items passed, 2183 s
+    OPEN  goals        3 of 4 items passed
+          fail outline_area_um2: 7.4909e+06 (at most 7e+06) [open]
+    SIGNOFF OPEN mooreite_tc (not signed off): 29 passed; open: goals;
+                 not applicable: frozen, rebuilt, faults, record
+
+In scan shift the slice's worst setup slack is +0.842 ns and the top's
++10.208 ns at the slow corner, with hold as in func mode. The project
+checks then passed on the same files: slice utilization 62.22 %, channels
+of 9.6 um, flat timing +0.138 ns setup at the slow corner and +0.072 ns
+hold at the fast one with no crossing path within the budgets failing flat,
+clock insertion 1.575 ns (slice), 1.091 ns (top) and 2.757 ns (flat) at the
+slow corner, the IR split at 1.396 % (VDD) and 1.385 % (VSS) for both
+levels, and current density at most 52.1 % of the technology LEF's limit
+(top VSS, Metal1). Every planted fault of the project checks and of the
+gate-level tests failed as it must. ``make handoff`` then built every view
+from the same build in 55 s and passed its own checks (integration notes,
+Section 6). The pending row's reason in that checkout still gave run 79's
+figure; the goal's own figure above is run 98's.

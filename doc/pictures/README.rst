@@ -21,9 +21,9 @@ abstract, with its pins and obstructions. The pictures are listed below.
    ==========================  ==================  ==============================================
    Picture                     Stage               Run
    ==========================  ==================  ==============================================
-   ``tc_slice_placed.png``     Detailed placement  79
-   ``tc_slice_routed.png``     Final               79
-   ``mooreite_tc_placed.png``  Detailed placement  79
-   ``mooreite_tc_routed.png``  Final               79
+   ``tc_slice_placed.png``     Detailed placement  96
+   ``tc_slice_routed.png``     Final               96
+   ``mooreite_tc_placed.png``  Detailed placement  98
+   ``mooreite_tc_routed.png``  Final               98
    ``attempt4_placed.png``     Detailed placement  91, outline attempt 4 (not built further)
    ==========================  ==================  ==============================================
