@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include tools/equiv.mk
 include tools/gatesim.mk
 include checks/checks.mk

@@ -152,16 +152,24 @@ OKAY.
    0x04     STATUS          R/W1C   bit 0 ERROR, bit 1 RULE, bit 2 CORE_RESET (read only)
    0x08     ERROR_ADDR      R       Byte address of the first line answered with an error
                                     since ERROR was last cleared
-   0x0C     ID              R       0x4D54_4301
+   0x0C     ID              R       0x4D54_4302
    0x20     BASE0           R/W     bits 31:5 base byte address of slot 0; bits 4:0 read
                                     as zero and ignore writes
    0x24     BASE1 to        R/W     as BASE0, slots 1 to 7
    to 0x3C  BASE7
+   0x40     ATTR0           R/W     bits 3:0 ARCACHE of slot 0 (reset 0011), bits 6:4
+                                    ARPROT of slot 0 (reset 000); bits 31:7 read as zero
+                                    and ignore writes
+   0x44     ATTR1 to        R/W     as ATTR0, slots 1 to 7
+   to 0x5C  ATTR7
    =======  ==============  ======  =====================================================
 
-Reset values are zero, apart from ID. Byte strobes apply to BASE. A write to
-STATUS clears each of ERROR and RULE whose bit is written as one with its byte
-strobe set. ``STATUS.CORE_RESET`` is high while the core domain is in reset or
+Reset values are zero, apart from ID and ATTR0 to ATTR7, which reset to
+0x0000_0003. Byte strobes apply to BASE and ATTR. A write to ATTR with
+``wdata[1]`` clear stores bits 3:2 as zero, whatever was written there, so
+that ATTR only holds the ARCACHE encodings that AXI4 defines for reads (0000,
+0001, and every value with bit 1 set). A write to STATUS clears each of ERROR
+and RULE whose bit is written as one with its byte strobe set. ``STATUS.CORE_RESET`` is high while the core domain is in reset or
 has not yet loaded the register values after reset.
 
 6.2 Status reporting
@@ -262,14 +270,14 @@ evicted, or invalidated by a commit.
 8.1 Committed values
 --------------------
 
-The core works from committed copies of BASE0 to BASE7. A value written to a
-BASE register takes effect only through a commit.
+The core works from committed copies of BASE0 to BASE7 and ATTR0 to ATTR7. A
+value written to a BASE or ATTR register takes effect only through a commit.
 
 8.2 Write responses
 -------------------
 
-A write to a BASE register, or a write of one to CONTROL.INVALIDATE, starts a
-commit. Its write response (``s_axil_bvalid``) is held until the commit has
+A write to a BASE or ATTR register, or a write of one to CONTROL.INVALIDATE,
+starts a commit. Its write response (``s_axil_bvalid``) is held until the commit has
 completed. No other write is accepted until then, while reads are answered as
 usual. Once the response is given, every quad accepted afterwards uses the new
 values, and no line held before the commit is used again. While the core
@@ -282,8 +290,8 @@ values when it leaves reset.
 
 A commit stops all ``req<p>_ready``. Every quad already accepted returns with
 the values committed before it. When every quad has returned and every L2 read
-has completed, the core copies BASE0 to BASE7, marks every line invalid, and
-raises ``req<p>_ready`` again. Software that changes texture data in the L2
+has completed, the core copies BASE0 to BASE7 and ATTR0 to ATTR7, marks every
+line invalid, and raises ``req<p>_ready`` again. Software that changes texture data in the L2
 must invalidate before it sends quads that read the new data.
 
 8.4 Core reset alone
@@ -335,8 +343,8 @@ The master reads one line per request. Its ports are listed below.
    ``m_axi_arlen[7:0]``       out   1 (two beats)
    ``m_axi_arsize[2:0]``      out   4 (16 bytes)
    ``m_axi_arburst[1:0]``     out   1 (INCR)
-   ``m_axi_arcache[3:0]``     out   0011 (normal, non-cacheable, bufferable)
-   ``m_axi_arprot[2:0]``      out   000
+   ``m_axi_arcache[3:0]``     out   Committed ``ATTR[slot]`` bits 3:0
+   ``m_axi_arprot[2:0]``      out   Committed ``ATTR[slot]`` bits 6:4
    ``m_axi_rvalid``           in
    ``m_axi_rready``           out
    ``m_axi_rdata[127:0]``     in    Beat 0 holds tile rows 0 and 1, beat 1 rows 2 and 3
@@ -354,6 +362,11 @@ may hold ``rvalid`` off for any time. ``m_axi_rready`` can be low for some
 cycles while a bank is busy. ARVALID, once raised, stays high with a stable
 request until ARREADY, unless ``rst_n`` is asserted. A beat with an ID that
 has no read outstanding is ignored.
+
+Every read carries the committed ARCACHE and ARPROT of its line's slot. A
+commit waits until every read has completed, so no read is in flight while
+the committed values change, and reads of quads accepted before a commit
+carry the values committed before it.
 
 10 AXI4-Lite slave
 ==================
@@ -409,3 +422,27 @@ and ``scan_en`` low the block works as in functional mode, except that the
 SRAMs are disabled, so no quad may be sent, and each reset acts and ends at
 its port without a synchronizer. The register side answers AXI4-Lite
 transfers as usual.
+
+12 Changes in release 1.1
+=========================
+
+Release 1.1 gives each texture slot its own AXI4 read attributes. The
+changes from release 1.0 are listed below. Ports, their timing in cycles and
+every other outcome are as in release 1.0.
+
+.. table:: Table 8. Changes in release 1.1
+
+   ========================================  ==========================  ===============================
+   Item                                      Release 1.0                 Release 1.1
+   ========================================  ==========================  ===============================
+   ID (0x0C)                                 0x4D54_4301                 0x4D54_4302
+   0x40 to 0x5C                              Read as zero, ignore        ATTR0 to ATTR7 (Section 6.1)
+                                             writes
+   Writes that start a commit (8.2)          BASE, CONTROL.INVALIDATE    BASE, ATTR, CONTROL.INVALIDATE
+   ``m_axi_arcache[3:0]``                    0011                        Committed ``ATTR[slot]`` 3:0
+   ``m_axi_arprot[2:0]``                     000                         Committed ``ATTR[slot]`` 6:4
+   ``s_axil_wdata[4:2]``                     Not read                    ATTR bits 4:2
+   ========================================  ==========================  ===============================
+
+With every ATTR at its reset value, a release 1.1 block reads from the L2
+exactly as release 1.0 does.
