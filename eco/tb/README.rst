@@ -1,0 +1,242 @@
+.. ============================================================================
+.. README.rst : testbench patch for the per-slot read attributes
+.. ============================================================================
+
+======================================================
+mooreite-tc: Per-Slot Read Attributes, Testbench Patch
+======================================================
+
+1 Design
+========
+
+Release 1.1 gives each texture slot its own ARCACHE and ARPROT, held in
+ATTR0 to ATTR7 and committed to the core beside BASE0 to BASE7 (interface
+specification, Sections 6.1, 8 and 9). ``attributes.patch`` extends the
+frozen testbench ``tc_tb`` for it. ``make eco-tb`` applies it to a copy of
+``tb/`` in ``build/eco/tb``, and ``designs/mooreite_tc_eco.json`` names that
+copy. The frozen ``tb/`` is not changed, and the release 1.1 bench is written
+from the interface specification alone, as the frozen one is.
+
+The bench keeps its twelve runs under the frozen names. The new cases are
+appended to the ``regs``, ``commit`` and ``reset`` runs, after their frozen
+part, so that the frozen part of each run draws the same random numbers as
+before. The ``random`` run also writes ATTR among its commits, and the
+unused addresses that the ``regs`` run writes now start at 0x60.
+
+2 Checks
+========
+
+The checks added by the patch are listed below. They are made in every run,
+so the eight runs that never write ATTR check that every read carries
+ARCACHE 0011 and ARPROT 000, as release 1.0 did.
+
+.. table:: Table 1. Checks added
+
+   ======================  ==================================================================
+   Module                  Check
+   ======================  ==================================================================
+   ``tc_ref_model``        Keeps the register values of ATTR0 to ATTR7 beside BASE0 to BASE7
+                           in every epoch. An ATTR write opens an epoch when it is accepted
+                           and makes it definite at its response, a register reset opens an
+                           epoch of reset values (0x0000_0003), and the end of a core reset
+                           makes the register values definite. On every AR handshake, the
+                           read must carry the ATTR of the slot of a waiting quad's line in
+                           the epoch whose BASE gives the read's address, where the epoch is
+                           one that the quad may use
+   ``tc_l2_model``         ARCACHE on every AR is a read encoding that AXI4 defines (0000,
+                           0001, or bit 1 set). ARCACHE and ARPROT stay stable while ARVALID
+                           is high (the frozen payload check, which already covered both)
+   ``tc_tb_pkg``           ID reads 0x4D54_4302 wherever the frozen runs read it
+   ======================  ==================================================================
+
+The reference model, and not the L2 model, compares a read with its slot's
+values, because only the model knows which waiting quads need a line. The
+L2 model counts the reads whose values differ from the previous read's, and
+the reads with values other than the reset value. Each run prints both
+counts, with the number of reads accepted while a commit waited for its
+write response.
+
+3 Runs
+======
+
+The runs are listed below with what the patch adds to each. Cycles and
+seconds are from sign-off's bench check on the patched RTL and bench
+(``signoff run signoff/mooreite_tc_eco.toml --only design,bench -j 4``, out
+folder ``eco-bench``, Verilator 5.046), 16.6 s for all twelve. All twelve
+also pass in the four-state simulator, run by hand on the same copies.
+
+.. table:: Table 2. Runs of the release 1.1 bench
+
+   ==================================  ===================================================================  ======  ====
+   Plusargs                            Added                                                                Cycles     s
+   ==================================  ===================================================================  ======  ====
+   ``+test=workload``                  The checks of Section 2 only                                          5,737  0.28
+   ``+test=latency``                   The checks of Section 2 only                                          5,327  0.27
+   ``+test=conflict``                  The checks of Section 2 only                                          3,281  0.16
+   ``+test=phase``                     The checks of Section 2 only                                         28,263  1.53
+   ``+test=miss``                      The checks of Section 2 only                                         72,385  2.95
+   ``+test=commit``                    Slots 2 and 5 at 0x2F and 0x50, alternating on every pipe, with at   57,299  2.93
+                                       least 50 changes of values between reads. Nine ATTR writes in
+                                       traffic on all eight slots: alone, while ARREADY is held low so
+                                       that reads of quads accepted before the write wait at the port,
+                                       and two writes posted back to back, one with only byte 0. At least
+                                       50 reads accepted while those commits wait. BASE2 written with
+                                       0x0001_2360 alone, then a strobed BASE write, an invalidate and a
+                                       STATUS write: every ATTR reads unchanged, and reads of all eight
+                                       slots after each carry the unchanged values
+   ``+test=reset``                     In traffic, with a different value in every slot: a core reset       38,149  1.90
+                                       alone with an ATTR read in the first cycle after it, and with an
+                                       ATTR write in the first cycle after it. A register reset alone with
+                                       an ATTR read in the first cycle after it (0x0000_0003), all eight
+                                       read back, and reads of all slots once the reset values are
+                                       committed. A register reset alone with an ATTR write in the first
+                                       cycle after it, the other seven at their reset value
+   ``+test=error``                     The checks of Section 2 only                                          9,403  0.55
+   ``+test=regs``                      ATTR reset values, also at 0x43. Ones written give 0x7F. 0x04         6,847  0.28
+                                       reads back as zero, and all sixteen ARCACHE values written with
+                                       random upper bits read back by the bit 1 rule. Byte strobes: no
+                                       byte 0, bit 1 clear without byte 0, byte 0 alone with bit 1 clear,
+                                       no strobes. BASE unchanged by ATTR writes. Reads of slot 0 carry
+                                       ARCACHE 0000. An ATTR7 write behind a read that the L2 holds gets
+                                       no response and every ready stays low for 300 cycles, and the next
+                                       read of slot 7 carries the new value. Then eight slots of
+                                       different values, at least 40 changes between reads
+   ``+test=stamp``                     The checks of Section 2 only                                         31,579  1.43
+   ``+test=rule``                      The checks of Section 2 only                                         38,169  2.25
+   ``+test=random +seed=1 +rounds=2``  ATTR writes of random defined values among the commits, in traffic   39,393  2.01
+   ==================================  ===================================================================  ======  ====
+
+The requirements of release 1.1 are covered by the runs listed below.
+
+.. table:: Table 3. Requirements and runs
+
+   ===============================================================  ======================================
+   Requirement (interface specification)                            Runs
+   ===============================================================  ======================================
+   ATTR fields, reset values, bits 31:7, byte strobes (6.1)         ``regs``, ``reset``
+   Bit 1 clear stores bits 3:2 as zero (6.1)                        ``regs``, ``commit``
+   ID 0x4D54_4302 (6.1, 12)                                         ``regs``, ``commit``, ``reset``
+   ATTR write response held until its commit completes (8.2)        ``regs``
+   Reads of quads accepted before a commit keep the old values,     ``commit``, ``random``
+   reads after it use the new ones (8.3, 9.2)
+   Every read carries its slot's committed values (9.2)             every run
+   A BASE write alone changes no attribute (8.1)                    ``commit``
+   Core reset alone: the core loads the register values (8.4)       ``reset``
+   Register reset alone: reset values, then their commit (8.5)      ``reset``
+   ARCACHE and ARPROT stable while ARVALID is high (9.2)            every run
+   Only defined ARCACHE read encodings are issued (6.1)             every run
+   ===============================================================  ======================================
+
+4 Planted faults
+================
+
+Each fault below was planted in a copy of the patched RTL, outside the
+repository, and the ``regs``, ``commit``, ``reset`` and ``random`` runs were
+made on it in the four-state simulator. Every fault fails at least one run.
+The ECO bench on the unpatched release 1.0 RTL, with the stop at 20 errors
+lifted, also fails both counts of value changes (0 of 40 and 0 of 50).
+
+.. table:: Table 4. Planted faults
+
+   ======================================================  ==========================  ====================================================
+   Fault                                                   Runs that fail              First error
+   ======================================================  ==========================  ====================================================
+   ARPROT taken from the next slot                         all four                    Read with ARPROT 010 where the slot holds 101
+   ATTR loaded on every AXI4-Lite write (no enable)        all four                    Read with 0000 and 000 where the slot holds 0011
+   ATTR loaded on a BASE write of its slot                 all four                    Read with 0000 and 111 where the slot holds 0011
+                                                                                       and 000
+   Core copies loaded on every clk edge, not at commits    commit, reset, random       Read of a quad accepted before a commit with the
+                                                                                       new value
+   Bit 1 rule missing                                      regs, commit                ATTR0 reads 0x04, and a read carries the reserved
+                                                                                       ARCACHE 1100
+   ATTR write starts no commit                             all four                    Read with 0011 where the slot holds 0000
+   ATTR write answered before its commit                   regs, commit, reset         ATTR7 write answered while a read was outstanding
+   No load of ATTR after a core reset                      reset                       Read with 0011 and 000 where the slot holds 0000
+                                                                                       and 011
+   Register reset leaves ATTR unchanged                    reset                       ATTR reads 0x60 in the first cycle after the reset
+   Reset values not committed after a register reset       reset                       Read of a line of the old BASE once the reset values
+                                                                                       are taken as committed
+   Byte strobes ignored                                    regs                        ATTR2 changed by a write without byte 0
+   ARCACHE driven from the BASE stage, not the AR stage    all four                    Read with the wrong ARCACHE, and AR changed while
+                                                                                       waiting
+   ID left at 0x4D54_4301                                  regs, commit, reset         ID read 0x4D54_4301
+   Bit 7 of ATTR reads as one                              regs, commit, reset         ATTR reads 0x83 at reset
+   ATTR reset value zero                                   all four                    Read with 0000 where the slot holds 0011
+   ======================================================  ==========================  ====================================================
+
+5 Coverage and mutants
+======================
+
+The figures below are from ``signoff run signoff/mooreite_tc_eco.toml
+--only design,bench,coverage,mutants -j 4`` (out folder ``eco-function``)
+on the patched RTL of ``eco/rtl/attributes.patch`` with this patch. Both
+bars are those of the frozen level.
+
+.. table:: Table 5. Coverage and mutants of the release 1.1 bench
+
+   ======================  ===========================  =========
+   Figure                  Result                       Bar
+   ======================  ===========================  =========
+   Lines                   99.4 % (1,264 of 1,271)      90 %
+   Branches                99.3 % (424 of 427)          90 %
+   Mutants, all modules    28 of 30 caught              26 of 30
+   Mutants, control logic  18 of 20 caught              14 of 20
+   ======================  ===========================  =========
+
+The lines and branches not reached are in ``tc_commit``: the abort of a
+commit in its drain and copy states, and the default state. One mutant
+of the draw lies in logic that the patch adds (``is_attr`` inverted in
+``tc_regs``), and it is caught, first by the latency run. The four survivors
+are the changes that survive at the frozen level, with the same text, and
+their outcome is argued in the frozen testbench's documentation (Section
+8, Table 7). They are listed below under the numbers of this draw.
+
+.. table:: Table 6. Survivors
+
+   =========  ======================================================  ================================
+   Mutant     Change                                                  Frozen row
+   =========  ======================================================  ================================
+   All 7      ``tc_miss_queue`` of slice 2: the beat 0 flag of an      Top 7, equivalent
+              entry is set by every fill beat
+   All 9      ``tc_alloc_bypass`` of slice 2: a way whose line fills   Top 9, not bounded
+              at an edge still counts as waiting at that edge
+   Control    ``tc_home`` of slice 0: a lookup at track stage 6 is     Top 94, equivalent
+   94         never matched with the head
+   Control    ``tc_commit``: the settle count after a core reset is    Top 101, equivalent
+   102        skipped
+   =========  ======================================================  ================================
+
+The patch adds the ATTR copies to ``tc_commit`` on the copy gate's clock,
+and leaves its states and counts as they are, so the argument for the
+settle count still holds. The other three survivors lie in the slice, which
+the patch does not change.
+
+The frozen level still passes its bench on the frozen RTL and bench
+(``signoff run signoff/mooreite_tc.toml --only design,bench -j 4``, out
+folder ``frozen-bench``), 13.9 s for its twelve runs in that check.
+
+6 Limits
+========
+
+The following is not checked, or only in part.
+
+- A quad accepted between an ATTR write's acceptance and its response may
+  use either value, as for BASE, so its reads are checked against both.
+  Reads of quads accepted before the write and after the response are
+  checked against one value each.
+- The commit of reset values after a register reset alone has no write
+  response to mark its end, and the specification gives no bound on it. The
+  bench takes it as complete once the block has been idle for 300 cycles
+  after the release, and only then requires the reset values on reads.
+- After a register reset every BASE is zero, so all slots share their line
+  addresses, and a read then passes if it carries the values of any slot
+  that waits for that line. The reset run programs BASE again before its
+  last case.
+- The bench reads the bit 1 rule as part of the write of byte 0: a write
+  with ``wstrb[0]`` clear leaves ATTR unchanged whatever ``wdata[1]`` is.
+  The specification does not say so in words, and a design that cleared
+  bits 3:2 on such a write would fail the ``regs`` run.
+- Whether a write with no byte strobe set starts a commit is not stated,
+  and the bench accepts either.
+- The ``sim`` and ``sim-lanes4`` make targets run the frozen bench, so the
+  release 1.1 runs have not been made at ``TAP_LANES`` = 4.
