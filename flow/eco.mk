@@ -53,3 +53,57 @@ $(ECO_SYNTH): $(FLOW_BUILD)/mooreite_tc_eco/synth.hash
 mooreite_tc_eco-synth: $(ECO_SYNTH)
 
 .PHONY: mooreite_tc_eco-synth
+
+# ----------------------------------------------------------------------------
+# Functional patch and layout on the routed top
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the top's final database, which the frozen flow
+# rebuilds, and reads the top's own settings and constraints. Its stages
+# are the functional patch (placed and routed), the timing ECO and the
+# final checks of the frozen flow.
+ECO_DIR     := $(FLOW_BUILD)/mooreite_tc_eco
+ECO_START   := $(FLOW_BUILD)/mooreite_tc/final
+ECO_LIBERTY := $(SYNTH_CELL_LIB) $(SLICE_VIEWS)/tc_slice_slow.lib
+
+$(ECO_DIR)/patch.tcl.hash: FORCE $(ECO_SYNTH) $(FLOW_BUILD)/mooreite_tc/synth.v $(ECO_START).odb
+	@$(call flow_stamp,$(ECO_SYNTH) $(FLOW_BUILD)/mooreite_tc/synth.v $(ECO_START).v \
+		$(ECO_LIBERTY) flow/eco_derive.py)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.tcl.hash
+	@mkdir -p $(ECO_DIR)/reports
+	$(PYTHON) flow/eco_derive.py --frozen $(FLOW_BUILD)/mooreite_tc/synth.v --patched $(ECO_SYNTH) \
+		--routed $(ECO_START).v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		--tcl $@.new --report $(ECO_DIR)/reports/derive.txt && mv $@.new $@
+
+eco_stage_script_patch := flow/eco_patch.tcl
+eco_stage_script_eco   := flow/eco.tcl
+eco_stage_script_final := flow/final.tcl
+eco_stage_inputs_patch := $(ECO_DIR)/patch.tcl flow/settings/mooreite_tc_eco.tcl
+
+# $(call eco_stage_rules,STAGE,PREVIOUS DATABASE)
+define eco_stage_rules
+$(ECO_DIR)/$(1).hash: FORCE $(2) $(eco_stage_inputs_$(1)) $(block_inputs_mooreite_tc)
+	@$$(call flow_stamp,$(2) $(eco_stage_script_$(1)) $(eco_stage_inputs_$(1)) flow/settings/mooreite_tc.tcl \
+		constraints/mooreite_tc.sdc $(block_inputs_mooreite_tc) $$(FLOW_COMMON))
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).hash
+	@mkdir -p $(ECO_DIR)/logs
+	LEVEL=mooreite_tc STAGE=$(1) BUILD_DIR=$(ECO_DIR) PREVIOUS=$(2) CLOCK_TREE=1 \
+	FLOW_SDC_MODE=layout SLICE_VIEWS=$(SLICE_VIEWS) $$(call pnr_run,$(eco_stage_script_$(1))) \
+		> $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
+
+mooreite_tc_eco-$(1): $(ECO_DIR)/$(1).odb
+endef
+$(eval $(call eco_stage_rules,patch,$(ECO_START).odb))
+$(eval $(call eco_stage_rules,eco,$(ECO_DIR)/patch.odb))
+$(eval $(call eco_stage_rules,final,$(ECO_DIR)/eco.odb))
+
+# GDS as at the top
+gds_blocks_mooreite_tc_eco   := $(gds_blocks_mooreite_tc)
+block_inputs_mooreite_tc_eco := $(block_inputs_mooreite_tc)
+$(eval $(call gds_rules,mooreite_tc_eco))
+
+mooreite_tc_eco-flow: mooreite_tc_eco-final mooreite_tc_eco-gds
+
+.PHONY: mooreite_tc_eco-patch mooreite_tc_eco-eco mooreite_tc_eco-final mooreite_tc_eco-gds mooreite_tc_eco-flow

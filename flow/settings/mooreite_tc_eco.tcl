@@ -1,0 +1,38 @@
+# ============================================================================
+# mooreite_tc_eco.tcl : settings of the read attribute ECO on the routed top
+# ============================================================================
+
+# The ECO reads the top's own settings first, which it leaves unchanged.
+
+# ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+
+# A new clock gate hangs on the clock net of the frozen gate beside it,
+# found by the same index.
+# New gate                          gate beside it
+set eco_gate_beside {
+    {u_regs.g_attr[*].u_gate.u_cell}  {u_regs.g_base[*].u_gate.u_cell}
+}
+
+# Ports that the frozen design left unread or tied get port buffers of the
+# masters that the frozen buffer_ports gave their neighbours.
+set eco_input_buffer  sg13g2_buf_1
+set eco_output_buffer sg13g2_buf_1
+
+# Rounds of the connectivity placement that seeds the new cells, and the
+# nets too wide to steer it
+set eco_seed_rounds   40
+set eco_seed_max_pins 24
+
+# ----------------------------------------------------------------------------
+# Clock sinks and scan
+# ----------------------------------------------------------------------------
+
+set eco_clock_fanout 8          ;# the kit's fanout limit
+set eco_clock_reach  60.0       ;# um from a leaf buffer to a sink that joins it
+set eco_clock_far_reach 200.0   ;# um, for a leaf with room where none is nearer
+set eco_scan_fanout  8
+
+# Buffers strong enough to drive the parent net of a new end buffer
+set eco_tree_parent_masters {sg13g2_buf_8 sg13g2_buf_16}
