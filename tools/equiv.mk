@@ -17,6 +17,9 @@ EQUIV_VERSIONS := $(TOOL_VERSIONS) $(shell $(EQUIV) --version 2>&1 | head -1)
 equiv_clocks_tc_slice    := clk
 equiv_clocks_mooreite_tc := clk cfg_clk
 
+# The module that a level proves, where it is not named after the level
+equiv_top = $(or $(equiv_top_$(1)),$(1))
+
 equiv_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # $(call equiv_stamp,FILES): hash of the files and tool versions into $@
@@ -24,7 +27,7 @@ equiv_stamp = mkdir -p $(@D) && { sha1sum $(1); echo "$(EQUIV_VERSIONS)"; } > $@
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call equiv_job,LEVEL,FOLDER,EXPECTED EXIT)
-equiv_job = EQUIV_LEVEL=$(1) EQUIV_DIR=$(2) EQUIV_EXPECT=$(3) EQUIV_CLOCKS="$(equiv_clocks_$(1))" \
+equiv_job = EQUIV_LEVEL=$(1) EQUIV_TOP=$(call equiv_top,$(1)) EQUIV_DIR=$(2) EQUIV_EXPECT=$(3) EQUIV_CLOCKS="$(equiv_clocks_$(1))" \
 	EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	bash tools/equiv/check.sh
 
@@ -51,7 +54,7 @@ $(EQUIV_BUILD)/$(1)/reference.hash: FORCE
 
 $(EQUIV_BUILD)/$(1)/in/reference.v: $(EQUIV_BUILD)/$(1)/reference.hash
 	@mkdir -p $(EQUIV_BUILD)/$(1)/in
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(synth_blackboxes_$(1))) \
+	$(SYNTH) ref --top $(call equiv_top,$(1)) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(synth_blackboxes_$(1))) \
 		--remove-port scan_out --threads $(EQUIV_THREADS) --findings $(EQUIV_BUILD)/$(1)/findings.txt \
 		-o $$@ $$(call equiv_rtl,$(1)) \
 		> $(EQUIV_BUILD)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV_BUILD)/$(1)/reference.log; exit 1; }
@@ -78,6 +81,18 @@ equiv-fault-$(1): $(EQUIV_BUILD)/$(1)/in/netlist.v $(EQUIV_BUILD)/$(1)/in/refere
 	$$(call equiv_job,$(1),$(EQUIV_BUILD)/$(1)/fault,1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# The read attribute ECO
+# ----------------------------------------------------------------------------
+
+# The ECO's netlist is proved against the patched RTL, with the slices as
+# black boxes as at the top.
+equiv_clocks_mooreite_tc_eco     := $(equiv_clocks_mooreite_tc)
+equiv_top_mooreite_tc_eco        := mooreite_tc
+synth_blackboxes_mooreite_tc_eco := $(synth_blackboxes_mooreite_tc)
+$(eval $(call equiv_rules,mooreite_tc_eco))
+$(EQUIV_BUILD)/mooreite_tc_eco/reference.hash: $(ECO_BUILD)/rtl/applied
 
 # ----------------------------------------------------------------------------
 # Groups

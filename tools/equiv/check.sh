@@ -6,6 +6,7 @@
 set -u
 
 level=$EQUIV_LEVEL
+top=${EQUIV_TOP:-$level}
 clocks=($EQUIV_CLOCKS)
 expect=${EQUIV_EXPECT:-0}
 
@@ -37,8 +38,8 @@ done
     echo "input_paths:"
     echo "  - ['in/reference.v', 'in/reference.v.boxes']"
     echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
-    echo "verilog_design1_top: '$level'"
-    echo "verilog_design2_top: '$level'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     echo "liberty_files: $(quoted "${libraries[@]}")"
     echo "mode: replace"
     echo "golden_x: free"
