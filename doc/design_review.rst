@@ -158,9 +158,11 @@ none), and the test or run that covers it.
                                                                (run 73). A register stage in the network was
                                                                built and overflowed the network region (run
                                                                64), and is not needed.
-   R22   The bank response keeps its home field,   Low         Kept in this build, since the hub's assertion   The assertion in the return
-         which the hub no longer needs, although               compares the settings it derived with the       network, in every bench run
-         the slice is hardened again anyway.                   field. Two wires a slice at each cut.
+   R22   The bank response keeps its home field,   Low         The slice leaves the bank's home field          Synthesis of the slice (the
+         which the hub no longer needs, although               unconnected, so it costs no wire at the cuts,   field drives nothing), and R27
+         the slice is hardened again anyway.                   and the hub does not read it. Removing it from  for what the hub checks instead
+                                                               the bank waits for the next RTL change of the
+                                                               slice. R27 lists the check that went with it.
    R23   Attempt 3 leaves the AR wires out of cut  Low         The AR wires are counted: at 4 lanes cut N      Floorplan and Budgets, Section
          N, about 50 beside slice 3's 815 at 4                 needs 172 um, k 1,205.2 um and the L 7.262      5.1
          lanes.                                                mm2. The attempt misses 7 mm2 either way.
@@ -218,6 +220,50 @@ networks moved to x = k, whose trial overflowed at global routing. The
 target stays, and the miss is listed with its best figure, 7.491
 mm\ :sup:`2` of the compact quad's outline with the recovered slice (run
 98).
+
+1.1 Read attribute ECO
+----------------------
+
+Before the per-slot read attribute ECO of release 1.1 was built, the
+interface specification's new registers, the hub RTL, the sign-off
+configuration and the ECO and scan scripts were checked the same way.
+Table 1a lists the five failing cases found, all taken into the ECO.
+
+.. table:: Table 1a. Findings on the read attribute ECO
+
+   ====  ========================================  ==========  ==============================================  ================================
+   No.   Failing case                              Severity    Fix, or reason for none                         Covered by
+   ====  ========================================  ==========  ==============================================  ================================
+   E1    ATTR built as BASE loads through a        High        Clock-gate enables are patch points. Each new   test=commit (BASE2 =
+         clock gate a slot with no enable in its               gate is copied with its enable cone and hung    0x0001_2360 alone, ATTR writes
+         data input. Copying only data cones and               on the clock net of the BASE gate beside it,    during traffic); sign-off equiv
+         hanging the registers on the tree loads               and the core-side copies sit on the copy        and rtl at mooreite_tc_eco
+         ATTR on every AXI4-Lite write: BASE2 =                gate's clock, so they change only at a commit.
+         0x0001_2360 sets every ARCACHE to 0000
+         and ARPROT to 110, and free-running core
+         copies follow the register side.
+   E2    s_axil_wdata[4:2] are unread and          Medium      Patch inputs from ports are taken behind the    Sign-off electrical at
+         m_axi_arcache and m_axi_arprot tied in                ports' input buffers. The three newly read      mooreite_tc_eco; the patch
+         run 98. A patch from synthesis wires                  inputs get held input buffers and the seven     stage's report
+         them straight to flip-flops, and new                  newly driven outputs output buffers in place
+         read logic can tap a port net ahead of                of their tie cells. The top has no port
+         its buffer, which the electrical check                diodes, so none are added.
+         fails (as req2_u[42] did in run 97).
+   E3    The copy gate clocks 216 copies in        Medium      New sinks join leaves with room, or new end     Sign-off clocks and frozen
+         clusters of eight; 56 more copies, 8                  buffers of their leaf twin's kind beside that   clock_tree at mooreite_tc_eco,
+         gates and 14 AR-stage flip-flops cannot               twin, fanout at most 8. Each added tree cell    with every added cell listed
+         join the full tree, and the frozen                    and sink is listed under the frozen
+         clock-tree item reports every change.                 exceptions with its cause.
+   E4    ATTR0 = 0x04 issues ARCACHE 0100, a       Low         A write with bit 1 clear stores bits 3:2 as     test=regs (all 16 written
+         reserved read encoding, and an L2 model               zero. The L2 model flags a reserved encoding.   encodings), the L2 model's
+         that only compares with the committed                                                                 check on every AR
+         value passes it.
+   E5    The ECO level cannot pass its locked      Low         signoff/pending gets the row                    The whole sign-off of release
+         outline goal, runs/signoff.csv has no                 mooreite_tc_eco:goals:outline_area_um2, the     1.1 with --record
+         rows for it, and the plan asked for                   level's figures are recorded by one run with
+         SIGNOFF PASS there.                                   --record, and release 1.1 is stated as not
+                                                               signed off at the top.
+   ====  ========================================  ==========  ==============================================  ================================
 
 2 Covering tests and runs
 =========================

@@ -674,6 +674,12 @@ its address is recorded in STATUS and ERROR_ADDR. The master keeps the
 address of every outstanding read for that purpose. The committed copies of
 BASE sit in the hub block beside the register file.
 
+From release 1.1 each read also carries the committed ARCACHE and ARPROT of
+its line's slot. The slot's attributes are chosen in the base stage, with
+the same index as ``base_value`` (``base_attr``), and held in the AR stage
+beside the address (``ar_attr_q``), so they are stable while ARVALID is high.
+Both reset to ARCACHE 0011 and ARPROT 000, release 1.0's constants.
+
 6.6 Commit
 ----------
 
@@ -682,6 +688,13 @@ and all reads to complete, pulses ``flush``, copies the register values into
 the core's committed copies, and lets ready rise again. The register side's
 request reaches the core through a synchronizer, and the acknowledgement comes
 back the same way.
+
+From release 1.1 the register side also holds ATTR0 to ATTR7, seven bits a
+slot, built as BASE is: no reset pin, cleared to 0x03 on the same edge as
+BASE, and loaded through one clock gate a slot (``g_attr[s].u_gate``) whose
+enable is the clear or a write to that slot. A write to ATTR starts a commit
+as a BASE write does. The core keeps 56 copies (``attr_copy``) on the copy
+gate's clock beside ``base_copy``, so they change only at a commit.
 
 7 Clocks, resets, modes and test
 ================================
@@ -705,3 +718,22 @@ Every flip-flop is on a scan chain, and no chain mixes the two domains. Clock
 gates are instantiated through ``tc_clock_gate`` (``sg13g2_slgcp_1``, test
 enable from ``scan_en``). In scan shift, ``test_mode`` bypasses the reset
 synchronizers and disables the SRAMs.
+
+8 Release 1.1 as an ECO
+=======================
+
+Release 1.1 adds the per-slot read attributes (Sections 6.5 and 6.6) to the
+routed top of release 1.0 as a functional ECO. The slice, its layout and its
+sign-off are unchanged. The frozen design's RTL, constraints and flow stay
+as they are, and the RTL and testbench changes are patches that the build
+applies to copies. The patched RTL is synthesized with the frozen script.
+The flip-flops, clock-gate enables and outputs whose values differ between
+the two synthesized netlists, and those that are new, are patch points, and
+the cones behind them are copied into the routed top, reusing any net of
+the routed top that computes the same function. The new cells are placed
+with every frozen cell locked, the new flip-flops are stitched into the
+hub's chains of their clock (chain 16 on ``clk``, chain 20 on
+``cfg_clk``), the new clock sinks join the existing trees within the kit's
+fanout limit of 8, and the changed nets are routed again. The ECO has its
+own sign-off level, ``mooreite_tc_eco``, with the top's limits and a record
+of what it leaves unchanged.
