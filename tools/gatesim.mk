@@ -101,8 +101,12 @@ gate-flush-fault: $(foreach level,$(FLOW_LEVELS),gate-flush-fault-$(level))
 
 RESET_BENCH := tests/gate/tc_reset_check_tb.sv
 
-$(GATESIM_BUILD)/reset_rtl.f: designs/mooreite_tc.json $(RESET_BENCH) tools/gatesim.mk
-	@$(call gatesim_list,$(call gatesim_rtl,mooreite_tc) $(RESET_BENCH))
+# The design whose RTL the reset check reads: the top, or the ECO's patched
+# copy
+GATESIM_DESIGN ?= mooreite_tc
+
+$(GATESIM_BUILD)/reset_rtl.f: designs/$(GATESIM_DESIGN).json $(RESET_BENCH) tools/gatesim.mk
+	@$(call gatesim_list,$(call gatesim_rtl,$(GATESIM_DESIGN)) $(RESET_BENCH))
 
 $(GATESIM_BUILD)/reset_netlist.f: $(FLUSH_NETLISTS_mooreite_tc) $(RESET_BENCH) tools/gatesim.mk
 	@$(call gatesim_list,$(RESET_BENCH) $(FLUSH_NETLISTS_mooreite_tc))
