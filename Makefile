@@ -110,18 +110,92 @@ own-checks-fault:
 .PHONY: own-checks own-checks-signoff own-checks-fault
 
 # ----------------------------------------------------------------------------
+# The read attribute ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# The ECO's stages run with the top's settings and constraints, so its own
+# checks read them as the top's, on the ECO's databases.
+ECO_DB := $(ECO_DIR)/$(lastword $(eco_stages))
+eco_check_run = LEVEL=mooreite_tc STAGE=check BUILD_DIR=$(ECO_DIR) PREVIOUS=$(1) \
+	SLICE_VIEWS=$(SLICE_VIEWS) RULES_FAULT=$(3) $(call pnr_run,$(2))
+
+function-mooreite_tc_eco: eco-sources
+	$(SIGNOFF) run signoff/mooreite_tc_eco.toml --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_JOBS) --out build/signoff/function-mooreite_tc_eco
+
+early-mooreite_tc_eco: $(ECO_DIR)/patch.odb
+	$(SIGNOFF) run signoff/mooreite_tc_eco.toml --early $(ECO_DIR)/patch.def \
+		-j $(SIGNOFF_JOBS) --out build/signoff/early-mooreite_tc_eco
+
+rules-mooreite_tc_eco: $(ECO_DB)
+	$(call eco_check_run,$<,checks/layout_rules.tcl,) > $(ECO_DIR)/reports/rules.txt 2>&1 \
+		|| { grep -E 'RULE|rror' $(ECO_DIR)/reports/rules.txt; exit 1; }
+	grep -E '^RULE' $(ECO_DIR)/reports/rules.txt
+
+rules-fault-mooreite_tc_eco: $(ECO_DB)
+	if $(call eco_check_run,$<,checks/layout_rules.tcl,$(fault_case_mooreite_tc)) \
+		> $(ECO_DIR)/reports/rules_fault.txt 2>&1; then \
+		echo "layout rules passed a planted fault"; exit 1; fi
+	grep -q 'RULES FAILED' $(ECO_DIR)/reports/rules_fault.txt
+	grep -E '^RULE FAIL' $(ECO_DIR)/reports/rules_fault.txt
+
+clean-mooreite_tc_eco: $(ECO_DB)
+	$(call eco_check_run,$<,checks/flow_clean.tcl,) > $(ECO_DIR)/reports/clean.txt 2>&1 \
+		|| { grep -E 'FLOW|rror' $(ECO_DIR)/reports/clean.txt; exit 1; }
+	grep -E '^FLOW' $(ECO_DIR)/reports/clean.txt
+
+signoff-mooreite_tc_eco:
+	$(SIGNOFF) run signoff/mooreite_tc_eco.toml -j $(SIGNOFF_JOBS)
+
+# Flat timing, insertion delay, current density and the IR split on the
+# ECO's layout, with the top's limits
+eco_checks_flow    := checks_flat:checks-flat:. checks_insertion:checks-insertion:.
+eco_checks_signoff := $(eco_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
+eco_check_args     := CHECKS_BUILD=$(FLOW_BUILD)/checks/eco FLAT_TOP_LEVEL=mooreite_tc_eco \
+                      SIGNOFF_OUT_mooreite_tc=build/signoff/mooreite_tc_eco
+
+own-checks-eco:
+	@$(call own_check_run,$(eco_checks_flow),$(eco_check_args))
+
+own-checks-signoff-eco:
+	@$(call own_check_run,$(eco_checks_signoff),$(eco_check_args) FLAT_SOURCE=signoff)
+
+# Scan flush through every chain with the ECO's lengths, and the reset
+# check on the patched RTL and the ECO's netlist
+eco_gate_args := GATESIM_BUILD=$(FLOW_BUILD)/gatesim/eco GATESIM_DESIGN=mooreite_tc_eco \
+                 GATESIM_NETLIST_mooreite_tc=$(FLOW_BUILD)/mooreite_tc_eco/equiv/mooreite_tc_eco.v \
+                 GATESIM_STITCH_mooreite_tc=$(ECO_DIR)/reports/patch.scan.txt
+
+gate-tests-eco: eco-sources $(ECO_DIR)/patch.odb
+	$(MAKE) --no-print-directory gate-flush-mooreite_tc gate-reset-rtl gate-reset-netlist \
+		EQUIV_STAGE=$(lastword $(eco_stages)) $(eco_gate_args)
+
+.PHONY: function-mooreite_tc_eco early-mooreite_tc_eco rules-mooreite_tc_eco rules-fault-mooreite_tc_eco \
+	clean-mooreite_tc_eco signoff-mooreite_tc_eco own-checks-eco own-checks-signoff-eco gate-tests-eco
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: $(foreach level,$(LEVELS),function-$(level))
+ci: $(foreach level,$(LEVELS),function-$(level)) function-mooreite_tc_eco
 	$(MAKE) flow
 	$(MAKE) $(foreach level,$(LEVELS),clean-$(level) rules-$(level) rules-fault-$(level) early-$(level))
 	$(MAKE) equiv
 	$(MAKE) gate-tests gate-faults
 	$(MAKE) own-checks
 	$(MAKE) checks-faults own-checks-fault
+	$(MAKE) eco-ci
 
-.PHONY: ci
+# The ECO through its timing repair and final checks, its early check, the
+# proof of its netlist against the patched RTL and its own checks
+eco-ci:
+	$(MAKE) mooreite_tc_eco-final
+	$(MAKE) clean-mooreite_tc_eco rules-mooreite_tc_eco rules-fault-mooreite_tc_eco early-mooreite_tc_eco
+	$(MAKE) equiv-mooreite_tc_eco
+	$(MAKE) gate-tests-eco
+	$(MAKE) own-checks-eco
+
+.PHONY: ci eco-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
@@ -133,13 +207,14 @@ ci: $(foreach level,$(LEVELS),function-$(level))
 # also rewrites runs/signoff.csv with the figures of the run.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) flow
+	$(MAKE) flow mooreite_tc_eco-flow eco-sources
 	failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) mooreite_tc_eco; do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	$(MAKE) own-checks-signoff || failed=1; \
-	$(MAKE) gate-tests gate-faults checks-faults own-checks-fault || failed=1; \
+	$(MAKE) own-checks-signoff own-checks-signoff-eco || failed=1; \
+	$(MAKE) gate-tests gate-faults gate-tests-eco checks-faults own-checks-fault || failed=1; \
+	$(MAKE) rules-mooreite_tc_eco rules-fault-mooreite_tc_eco || failed=1; \
 	exit $$failed
 
 .PHONY: signoff

@@ -31,6 +31,7 @@ top_latest_db = $(lastword $(wildcard $(foreach stage,$(flow_chain_mooreite_tc),
 # flow) or from whole sign-off runs (signoff). FLAT_TOP = estimate takes the
 # top from its latest database with estimated wires, until it is routed.
 FLAT_SOURCE  ?= flow
+FLAT_TOP_LEVEL ?= mooreite_tc
 FLAT_TOP     ?= routed
 FLAT_MODES   := func shift
 FLAT_CORNERS := slow fast
@@ -44,8 +45,8 @@ flat_top_spef       = $(SIGNOFF_OUT_mooreite_tc)/parasitics/$(signoff_corner_$(1
 else
 flat_slice_netlist := $(FLOW_BUILD)/tc_slice/final.v
 flat_slice_spef     = $(call flow_spef,tc_slice,$(1))
-flat_top_netlist   := $(FLOW_BUILD)/mooreite_tc/final.v
-flat_top_spef       = $(call flow_spef,mooreite_tc,$(1))
+flat_top_netlist   := $(FLOW_BUILD)/$(FLAT_TOP_LEVEL)/final.v
+flat_top_spef       = $(call flow_spef,$(FLAT_TOP_LEVEL),$(1))
 endif
 
 # The flow's extraction scaled to the corner where the level has one

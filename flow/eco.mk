@@ -95,6 +95,7 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).hash
 
 mooreite_tc_eco-$(1): $(ECO_DIR)/$(1).odb
 endef
+eco_stages := patch eco final
 $(eval $(call eco_stage_rules,patch,$(ECO_START).odb))
 $(eval $(call eco_stage_rules,eco,$(ECO_DIR)/patch.odb))
 $(eval $(call eco_stage_rules,final,$(ECO_DIR)/eco.odb))
@@ -107,3 +108,17 @@ $(eval $(call gds_rules,mooreite_tc_eco))
 mooreite_tc_eco-flow: mooreite_tc_eco-final mooreite_tc_eco-gds
 
 .PHONY: mooreite_tc_eco-patch mooreite_tc_eco-eco mooreite_tc_eco-final mooreite_tc_eco-gds mooreite_tc_eco-flow
+
+# The ECO's layout, the patch's cells highlighted
+ECO_PICTURE_CELLS := eco_.* u_regs.g_attr.* u_commit.attr_copy.* u_axi_master.base_attr.* \
+                     u_axi_master.ar_attr_q.* u_regs.w_data.[234].*
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb flow/eco_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(SLICE_LEF)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/eco_picture.tcl > $@.log 2>&1
+
+mooreite_tc_eco-picture: $(ECO_DIR)/final.png
+
+.PHONY: mooreite_tc_eco-picture

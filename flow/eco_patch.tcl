@@ -528,6 +528,7 @@ proc tree_leaves {root} {
 set tree_cells {}
 proc join_tree {iterm root {given ""}} {
     global eco_clock_fanout eco_clock_reach dbu
+    set ::upper_parent 0
     set place [cell_centre [$iterm getInst]]
     if {$given ne "" && [net_fanout $given] < $eco_clock_fanout} {
         connect $iterm $given
@@ -539,9 +540,12 @@ proc join_tree {iterm root {given ""}} {
     set nearest_distance 0
     foreach leaf [tree_leaves $root] {
         set driver [net_driver $leaf]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || ![clocks_registers $leaf]} continue
         set gap [expr {[distance $place [cell_centre [$driver getInst]]] / $dbu}]
-        if {$nearest eq "NULL" || $gap < $nearest_distance} {
+        # A new end buffer copies a leaf of the frozen tree, never one of
+        # the patch's, so that the new leaves keep the frozen depth.
+        if {![string match eco_clock_buffer_* [[$driver getInst] getName]]
+            && ($nearest eq "NULL" || $gap < $nearest_distance)} {
             set nearest $leaf
             set nearest_distance $gap
         }
@@ -570,8 +574,20 @@ proc join_tree {iterm root {given ""}} {
     if {[net_fanout $parent] >= $eco_clock_fanout || ![strong_driver $parent]} {
         # The nearest net with room that drives leaf buffers, from a strong
         # buffer if one is near
+        # The net above a weak or full parent is taken first, with a relay
+        # below the new end buffer to make up the level; then the nearest
+        # strong leaf parent with room, then any.
         set parent NULL
+        set parent_driver [net_driver [[find_pin $leaf_buffer A] getNet]]
+        if {$parent_driver ne "NULL" && [string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]]} {
+            set grand [[find_pin [$parent_driver getInst] A] getNet]
+            if {[net_fanout $grand] < $eco_clock_fanout && [strong_driver $grand]} {
+                set parent $grand
+                set ::upper_parent 1
+            }
+        }
         foreach strength {strong any} {
+            if {$parent ne "NULL"} break
             set parent_distance 0
             foreach net [tree_parents $root] {
                 if {[net_fanout $net] >= $eco_clock_fanout || ![drives_leaves $net]} continue
@@ -583,7 +599,6 @@ proc join_tree {iterm root {given ""}} {
                     set parent_distance $gap
                 }
             }
-            if {$parent ne "NULL"} break
         }
         if {$parent eq "NULL"} {
             error "eco patch: no net of the tree of [$root getName] has room for another buffer"
@@ -631,6 +646,18 @@ proc drives_leaves {net} {
         }
     }
     return 1
+}
+
+# A leaf that clocks flip-flops, not only clock gates, whose own trees put
+# their flip-flops later: a data bit joined to a gates' leaf arrived 0.55 ns
+# ahead of the mean of the register file's port registers.
+proc clocks_registers {leaf} {
+    foreach iterm [signal_loads $leaf] {
+        if {[is_register [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Nets of a tree that drive its buffers
@@ -700,8 +727,8 @@ foreach entry $new_gates {
 }
 
 # Sinks of a frozen tree join leaves with room within reach one by one.
-# The rest are taken in clusters of up to the fanout limit, each around the
-# sink farthest west and lowest, on a new end buffer at its centre.
+# The rest are taken in clusters of up to the fanout limit within the far
+# reach of the sink farthest west and lowest, each on a new end buffer.
 proc join_sinks {iterms root} {
     global eco_clock_fanout eco_clock_reach dbu
     set left $iterms
@@ -713,7 +740,7 @@ proc join_sinks {iterms root} {
             set best_gap 0
             foreach leaf [tree_leaves $root] {
                 set driver [net_driver $leaf]
-                if {$driver eq "NULL" || [net_fanout $leaf] >= $eco_clock_fanout} continue
+                if {$driver eq "NULL" || [net_fanout $leaf] >= $eco_clock_fanout || ![clocks_registers $leaf]} continue
                 set gap [expr {[distance $place [cell_centre [$driver getInst]]] / $dbu}]
                 if {$gap <= $eco_clock_reach && ($best eq "NULL" || $gap < $best_gap)} {
                     set best $leaf
@@ -726,7 +753,7 @@ proc join_sinks {iterms root} {
                 # load a net of the tree above them.
                 foreach leaf [tree_leaves $root] {
                     set driver [net_driver $leaf]
-                    if {$driver eq "NULL" || [net_fanout $leaf] >= $eco_clock_fanout} continue
+                    if {$driver eq "NULL" || [net_fanout $leaf] >= $eco_clock_fanout || ![clocks_registers $leaf]} continue
                     set gap [expr {[distance $place [cell_centre [$driver getInst]]] / $dbu}]
                     if {$gap <= $::eco_clock_far_reach && ($best eq "NULL" || $gap < $best_gap)} {
                         set best $leaf
@@ -747,7 +774,9 @@ proc join_sinks {iterms root} {
         set seed_entry [lindex [lsort -real -index 1 [lsort -real -index 0 $keyed]] 0]
         set from [lrange $seed_entry 0 1]
         set keyed [lsort -real -index 3 [lmap entry $keyed {list {*}$entry [distance $from [lrange $entry 0 1]]}]]
-        set cluster [lmap entry [lrange $keyed 0 [expr {$eco_clock_fanout - 1}]] {lindex $entry 2}]
+        set near [lmap entry $keyed {expr {[lindex $entry 3] / $dbu <= $::eco_clock_far_reach ? $entry : [continue]}}]
+        set taken [lrange $near 0 [expr {$eco_clock_fanout - 1}]]
+        set cluster [lmap entry $taken {lindex $entry 2}]
         set first [lindex $cluster 0]
         set leaf [join_tree $first $root]
         dict incr ::sinks_by_leaf $leaf
@@ -756,7 +785,37 @@ proc join_sinks {iterms root} {
             connect $iterm $leaf_net
             dict incr ::sinks_by_leaf $leaf
         }
-        set left [lmap entry [lrange $keyed $eco_clock_fanout end] {lindex $entry 2}]
+
+        # Sinks beyond reach of an end buffer beside its leaf twin get a
+        # relay buffer at their centre: driven straight from the twin's
+        # place, sinks 300 um away saw 158 ps of clock slew.
+        set driver [[net_driver $leaf_net] getInst]
+        set far 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $cluster {
+            lassign [cell_centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set far [expr {max($far, [distance [cell_centre $driver] [list $x $y]] / $dbu)}]
+        }
+        if {[string match eco_clock_buffer_* [$driver getName]] && ($far > $eco_clock_reach || $::upper_parent)} {
+            set centre [list [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]]
+            set index [expr {[llength $::tree_cells] + 1}]
+            set relay [new_cell eco_clock_buffer_$index $::eco_gate_buffer]
+            $relay setLocation {*}$centre
+            $relay setPlacementStatus PLACED
+            dict set ::seed [$relay getName] $centre
+            set relay_net [new_net eco_clock_net_$index]
+            foreach iterm $cluster {
+                connect $iterm $relay_net
+            }
+            connect [find_pin $relay A] $leaf_net
+            connect [find_pin $relay X] $relay_net
+            lappend ::tree_cells $relay
+            note [format "clock: %s relays %s to sinks up to %.0f um from it" [$relay getName] [$driver getName] $far]
+        }
+        set left [lmap entry $keyed {expr {[lsearch -exact $cluster [lindex $entry 2]] < 0 ? [lindex $entry 2] : [continue]}}]
     }
 }
 
@@ -777,6 +836,46 @@ foreach entry $new_registers {
 }
 dict for {source iterms} $sinks_by_root {
     join_sinks $iterms [clock_root_net {*}$source]
+}
+
+# A new gate stands at the centre of its flip-flops, which the seeds spread
+# by their data, and drives them through a buffer beside it where they lie
+# beyond reach: unbuffered, a gate 200 um from its flip-flops gave them
+# 361 ps of clock slew.
+foreach entry $new_gates {
+    set gate [lindex $entry 0]
+    set net [[find_pin $gate GCLK] getNet]
+    set sinks [signal_loads $net]
+    if {![llength $sinks]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [cell_centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
+    $gate setLocation {*}$centre
+    dict set seed [$gate getName] $centre
+    set far 0
+    foreach iterm $sinks {
+        set far [expr {max($far, [distance $centre [cell_centre [$iterm getInst]]] / $dbu)}]
+    }
+    if {$far <= $eco_clock_reach} continue
+    set index [expr {[llength $tree_cells] + 1}]
+    set buffer [new_cell eco_clock_buffer_$index $eco_gate_buffer]
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    dict set seed [$buffer getName] $centre
+    set leaf [new_net eco_clock_net_$index]
+    foreach iterm $sinks {
+        connect $iterm $leaf
+    }
+    connect [find_pin $buffer A] $net
+    connect [find_pin $buffer X] $leaf
+    lappend tree_cells $buffer
+    note [format "clock: gate %s drives its %d flip-flops, up to %.0f um away, through %s" \
+              [$gate getName] [llength $sinks] $far [$buffer getName]]
 }
 dict for {leaf count} $sinks_by_leaf {
     note "clock: $count new sinks on $leaf"
@@ -943,7 +1042,7 @@ check_placement
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $frozen_cells [$inst getName]] && ![$inst isDoNotTouch]
-        && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        && [[$inst getMaster] getType] ne "CORE_SPACER" && ![[$inst getMaster] isBlock]} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
@@ -984,13 +1083,34 @@ check_placement
 estimate_parasitics -placement
 note [format "repair of the new logic: worst setup slack %.3f ns before, %.3f ns after" $before [worst_slack -max]]
 
-# Cells and nets that the repair added are new too.
+# Later repairs may buffer a frozen net but must not move a frozen cell, so
+# the frozen cells are fixed in place rather than held whole: a frozen net
+# that the router lengthened next to the patch went 0.7 % over its load
+# limit, which only a buffer in front of its frozen load mends.
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set statuses [$inst getName] FIRM
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Cells and nets that the repair added are new too, and are renamed so that
+# every cell of the patch is found by its name.
+set patch_cells $new_cells
 set new_cells {}
+set repair_count 0
 foreach inst [$block getInsts] {
     if {![dict exists $frozen_cells [$inst getName]]} {
+        if {[lsearch -exact $patch_cells $inst] < 0} {
+            $inst rename eco_repair_[incr repair_count]
+        }
         lappend new_cells $inst
     }
 }
+note "cells added by the repair of the new logic $repair_count"
 foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL"} {
         touch $net

@@ -19,6 +19,47 @@ synth = "build/mooreite_tc_eco/synth.v"
 def   = "build/mooreite_tc_eco/final.def"
 gds   = "build/mooreite_tc_eco/final.gds"
 
+# The ECO starts from the top's routed database of run 98, which the frozen
+# flow rebuilds with the same contents.
+[frozen]
+start  = "build/mooreite_tc/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # Removed: the tie cells of m_axi_arcache and m_axi_arprot, which output
+    # buffers now drive from the AR stage
+    "_41957_", "_41958_", "_41940_", "_41941_", "_41942_", "_41943_",
+    "_41944_",
+    # Removed: the old next-state logic of owed, b_valid_q, commit_pending
+    # and r_data_q[6:0], whose cones the patch replaced (the patch stage's
+    # report lists them)
+    "hold27890", "_41512_", "_37611_", "_37610_", "remap26289", "remap26287",
+    "remap26288", "_37614_", "_37613_", "_37616_", "_37615_", "remap26418",
+    "remap25713", "remap25712", "_37617_", "_37618_", "rebuffer24711", "_37649_",
+    "_37638_", "_37635_", "rebuffer20321", "_37643_", "_37632_", "_37631_",
+    "_37648_", "remap26512", "_37673_", "_37660_", "remap19481", "_37672_",
+    "_37667_", "_37661_",
+    # Clock tree: new end buffers for the new sinks, the register-side ATTR
+    # clock gates and their flip-flops, the core-side copies, the AR stage
+    # and the three data bits that the ATTR registers newly read
+    "eco_clock_buffer_*",
+    "u_regs.g_attr*",
+    "u_commit.attr_copy*",
+    "u_axi_master.base_attr*",
+    "u_axi_master.ar_attr_q*",
+    "u_regs.w_data[2]$_DFFE_PP0P_", "u_regs.w_data[3]$_DFFE_PP0P_", "u_regs.w_data[4]$_DFFE_PP0P_",
+]
+reason = "the functional patch of the read attribute ECO removes only the cells that no longer drive anything and adds sinks to the clock tree; each entry's comment gives its cause"
+
+# Figures of the ECO: no frozen cell moves, and the cells added stay within
+# twice the plan's estimate of 400 to 700.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1400
+
 # Scan is stitched by the layout flow, after synthesis.
 [[inserted]]
 hold   = { scan_en = 0 }

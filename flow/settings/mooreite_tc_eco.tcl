@@ -34,5 +34,8 @@ set eco_clock_reach  60.0       ;# um from a leaf buffer to a sink that joins it
 set eco_clock_far_reach 200.0   ;# um, for a leaf with room where none is nearer
 set eco_scan_fanout  8
 
+set eco_far_clock_buffer sg13g2_buf_16
+set eco_gate_buffer      sg13g2_buf_8
+
 # Buffers strong enough to drive the parent net of a new end buffer
 set eco_tree_parent_masters {sg13g2_buf_8 sg13g2_buf_16}
