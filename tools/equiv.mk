@@ -91,7 +91,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call equiv_rules,$(level))))
 equiv_clocks_mooreite_tc_eco     := $(equiv_clocks_mooreite_tc)
 equiv_top_mooreite_tc_eco        := mooreite_tc
 synth_blackboxes_mooreite_tc_eco := $(synth_blackboxes_mooreite_tc)
-$(eval $(call equiv_rules,mooreite_tc_eco))
+$(foreach level,mooreite_tc_eco,$(eval $(call equiv_rules,$(level))))
 $(EQUIV_BUILD)/mooreite_tc_eco/reference.hash: $(ECO_BUILD)/rtl/applied
 
 # ----------------------------------------------------------------------------
