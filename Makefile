@@ -115,7 +115,7 @@ own-checks-fault:
 
 # The ECO's stages run with the top's settings and constraints, so its own
 # checks read them as the top's, on the ECO's databases.
-ECO_DB := $(ECO_DIR)/$(lastword $(eco_stages))
+ECO_DB := $(ECO_DIR)/$(lastword $(eco_stages)).odb
 eco_check_run = LEVEL=mooreite_tc STAGE=check BUILD_DIR=$(ECO_DIR) PREVIOUS=$(1) \
 	SLICE_VIEWS=$(SLICE_VIEWS) RULES_FAULT=$(3) $(call pnr_run,$(2))
 
@@ -133,7 +133,7 @@ rules-mooreite_tc_eco: $(ECO_DB)
 	grep -E '^RULE' $(ECO_DIR)/reports/rules.txt
 
 rules-fault-mooreite_tc_eco: $(ECO_DB)
-	if $(call eco_check_run,$<,checks/layout_rules.tcl,$(fault_case_mooreite_tc)) \
+	if $(call eco_check_run,$<,checks/layout_rules.tcl,tests/cases/rules_fault_eco.tcl) \
 		> $(ECO_DIR)/reports/rules_fault.txt 2>&1; then \
 		echo "layout rules passed a planted fault"; exit 1; fi
 	grep -q 'RULES FAILED' $(ECO_DIR)/reports/rules_fault.txt

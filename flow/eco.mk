@@ -96,6 +96,7 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).hash
 mooreite_tc_eco-$(1): $(ECO_DIR)/$(1).odb
 endef
 eco_stages := patch eco final
+flow_chain_mooreite_tc_eco := $(eco_stages)
 $(eval $(call eco_stage_rules,patch,$(ECO_START).odb))
 $(eval $(call eco_stage_rules,eco,$(ECO_DIR)/patch.odb))
 $(eval $(call eco_stage_rules,final,$(ECO_DIR)/eco.odb))

@@ -21,7 +21,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 3 * 4096
+WIDTH = 3 * 65536
 MASK = (1 << WIDTH) - 1
 
 
@@ -202,6 +202,16 @@ def leaf_value(key):
     return uniform | (sparse << part) | (dense << (2 * part))
 
 
+def rare(value):
+    """A net that random values rarely set or clear, such as a register
+    enable, can equal another net on every vector and still differ: two ATTR
+    gate enables matched one frozen BASE enable that way. Such nets are
+    copied, never taken as found."""
+    uniform = value & ((1 << (WIDTH // 3)) - 1)
+    ones = bin(uniform).count('1')
+    return min(ones, WIDTH // 3 - ones) < WIDTH // 3 // 64
+
+
 class Simulator:
     def __init__(self, netlist, masters, functions):
         self.netlist = netlist
@@ -316,6 +326,7 @@ def main():
     routed = read_verilog(args.routed, masters)
     frozen_sim = Simulator(frozen, masters, functions)
     patched_sim = Simulator(patched, masters, functions)
+    routed_sim = Simulator(routed, masters, functions)
 
     # Points whose values differ, or that only the patched netlist has
     frozen_points = points(frozen, masters)
@@ -345,6 +356,8 @@ def main():
             if old != new:
                 raise SystemExit(f'eco: clock of {instance} moves from {old} to {new}')
 
+    counts = defaultdict(int)
+
     # Frozen nets by value, where the routed netlist still has their driver
     # with the same function
     by_value = {}
@@ -354,18 +367,24 @@ def main():
         master = frozen.cells[driver[0]][0]
         if driver[0] not in routed.cells:
             continue
-        routed_master = routed.cells[driver[0]][0]
+        routed_master, routed_connections = routed.cells[driver[0]]
         if masters[routed_master].outputs.get(driver[1]) != masters[master].outputs.get(driver[1]):
             continue
         value = frozen_sim.value(net)
-        if value in (0, MASK):
+        if value in (0, MASK) or value in by_value or rare(value):
             continue
-        by_value.setdefault(value, (driver[0], driver[1]))
+        # The repairs rewire cells, so a cell of the same name can compute
+        # another function in the routed top: an inverter there took its
+        # input from before the inverter that fed it in synthesis.
+        routed_net = routed_connections.get(driver[1])
+        if routed_net is None or routed_sim.value(routed_net) != value:
+            counts['rewired'] += 1
+            continue
+        by_value[value] = (driver[0], driver[1])
 
     lines = []
     report = []
     mapped = {}
-    counts = defaultdict(int)
     new_cells = []
 
     def new_name(prefix):
@@ -460,6 +479,7 @@ def main():
         out.write(f'  changed outputs     {sum(1 for (i, p), k in changed if i == "PORT")}\n')
         out.write(f'cells copied          {len(new_cells)}\n')
         out.write(f'nets taken as found   {counts["reused"]}\n')
+        out.write(f'frozen nets whose routed driver computes otherwise  {counts["rewired"]}\n')
         out.write(f'points gone           {len(gone)}\n')
         out.write('\n'.join(report) + '\n')
     print(open(args.report).read(), end='')

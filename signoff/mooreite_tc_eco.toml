@@ -29,15 +29,16 @@ except = [
     # buffers now drive from the AR stage
     "_41957_", "_41958_", "_41940_", "_41941_", "_41942_", "_41943_",
     "_41944_",
-    # Removed: the old next-state logic of owed, b_valid_q, commit_pending
-    # and r_data_q[6:0], whose cones the patch replaced (the patch stage's
-    # report lists them)
-    "hold27890", "_41512_", "_37611_", "_37610_", "remap26289", "remap26287",
-    "remap26288", "_37614_", "_37613_", "_37616_", "_37615_", "remap26418",
-    "remap25713", "remap25712", "_37617_", "_37618_", "rebuffer24711", "_37649_",
-    "_37638_", "_37635_", "rebuffer20321", "_37643_", "_37632_", "_37631_",
-    "_37648_", "remap26512", "_37673_", "_37660_", "remap19481", "_37672_",
-    "_37667_", "_37661_",
+    # Removed: the old next-state logic of owed, b_valid_q, aw_ready_q,
+    # w_ready_q, commit_pending and r_data_q[6:0], whose cones the patch
+    # replaced (the patch stage's report lists them)
+    "_41509_", "hold27890", "_41512_", "_37611_", "_37610_", "remap26289",
+    "remap26287", "remap26288", "_37614_", "_37613_", "_37616_", "_37615_",
+    "remap26418", "remap25713", "remap25712", "_37617_", "_37618_", "rebuffer24711",
+    "_37649_", "_37638_", "_37635_", "rebuffer20321", "_37643_", "_37632_",
+    "_37631_", "_37648_", "remap26512", "_37673_", "_37660_", "remap19481",
+    "_37672_", "_37667_", "_37661_", "_41494_", "_41493_", "_41491_",
+    "_41490_", "_41488_", "_41487_", "_41489_",
     # Clock tree: new end buffers for the new sinks, the register-side ATTR
     # clock gates and their flip-flops, the core-side copies, the AR stage
     # and the three data bits that the ATTR registers newly read
