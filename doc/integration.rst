@@ -432,7 +432,17 @@ brings the block up and uses it as follows:
    reloads the programmed values itself, and only the quads in flight are
    lost.
 
-Every BASE write and every invalidate stops all four request ports until the
+From release 1.1 each slot also has ATTR (interface specification, Sections
+6.1 and 12), which gives the ARCACHE and ARPROT of its L2 reads. Write ATTR
+with BASE for each slot in use (step 2): slots that hold safety textures in
+secure memory take their ARPROT there, and the L2 is told through ARCACHE
+which slots to allocate. At reset every ATTR is 0x0000_0003, which reads as
+release 1.0 did. A write with bit 1 clear stores ARCACHE bits 3:2 as zero.
+ID reads 0x4D54_4302 in release 1.1. Ports, pin order and timing are those
+of release 1.0: the ECO's sign-off holds ports, pins, pin order and outline
+to run 98's (run record Read Attribute ECO).
+
+Every BASE or ATTR write and every invalidate stops all four request ports until the
 accepted quads have returned and the L2 reads have completed, so they are best
 made between draws. While the core is in reset (STATUS.CORE_RESET high), a
 write is answered at once and takes effect when the core loads the registers.

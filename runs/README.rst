@@ -106,6 +106,18 @@ cut N. DRC is the router's own count.
    96    mooreite_tc  final           -0.087      -0.28      +0.097  --            1      L 7.491 mm2
    97    mooreite_tc  final           +0.138      0.00       +0.102  --            0      L 7.491 mm2
    98    mooreite_tc  final           +0.151      0.00       +0.095  cut N 70 %    0      L 7.491 mm2
+   99    mooreite_tc  final           +0.151      0.00       +0.095  cut N 70 %    0      L 7.491 mm2
+   100   eco          final           -4.737      -20.17     +0.080  none          0      L 7.491 mm2
+   101   eco          final           +0.033      0          +0.081  none          0      L 7.491 mm2
+   102   eco          final           -0.063      -0.063     +0.081  none          0      L 7.491 mm2
+   103   eco          final           +0.040      0          +0.062  none          0      L 7.491 mm2
+   104   eco          final           +0.027      0          +0.062  none          0      L 7.491 mm2
+   105   eco          final           +0.018      0          +0.053  none          0      L 7.491 mm2
+   106   eco          final           -0.014      -0.014     none    none          0      L 7.491 mm2
+   107   eco          final           -1.631      -10.92     none    none          0      L 7.491 mm2
+   108   eco          final           +0.047      0          +0.053  none          0      L 7.491 mm2
+   109   eco          final           +0.019      0          +0.076  none          0      L 7.491 mm2
+   110   eco          final           +0.050      0          +0.066  none          0      L 7.491 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -200,3 +212,12 @@ excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in
 the whole runs of both levels on the layouts of runs 96 and 98 (``make
 signoff SIGNOFF_FLAGS=--record`` at commit 8334257, Sign-off report
 excerpts, Section 11).
+
+Run 99 is the frozen flow rebuilt from a clean clone, with the DEFs and GDS
+of run 98, and runs 100 to 110 are the read attribute ECO on run 98's
+database (level ``mooreite_tc_eco``, written eco above), recorded in the
+run record Read Attribute ECO, Runs 99 to 110. Run 99's figures are the
+flow's own, as run 98's. The ECO's slack is sign-off's in runs 102, 105 to
+110 and the flow's in the others, and its TNS in runs 106 and 107 is
+sign-off's total.
+

@@ -26,4 +26,6 @@ abstract, with its pins and obstructions. The pictures are listed below.
    ``mooreite_tc_placed.png``  Detailed placement  98
    ``mooreite_tc_routed.png``  Final               98
    ``attempt4_placed.png``     Detailed placement  91, outline attempt 4 (not built further)
+   ``mooreite_tc_eco_patch``   Final               110, the read attribute ECO's cells and wires
+   ``.png``                                        alone (``flow/eco_picture.tcl``)
    ==========================  ==================  ==============================================

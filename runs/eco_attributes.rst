@@ -1,0 +1,120 @@
+.. ============================================================================
+.. eco_attributes.rst : read attribute ECO on the routed top, runs 99 to 110
+.. ============================================================================
+
+=====================================================
+mooreite-tc: Read Attribute ECO, Runs 99 to 110
+=====================================================
+
+1 The frozen database
+=====================
+
+The ECO starts from the top's final database of run 98. The frozen design's
+RTL, constraints and flow are unchanged, so the flow must still rebuild it.
+Run 99 is ``make flow THREADS=8`` in a clean clone of commit 5ec308a with an
+empty build folder (5 min 41 s). Its DEFs and GDS equal those of the whole
+sign-off at commit 8334257 (Sign-off report excerpts, Section 11), by SHA-1.
+
+.. table:: Table 1. Run 99 against the recorded build
+
+   ========================  ==============  ==============
+   File                      8334257         Run 99
+   ========================  ==============  ==============
+   tc_slice final DEF        a2021a53f9f8    a2021a53f9f8
+   tc_slice final GDS        b43416ec75f2    b43416ec75f2
+   mooreite_tc final DEF     e93bbd0e8945    e93bbd0e8945
+   mooreite_tc final GDS     d46def27d469    d46def27d469
+   ========================  ==============  ==============
+
+2 The patch
+===========
+
+The RTL patch (``eco/rtl``) was synthesized with the frozen script: 392
+cells and 129 flip-flops more than the frozen synthesis, 8 new clock gates,
+every frozen register and gate name kept. The functional patch is derived
+by ``flow/eco_derive.py`` and applied by ``flow/eco_patch.tcl``
+(``make mooreite_tc_eco-patch``). Its last derivation (run 110) found 293
+patch points: 129 new flip-flops, 8 new gate enables, 12 changed register
+inputs (owed, b_valid_q, aw_ready_q, w_ready_q, commit_pending and
+r_data_q[6:0]) and the 7 tied outputs. It copied 363 cells and took 39
+nets of the routed top as found.
+
+.. table:: Table 2. Runs of the ECO level
+
+   ====  =====================================  =========  ========  =============================================
+   Run   Change                                 Setup      Hold      Result and cause
+   ====  =====================================  =========  ========  =============================================
+   100   Cones copied at synthesis sizes        -4.737     +0.080    The 8:1 attribute mux spans the hub block
+                                                                     to the strip with minimum cells (a22oi_1 at
+                                                                     0.162 pF, 2.5 ns slews); the timing ECO,
+                                                                     which changes few cells at the top, left it
+   101   New logic repaired with every frozen   +0.033     +0.081    Frozen placement fails: the timing ECO
+         cell held                                                   resized 4 frozen cells and legalization
+                                                                     moved them by up to 4.8 um
+   102   Frozen cells held through the timing   -0.063     +0.081    A new end buffer and its wire on the net of
+         ECO                                                         a strength-4 tree buffer delayed a port
+                                                                     stage register on its path to slice 3
+   103   End buffers beside their leaf twins    +0.040     +0.062    Clocks fail: a w_data bit on the gates'
+                                                                     leaf 0.55 ns early (port skew), clock slew
+                                                                     443 ps at AR-stage sinks 370 um away
+   104   Sinks on register leaves, clusters     +0.027     +0.062    Clock slew 361 ps: each new gate 200 um from
+         within 200 um                                               its flip-flops
+   105   Gates at their flip-flops' centre,     +0.018     +0.053    Electrical fails: frozen net8122 at 302.2
+         with a buffer                                               fF (limit 300) after the router lengthened
+                                                                     it; clock slew 158 ps
+   106   Frozen cells fixed in place instead    -0.014     --        The weak parent net of run 102 again
+         of held; relay buffers
+   107   A strong parent a level up             -1.631     --        The search took a net one level below the
+                                                                     root: port skew 1.94 ns
+   108   The net above a weak parent, with a    +0.047     +0.053    Frozen, electrical, slack and clocks pass;
+         relay                                                       equivalence fails at m_axi_arcache: reused
+                                                                     frozen nets that the routed top computes
+                                                                     otherwise (an inverter pair rewired)
+   109   Reuse checked on the routed top        +0.019     +0.076    Equivalence fails at s_axil_rdata[2]: two
+                                                                     ATTR gate enables matched one BASE enable on
+                                                                     all 12,288 random vectors
+   110   Rare nets copied, 196,608 vectors      +0.050     +0.066    Equivalent; frozen, electrical, slack and
+                                                                     clocks pass
+   ====  =====================================  =========  ========  =============================================
+
+Slack is the sign-off's worst at the slow corner in runs 102, 105, 106 and
+108 to 110 (``signoff run signoff/mooreite_tc_eco.toml --only
+frozen,slack,electrical,clocks``), and the flow's final stage elsewhere.
+Hold is the worst at any corner. No run left router or antenna violations.
+
+3 Run 110
+=========
+
+The quick sign-off of run 110 (frozen, electrical, slack, clocks, goals,
+``--out build/signoff/eco-quick``) gave these lines:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 75 s
+           note: placement: frozen.except allows 47 changes
+           note: clock_tree: frozen.except allows 163 changes
+   PASS  electrical   19 of 19 items passed, 92 s
+   PASS  slack        45 of 45 items passed, 92 s
+   figures: period_ns=6.4516 setup_slack_ns=0.050412 hold_slack_ns=0.0662
+
+Its frozen figures are cells added 1,011, removed 47, resized 0, moved 0,
+and nets rerouted 2,581. The goals check of that run judged cells_moved and
+cells_added (at most 1,400) and could not judge the goals whose figures
+only a whole run measures. ``make equiv-mooreite_tc_eco`` proved the final
+netlist equal to the patched RTL. Of the cells added, 363 are copied cones,
+409 come from the repair of the new logic, the rest are the flip-flops,
+gates, port buffers and 20 clock-tree buffers, and those of the timing ECO.
+
+The patch's cells and wires are drawn in ``doc/pictures/
+mooreite_tc_eco_patch.png``, with every frozen standard cell taken out.
+They lie in the hub block around the register file and in the strip
+toward the AXI4 master.
+
+4 Not yet run
+=============
+
+No whole sign-off of the ECO level has run yet, so DRC, LVS, IR drop,
+power, gate-level simulation, coverage and mutants on the ECO's layout and
+its record in ``runs/signoff.csv`` are still open, as is release 1.1. The
+frozen database's cells are written as FIXED in the ECO's DEF, because the
+ECO fixes them in place to keep its timing repair from moving them.
