@@ -97,6 +97,20 @@ The quick sign-off of run 110 (frozen, electrical, slack, clocks, goals,
    PASS  slack        45 of 45 items passed, 92 s
    figures: period_ns=6.4516 setup_slack_ns=0.050412 hold_slack_ns=0.0662
 
+A second quick run on the same layout (``--only
+structure,crossings,equiv,rtl,size -j 4 --out build/signoff/eco-logic``)
+passed all five, with the constant-output and unread-input allowances
+shrunk to what the patched RTL leaves:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    7 of 7 items passed, 13 s
+   PASS  equiv        6 of 6 items passed, 18 s
+   PASS  crossings    4 of 4 items passed, 20 s
+   PASS  rtl          6 of 6 items passed, 28 s
+   figures: synth_cells=24052
+
 Its frozen figures are cells added 1,011, removed 47, resized 0, moved 0,
 and nets rerouted 2,581. The goals check of that run judged cells_moved and
 cells_added (at most 1,400) and could not judge the goals whose figures
@@ -113,8 +127,8 @@ toward the AXI4 master.
 4 Not yet run
 =============
 
-No whole sign-off of the ECO level has run yet, so DRC, LVS, IR drop,
-power, gate-level simulation, coverage and mutants on the ECO's layout and
-its record in ``runs/signoff.csv`` are still open, as is release 1.1. The
+No whole sign-off of the ECO level has run yet, so DRC, LVS, antenna,
+routing, IR drop, power and gate-level simulation on the ECO's layout, and
+its record in ``runs/signoff.csv``, are still open, as is release 1.1. The
 frozen database's cells are written as FIXED in the ECO's DEF, because the
 ECO fixes them in place to keep its timing repair from moving them.
