@@ -111,6 +111,12 @@ shrunk to what the patched RTL leaves:
    PASS  rtl          6 of 6 items passed, 28 s
    figures: synth_cells=24052
 
+A third (``--only placement,macros,grid,routing,antenna,corners,parasitics,
+sdc,constrained,exceptions -j 4 --out build/signoff/eco-layout``) passed all
+ten: placement 3 of 3, macros 7 of 7, grid 7 of 7, routing 6 of 6, antenna
+1 of 1, corners 12 of 12, parasitics 3 of 3, sdc 21 of 21, constrained 19 of
+19, exceptions 3 of 3.
+
 Its frozen figures are cells added 1,011, removed 47, resized 0, moved 0,
 and nets rerouted 2,581. The goals check of that run judged cells_moved and
 cells_added (at most 1,400) and could not judge the goals whose figures
@@ -127,8 +133,16 @@ toward the AXI4 master.
 4 Not yet run
 =============
 
-No whole sign-off of the ECO level has run yet, so DRC, LVS, antenna,
-routing, IR drop, power and gate-level simulation on the ECO's layout, and
-its record in ``runs/signoff.csv``, are still open, as is release 1.1. The
+The CI command on a clean clone of commit 5461779 (the ECO of run 110),
+with an empty HOME, passed in 27 min 12 s, the ECO's part included: its
+final stage, flow checks (setup +0.018 ns at the final stage), layout rules
+and their planted faults, early check, the proof against the patched RTL,
+the scan flush through all 21 chains (chain 16 at 949 and chain 20 at 404
+flip-flops), the reset check on the patched RTL and the ECO's netlist, and
+flat timing and insertion delay.
+
+No whole sign-off of the ECO level has run yet, so DRC, LVS, IR drop,
+power and gate-level simulation on the ECO's layout, and its record in
+``runs/signoff.csv``, are still open, as is release 1.1. The
 frozen database's cells are written as FIXED in the ECO's DEF, because the
 ECO fixes them in place to keep its timing repair from moving them.
