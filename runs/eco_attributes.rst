@@ -39,6 +39,14 @@ inputs (owed, b_valid_q, aw_ready_q, w_ready_q, commit_pending and
 r_data_q[6:0]) and the 7 tied outputs. It copied 363 cells and took 39
 nets of the routed top as found.
 
+The patch points and the nets taken as found rest on random simulation,
+which can miss a difference that only rare input values show (run 109
+did). The derivation is therefore not trusted alone: the proof of the
+ECO's netlist against the patched RTL, and sign-off's equiv and rtl checks,
+decide whether the patch is right.
+
+Its runs are listed below.
+
 .. table:: Table 2. Runs of the ECO level
 
    ====  =====================================  =========  ========  =============================================
