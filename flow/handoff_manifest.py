@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--runs", nargs="+", required=True, help="LEVEL=RUN")
     parser.add_argument("--signoff", nargs="+", default=[], help="LEVEL=report.json of its whole sign-off run")
+    parser.add_argument("--top-stamps", nargs="+", default=["tc_slice", "mooreite_tc"],
+                        help="build folders whose stage stamps date the top's databases")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -78,7 +80,7 @@ def main():
     folder = Path(arguments.dir)
     runs = dict(entry.split("=", 1) for entry in arguments.runs)
     commits = {"tc_slice": level_commit(build, ["tc_slice"]),
-               "mooreite_tc": level_commit(build, ["tc_slice", "mooreite_tc"])}
+               "mooreite_tc": level_commit(build, arguments.top_stamps)}
     head = git("rev-parse", "--short", "HEAD")
     if git("status", "--porcelain", "--", "flow", "checks", "constraints", "signoff"):
         head += " with changes"
