@@ -1035,7 +1035,9 @@ check_placement
 # The copied cones come from synthesis at its smallest sizes, and reach from
 # the hub block to the AXI4 master in the strip. They are sized and buffered
 # on estimated wires with every frozen cell held, so that the repair can
-# only change new cells and add buffers in front of them. The frozen cells
+# change only new cells and add buffers. It adds them on frozen nets too,
+# where a frozen path is worse than the margin: in run 110, 140 of its 409
+# cells lie between frozen cells or ports alone. The frozen cells
 # stay held in the saved database, so that the timing ECO that follows
 # neither resizes nor moves them: a frozen inverter resized there moved by
 # 4.8 um in legalization.
