@@ -101,9 +101,12 @@ y = h to k, s high. The hub's logic is split in two places:
 
 - The hub block, west of cut W below the strip, holds the port stage with the
   stamp logic, the register file and its AXI4-Lite slave, commit control, the
-  reset synchronizers and the committed copies of BASE.
+  reset synchronizers and the committed copies of BASE. From release 1.1 it
+  also holds the ATTR registers and their committed copies, which the ECO
+  placed beside the register file and the commit control.
 - The network region holds the request network, the return network, the
-  fill path and the AXI4 master. It ends 150 um west of the notch's inner
+  fill path and the AXI4 master, with the AR stage's attribute registers
+  of release 1.1. It ends 150 um west of the notch's inner
   corner and reaches west only as far as its cells need at 25% of its area,
   so that those cells sit by the network groups of slices 1 to 3.
 
@@ -659,6 +662,14 @@ on the clock tree stage's estimate in run 98. On the routed top of run 98
 the mean arrivals at slow are 2.533 ns for ``cfg_clk`` and 2.588 ns for
 ``clk``, as the hand-off's port check reads them from the timing views.
 
+The ECO of release 1.1 (run 110) hangs its 129 new flip-flops and 8 clock
+gates on the leaves of that tree, beside the registers and gates that they
+copy, and keeps every frozen clock buffer in place. On its routed top the
+slices' clock pins lie between 1.014 and 1.093 ns, the latest flat arrival
+is 2.789 ns at a committed attribute flip-flop, and the mean arrivals at
+slow are 2.538 ns for ``cfg_clk`` and 2.596 ns for ``clk`` (flat check on
+sign-off's files, and the hand-off's port check).
+
 7 Power
 =======
 
@@ -797,3 +808,17 @@ slice stays the same in every placement. The constraints are listed below.
    Output load             100 fF (15 fF on  Sized for the strip's first
                            ``scan_out``)     repeater
    ======================  ================  ===============================
+
+9.4 Budgets as built
+--------------------
+
+The flat timing of release 1.1 (the hand-off's, on the flow's extraction of
+the slice of run 96 and the top of run 110) finds no crossing path that
+meets the budgets and fails flat, in either mode at either corner. In func
+mode at the slow corner the slice's own part is over its budget at 724
+slice pins, the lowest margin -0.459 ns at the result group of slice 2,
+and every such path passes flat, because its hub part is shorter than its
+share (integration notes, Section 6.5). The worst flat setup slack is
++0.009 ns there, from slice 3's ``scan_out[1]`` to ``scan_out[13]``, and
++0.032 ns on sign-off's extraction; the worst flat hold slack is +0.068
+ns at the fast corner (+0.066 ns on sign-off's).

@@ -42,9 +42,11 @@ between the two arrivals, and any difference is taken from the slack of the
 paths between the domains, which the block's flat timing reports.
 
 The insertion delay from ``clk`` to any register or SRAM inside the block is
-at most 5.1 ns (Floorplan and Budgets, Section 6). In run 98 the latest
-arrival is 2.757 ns at the slow corner and 1.235 ns at the fast corner, from
-the flat insertion check of both levels. The block gates its own clocks, and
+at most 5.1 ns (Floorplan and Budgets, Section 6). In release 1.1 (run
+110, the ECO on run 98) the latest arrival is 2.789 ns at the slow corner
+and 1.248 ns at the fast corner, at a flip-flop of the committed read
+attributes, from the flat insertion check of both levels on sign-off's
+files. The block gates its own clocks, and
 both clocks must run whenever a reset is released.
 
 3 Resets
@@ -118,7 +120,9 @@ Within a group the ports follow the order of Sections 4.2 to 4.4, and every
 bus starts with bit 0 at the end where its edge's order starts. Each pin is
 0.2 um wide and reaches 0.8 um into the block. Neighbouring pins alternate
 between the two layers of their edge. The positions below are those of the
-top as placed by run 98, read from the order files.
+top as placed by run 98, read from the order files. The ECO of release 1.1
+(run 110) keeps every pin: its sign-off finds no change to ports, pins or
+pin order against run 98.
 
 4.2 West edge
 -------------
@@ -208,12 +212,12 @@ it. The block's Liberty views carry the arrival at the port registers, so a
 path through a port is timed at the integrator's level with no further
 figure.
 
-In the sign-off of run 98 every port register is clocked close to that
-mean. At the slow corner the top's registers lie within 0.126 ns of it on
-``clk`` and 0.023 ns on ``cfg_clk``, and the slice's within 0.173 ns, all
-against 0.5 ns. The same sign-off gives the top a worst setup slack of
-+0.165 ns at the slow corner and a worst hold slack of +0.096 ns at the fast
-corner, timed with the slice's views.
+In the sign-off of release 1.1 (run 110) every port register is clocked
+close to that mean. At the slow corner the top's registers lie within 0.126
+ns of it on ``clk`` and 0.049 ns on ``cfg_clk``, and the slice's within
+0.173 ns, all against 0.5 ns. The same sign-off gives the top a worst setup
+slack of +0.050 ns at the slow corner and a worst hold slack of +0.066 ns at
+the fast corner, timed with the slice's views.
 
 The delays assume that every input is driven by ``sg13g2_buf_4`` and every
 output drives 15 fF. A weaker driver or a larger load must be timed again
@@ -229,7 +233,9 @@ and its address unit sends a quad only when it has room for the result.
 ---------
 
 ``make handoff`` builds the views of both levels into ``build/handoff`` from
-the final databases of the slice and the top and nothing else. It reads them
+the final databases of the slice and the top and nothing else. In release
+1.1 the top's database is the read attribute ECO's (run 110, in
+``build/mooreite_tc_eco``), and the slice's is run 96's. It reads them
 as they are. Only a database that is missing is made by the flow first, so
 that the files handed off are those that sign-off read. The files are listed
 below. ``LEVEL`` is ``tc_slice`` or ``mooreite_tc``.
@@ -268,13 +274,25 @@ below. ``LEVEL`` is ``tc_slice`` or ``mooreite_tc``.
 ``MANIFEST.csv`` gives for each file the run of its level, the last commit
 that changed a file from which that level's databases were built, and
 whether the whole sign-off run of a level read that file or the file it was
-made from. For runs 96 and 98 this is commit 8334257 at both levels. The
-hand-off of release 1.0 was made at commit d98207a after its whole
+made from. The top is dated by the stamps of the frozen top's stages and of
+the ECO's, so that a change to either dates it. For release 1.1 this is
+commit 8334257 for the slice (run 96) and commit 5461779 for the top (run
+110). The hand-off of release 1.0 was made at commit d98207a after its whole
 sign-off, and its manifest finds 15 of its 37 files read by a sign-off run
 or made from a file that one read. The other 22 (Liberty, SDC, pin orders
-and check reports) are made for the integrator alone. The hand-off of run
-98 was made the same way after its whole sign-off at commit 8334257, in 55
-s with four threads.
+and check reports) are made for the integrator alone. The hand-off of
+release 1.1 was made the same way at commit 447aa0f, after the whole
+sign-off of the three levels at commit 3afc776 (run record Sign-off report
+excerpts, Section 12), in 65 s with four threads, and its manifest again
+finds 15 of 37 files read by a sign-off run or made from one, the top's
+against the ECO level's run.
+
+The ECO's final DEF, from which the pin order and the top's abstract are
+read, writes every cell of the frozen database as FIXED, because the ECO
+fixes them in place so that its timing repair cannot move them. The new
+cells are PLACED. A flow that reads the DEF must not take FIXED there as a
+placement that the integrator asked for. The make variables at the head of
+the hand-off target give release 1.0's top in place of the ECO's.
 
 6.2 Timing views
 ----------------
@@ -300,8 +318,8 @@ the slices as their own views. The corners are listed below.
    ========  =============  =============  =================
 
 The top's views carry the port timing of Floorplan and Budgets, Section 8.
-Measured from the mean clock arrival at the top's registers (2.588 ns for
-``clk`` and 2.533 ns for ``cfg_clk`` at slow in run 98), each input's setup
+Measured from the mean clock arrival at the top's registers (2.596 ns for
+``clk`` and 2.538 ns for ``cfg_clk`` at slow in run 110), each input's setup
 and hold and each output's delay leave the port delay of its interface
 outside the block. The test ports are held
 to their budget in scan shift, where they change, and the resets, whose
@@ -313,7 +331,8 @@ timing adds.
 ----------------
 
 The top's abstract is the layout tool's abstract with its obstructions drawn
-again. Its size is the 3,672.0 by 2,448.0 um box (run 98), and the L is
+again. Its size is the 3,672.0 by 2,448.0 um box (run 98, kept by the ECO
+of run 110), and the L is
 given as a polygon on the ``OVERLAP`` layer, so that the L2 can be placed in
 the notch. Every signal pin is in the abstract, and ``VDD`` and ``VSS`` are
 pins on the top's TopMetal2 straps. Each layer from Metal1 to TopMetal2 is
@@ -332,7 +351,8 @@ with the capacitance scale of Table 8 in the unit line (``*C_UNIT 1.12 PF``
 at slow). Resistance is the same at all corners. A reader must apply the
 scale of the unit line, as the flow's own timing and the flat timing do.
 The slice's parasitics of run 68 gave 19 nets more than one entry, which
-the flow's timing sums. Those of runs 79 and 98 give every net one entry.
+the flow's timing sums. Those of runs 79, 98 and 110 give every net one
+entry.
 
 The constraints are the project's own, read in each mode on the final
 database after its extraction and written out with every choice made: the
@@ -350,7 +370,7 @@ modes.
 flat timing check is reported in the flat timing files and does not stop
 the hand-off. The checks and their results are listed below.
 
-.. table:: Table 9. Checks of the hand-off, runs 96 and 98
+.. table:: Table 9. Checks of the hand-off of release 1.1, runs 96 and 110
 
    ===========  =====================================================  ================================================
    Check        Rule                                                   Result
@@ -358,20 +378,28 @@ the hand-off. The checks and their results are listed below.
    Read-back    The top's LEF and GDS give the same size and L, every  Passed: 1,824 shapes of 1,777 pins, an L of
                 LEF pin shape is a GDS pin shape with its name, and    7,490,880.0 um2 in both
                 the GDS has no other pin shape
-   Port timing  The top's views meet the port delays of Floorplan      Passed. Least margins +0.242 ns setup and
-                and Budgets, Section 8, from the mean clock arrival    +1.217 ns output at slow, +0.076 ns hold and
-                at the top's registers                                 +0.145 ns output hold at fast
-   Flat timing  No crossing path passes its budgets and fails flat,    Passed. Worst flat setup +0.068 ns (func, slow),
-                and no flat slack is negative                          hold +0.075 ns (fast)
+   Port timing  The top's views meet the port delays of Floorplan      Passed. Least margins +0.187 ns setup and
+                and Budgets, Section 8, from the mean clock arrival    +1.223 ns output at slow, +0.049 ns hold and
+                at the top's registers                                 +0.142 ns output hold at fast
+   Flat timing  No crossing path passes its budgets and fails flat,    Passed. Worst flat setup +0.009 ns (func, slow),
+                and no flat slack is negative                          hold +0.068 ns (fast)
    ===========  =====================================================  ================================================
 
-In func mode at the slow corner of run 98 the slice's own part of a
-crossing path exceeds its budget at 721 slice pins, although every such
+The port timing check's least setup margin lies at ``m_axi_arready``,
+which now also loads the AR stage's attribute registers, and its least hold
+margin at ``s_axil_bready``, whose register's next state the ECO rebuilt.
+The flat timing of the hand-off reads the flow's extraction, and its worst
+setup path runs from slice 3's ``scan_out[1]`` to ``scan_out[13]``
+(+0.009 ns; +0.032 ns on sign-off's extraction, Section 5.3 of the README
+lists it).
+
+In func mode at the slow corner of run 110 the slice's own part of a
+crossing path exceeds its budget at 724 slice pins, although every such
 path passes flat, because the hub's part of it is shorter than its share.
 The top loads some slice outputs well beyond the 100 fF that the slice's
 constraints assume. The budget tables in ``timing/tc_slice_budgets.rst``
 give the least margin of each port group in each placement, the lowest
--0.331 ns at the result group of slice 3.
+-0.459 ns at the result group of slice 2.
 
 ``make handoff-faults`` plants a fault in each of the hand-off's own checks
 after its inputs are read and passes only when each fails on it: a moved pin
@@ -386,16 +414,19 @@ budgets are derived in Floorplan and Budgets, Section 9.
 
 Every flip-flop is on one of 21 scan chains, and no chain mixes the two
 clock domains. The chains are listed below, with their lengths in the
-final netlists of runs 96 and 98 as the scan flush measured them.
+final netlists of runs 96 and 110 as the scan flush measured them. The ECO
+put its 129 new flip-flops on chains 16 (70, on ``clk``) and 20 (59, on
+``cfg_clk``).
 
 .. table:: Table 10. Scan chains
 
    ==========================  ===========  ================================  ==========================
-   Chains                      Clock        Contents                          Flip-flops, runs 96, 98
+   Chains                      Clock        Contents                          Flip-flops, runs 96, 110
    ==========================  ===========  ================================  ==========================
    0 to 15                     ``clk``      Slice s on chains 4s to 4s + 3    783, and 784 on 4s + 3
-   16 to 19                    ``clk``      Hub                               879, and 880 on 19
-   20                          ``cfg_clk``  Register file                     345
+   16 to 19                    ``clk``      Hub                               949 on 16, 879 on 17 and 18,
+                                                                              880 on 19
+   20                          ``cfg_clk``  Register file                     404
    ==========================  ===========  ================================  ==========================
 
 The chains shift at 25 MHz, with both clocks at 40 ns and in phase. During
@@ -403,7 +434,7 @@ shift ``scan_en`` and ``test_mode`` are high, and ``rst_n`` and ``cfg_rst_n``
 are held high, because ``test_mode`` connects the reset ports straight to the
 flip-flops. The SRAMs are disabled while ``test_mode`` is high. The chain
 lengths and order are those of the hand-off netlist, and the longest chain
-takes 880 shift cycles. The block is timed in two modes, functional and
+takes 949 shift cycles (880 in release 1.0). The block is timed in two modes, functional and
 scan shift.
 
 8 Programming
@@ -438,9 +469,13 @@ with BASE for each slot in use (step 2): slots that hold safety textures in
 secure memory take their ARPROT there, and the L2 is told through ARCACHE
 which slots to allocate. At reset every ATTR is 0x0000_0003, which reads as
 release 1.0 did. A write with bit 1 clear stores ARCACHE bits 3:2 as zero.
-ID reads 0x4D54_4302 in release 1.1. Ports, pin order and timing are those
-of release 1.0: the ECO's sign-off holds ports, pins, pin order and outline
-to run 98's (run record Read Attribute ECO).
+ID reads 0x4D54_4302 in release 1.1. Ports, pins, pin order, outline and
+the timing of each port in cycles are those of release 1.0: the ECO's
+sign-off holds ports, pins, pin order and outline to run 98's (run record
+Read Attribute ECO), and its views meet the same port delays (Section 6.5).
+``m_axi_arcache`` and ``m_axi_arprot`` were driven by tie cells in release
+1.0 and are now driven from the AR stage's registers through output
+buffers, timed as every other AR output.
 
 Every BASE or ATTR write and every invalidate stops all four request ports until the
 accepted quads have returned and the L2 reads have completed, so they are best
@@ -460,12 +495,12 @@ short leg, and the notch's west edge. The feed points are listed in
 ``signoff/mooreite_tc.power.toml``, which ``make power-sources`` writes
 from the top's final DEF.
 
-In run 98 there are 48 feed points of ``VDD`` and 50 of ``VSS``. The static
-drop at those points is listed below, at the typical corner's power of the
-sign-off workload, from the ``ir`` check of ``make signoff`` on runs 96 and
-98, with the points as ideal supplies. The top's figures include the power
-of the four slices, 69.9 mW each at the slice's sign-off and 358 mW in all
-with the hub.
+In run 98 there are 48 feed points of ``VDD`` and 50 of ``VSS``, which the
+ECO keeps. The static drop at those points is listed below, at the typical
+corner's power of the sign-off workload, from the ``ir`` check of ``make
+signoff`` on runs 96 and 110, with the points as ideal supplies. The top's
+figures include the power of the four slices, 69.9 mW each at the slice's
+sign-off and 358.5 mW in all with the hub (358.1 mW before the ECO).
 
 .. table:: Table 11. Static IR drop with the outline feed
 
@@ -483,7 +518,7 @@ The worst drop of the top lies at the supply pins of slice 2, at about
 x = 1,849 um and y = 459 um, the middle of the longest straps, which run
 3.7 mm between the west and east edges. The figures count from the feed
 points, so whatever the GPU's own grid drops up to them comes on top and
-belongs to the GPU's budget. In runs 96 and 98 every grid segment and cut
+belongs to the GPU's budget. In runs 96 and 110 every grid segment and cut
 of both levels stayed within the technology LEF's DC current limits, the
-worst at 52.1 % (the top's ``VSS`` Metal1 rail at x = 2,246 um, y = 1,236
-um).
+worst at 52.2 % (the top's ``VSS`` Metal1 rail at x = 2,246 um, y = 1,236
+um; 52.1 % in run 98).

@@ -722,9 +722,10 @@ synchronizers and disables the SRAMs.
 8 Release 1.1 as an ECO
 =======================
 
-Release 1.1 adds the per-slot read attributes (Sections 6.5 and 6.6) to the
-routed top of release 1.0 as a functional ECO. The slice, its layout and its
-sign-off are unchanged. The frozen design's RTL, constraints and flow stay
+Release 1.1 adds the per-slot read attributes (Sections 6.5 and 6.6) as a
+functional ECO to the routed top of run 98, which is release 1.0's design
+built on the slice of run 96 after the slice's area recovery. The slice,
+its layout and its sign-off are unchanged. The frozen design's RTL, constraints and flow stay
 as they are, and the RTL and testbench changes are patches that the build
 applies to copies. The patched RTL is synthesized with the frozen script.
 The flip-flops, clock-gate enables and outputs whose values differ between

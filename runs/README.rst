@@ -209,9 +209,10 @@ holds the input port buffers. Run 98 is the layout that the flow builds.
 
 The lines of the sign-off runs are in the run record Sign-off report
 excerpts. ``signoff.csv`` is generated. ``signoff run --record`` wrote it in
-the whole runs of both levels on the layouts of runs 96 and 98 (``make
-signoff SIGNOFF_FLAGS=--record`` at commit 8334257, Sign-off report
-excerpts, Section 11).
+the whole runs of the three levels on the layouts of runs 96, 98 and 110
+(``make signoff SIGNOFF_FLAGS=--record`` at commit 3afc776, Sign-off report
+excerpts, Section 12); the rows of the slice and the top are those of
+commit 8334257 (Section 11) again.
 
 Run 99 is the frozen flow rebuilt from a clean clone, with the DEFs and GDS
 of run 98, and runs 100 to 110 are the read attribute ECO on run 98's

@@ -138,8 +138,8 @@ mooreite_tc_eco_patch.png``, with every frozen standard cell taken out.
 They lie in the hub block around the register file and in the strip
 toward the AXI4 master.
 
-4 Not yet run
-=============
+4 CI and whole sign-off
+=======================
 
 The CI command on a clean clone of commit 5461779 (the ECO of run 110),
 with an empty HOME, passed in 27 min 12 s, the ECO's part included: its
@@ -149,8 +149,32 @@ the scan flush through all 21 chains (chain 16 at 949 and chain 20 at 404
 flip-flops), the reset check on the patched RTL and the ECO's netlist, and
 flat timing and insertion delay.
 
-No whole sign-off of the ECO level has run yet, so DRC, LVS, IR drop,
-power and gate-level simulation on the ECO's layout, and its record in
-``runs/signoff.csv``, are still open, as is release 1.1. The
-frozen database's cells are written as FIXED in the ECO's DEF, because the
-ECO fixes them in place to keep its timing repair from moving them.
+One ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at
+commit 3afc776 then rebuilt the frozen flow and the ECO (final DEF SHA-1
+006c8f5c…, GDS 46f9ed4d…) and ran the whole sign-off at level
+``mooreite_tc_eco``: SIGNOFF OPEN, 30 checks passed and only the outline
+goal open, as ``signoff/pending`` lists it. DRC, LVS, IR drop, power, gate-level
+simulation and levels passed with the rest; ``frozen`` gave 0 changes
+outside its exceptions, and the goals cells_moved 0 (at most 0) and
+cells_added 1,011 (at most 1,400) passed. Its figures are in
+``runs/signoff.csv`` and its lines in the run record Sign-off report
+excerpts, Section 12.
+
+5 What the sign-off figures show
+================================
+
+The ECO's worst setup path at the slow corner is its own, from
+``m_axi_arready`` to the AR stage's attribute registers (+0.050 ns), and
+its worst hold path at the fast corner runs into ``b_valid_q``, whose next
+state it rebuilt (+0.066 ns). Flat timing of both levels falls from +0.138
+ns (run 98) to +0.032 ns, on the frozen path from slice 3's
+``scan_out[1]`` to ``scan_out[13]``: the repair of the new logic, which
+holds every frozen cell but not every frozen net, put an inverter pair
+(``eco_repair_299`` and ``eco_repair_300``) in front of that port's output
+buffer, where the stage's estimate read -0.047 ns. By a count on the final
+netlist, with new cells told by their names, 140 of the repair's 409 cells
+lie in 108 chains that start and end on frozen cells or ports alone. Every
+such change is a cell added; none moves or resizes a frozen cell, and the
+frozen check allows them. The frozen database's cells are written as FIXED
+in the ECO's DEF, because the ECO fixes them in place to keep its timing
+repair from moving them.

@@ -20,6 +20,27 @@ mooreite_tc,setup_slack_ns,0.165121
 mooreite_tc,synth_cells,23660
 mooreite_tc,timed_endpoints,23494
 mooreite_tc,wire_length_um,8.42735e+06
+mooreite_tc_eco,bench_fill_return_cycles,32
+mooreite_tc_eco,bench_hit_latency_cycles,13
+mooreite_tc_eco,bench_phase_quads_per_kcycle,2000
+mooreite_tc_eco,bench_power_from_ns,7642
+mooreite_tc_eco,bench_power_to_ns,33450
+mooreite_tc_eco,bench_quads_per_kcycle,2000
+mooreite_tc_eco,bench_random_quads_per_kcycle,2204
+mooreite_tc_eco,cell_area_um2,600055
+mooreite_tc_eco,core_area_um2,5.57253e+06
+mooreite_tc_eco,die_area_um2,8.98906e+06
+mooreite_tc_eco,excepted_endpoints,1842
+mooreite_tc_eco,exceptions,6
+mooreite_tc_eco,hold_slack_ns,0.0662
+mooreite_tc_eco,max_delays_ns,21
+mooreite_tc_eco,outline_area_um2,7.49088e+06
+mooreite_tc_eco,period_ns,6.4516
+mooreite_tc_eco,power_mw,358.495
+mooreite_tc_eco,setup_slack_ns,0.050412
+mooreite_tc_eco,synth_cells,24052
+mooreite_tc_eco,timed_endpoints,24186
+mooreite_tc_eco,wire_length_um,8.56874e+06
 tc_slice,bench_fill_return_cycles,32
 tc_slice,bench_hit_latency_cycles,13
 tc_slice,bench_phase_quads_per_kcycle,2000

@@ -445,3 +445,129 @@ gate-level tests failed as it must. ``make handoff`` then built every view
 from the same build in 55 s and passed its own checks (integration notes,
 Section 6). The pending row's reason in that checkout still gave run 79's
 figure; the goal's own figure above is run 98's.
+
+12 Whole sign-off of release 1.1, SIGNOFF PASS, OPEN and OPEN
+=============================================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran from
+an empty build folder on a clean checkout of commit 3afc776 (run 110's ECO
+with records and documents after it), and took 102 minutes in all: 9 for
+the flow of both levels and the ECO, 14 for the slice's sign-off, 38 for
+the top's, 39 for the ECO's, and 2 for the project checks. The flow gave
+the DEFs and GDS of runs 96 and 98 (slice DEF SHA-1 a2021a53…, GDS
+b43416ec…; top DEF e93bbd0e…, GDS d46def27…), the same as at commit
+8334257, and the ECO's final DEF 006c8f5c… and GDS 46f9ed4d…. ``--record``
+wrote the rows of all three levels in ``runs/signoff.csv``; those of the
+slice and the top are unchanged.
+
+The slice passed every check, with the figures of Section 11 (setup
++0.019272 ns at slow, hold +0.096739 ns at fast, DRC in 879 s):
+
+::
+
+    SIGNOFF PASS tc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top of run 98 gave the figures of Section 11 again, with DRC in 2,282 s:
+
+::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+          fail outline_area_um2: 7.4909e+06 (at most 7e+06) [open]
+    SIGNOFF OPEN mooreite_tc (not signed off): 29 passed; open: goals;
+                 not applicable: frozen, rebuilt, faults, record
+
+The ECO level, the top of release 1.1, passed every check but the outline
+goal, which ``signoff/pending`` lists for it too:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 276 s
+          ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+          note: placement: frozen.except allows 47 changes
+          note: clock_tree: frozen.except allows 163 changes
+    PASS  electrical   19 of 19 items passed
+          capacitance/func/slow_1p08V_125C: 0 pins over; worst rebuffer8122/Y 295.4 fF (at most 300)
+    PASS  slack        45 of 45 items passed
+          setup/func/slow_1p08V_125C 0.050412 ns, m_axi_arready to u_axi_master.base_attr[4]
+          setup typ 1.4643 ns, fast 2.2082 ns
+          hold/func/slow_1p08V_125C 0.29342 ns; typ 0.14397 ns;
+          fast 0.0662 ns, s_axil_bready to u_regs.b_valid_q
+          setup/shift/slow_1p08V_125C 11.189 ns; recovery/shift/slow 9.8513 ns;
+          hold in shift as in func
+    PASS  clocks       port_skew/func/slow_1p08V_125C/clk 0.12605 ns (at most 0.5), mean 2.651;
+                       cfg_clk 0.048852 ns, mean 2.541
+    PASS  ir           drop/VDD 1.2429 % (at most 1.5), 14.9 mV at u_slice2;
+                       drop/VSS 1.2221 %, at the 48 and 50 points of power.sources
+    PASS  power        total 358.5 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     lines 99.449 % (1264 of 1271); branches 99.297 % (424 of 427)
+    PASS  mutants      all 93.333 % (28 of 30 caught); control 90 % (18 of 20 caught)
+    PASS  lvs          compared 221230 instances, 41401 nets and 1777 ports
+    PASS  drc          3 of 3 items passed, 2313 s
+    PASS  levels       tc_slice: build/signoff/tc_slice/report.json says PASS
+    OPEN  goals        5 of 6 items passed
+          cells_moved 0 (at most 0); cells_added 1011 (at most 1400)
+          fail outline_area_um2: 7.4909e+06 (at most 7e+06) [open]
+    SIGNOFF OPEN mooreite_tc_eco (not signed off): 30 passed; open: goals;
+                 not applicable: rebuilt, faults, record
+
+The project checks then passed on the files that sign-off wrote, at the
+top of run 98 as in Section 11 and at the ECO's layout: flat timing +0.032
+ns setup at the slow corner and +0.066 ns hold at the fast one with no
+crossing path within the budgets failing flat, clock insertion 1.575 ns
+(slice), 1.093 ns (top) and 2.789 ns (flat, at ``u_commit.attr_copy[9]``)
+at the slow corner, the IR split at 1.396 % (VDD) and 1.385 % (VSS), and
+current density at most 52.2 % of the technology LEF's limit (top VSS,
+Metal1, at x = 2,246 um, y = 1,236 um). The scan flush of the ECO's netlist
+passed on all 21 chains (chain 16 at 949 and chain 20 at 404 flip-flops),
+the reset check passed on the patched RTL and on the ECO's netlist, and the
+layout rules passed at the ECO level. Every planted fault of the project
+checks, of the gate-level tests and of the ECO's layout rules failed as it
+must, and ``make signoff`` exited 0.
+
+``make handoff THREADS=4`` then built every view of release 1.1 from the
+same build, the top's from the ECO's final database, at commit 447aa0f in
+65 s, and passed its own checks; ``make handoff-faults`` passed
+(integration notes, Section 6).
+
+13 Release runs of release 1.1
+==============================
+
+``signoff run signoff/NAME.toml --release -j 8``, each level with its own
+output folder (``build/signoff/release-NAME``), ran one after another on
+the same build right after Section 12, from the same checkout of commit
+3afc776. The release bars allow nothing open, and the slice's own
+testbench, an extra bench, does not count there. Their DRC read 590 rules
+where the whole runs read 862. The slice took 10 minutes and passed, with
+26 of 30 and 16 of 20 mutants caught by the block-level testbench alone.
+The top of run 98 took 14 minutes and the ECO's top 15, and both failed on
+the outline goal alone, the item that ``signoff/pending`` lists:
+
+::
+
+    tc_slice
+    PASS  mutants      all 86.667 % (at least 85), 26 of 30 caught
+                       control 80 % (at least 70), 16 of 20 caught
+    PASS  drc          3 of 3 items passed, 322 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    mooreite_tc
+    PASS  drc          3 of 3 items passed, 725 s
+    FAIL  goals        3 of 4 items passed, 0 s
+          fail outline_area_um2: 7.4909e+06 (at most 7e+06)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL mooreite_tc (not signed off): 30 passed; failed: goals;
+                 not applicable: frozen, rebuilt, faults
+
+    mooreite_tc_eco
+    PASS  frozen       7 of 7 items passed, 245 s
+    PASS  drc          3 of 3 items passed, 756 s
+    PASS  mutants      all 93.333 % (28 of 30 caught); control 90 % (18 of 20)
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        5 of 6 items passed, 0 s
+          cells_moved 0 (at most 0); cells_added 1011 (at most 1400)
+          fail outline_area_um2: 7.4909e+06 (at most 7e+06)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL mooreite_tc_eco (not signed off): 31 passed; failed: goals;
+                 not applicable: rebuilt, faults
