@@ -246,13 +246,44 @@ checks-ir-fault:
 	grep -E '^IR FAIL total/VDD' $(CHECKS_BUILD)/ir_fault.txt
 
 # ----------------------------------------------------------------------------
+# Antenna ratios across the slice edge
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck with no diode credit, on the merged GDS of a top
+# level (about 20 minutes at 4 threads, so outside CI and the checks group).
+# ANTENNA_LEVEL names the top's build folder: mooreite_tc_eco for release
+# 1.1, mooreite_tc for run 98.
+ANTENNA_LEVEL   ?= mooreite_tc_eco
+ANTENNA_THREADS ?= 4
+antenna_out      = $(CHECKS_BUILD)/antenna_$(ANTENNA_LEVEL)
+
+checks-antenna: $(FLOW_BUILD)/$(ANTENNA_LEVEL)/final.gds
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/antenna_strict.py --gds $< --top mooreite_tc --out $(antenna_out) \
+		--threads $(ANTENNA_THREADS) > $(antenna_out).txt; status=$$?; \
+		grep -E '^ANTENNA (FAIL|ERROR|NOTE|PASSED|FAILED)' $(antenna_out).txt; exit $$status
+
+# One gate on a 400 um2 Metal1 plate with a contacted diffusion beside it:
+# the kit's deck credits the diffusion as a diode, the strict reading must not.
+antenna_fault = $(CHECKS_BUILD)/antenna_fault
+
+checks-antenna-fault:
+	@mkdir -p $(CHECKS_BUILD)
+	FAULT_GDS=$(abspath $(CHECKS_BUILD))/antenna_fault.gds $(GDS_TOOL) -b -r tests/cases/antenna_strict_fault.py
+	if $(PYTHON) checks/antenna_strict.py --gds $(CHECKS_BUILD)/antenna_fault.gds --top antenna_fault \
+		--out $(antenna_fault) --threads 2 > $(antenna_fault).txt; then \
+		echo "the strict antenna reading passed a planted fault"; exit 1; fi
+	grep -E '^ANTENNA FAIL Ant.b_Metal1 1 markers$$' $(antenna_fault).txt
+	grep -E '^ANTENNA FAILED$$' $(antenna_fault).txt
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 
 checks: checks-flat checks-insertion checks-area checks-outline checks-sources checks-current checks-ir
 checks-faults: checks-flat-fault checks-insertion-fault checks-area-fault checks-outline-fault \
-               checks-sources-fault checks-current-fault checks-ir-fault
+               checks-sources-fault checks-current-fault checks-ir-fault checks-antenna-fault
 
 .PHONY: checks checks-faults checks-flat checks-insertion checks-flat-fault checks-insertion-fault \
         checks-area checks-outline checks-area-fault checks-outline-fault checks-current \
-        checks-ir checks-current-fault checks-ir-fault
+        checks-ir checks-current-fault checks-ir-fault checks-antenna checks-antenna-fault
