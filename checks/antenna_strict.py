@@ -4,13 +4,15 @@
 # ============================================================================
 #
 # A level's antenna check sees a hardened slice only as its abstract, and
-# the kit's deck takes every net that reaches any diffusion as protected by
-# a diode, even where only a higher metal joins the two. A hub wire that
-# crosses a slice edge is then judged on one side only. This check runs a
-# run-time copy of the kit's antenna deck on a merged GDS with the diode flag
-# of every gate set to 0, so that every gate's cumulative metal and via
-# ratios are held to the limits without a diode (Ant.b, Ant.d) on every
-# layer. The copy lives in the output folder, outside the repository.
+# the kit's antenna deck gives a gate its diode credit when any diffusion
+# lies on its net once every layer is connected, even where only a higher
+# metal joins the two. A hub wire that crosses a slice edge is then judged
+# on one side only. This check runs a run-time copy of the kit's antenna
+# deck on a merged GDS in which the diode credit is taken step by step: at
+# each metal or via layer a gate counts as protected only if a diffusion
+# reaches its net through that layer and the ones below it, the connectivity
+# that the deck already builds for that layer's ratio. The ratios and limits
+# are the kit's. The copy lives in the output folder, outside the repository.
 #
 #   antenna_strict.py --gds G --top CELL --out DIR [--threads N]
 #
@@ -37,9 +39,32 @@ CATEGORIES = (["Ant.a", "Ant.c"]
               + [f"Ant.{rule}_{layer}" for layer in VIAS for rule in ("d", "f")]
               + ["Ant.g", "Ant.h", "Ant.i"])
 
-# The one expression of the deck that gives a gate its diode credit
-DIODE_FLAG = "\"put('has_diode', area(d) > 0.16 ? 1 : 0)\""
-NO_DIODE = "\"put('has_diode', 0)\""
+# The edits to the deck: each text must be found exactly once. The first
+# adds a diode flag for each layer's step, with the connectivity of that
+# step; the others make each rule read its own step's flag in place of the
+# flag taken over all layers.
+RATIO = """    "put('#{ratio_name}', area(#{var}) / area)"
+  )
+"""
+STEP_FLAG = RATIO + """  antenna_ratios["hd_#{ratio_name}"] = evaluate_nets(
+    gate,
+    { 'd' => diode },
+    "put('hd_#{ratio_name}', area(d) > 0.16 ? 1 : 0)"
+  )
+"""
+METAL_FLAG = "hd_#{step[:add] || step[:ratio]}"
+VIA_FLAG = "hd_#{step[:add]}"
+EDITS = [
+    (RATIO, STEP_FLAG),
+    ("\"(value('has_diode') == 0 && value('#{ratio}') >= #{ant_b_ratio})\"",
+     f"\"(value('{METAL_FLAG}') == 0 && value('#{{ratio}}') >= #{{ant_b_ratio}})\""),
+    ("\"(value('has_diode') == 1 && value('#{ratio}') >= #{ant_e_ratio})\"",
+     f"\"(value('{METAL_FLAG}') == 1 && value('#{{ratio}}') >= #{{ant_e_ratio}})\""),
+    ("\"(value('has_diode') == 0 && value('#{ratio}') >= #{ant_d_ratio})\"",
+     f"\"(value('{VIA_FLAG}') == 0 && value('#{{ratio}}') >= #{{ant_d_ratio}})\""),
+    ("\"(value('has_diode') == 1 && value('#{ratio}') >= #{ant_f_ratio})\"",
+     f"\"(value('{VIA_FLAG}') == 1 && value('#{{ratio}}') >= #{{ant_f_ratio}})\""),
+]
 
 
 def stop(text):
@@ -73,10 +98,12 @@ def main():
     deck.mkdir()
     shutil.copy(decks / "sg13g2_tech_default.json", deck)
     text = (decks / "antenna.drc").read_text()
-    if text.count(DIODE_FLAG) != 1:
-        stop(f"the kit's antenna deck holds its diode flag {text.count(DIODE_FLAG)} times, not once")
-    (deck / "antenna.drc").write_text(text.replace(DIODE_FLAG, NO_DIODE))
-    print(f"ANTENNA NOTE deck {decks / 'antenna.drc'} copied to {deck} with the diode flag set to 0")
+    for old, new in EDITS:
+        if text.count(old) != 1:
+            stop(f"the kit's antenna deck holds {old.strip()[:60]!r} {text.count(old)} times, not once")
+        text = text.replace(old, new)
+    (deck / "antenna.drc").write_text(text)
+    print(f"ANTENNA NOTE deck {decks / 'antenna.drc'} copied to {deck} with a diode flag for each layer's step")
 
     report = out / "antenna.lyrdb"
     log = out / "antenna.log"

@@ -249,8 +249,8 @@ checks-ir-fault:
 # Antenna ratios across the slice edge
 # ----------------------------------------------------------------------------
 
-# The kit's antenna deck with no diode credit, on the merged GDS of a top
-# level (about 20 minutes at 4 threads, so outside CI and the checks group).
+# The kit's antenna deck with the diode credit taken layer by layer, on the
+# merged GDS of a top level (about 20 minutes at 4 threads, so outside CI and the checks group).
 # ANTENNA_LEVEL names the top's build folder: mooreite_tc_eco for release
 # 1.1, mooreite_tc for run 98.
 ANTENNA_LEVEL   ?= mooreite_tc_eco
@@ -263,8 +263,9 @@ checks-antenna: $(FLOW_BUILD)/$(ANTENNA_LEVEL)/final.gds
 		--threads $(ANTENNA_THREADS) > $(antenna_out).txt; status=$$?; \
 		grep -E '^ANTENNA (FAIL|ERROR|NOTE|PASSED|FAILED)' $(antenna_out).txt; exit $$status
 
-# One gate on a 400 um2 Metal1 plate with a contacted diffusion beside it:
-# the kit's deck credits the diffusion as a diode, the strict reading must not.
+# One gate on a 400 um2 Metal1 plate with a contacted diffusion that only
+# Metal2 joins: the kit's deck credits the diffusion as a diode at Metal1
+# too, the strict reading must not.
 antenna_fault = $(CHECKS_BUILD)/antenna_fault
 
 checks-antenna-fault:

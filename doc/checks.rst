@@ -43,9 +43,10 @@ The checks and their limits are listed below.
                            DCCURRENTDENSITY on every layer
    IR drop                 1.5 % in the slice, 1.5 % at the     ``checks-ir``           Floorplan and Budgets, Table 13
                            top, 3 % together
-   Antenna ratios across   The kit's ratios without a diode     ``checks-antenna``      Floorplan and Budgets, 2.4
-   the slice edge          (200 for metal, 20 for vias) on
-                           every gate of the merged top GDS
+   Antenna ratios across   The kit's ratios on every gate of    ``checks-antenna``      Floorplan and Budgets, 2.4
+   the slice edge          the merged top GDS, with a diode
+                           credited only from the layer that
+                           joins it
    ======================  ===================================  ======================  ==================================
 
 ``make checks`` runs all of them but ``checks-antenna``, which takes about
@@ -200,15 +201,18 @@ net is set against 3 %.
 
 A level's antenna check sees a slice only as its abstract, which holds no
 gate and no diffusion at its pins, and the kit's antenna deck credits a gate
-with a diode wherever any diffusion lies on its net, even one that only a
-higher metal joins. A hub wire that crosses a slice edge is therefore judged
-on one side of that edge only. ``checks/antenna_strict.py`` copies the kit's
-antenna deck into the check's output folder, sets the diode flag of every
-gate to 0 in that copy (the one expression that computes it must be found
-exactly once), and runs it on the merged GDS of the top, the four slices
-included, so that every gate's cumulative metal and via ratios are held to
-the limits without a diode. It passes when the report holds no marker in
-any of the deck's 31 categories, each of which must be in the report.
+with a diode wherever any diffusion lies on its net once every layer is
+connected, even one that only a higher metal joins. A hub wire that crosses
+a slice edge is therefore judged on one side of that edge only.
+``checks/antenna_strict.py`` copies the kit's antenna deck into the check's
+output folder and takes the diode credit step by step in that copy: at each
+metal and via layer a gate counts as protected only if a diffusion reaches
+its net through that layer and the ones below, the connectivity that the
+deck already builds for that layer's ratio. The ratios and limits are the
+kit's. Each of the deck's texts that the copy changes must be found exactly
+once. The copy runs on the merged GDS of the top, the four slices included,
+and the check passes when the report holds no marker in any of the deck's
+31 categories, each of which must be in the report.
 
 4 Planted faults
 ================
@@ -237,8 +241,9 @@ the expected item, as listed below.
    ``checks-current-fault``      A slice rail segment carrying 1 mA        ``CURRENT FAIL`` on Metal1
    ``checks-ir-fault``           Drops of 1.4 % in the slice and 1.7 % at  ``IR FAIL`` at the top and in
                                  the top                                   total
-   ``checks-antenna-fault``      One gate on a 400 um2 Metal1 plate with   ``ANTENNA FAIL Ant.b_Metal1``
-                                 a contacted diffusion on the same plate
+   ``checks-antenna-fault``      One gate on a 400 um2 Metal1 plate, with  ``ANTENNA FAIL Ant.b_Metal1``
+                                 a contacted diffusion that only a Metal2
+                                 strap joins to the plate
    ============================  ========================================  ==============================
 
 The flat timing fault and the insertion fault are planted in the timing
@@ -246,5 +251,6 @@ session, the area and outline faults in the database after it is read, and
 the current, drop and antenna faults are input files of their own. The
 antenna fault's Metal1 ratio is about 6,150, above the 200 without a diode
 and below the 20,000 with one: the kit's deck, run unchanged on the same
-file, reports no marker, and the strict reading fails it on every
-cumulative metal step from Metal1 up.
+file, reports no marker, and the strict reading fails it on Metal1 alone,
+since from Metal2 up the diffusion is on the gate's net. The same gate with
+its diffusion on the Metal1 plate itself passes the strict reading.
