@@ -250,7 +250,8 @@ checks-ir-fault:
 # ----------------------------------------------------------------------------
 
 # The kit's antenna deck with the diode credit taken layer by layer, on the
-# merged GDS of a top level (about 20 minutes at 4 threads, so outside CI and the checks group).
+# merged GDS of a top level (about 30 minutes at 4 threads, so outside CI
+# and the checks group).
 # ANTENNA_LEVEL names the top's build folder: mooreite_tc_eco for release
 # 1.1, mooreite_tc for run 98.
 ANTENNA_LEVEL   ?= mooreite_tc_eco

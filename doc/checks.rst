@@ -50,7 +50,7 @@ The checks and their limits are listed below.
    ======================  ===================================  ======================  ==================================
 
 ``make checks`` runs all of them but ``checks-antenna``, which takes about
-20 minutes on the merged top and runs on its own, and ``make checks-faults``
+30 minutes on the merged top and runs on its own, and ``make checks-faults``
 runs the planted faults of Section 4, that of ``checks-antenna`` included.
 
 2 Timing across the levels
