@@ -276,16 +276,18 @@ that changed a file from which that level's databases were built, and
 whether the whole sign-off run of a level read that file or the file it was
 made from. The top is dated by the stamps of the frozen top's stages and of
 the ECO's, so that a change to either dates it. For release 1.1 this is
-commit 8334257 for the slice (run 96) and commit 5461779 for the top (run
-110). The hand-off of release 1.0 was made at commit d98207a after its whole
+commit 8334257 for the slice (run 96) and commit 699a5f4 for the top (run
+110), whose change to the ECO's patch stage is a comment. The hand-off of release 1.0 was made at commit d98207a after its whole
 sign-off, and its manifest finds 15 of its 37 files read by a sign-off run
 or made from a file that one read. The other 22 (Liberty, SDC, pin orders
 and check reports) are made for the integrator alone. The hand-off of
-release 1.1 was made the same way at commit 447aa0f, after the whole
-sign-off of the three levels at commit 3afc776 (run record Sign-off report
-excerpts, Section 12), in 65 s with four threads, and its manifest again
-finds 15 of 37 files read by a sign-off run or made from one, the top's
-against the ECO level's run.
+release 1.1 was made the same way at commit d4fb5fa, after the whole
+sign-off of the three levels at the release commit 699a5f4 (run record
+Sign-off report excerpts, Section 14), in 61 s with four threads, and its
+manifest again finds 15 of 37 files read by a sign-off run or made from
+one, the top's against the ECO level's run. Its 37 files have the same
+SHA-256 as those of the hand-off made at commit 447aa0f after the sign-off
+at commit 3afc776 (Section 12 of that record).
 
 The ECO's final DEF, from which the pin order and the top's abstract are
 read, writes every cell of the frozen database as FIXED, because the ECO

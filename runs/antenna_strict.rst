@@ -2,9 +2,9 @@
 .. antenna_strict.rst : stricter antenna reading of the top's GDS
 .. ============================================================================
 
-==============================================================================
-mooreite-tc: Stricter antenna reading of the top's GDS, runs 38, 73, 79 and 98
-==============================================================================
+=======================================================================================
+mooreite-tc: Stricter antenna reading of the top's GDS, runs 38, 73, 79, 98 and 110
+=======================================================================================
 
 1 Reason
 ========
@@ -91,3 +91,34 @@ Nothing was fixed. The top now keeps a buffer at each slice output of two
 loads or more, so it places 2,439 diodes on 2,420 nets beside gates that a
 slice output drives, and the ECO one more beside each of the 4 buffers that
 it puts at loaded slice outputs.
+
+7 The reading as a project check, run 110
+=========================================
+
+The readings of Sections 2 to 6 were made with a copy of the deck that no
+committed script made, on another machine, so they could not be made again
+from the repository. ``make checks-antenna`` (``checks/antenna_strict.py``,
+checks across levels, Section 3.5) now makes the copy itself. The kit's
+deck on this machine computes every ratio per gate and a single diode flag
+over all layers. A first version of the check set that flag to 0 for every
+gate; on the ECO's final GDS of run 110 (SHA-1 46f9ed4d…) it gave 14,898
+markers (Ant.b on the cumulative ratio from Metal1 to TopMetal2), because
+that holds every long net to the limit without a diode whatever joins a
+diffusion to it. The check now takes the credit layer by layer: at each
+metal and via layer a gate counts as protected only if a diffusion reaches
+its net through that layer and the ones below, which is the credit that
+Sections 1 and 2 meant to take away where only a higher metal joins the
+diode. Its planted fault (a gate whose diffusion only Metal2 joins) fails
+on Ant.b_Metal1, which the unchanged deck passes.
+
+On the ECO's final GDS of run 110, the top of release 1.1 with the four
+slices of run 96 merged, top cell ``mooreite_tc``, the check read
+65,079,563 polygons with 4 threads in 29 minutes, and its report holds no
+marker in any of the deck's 31 categories: no gate has a ratio above 200
+(or 20 for vias) on a layer below the one that joins its diffusion, and
+none above the limits with a diode above it. Nothing was fixed.
+
+The same check on the top's final GDS of run 98 (SHA-1 d46def27…), ``make
+checks-antenna ANTENNA_LEVEL=mooreite_tc``, read 64,956,350 polygons in 27
+minutes and its report too holds no marker, as the reading of Section 6
+found.

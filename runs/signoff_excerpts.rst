@@ -571,3 +571,57 @@ the outline goal alone, the item that ``signoff/pending`` lists:
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF FAIL mooreite_tc_eco (not signed off): 31 passed; failed: goals;
                  not applicable: rebuilt, faults
+
+14 Whole sign-off at the release commit 699a5f4
+===============================================
+
+Commit 699a5f4 differs from 3afc776 in the hand-off target (the top's
+views from the ECO's database) and in one comment of the ECO's patch stage.
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran again
+from an empty build folder on a clean checkout of it, with the strict
+antenna readings of the run record Stricter antenna reading, Section 7, and
+a CI run alongside, and took 82 minutes: 7 for the flow of both levels and
+the ECO, 11 for the slice's sign-off, 31 for the top's, 32 for the ECO's
+and 2 for the project checks. The flow gave the same DEFs, GDS and ECO
+netlist as in Section 12 (slice a2021a53… / b43416ec…, top e93bbd0e… /
+d46def27…, ECO 006c8f5c… / 46f9ed4d…, ECO netlist de34c6aa…). The verdicts
+were those of Section 12, and every figure of the three reports was the
+same but the bench's simulation time; ``--record`` wrote ``runs/signoff.csv``
+with the same content:
+
+::
+
+    SIGNOFF PASS tc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN mooreite_tc (not signed off): 29 passed; open: goals;
+                 not applicable: frozen, rebuilt, faults, record
+    SIGNOFF OPEN mooreite_tc_eco (not signed off): 30 passed; open: goals;
+                 not applicable: rebuilt, faults, record
+
+Every project check passed on the files that sign-off wrote, with the
+figures of Section 12, the scan flush of the ECO's netlist again found
+chain 16 at 949 and chain 20 at 404 flip-flops, every planted fault failed
+as it must, and ``make signoff`` exited 0.
+
+15 Release runs at the release commit 699a5f4
+=============================================
+
+The release runs of Section 13 were made again on the build of Section 14,
+one after another, each with its own output folder, from the same checkout
+of commit 699a5f4, with a CI run alongside for their first 30 minutes. The
+verdicts and items were those of Section 13: the slice passed in 9 minutes
+(26 of 30 and 16 of 20 mutants caught by the block-level testbench), and
+the top of run 98 and the ECO's top each failed on the outline goal alone
+after 15 minutes:
+
+::
+
+    SIGNOFF PASS tc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL mooreite_tc (not signed off): 30 passed; failed: goals;
+                 not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL mooreite_tc_eco (not signed off): 31 passed; failed: goals;
+                 not applicable: rebuilt, faults
+
+``make handoff THREADS=4`` then built every view of release 1.1 from the
+same build at commit d4fb5fa in 61 s and passed its own checks, with the
+same 37 files by SHA-256 as in Section 12, and ``make handoff-faults``
+passed.
