@@ -71,10 +71,11 @@ none), and the test or run that covers it.
          cross a 4 KB boundary, and BASE =                     so every read is 32-byte aligned (interface     assertion on every AR address
          0x4000_0008 shifts every texel.                       specification, Sections 6.1 and 9.1).
    R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamp
-         stamp range and then ranks younger than               ready falls while the newest stamp leads the
-         new quads. Three stamps spread over the               oldest unreturned quad by 496 or more (design
-         range leave no oldest lookup, and the                 specification, Section 6.3, and interface
-         bank idles.                                           specification, Section 7.3).
+         stamp range and then ranks younger than               ready falls once the newest stamp leads the
+         new quads. Three stamps spread over the               oldest unreturned quad by 496 or more, and the
+         range leave no oldest lookup, and the                 lead is never more than 498
+         bank idles.                                           (design specification, Section 6.3, and
+                                                               interface specification, Section 7.3).
    R10   Pixels at u = 0, 64, 128 and 192 put      Low to      Every quad is answered from the 2x2 tiles at    test=rule
          four lines into set 0 of bank 0, beyond   medium      its smallest column and row. Taps outside them
          one pin per home and bank, and the head               return zero and set STATUS.RULE (interface
@@ -103,11 +104,11 @@ none), and the test or run that covers it.
          copies return to zero while BASE2 keeps               before any ``req<p>_ready`` rises (interface    BASE write
          its value, nothing starts a commit, and               specification, Section 8.4).
          quads of slot 2 read from address zero.
-   R15   With the limit at half the stamp range    High        Ready falls at a lead of 496, which leaves 16   test=stamp
-         and ready taken from a register, quads                stamps for the quads accepted before it falls
-         enter with stamps 512 to 514 while two                (design specification, Section 6.3, and
-         heads hold 0 and 300. Those three meet                interface specification, Section 7.3).
-         in one bank, each older than the next
+   R15   With the limit at half the stamp range    High        Ready falls once the lead reaches 496, and the  test=stamp
+         and ready taken from a register, quads                lead is never more than 498, within the 511 to
+         enter with stamps 512 to 514 while two                which the order modulo
+         heads hold 0 and 300. Those three meet                1024 holds (design specification, Section 6.3,
+         in one bank, each older than the next                 and interface specification, Section 7.3).
          modulo 1024, and no lookup is granted.
    R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open after four attempts. With the slice at     Floorplan and Budgets, Section
          at least 1,141 um high and leaves 42 um               62 %, the best routed outline is 7.491 mm2      5.1, the run record Outline

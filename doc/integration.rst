@@ -456,10 +456,13 @@ brings the block up and uses it as follows:
    response before sending quads that read the new data. No line held before
    the invalidate is used again.
 5. When STATUS.ERROR is set, ERROR_ADDR holds the byte address of the first
-   line that the L2 answered with an error, and that line reads as zero
-   texels. Clear ERROR by writing 1 to it, and invalidate to fetch the line
-   again. STATUS.RULE reports a quad that broke the 5x5 rule and is cleared
-   the same way. Both can lag the event by up to 8 ``cfg_clk`` cycles.
+   line whose read the L2 answered with SLVERR or DECERR on either beat, and
+   that line reads as zero texels until it is fetched again, after its
+   eviction or a commit. Clear ERROR by writing 1 to it, and invalidate to
+   fetch the line again. STATUS.RULE reports a quad that broke the 5x5 rule
+   and is cleared the same way. Both can lag the event by up to 8
+   ``cfg_clk`` cycles, counted for ERROR from the line's last beat and for
+   RULE from the quad's return (interface specification, Section 6.2).
 6. After a register reset alone, BASE0 to BASE7 are zero in the core too, so
    write them again before sending quads. After a core reset alone, the core
    reloads the programmed values itself, and only the quads in flight are
@@ -479,9 +482,10 @@ Read Attribute ECO), and its views meet the same port delays (Section 6.5).
 1.0 and are now driven from the AR stage's registers through output
 buffers, timed as every other AR output.
 
-Every BASE or ATTR write and every invalidate stops all four request ports until the
-accepted quads have returned and the L2 reads have completed, so they are best
-made between draws. While the core is in reset (STATUS.CORE_RESET high), a
+Every BASE or ATTR write and every invalidate stops all four request ports,
+within 10 ``cfg_clk`` cycles of its handshake, until the accepted quads have
+returned and the L2 reads have completed, so they are best made between
+draws. While the core is in reset (STATUS.CORE_RESET high), a
 write is answered at once and takes effect when the core loads the registers.
 
 9 Power

@@ -125,8 +125,8 @@ one quad never fall into one bank.
 A tap returns the texel held in the L2 at the address of Section 5.1, using
 the values of ``BASE`` last committed before the quad was accepted (Section
 8.3). If the L2 answered the read of a line with SLVERR or DECERR, every texel
-of that line reads as zero until the line is fetched again after an
-invalidate or a BASE commit, and ``STATUS.ERROR`` is set.
+of that line reads as zero until the line is fetched again, after its
+eviction or a commit, and ``STATUS.ERROR`` is set.
 
 The block keeps lines between quads. The L2 contents must not change while the
 block may hold them, unless software invalidates (Section 8.3) after the
@@ -150,8 +150,8 @@ OKAY.
    0x00     CONTROL         W       bit 0 INVALIDATE: writing 1 with ``wstrb[0]`` set
                                     starts an invalidate commit. Reads as zero
    0x04     STATUS          R/W1C   bit 0 ERROR, bit 1 RULE, bit 2 CORE_RESET (read only)
-   0x08     ERROR_ADDR      R       Byte address of the first line answered with an error
-                                    since ERROR was last cleared
+   0x08     ERROR_ADDR      R       Byte address of the line of the first ERROR event
+                                    (Section 6.2) since ERROR was last cleared
    0x0C     ID              R       0x4D54_4302
    0x20     BASE0           R/W     bits 31:5 base byte address of slot 0; bits 4:0 read
                                     as zero and ignore writes
@@ -175,15 +175,17 @@ has not yet loaded the register values after reset.
 6.2 Status reporting
 --------------------
 
-``STATUS.ERROR`` is set, and ``ERROR_ADDR`` is loaded if ERROR was clear,
-when the L2 answers a line read with SLVERR or DECERR. ``STATUS.RULE`` is set
-when a quad has a tap outside its 2x2 window (Section 5.2). A quad that breaks
-the 5x5 rule with every tap inside its window returns correct texels and may
-leave RULE clear. Both events are seen on ``clk`` and reach the register side
-through a synchronizer, so a status read can lag the event by up to 8
-``cfg_clk`` cycles. ``STATUS.CORE_RESET`` lags the core's state by the same
-bound. A reset of the core domain does not clear the
-register side's STATUS.
+The ERROR event is the handshake of the last beat of a line read of which
+either beat carried SLVERR or DECERR, and ``ERROR_ADDR`` names the first such
+line. Each ERROR event sets ``STATUS.ERROR``, and loads ``ERROR_ADDR`` if
+ERROR was clear. ``STATUS.RULE`` is set when a quad has a tap outside its 2x2
+window (Section 5.2). A quad that breaks the 5x5 rule with every tap inside
+its window returns correct texels and may leave RULE clear. Both events are
+seen on ``clk`` and reach the register side through a synchronizer, so a
+status read can lag the event by up to 8 ``cfg_clk`` cycles. For RULE the lag
+counts from the quad's return, and RULE may be set from its acceptance on.
+``STATUS.CORE_RESET`` lags the core's state by the same bound. A reset of the
+core domain does not clear the register side's STATUS.
 
 7 Ordering and outcomes at shared resources
 ===========================================
@@ -208,10 +210,10 @@ is held, whatever the number of pipes that miss on it.
 ----------------
 
 Each accepted quad gets an acceptance stamp, a 10-bit count of the cycles in
-which at least one quad was accepted. All ``req<p>_ready`` fall while the
-newest stamp is 496 or more ahead of the oldest quad that has not returned. A
-workload whose slowest quad returns within 400 accepting cycles never sees
-this limit.
+which at least one quad was accepted. All ``req<p>_ready`` fall within three
+cycles once the newest stamp is 496 or more ahead of the oldest quad that has
+not returned, and the newest stamp is never more than 498 ahead. A workload
+whose slowest quad returns within 400 accepting cycles never sees this limit.
 
 7.4 Latency and throughput
 --------------------------
@@ -288,11 +290,13 @@ values when it leaves reset.
 8.3 Commit
 ----------
 
-A commit stops all ``req<p>_ready``. Every quad already accepted returns with
-the values committed before it. When every quad has returned and every L2 read
-has completed, the core copies BASE0 to BASE7 and ATTR0 to ATTR7, marks every
-line invalid, and raises ``req<p>_ready`` again. Software that changes texture data in the L2
-must invalidate before it sends quads that read the new data.
+A commit write stops all ``req<p>_ready`` within 10 ``cfg_clk`` cycles of its
+handshake, or of the end of a register reset's commit that is still running.
+Every quad already accepted returns with the values committed before it. When
+every quad has returned and every L2 read has completed, the core copies BASE0
+to BASE7 and ATTR0 to ATTR7, marks every line invalid, and raises
+``req<p>_ready`` again. Software that changes texture data in the L2 must
+invalidate before it sends quads that read the new data.
 
 8.4 Core reset alone
 --------------------
@@ -314,7 +318,8 @@ it is asserted. The core stops loading values from the register side at once
 and goes on with its committed copies, so quads in flight return normal
 texels. The register values return to their reset values. When ``cfg_rst_n``
 is released the register side starts a commit of the reset values, and quads
-accepted after that commit has completed use them.
+accepted after that commit has completed use them. A write taken before that
+commit has completed is carried out, and answered, only after it.
 
 8.6 Both resets
 ---------------

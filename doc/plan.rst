@@ -608,9 +608,10 @@ granted to a bank whose ``bank_hold`` is high.
 
 The stamp counter counts cycles in which at least one quad is accepted. The
 hub compares the newest stamp with each home's head stamp and with the stamps
-in the port stage. All ``req<p>_ready`` fall while the lead is 496 or more.
-This threshold leaves 16 stamps for the quads that can be accepted before
-ready falls, so that oldest-first stays a total order.
+in the port stage. The compare is registered and ``req<p>_ready`` comes from
+the port stage's register, so all ``req<p>_ready`` fall within two cycles once
+the lead is 496 or more, and the lead is never more than 498. The order
+modulo 1024 holds to a lead of 511, so oldest-first stays a total order.
 
 6.4 Return network
 ------------------
@@ -669,10 +670,13 @@ arrives exactly in the cycles in which one of its lookups expects it.
 The AXI4 master takes the four banks' miss requests in round-robin order and
 sends each as one AR (``ARLEN`` 1, ``ARSIZE`` 4, INCR) with ``ARID`` = {bank,
 entry} and address ``BASE[slot] + 32 m``. R beats are routed by ID to the
-bank's fill input. A beat with an error response is passed on as zeros, and
-its address is recorded in STATUS and ERROR_ADDR. The master keeps the
-address of every outstanding read for that purpose. The committed copies of
-BASE sit in the hub block beside the register file.
+bank's fill input. Every beat of a line read of which either beat carried
+SLVERR or DECERR is passed on as zeros (Section 3.4). The ERROR event is the
+handshake of that line's last beat, never an earlier beat, and ERROR_ADDR
+names the first such line. The master raises the event as that beat is
+passed on, and keeps the address of every outstanding read for that
+purpose. The committed copies of BASE sit in the hub block beside the
+register file.
 
 From release 1.1 each read also carries the committed ARCACHE and ARPROT of
 its line's slot. The slot's attributes are chosen in the base stage, with
