@@ -77,7 +77,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 # Each entry is KEY:TARGET:PATTERN. A failing check passes here only when
 # signoff/pending lists KEY and every failing item matches PATTERN.
 own_checks_flow    := checks_area:checks-area:. checks_outline:checks-outline:. \
-                      checks_sources:checks-sources:. checks_flat:checks-flat:. \
+                      checks_sources:checks-sources:. checks_flat:checks-flat:FAIL.pins/ \
                       checks_insertion:checks-insertion:.
 own_checks_signoff := $(own_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
 
@@ -149,7 +149,7 @@ signoff-mooreite_tc_eco:
 
 # Flat timing, insertion delay, current density and the IR split on the
 # ECO's layout, with the top's limits
-eco_checks_flow    := checks_flat:checks-flat:. checks_insertion:checks-insertion:.
+eco_checks_flow    := checks_flat_eco:checks-flat:FAIL.pins/ checks_insertion:checks-insertion:.
 eco_checks_signoff := $(eco_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
 eco_check_args     := CHECKS_BUILD=$(FLOW_BUILD)/checks/eco FLAT_TOP_LEVEL=mooreite_tc_eco \
                       SIGNOFF_OUT_mooreite_tc=build/signoff/mooreite_tc_eco

@@ -607,6 +607,19 @@ def main():
                  f"(of {len(judged)} paths, {failing} failing flat)")
             for flat, _, path, crossings in missed:
                 print(f"FLAT MISS {check}/{run} {flat:.3f} ns {describe(crossings)}")
+
+            # The slice's own part must keep to its budget at every pin, in
+            # every placement, whatever the hub's part leaves over.
+            over = {}
+            for _, _, _, crossings in judged:
+                for row, margin in crossings:
+                    pin = f"{row['slice']}/{row['pin']}"
+                    if margin is not None and margin < over.get(pin, 0.0):
+                        over[pin] = margin
+            worst_pin = min(over, key=over.get) if over else None
+            item("PASS" if not over else "FAIL", f"pins/{run}/{check}", len(over),
+                 "slice pins at which the slice's own part of a crossing path is over its budget"
+                 + (f", worst {worst_pin} {over[worst_pin]:+.3f} ns" if over else ""))
             for flat, within, path, crossings in judged[:arguments.worst]:
                 state = "within budgets" if within else "over a budget"
                 print(f"FLAT WORST {check}/{run} {flat:.3f} ns {state}: {describe(crossings)}")

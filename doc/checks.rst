@@ -27,7 +27,8 @@ The checks and their limits are listed below.
    Target                  Limit                                Make target             Source
    ======================  ===================================  ======================  ==================================
    Flat timing             No crossing path within the slice's  ``checks-flat``         Floorplan and Budgets, 9.1 and
-                           budgets fails flat, and no slack is                          9.3
+                           budgets fails flat, no slice pin is                          9.3
+                           over its budget, and no slack is
                            negative
    Insertion delay         Slice 2.0 ns, top 3.1 ns, flat       ``checks-insertion``    Floorplan and Budgets, Table 12
                            5.1 ns, at each corner
@@ -82,8 +83,12 @@ port constraints count it):
 - Early paths are set against the minimum delays in the same way.
 
 A path that is within the budget at every slice pin it crosses but has
-negative slack flat is a miss, and every miss is listed (``FLAT MISS``). The
-worst five paths of each mode, corner and check are shown as well. The time
+negative slack flat is a miss, and every miss is listed (``FLAT MISS``). A
+slice pin at which the slice's own part of any crossing path takes longer
+than its budget fails the check too, whatever the hub's part leaves over,
+since one budget set must hold in all four placements (item ``pins``, with
+the count and the worst pin). The worst five paths of each mode, corner and
+check are shown as well. The time
 at a pin is taken at the slice's own cell on the pin, so that the slice's
 part leaves out the few um of wire between that cell and the pin edge. This
 errs towards finding misses.
