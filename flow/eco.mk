@@ -89,7 +89,7 @@ $(ECO_DIR)/$(1).hash: FORCE $(2) $(eco_stage_inputs_$(1)) $(block_inputs_mooreit
 
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).hash
 	@mkdir -p $(ECO_DIR)/logs
-	LEVEL=mooreite_tc STAGE=$(1) BUILD_DIR=$(ECO_DIR) PREVIOUS=$(2) CLOCK_TREE=1 \
+	LEVEL=mooreite_tc ECO_LEVEL=mooreite_tc_eco STAGE=$(1) BUILD_DIR=$(ECO_DIR) PREVIOUS=$(2) CLOCK_TREE=1 \
 	FLOW_SDC_MODE=layout SLICE_VIEWS=$(SLICE_VIEWS) $$(call pnr_run,$(eco_stage_script_$(1))) \
 		> $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
 

@@ -15,6 +15,7 @@ still drives is taken from there instead of being copied.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import random
 import re
@@ -312,6 +313,9 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--prefix', default='eco', help='first word of every new cell and net name')
+    parser.add_argument('--inserted', action='append', default=[],
+                        help='output ports that the layout flow drives, such as scan outputs')
     args = parser.parse_args()
 
     masters = read_liberty(args.liberty)
@@ -333,6 +337,8 @@ def main():
     patched_points = points(patched, masters)
     changed = []
     for point, net in sorted(patched_points.items()):
+        if point[0] == 'PORT' and any(fnmatch.fnmatchcase(point[1], pattern) for pattern in args.inserted):
+            continue
         if point not in frozen_points:
             changed.append((point, 'new'))
         elif patched_sim.value(net) != frozen_sim.value(frozen_points[point]):
@@ -389,7 +395,7 @@ def main():
 
     def new_name(prefix):
         counts[prefix] += 1
-        return f'eco_{prefix}_{counts[prefix]}'
+        return f'{args.prefix}_{prefix}_{counts[prefix]}'
 
     def map_net(net):
         """A Tcl net reference in the routed design for a patched net."""
@@ -442,14 +448,14 @@ def main():
         if cell.clock_gate:
             source = clock_source(patched, masters, connections['CLK'])
             lines.append(f'eco_gate {tcl_word(instance)} {master} {source[0]} {tcl_word(source[1])} '
-                         + ' '.join(f'{pin} eco_q_{counts["register"] + 1}_{pin}' for pin in outputs))
+                         + ' '.join(f'{pin} {args.prefix}_q_{counts["register"] + 1}_{pin}' for pin in outputs))
         else:
             clock_pin = next(iter(cell.clock_pins))
             source = clock_source(patched, masters, connections[clock_pin])
             lines.append(f'eco_register {tcl_word(instance)} {master} {source[0]} {tcl_word(source[1])} '
-                         + ' '.join(f'{pin} eco_q_{counts["register"] + 1}_{pin}' for pin in outputs))
+                         + ' '.join(f'{pin} {args.prefix}_q_{counts["register"] + 1}_{pin}' for pin in outputs))
         for pin, net in outputs.items():
-            mapped[net] = f'new eco_q_{counts["register"] + 1}_{pin}'
+            mapped[net] = f'new {args.prefix}_q_{counts["register"] + 1}_{pin}'
         counts['register'] += 1
 
     for (instance, pin), kind in changed:

@@ -4,7 +4,7 @@
 
 source flow/open.tcl
 open_previous
-source flow/settings/mooreite_tc_eco.tcl
+source flow/settings/$::env(ECO_LEVEL).tcl
 
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -127,12 +127,21 @@ proc new_net {name} {
     return $net
 }
 
+# The frozen flow holds the nets of the slices' pins from its repairs. A
+# new load still joins such a net, which stays held.
 proc connect {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
-        touch [$iterm getNet]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $held
     }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $held
     touch $net
 }
 
@@ -143,13 +152,17 @@ proc connect {iterm net} {
 # An input port is read behind its port buffer, never on the port net: the
 # chain of single buffers from the port is followed past the buffer that
 # the frozen flow put there. A port that the frozen design left unread gets
-# a buffer of its own, held from the repairs as the others are.
+# a buffer of its own, held from the repairs as the others are. The reset
+# ports have no buffer, and their new loads join the port net.
 set port_buffers {}
 proc port_source {name} {
     set net [[find_port $name] getNet]
+    if {$name in $::eco_unbuffered_ports} {
+        return $net
+    }
     set loads [signal_loads $net]
     if {![llength $loads]} {
-        set buffer [new_cell eco_input_[regsub -all {\W} $name _] $::eco_input_buffer]
+        set buffer [new_cell ${::eco_name}_input_[regsub -all {\W} $name _] $::eco_input_buffer]
         connect [find_pin $buffer A] $net
         set output [new_net [$buffer getName]_net]
         connect [find_pin $buffer X] $output
@@ -185,7 +198,7 @@ proc resolve {kind args} {
             set iterm [find_pin [find_cell $name] $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [new_net eco_pin_[regsub -all {\W} $name _]_$pin]
+                set net [new_net ${::eco_name}_pin_[regsub -all {\W} $name _]_$pin]
                 connect $iterm $net
             }
             return $net
@@ -243,7 +256,7 @@ proc eco_point {name pin args} {
     set iterm [find_pin [find_cell $name] $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        lappend ::old_nets $old
+        lappend ::old_nets [$old getName]
     }
     set net [resolve {*}$args]
     connect $iterm $net
@@ -257,12 +270,12 @@ proc eco_output {name args} {
     set net [[find_port $name] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set old [odb::dbNet_create $::block eco_unread_[$iterm getId]]
+            set old [odb::dbNet_create $::block ${::eco_name}_unread_[$iterm getId]]
             connect $iterm $old
-            lappend ::old_nets $old
+            lappend ::old_nets [$old getName]
         }
     }
-    set buffer [new_cell eco_output_[regsub -all {\W} $name _] $::eco_output_buffer]
+    set buffer [new_cell ${::eco_name}_output_[regsub -all {\W} $name _] $::eco_output_buffer]
     connect [find_pin $buffer A] [resolve {*}$args]
     connect [find_pin $buffer X] $net
     lappend ::port_buffers $buffer
@@ -279,6 +292,19 @@ note "cells copied or made [llength $new_cells]"
 # it and the diodes on it, and so on back through that gate's inputs.
 # Registers, clock gates, blocks and cells held from the repairs stay.
 set removed {}
+
+# A removed cell leaves the held nets of the slices' pins, which stay held.
+proc drop_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $net setDoNotTouch 1
+        }
+    }
+    odb::dbInst_destroy $inst
+}
 proc sweep {net} {
     if {[llength [signal_loads $net]] || [llength [$net getBTerms]] || [$net isSpecial]} {
         return
@@ -295,7 +321,7 @@ proc sweep {net} {
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
+                lappend inputs [[$iterm getNet] getName]
             }
         }
     }
@@ -308,19 +334,22 @@ proc sweep {net} {
                     touch [$input getNet]
                 }
             }
-            odb::dbInst_destroy $inst
+            drop_cell $inst
         }
     }
     dict unset ::touched_nets [$net getName]
     odb::dbNet_destroy $net
     foreach input $inputs {
-        if {[$::block findNet [$input getName]] ne "NULL"} {
-            sweep $input
+        set found [$::block findNet $input]
+        if {$found ne "NULL"} {
+            sweep $found
         }
     }
 }
-foreach net $old_nets {
-    if {[$block findNet [$net getName]] ne "NULL"} {
+# Nets go by name, since one sweep can remove a net that a later one names.
+foreach name $old_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
         sweep $net
     }
 }
@@ -544,7 +573,7 @@ proc join_tree {iterm root {given ""}} {
         set gap [expr {[distance $place [cell_centre [$driver getInst]]] / $dbu}]
         # A new end buffer copies a leaf of the frozen tree, never one of
         # the patch's, so that the new leaves keep the frozen depth.
-        if {![string match eco_clock_buffer_* [[$driver getInst] getName]]
+        if {![string match ${::eco_name}_clock_buffer_* [[$driver getInst] getName]]
             && ($nearest eq "NULL" || $gap < $nearest_distance)} {
             set nearest $leaf
             set nearest_distance $gap
@@ -608,13 +637,13 @@ proc join_tree {iterm root {given ""}} {
     # that it adds almost no wire to the parent net, whose other sinks it
     # would delay.
     set index [expr {[llength $::tree_cells] + 1}]
-    set buffer [new_cell eco_clock_buffer_$index $master]
+    set buffer [new_cell ${::eco_name}_clock_buffer_$index $master]
     set place [lmap value [cell_centre $leaf_buffer] {expr {round($value)}}]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     dict set ::seed [$buffer getName] $place
     connect [find_pin $buffer A] $parent
-    set leaf [new_net eco_clock_net_$index]
+    set leaf [new_net ${::eco_name}_clock_net_$index]
     connect [find_pin $buffer X] $leaf
     connect $iterm $leaf
     lappend ::tree_cells $buffer
@@ -802,11 +831,11 @@ proc join_sinks {iterms root} {
         if {[string match eco_clock_buffer_* [$driver getName]] && ($far > $eco_clock_reach || $::upper_parent)} {
             set centre [list [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]]
             set index [expr {[llength $::tree_cells] + 1}]
-            set relay [new_cell eco_clock_buffer_$index $::eco_gate_buffer]
+            set relay [new_cell ${::eco_name}_clock_buffer_$index $::eco_gate_buffer]
             $relay setLocation {*}$centre
             $relay setPlacementStatus PLACED
             dict set ::seed [$relay getName] $centre
-            set relay_net [new_net eco_clock_net_$index]
+            set relay_net [new_net ${::eco_name}_clock_net_$index]
             foreach iterm $cluster {
                 connect $iterm $relay_net
             }
@@ -863,11 +892,11 @@ foreach entry $new_gates {
     }
     if {$far <= $eco_clock_reach} continue
     set index [expr {[llength $tree_cells] + 1}]
-    set buffer [new_cell eco_clock_buffer_$index $eco_gate_buffer]
+    set buffer [new_cell ${::eco_name}_clock_buffer_$index $eco_gate_buffer]
     $buffer setLocation {*}$centre
     $buffer setPlacementStatus PLACED
     dict set seed [$buffer getName] $centre
-    set leaf [new_net eco_clock_net_$index]
+    set leaf [new_net ${::eco_name}_clock_net_$index]
     foreach iterm $sinks {
         connect $iterm $leaf
     }
@@ -1107,7 +1136,7 @@ set repair_count 0
 foreach inst [$block getInsts] {
     if {![dict exists $frozen_cells [$inst getName]]} {
         if {[lsearch -exact $patch_cells $inst] < 0} {
-            $inst rename eco_repair_[incr repair_count]
+            $inst rename ${::eco_name}_repair_[incr repair_count]
         }
         lappend new_cells $inst
     }

@@ -4,6 +4,9 @@
 
 # The ECO reads the top's own settings first, which it leaves unchanged.
 
+# Cells and nets that the ECO adds are named from this prefix
+set eco_name eco
+
 # ----------------------------------------------------------------------------
 # Functional patch
 # ----------------------------------------------------------------------------
@@ -19,6 +22,9 @@ set eco_gate_beside {
 # masters that the frozen buffer_ports gave their neighbours.
 set eco_input_buffer  sg13g2_buf_1
 set eco_output_buffer sg13g2_buf_1
+
+# Ports without a buffer, whose new loads join the port net
+set eco_unbuffered_ports {}
 
 # Rounds of the connectivity placement that seeds the new cells, and the
 # nets too wide to steer it
