@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 include tools/equiv.mk
 include tools/gatesim.mk
 include checks/checks.mk
@@ -172,6 +173,19 @@ gate-tests-eco: eco-sources $(ECO_DIR)/patch.odb
 
 .PHONY: function-mooreite_tc_eco early-mooreite_tc_eco rules-mooreite_tc_eco rules-fault-mooreite_tc_eco \
 	clean-mooreite_tc_eco signoff-mooreite_tc_eco own-checks-eco own-checks-signoff-eco gate-tests-eco
+
+# ----------------------------------------------------------------------------
+# The status path ECO on the routed top of release 1.1
+# ----------------------------------------------------------------------------
+
+function-mooreite_tc_eco2: eco2-sources
+	$(SIGNOFF) run signoff/mooreite_tc_eco2.toml --only lock,design,bench,coverage,mutants \
+		-j $(SIGNOFF_JOBS) --out build/signoff/function-mooreite_tc_eco2
+
+signoff-mooreite_tc_eco2:
+	$(SIGNOFF) run signoff/mooreite_tc_eco2.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: function-mooreite_tc_eco2 signoff-mooreite_tc_eco2
 
 # ----------------------------------------------------------------------------
 # Continuous integration

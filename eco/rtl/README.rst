@@ -1,10 +1,10 @@
 .. ============================================================================
-.. README.rst : RTL patch for the per-slot read attributes
+.. README.rst : RTL patches of the ECOs on the routed top
 .. ============================================================================
 
-================================================
-mooreite-tc: Per-Slot Read Attributes, RTL Patch
-================================================
+========================
+mooreite-tc: RTL Patches
+========================
 
 1 Design
 ========
@@ -100,4 +100,81 @@ separate, and the bench runs of the release 1.1 sign-off need it.
                                                     reads of ID, and in the ``regs`` run on a random
                                                     write that now lands in ATTR3, with the reads of
                                                     slot 3 after it
+   ===============================================  ====================================================
+
+5 Status path across a core reset
+=================================
+
+``status.patch`` is applied after ``attributes.patch`` by ``make eco2-rtl``
+to a copy in ``build/eco2/rtl``, and again the hub alone changes. A status
+event that the core has seen must reach STATUS and ERROR_ADDR whatever
+``rst_n`` does after it, and a core reset must never change a value that
+the register side samples without a synchronizer (interface specification,
+Section 6.2, and design specification, Section 7).
+
+The status path on ``clk`` therefore belongs to the register side. Its
+flip-flops are reset by ``cfg_rst_n`` through a third reset synchronizer on
+``clk``, ``u_status_reset``, and not by the core reset. A register reset
+clears them with STATUS, and a core reset leaves them. The path starts at
+the AXI4 read port: the beat that the spare entry of the read-data skid
+holds after each handshake (that entry has no reset) is judged in the cycle
+after it, so the ERROR event follows the handshake of the line's last beat
+by a fixed two cycles and no longer waits for the beat to reach the bank.
+``first_error`` keeps, for each ID, whether the line's first beat carried
+SLVERR or DECERR. The line's address is read from the address table by the
+ID one cycle later. The entry is still the line's own then, because an ID is
+taken again only after the line's last beat has reached its bank. The rule
+pulse of the slices, which a core reset clears, is taken into a flip-flop
+of ``tc_hub_status`` before any other logic sees it, and the snapshot is
+sent without waiting for the core to be loaded.
+
+.. table:: Table 4. Changes by module
+
+   ===============  ==============================================================
+   Module           Change
+   ===============  ==============================================================
+   mooreite_tc      ``u_status_reset`` on ``clk`` from ``cfg_rst_n``. Its output
+                    resets ``tc_hub_status`` and the master's error capture
+   tc_axi_master    Error capture from the spare entry, on the status reset, with
+                    ``first_error``, ``error_id`` and ``error_addr`` read from the
+                    address table by ``error_id``
+   tc_hub_status    Reset by the status reset. ``rule_seen`` takes the slices'
+                    rule pulse, and the snapshot no longer waits for
+                    ``core_loaded``
+   ===============  ==============================================================
+
+.. table:: Table 5. Added registers
+
+   ================================  ========  =====  ==========================
+   Instance                          Clock     Bits   Reset
+   ================================  ========  =====  ==========================
+   ``u_status_reset.stage1/stage2``  ``clk``   2      ``cfg_rst_n``
+   ``u_axi_master.pushed``           ``clk``   1      status reset
+   ``u_axi_master.first_error``      ``clk``   32     none
+   ``u_axi_master.error_seen``       ``clk``   1      status reset
+   ``u_axi_master.error_id``         ``clk``   5      status reset
+   ``u_status.rule_seen``            ``clk``   1      status reset
+   ================================  ========  =====  ==========================
+
+``error_event``, ``error_addr`` and every register of ``tc_hub_status`` keep
+their names and move from the core reset to the status reset. The ERROR
+event now comes two cycles after the handshake of the line's last beat,
+where it came one cycle after that beat reached the bank, and the RULE
+event one cycle later than before.
+
+The checks on the patched copy are listed below.
+
+.. table:: Table 6. Checks of the status patch
+
+   ===============================================  ====================================================
+   Check                                            Result
+   ===============================================  ====================================================
+   ``make eco2-rtl``                                Both patches apply without offset or fuzz
+   ``make mooreite_tc_eco2-synth``, against the     42 flip-flops added (``patch.tcl``'s derivation,
+   synthesis of release 1.1                         ``build/mooreite_tc_eco2/reports/derive.txt``)
+   Testbench with ``eco/tb/status.patch``, run      Passes, at 16 and at 4 lanes, in the four-state
+   ``reset``, seed 1                                simulator. On the release 1.1 RTL the same run
+                                                    fails with 8 errors (testbench patch README,
+                                                    Section 7)
+   The twelve runs at 16 lanes, four-state, seed 1  All pass
    ===============================================  ====================================================

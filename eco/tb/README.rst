@@ -240,3 +240,131 @@ The following is not checked, or only in part.
   and the bench accepts either.
 - The ``sim`` and ``sim-lanes4`` make targets run the frozen bench, so the
   release 1.1 runs have not been made at ``TAP_LANES`` = 4.
+
+7 Status over a core reset
+==========================
+
+``status.patch`` adds the status cases below to the ``reset`` run, after
+its frozen part, on an idle block with every line invalidated and STATUS
+cleared, and also as a run of their own, ``+test=reset_status``. Sign-off
+takes at most twelve bench runs, so its ``reset`` run carries them. The
+patch applies with ``patch -p1`` to the testbench that ``attributes.patch``
+gives, and leaves the other eleven runs and the frozen part of ``reset`` as
+they were.
+
+7.1 Run
+-------
+
+The run checks that a status event that the core has seen before ``rst_n``
+is asserted still reaches STATUS and ERROR_ADDR after the core reset
+(interface specification, Sections 6.2 and 8.4). It starts from the usual
+bring-up, with both resets released, BASE0 to BASE7 programmed and STATUS
+cleared. The L2 model answers every read with a latency setting of three
+cycles, ARREADY high, no idle R cycles and no stray beats. Each trial uses a
+tile of its own, and the slot and the pipe change from trial to trial, so
+every error line has its own address and ERROR_ADDR never holds the
+expected value before the trial.
+
+In each trial, ``rst_n`` is asserted d edges after the edge of the event, at
+0.3 of a period after that edge, held low for three cycles and released at
+the same phase. Once ``req<p>_ready`` has risen, the bench waits 8
+``cfg_clk`` cycles and reads STATUS and ERROR_ADDR. It then writes 0x3 to
+STATUS and reads bits 2:0 back as zero. Each sweep takes d from 0 to 24.
+Table 7 lists the sweeps in the order in which they run.
+
+.. table:: Table 7. Sweeps of ``+test=reset_status``
+
+   ==================================  ================================================  ===========================
+   Sweep                               Event and the edge it is counted from             Expected after the release
+   ==================================  ================================================  ===========================
+   SLVERR on both beats                A one-line quad misses, and the L2 answers its    STATUS 0x1, ERROR_ADDR the
+                                       read with SLVERR on both beats. From the edge     line's byte address
+                                       that takes the RLAST beat
+   Rule quad                           A well-formed quad fetches a line. Then a quad    STATUS 0x2
+                                       whose pixels 0, 1 and 3 are one texel, with
+                                       pixel 2 two tiles to the right, hits that line
+                                       in one lookup. From the edge at which it
+                                       returns (13 cycles after acceptance, bound 15)
+   Rule quad behind an error line      As the rule quad, but a quad on the next pipe     STATUS 0x3, ERROR_ADDR the
+                                       first misses a line that the L2 answers with      error line's byte address
+                                       SLVERR on both beats, and the rule quad is
+                                       offered in the cycle after that RLAST beat, so
+                                       that its RULE event can wait behind the error
+   SLVERR on beat 0 alone              As the first sweep, beat 1 OKAY                   As the first sweep
+   DECERR on beat 1 alone              As the first sweep, beat 0 OKAY                   As the first sweep
+   ==================================  ================================================  ===========================
+
+The answers come from a table of forced responses by line address in the
+bench package, which the L2 model sends and from which the expected texels
+follow (zero for the whole line), so the reference model is unchanged. The
+L2 model also records the cycle and line of the last RLAST beat. The first
+wrong trial of a sweep counts as a bench error, and later wrong trials are
+only printed. A sweep with a wrong trial ends with one more bench error that
+lists its d, so the run always completes within the limit of 20 errors.
+
+7.2 Results
+-----------
+
+The run was made by hand in the four-state simulator (seed 1, four
+threads) on the release 1.1 RTL, that is ``rtl/`` with
+``eco/rtl/attributes.patch``, at 16 lanes and, with a copy of the package,
+at 4 lanes. It takes 17,085 cycles and 1.9 s at 16 lanes, and 17,091
+cycles and 1.7 s at 4 lanes. In Verilator 5.046, also by hand, it takes
+17,141 cycles and 1.6 s at 16 lanes. It fails on that RTL with 8 errors.
+Table 8 gives the d at which each sweep is wrong, which Verilator gives too
+at 16 lanes.
+
+.. table:: Table 8. Wrong trials on the release 1.1 RTL
+
+   ==================================  ==============  ==============
+   Sweep                               16 lanes        4 lanes
+   ==================================  ==============  ==============
+   SLVERR on both beats                d = 0 to 8      d = 0 to 8
+   Rule quad                           none            none
+   Rule quad behind an error line      d = 0 and 1     d = 0 to 2
+   SLVERR on beat 0 alone              d = 0 to 8      d = 0 to 8
+   DECERR on beat 1 alone              d = 0 to 12     d = 0 to 12
+   ==================================  ==============  ==============
+
+In every wrong trial of the error sweeps, STATUS reads zero and ERROR_ADDR
+keeps the address of the previous error line. In the wrong trials behind an
+error line, ERROR and ERROR_ADDR are right and RULE is clear. The first
+error in the four-state simulator, at both lane counts, is the following.
+
+::
+
+   BENCH ERROR cycle 389: reset_status: SLVERR on both beats, d = 0: STATUS 00000000 ERROR_ADDR 00000000, expected STATUS 00000001 and ERROR_ADDR b659a040
+
+Every sweep is right at every d from 13 to 24, so the expected values are
+met when no event is in flight at the reset.
+
+On the RTL with ``eco/rtl/status.patch`` as well (``build/eco2/rtl``), both
+``+test=reset_status`` and ``+test=reset`` pass in the four-state simulator
+at 16 and at 4 lanes, every sweep right at every d, and the ``reset`` run
+with the status cases fails with 8 errors on the release 1.1 RTL, at both
+lane counts, on the same d as Table 8. The other eleven runs pass on that
+RTL at 16 lanes (four-state, seed 1).
+
+7.3 Limits
+----------
+
+The following is not checked, or only in part.
+
+- ``rst_n`` changes at one phase of the cycle. Odd and even d put it on
+  both sides of a ``cfg_clk`` edge, but a reset close to the ``cfg_clk``
+  edge at which the register side takes the event is not tried, and a
+  simulation without delays would not show a metastable capture there.
+- The sweep behind an error line reaches its case only through this
+  design's timing, in which the RULE event still waits when the quad
+  returns 13 cycles after acceptance. The specification gives no time from
+  acceptance to the event, so in a design that reports it sooner the sweep
+  passes without reaching the case.
+- The rule quad sweep passes on the release 1.1 RTL at every d, because
+  the event has reached the register side before the quad returns. It
+  guards against a change that loses an event that was already taken.
+- The block is idle apart from the trial's quads, and the L2 timing is
+  fixed. Events in traffic, and several error lines around one reset, are
+  not tried.
+- ERROR_ADDR is not checked in the rule quad sweep, since the
+  specification does not say what it holds after ERROR has been cleared
+  with no error since.

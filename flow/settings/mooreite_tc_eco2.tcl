@@ -1,0 +1,42 @@
+# ============================================================================
+# mooreite_tc_eco2.tcl : settings of the status path ECO on the routed top
+# ============================================================================
+
+# The ECO reads the top's own settings first, which it leaves unchanged.
+
+# Cells and nets that the ECO adds are named from this prefix
+set eco_name eco2
+
+# ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+
+# The patch adds no clock gate.
+set eco_gate_beside {}
+
+set eco_input_buffer  sg13g2_buf_1
+set eco_output_buffer sg13g2_buf_1
+
+# Ports without a buffer, whose new loads join the port net
+set eco_unbuffered_ports {rst_n cfg_rst_n test_mode}
+
+# Rounds of the connectivity placement that seeds the new cells, and the
+# nets too wide to steer it
+set eco_seed_rounds   40
+set eco_seed_max_pins 24
+
+# ----------------------------------------------------------------------------
+# Clock sinks and scan
+# ----------------------------------------------------------------------------
+
+set eco_clock_fanout 8          ;# the kit's fanout limit
+set eco_clock_reach  60.0       ;# um from a leaf buffer to a sink that joins it
+set eco_clock_far_reach 200.0   ;# um, for a leaf with room where none is nearer
+set eco_scan_fanout  8
+
+set eco_far_clock_buffer sg13g2_buf_16
+set eco_gate_buffer      sg13g2_buf_8
+
+# Buffers strong enough to drive the parent net of a new end buffer
+set eco_tree_parent_masters {sg13g2_buf_8 sg13g2_buf_16}
+
