@@ -118,6 +118,10 @@ cut N. DRC is the router's own count.
    108   eco          final           +0.047      0          +0.053  none          0      L 7.491 mm2
    109   eco          final           +0.019      0          +0.076  none          0      L 7.491 mm2
    110   eco          final           +0.050      0          +0.066  none          0      L 7.491 mm2
+   111   eco2         patch           +0.006      --         --      none          0      L 7.491 mm2
+   112   eco2         final           -0.650      -32.76     +0.072  none          0      L 7.491 mm2
+   113   eco2         final           -0.166      -0.490     +0.072  none          0      L 7.491 mm2
+   114   eco2         detail route    not run     not run    none    none          20908  L 7.491 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -222,3 +226,6 @@ flow's own, as run 98's. The ECO's slack is sign-off's in runs 102, 105 to
 110 and the flow's in the others, and its TNS in runs 106 and 107 is
 sign-off's total.
 
+Runs 111 to 114 are the status path ECO on run 110's database (level
+``mooreite_tc_eco2``, written eco2 above), recorded in the run record Status
+Path ECO, Runs 111 to 114, with the flow's slack on its own extraction.
