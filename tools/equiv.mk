@@ -83,7 +83,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# The read attribute ECO
+# The ECOs
 # ----------------------------------------------------------------------------
 
 # The ECO's netlist is proved against the patched RTL, with the slices as
@@ -93,6 +93,13 @@ equiv_top_mooreite_tc_eco        := mooreite_tc
 synth_blackboxes_mooreite_tc_eco := $(synth_blackboxes_mooreite_tc)
 $(foreach level,mooreite_tc_eco,$(eval $(call equiv_rules,$(level))))
 $(EQUIV_BUILD)/mooreite_tc_eco/reference.hash: $(ECO_BUILD)/rtl/applied
+
+# The status path ECO's netlist, against the RTL with both patches
+equiv_clocks_mooreite_tc_eco2     := $(equiv_clocks_mooreite_tc)
+equiv_top_mooreite_tc_eco2        := mooreite_tc
+synth_blackboxes_mooreite_tc_eco2 := $(synth_blackboxes_mooreite_tc)
+$(foreach level,mooreite_tc_eco2,$(eval $(call equiv_rules,$(level))))
+$(EQUIV_BUILD)/mooreite_tc_eco2/reference.hash: $(ECO2_BUILD)/rtl/applied
 
 # ----------------------------------------------------------------------------
 # Groups
