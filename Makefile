@@ -182,10 +182,52 @@ function-mooreite_tc_eco2: eco2-sources
 	$(SIGNOFF) run signoff/mooreite_tc_eco2.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_JOBS) --out build/signoff/function-mooreite_tc_eco2
 
+early-mooreite_tc_eco2: $(ECO2_DIR)/patch.odb
+	$(SIGNOFF) run signoff/mooreite_tc_eco2.toml --early $(ECO2_DIR)/patch.def \
+		-j $(SIGNOFF_JOBS) --out build/signoff/early-mooreite_tc_eco2
+
+ECO2_DB := $(ECO2_DIR)/$(lastword $(eco2_stages)).odb
+eco2_check_run = LEVEL=mooreite_tc STAGE=check BUILD_DIR=$(ECO2_DIR) PREVIOUS=$(1) \
+	SLICE_VIEWS=$(SLICE_VIEWS) RULES_FAULT=$(3) $(call pnr_run,$(2))
+
+rules-mooreite_tc_eco2: $(ECO2_DB)
+	$(call eco2_check_run,$<,checks/layout_rules.tcl,) > $(ECO2_DIR)/reports/rules.txt 2>&1 \
+		|| { grep -E 'RULE|rror' $(ECO2_DIR)/reports/rules.txt; exit 1; }
+	grep -E '^RULE' $(ECO2_DIR)/reports/rules.txt
+
+clean-mooreite_tc_eco2: $(ECO2_DB)
+	$(call eco2_check_run,$<,checks/flow_clean.tcl,) > $(ECO2_DIR)/reports/clean.txt 2>&1 \
+		|| { grep -E 'FLOW|rror' $(ECO2_DIR)/reports/clean.txt; exit 1; }
+	grep -E '^FLOW' $(ECO2_DIR)/reports/clean.txt
+
 signoff-mooreite_tc_eco2:
 	$(SIGNOFF) run signoff/mooreite_tc_eco2.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: function-mooreite_tc_eco2 signoff-mooreite_tc_eco2
+# Flat timing, insertion delay, current density and the IR split on the
+# status path ECO's layout, with the top's limits
+eco2_checks_flow    := checks_flat_eco2:checks-flat:FAIL.pins/ checks_insertion:checks-insertion:.
+eco2_checks_signoff := $(eco2_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
+eco2_check_args     := CHECKS_BUILD=$(FLOW_BUILD)/checks/eco2 FLAT_TOP_LEVEL=mooreite_tc_eco2 \
+                       SIGNOFF_OUT_mooreite_tc=build/signoff/mooreite_tc_eco2
+
+own-checks-eco2:
+	@$(call own_check_run,$(eco2_checks_flow),$(eco2_check_args))
+
+own-checks-signoff-eco2:
+	@$(call own_check_run,$(eco2_checks_signoff),$(eco2_check_args) FLAT_SOURCE=signoff)
+
+# Scan flush through every chain with the status path ECO's lengths, and
+# the reset check on the RTL with both patches and on its netlist
+eco2_gate_args := GATESIM_BUILD=$(FLOW_BUILD)/gatesim/eco2 GATESIM_DESIGN=mooreite_tc_eco2 \
+                  GATESIM_NETLIST_mooreite_tc=$(FLOW_BUILD)/mooreite_tc_eco2/equiv/mooreite_tc_eco2.v \
+                  GATESIM_STITCH_mooreite_tc=$(ECO2_DIR)/reports/patch.scan.txt
+
+gate-tests-eco2: eco2-sources $(ECO2_DIR)/patch.odb
+	$(MAKE) --no-print-directory gate-flush-mooreite_tc gate-reset-rtl gate-reset-netlist \
+		EQUIV_STAGE=$(lastword $(eco2_stages)) $(eco2_gate_args)
+
+.PHONY: function-mooreite_tc_eco2 early-mooreite_tc_eco2 gate-tests-eco2 rules-mooreite_tc_eco2 clean-mooreite_tc_eco2 \
+	signoff-mooreite_tc_eco2 own-checks-eco2 own-checks-signoff-eco2
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -199,6 +241,7 @@ ci: $(foreach level,$(LEVELS),function-$(level)) function-mooreite_tc_eco
 	$(MAKE) own-checks
 	$(MAKE) checks-faults own-checks-fault
 	$(MAKE) eco-ci
+	$(MAKE) eco2-ci
 
 # The ECO through its timing repair and final checks, its early check, the
 # proof of its netlist against the patched RTL and its own checks
@@ -209,7 +252,22 @@ eco-ci:
 	$(MAKE) gate-tests-eco
 	$(MAKE) own-checks-eco
 
-.PHONY: ci eco-ci
+# The status path ECO's function checks, its reset check on the RTL with
+# both patches, and the proof of the register reset's commit. Its layout,
+# whose pin stage alone takes half an hour, is built and checked by the
+# target eco2-layout, which the whole sign-off runs.
+eco2-ci: function-mooreite_tc_eco2 eco2-proof
+	$(MAKE) --no-print-directory gate-reset-rtl $(eco2_gate_args)
+
+eco2-layout:
+	$(MAKE) mooreite_tc_eco2-flow
+	$(MAKE) eco2-except
+	$(MAKE) clean-mooreite_tc_eco2 rules-mooreite_tc_eco2 early-mooreite_tc_eco2
+	$(MAKE) equiv-mooreite_tc_eco2
+	$(MAKE) gate-tests-eco2
+	$(MAKE) own-checks-eco2
+
+.PHONY: ci eco-ci eco2-ci eco2-layout
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
@@ -221,14 +279,14 @@ eco-ci:
 # also rewrites runs/signoff.csv with the figures of the run.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) flow mooreite_tc_eco-flow eco-sources
+	$(MAKE) flow mooreite_tc_eco-flow mooreite_tc_eco2-flow eco-sources eco2-sources
 	failed=0; \
-	for level in $(LEVELS) mooreite_tc_eco; do \
+	for level in $(LEVELS) mooreite_tc_eco mooreite_tc_eco2; do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	$(MAKE) own-checks-signoff own-checks-signoff-eco || failed=1; \
-	$(MAKE) gate-tests gate-faults gate-tests-eco checks-faults own-checks-fault || failed=1; \
-	$(MAKE) rules-mooreite_tc_eco rules-fault-mooreite_tc_eco || failed=1; \
+	$(MAKE) own-checks-signoff own-checks-signoff-eco own-checks-signoff-eco2 || failed=1; \
+	$(MAKE) gate-tests gate-faults gate-tests-eco gate-tests-eco2 checks-faults own-checks-fault || failed=1; \
+	$(MAKE) rules-mooreite_tc_eco rules-fault-mooreite_tc_eco rules-mooreite_tc_eco2 eco2-proof || failed=1; \
 	exit $$failed
 
 .PHONY: signoff

@@ -279,6 +279,28 @@ def over_budget(results, runs):
     return pins
 
 
+# The least margin of each slice pin over every run and check, for the
+# repairs at the top that keep the slice's part within its budget
+def write_pin_margins(destination, results):
+    least = {}
+    for run, result in results.items():
+        for check, judged in result["judged"].items():
+            for _, _, _, crossings in judged:
+                for row, margin in crossings:
+                    if margin is None:
+                        continue
+                    key = (row["slice"], row["pin"], row["direction"])
+                    if key not in least or margin < least[key][0]:
+                        least[key] = (margin, run, check)
+    if not least:
+        die("no slice pin has a budget margin")
+    with open(destination, "w") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["slice", "pin", "direction", "margin_ns", "run", "check"])
+        for (slice_name, pin, direction), (margin, run, check) in sorted(least.items()):
+            writer.writerow([slice_name, pin, direction, f"{margin:.4f}", run, check])
+
+
 def misses_of(results):
     found = []
     for run, result in results.items():
@@ -511,6 +533,7 @@ def main():
     parser.add_argument("--budget-table", help="port budget tables of the slice, reStructuredText")
     parser.add_argument("--timing-report", help="flat timing report, reStructuredText")
     parser.add_argument("--source", default="", help="the runs and commit that the inputs come from")
+    parser.add_argument("--pins", help="least budget margin of each slice pin over the runs, CSV")
     arguments = parser.parse_args()
     reporting = arguments.budget_table or arguments.timing_report
     results = {}
@@ -624,6 +647,8 @@ def main():
                 state = "within budgets" if within else "over a budget"
                 print(f"FLAT WORST {check}/{run} {flat:.3f} ns {state}: {describe(crossings)}")
 
+    if arguments.pins:
+        write_pin_margins(arguments.pins, results)
     if arguments.budget_table:
         write_budget_table(arguments.budget_table, results, config, bound, arguments.source)
     if arguments.timing_report:

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2.mk : status path ECO on the routed top of release 1.1
+# eco2.mk : status path ECO and slice pin buffers on the routed top of 1.1
 # ============================================================================
 
 ECO2_BUILD       ?= $(FLOW_BUILD)/eco2
@@ -75,10 +75,26 @@ $(ECO2_DIR)/patch.tcl: $(ECO2_DIR)/patch.tcl.hash
 		--routed $(ECO2_START).v $(addprefix --liberty ,$(ECO_LIBERTY)) --prefix eco2 --inserted 'scan_out*' \
 		--tcl $@.new --report $(ECO2_DIR)/reports/derive.txt && mv $@.new $@
 
+# The slice pins whose budgets the layout of release 1.1 misses, from its
+# flat timing: the least margin of each pin against its budget. The check
+# fails while pins miss, so only its own errors stop the rule.
+ECO2_PIN_MARGINS := $(ECO2_DIR)/pin_margins.csv
+ECO2_FLAT_DIR    := $(FLOW_BUILD)/checks/eco/flat
+
+$(ECO2_PIN_MARGINS): FORCE $(ECO_DIR)/final.odb
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(foreach run,$(flat_runs),$(ECO2_FLAT_DIR)/summary_$(run).csv) \
+		CHECKS_BUILD=$(FLOW_BUILD)/checks/eco FLAT_TOP_LEVEL=mooreite_tc_eco
+	$(call flat_judge,eco/flat,$(flat_runs)) --pins $@.new > $(@D)/pin_margins.log; \
+		status=$$?; [ $$status -le 1 ] || { cat $(@D)/pin_margins.log; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 eco2_stage_script_patch := flow/eco_patch.tcl
+eco2_stage_script_pins  := flow/eco_pins.tcl
 eco2_stage_script_eco   := flow/eco.tcl
 eco2_stage_script_final := flow/final.tcl
 eco2_stage_inputs_patch := $(ECO2_DIR)/patch.tcl flow/settings/mooreite_tc_eco2.tcl
+eco2_stage_inputs_pins  := $(ECO2_PIN_MARGINS) flow/settings/mooreite_tc_eco2.tcl
 
 # $(call eco2_stage_rules,STAGE,PREVIOUS DATABASE)
 define eco2_stage_rules
@@ -89,15 +105,17 @@ $(ECO2_DIR)/$(1).hash: FORCE $(2) $(eco2_stage_inputs_$(1)) $(block_inputs_moore
 $(ECO2_DIR)/$(1).odb: $(ECO2_DIR)/$(1).hash
 	@mkdir -p $(ECO2_DIR)/logs
 	LEVEL=mooreite_tc ECO_LEVEL=mooreite_tc_eco2 STAGE=$(1) BUILD_DIR=$(ECO2_DIR) PREVIOUS=$(2) CLOCK_TREE=1 \
-	FLOW_SDC_MODE=layout SLICE_VIEWS=$(SLICE_VIEWS) $$(call pnr_run,$(eco2_stage_script_$(1))) \
+	FLOW_SDC_MODE=layout SLICE_VIEWS=$(SLICE_VIEWS) ECO_PIN_MARGINS=$(ECO2_PIN_MARGINS) \
+		$$(call pnr_run,$(eco2_stage_script_$(1))) \
 		> $(ECO2_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO2_DIR)/logs/$(1).log; exit 1; }
 
 mooreite_tc_eco2-$(1): $(ECO2_DIR)/$(1).odb
 endef
-eco2_stages := patch eco final
+eco2_stages := patch pins eco final
 flow_chain_mooreite_tc_eco2 := $(eco2_stages)
 $(eval $(call eco2_stage_rules,patch,$(ECO2_START).odb))
-$(eval $(call eco2_stage_rules,eco,$(ECO2_DIR)/patch.odb))
+$(eval $(call eco2_stage_rules,pins,$(ECO2_DIR)/patch.odb))
+$(eval $(call eco2_stage_rules,eco,$(ECO2_DIR)/pins.odb))
 $(eval $(call eco2_stage_rules,final,$(ECO2_DIR)/eco.odb))
 
 # The frozen check's exceptions: the new end buffers of the clock tree and
@@ -120,5 +138,33 @@ $(eval $(call gds_rules,mooreite_tc_eco2))
 
 mooreite_tc_eco2-flow: mooreite_tc_eco2-final mooreite_tc_eco2-gds
 
-.PHONY: mooreite_tc_eco2-patch mooreite_tc_eco2-eco mooreite_tc_eco2-final mooreite_tc_eco2-gds \
+.PHONY: mooreite_tc_eco2-patch mooreite_tc_eco2-pins mooreite_tc_eco2-eco mooreite_tc_eco2-final mooreite_tc_eco2-gds \
 	mooreite_tc_eco2-flow
+
+# ----------------------------------------------------------------------------
+# Proof of the register reset's commit
+# ----------------------------------------------------------------------------
+
+# The write term of execute that waits for the register reset's commit is
+# never needed: no write is taken before that commit has started. The proof
+# runs on a copy of the patched tc_regs with the properties included, and
+# must fail on a copy whose write channel opens before cfg_up.
+ECO2_PROOF := $(ECO2_BUILD)/proof
+
+eco2-proof: $(ECO2_RTL_DIR)/applied
+	rm -rf $(ECO2_PROOF) && mkdir -p $(ECO2_PROOF)
+	cp eco/tb/formal/* $(ECO2_RTL_DIR)/tc_sync.sv $(ECO2_PROOF)/
+	[ "$$(grep -c '^endmodule' $(ECO2_RTL_DIR)/tc_regs.sv)" = 1 ]
+	sed '/^endmodule/i `include "reset_commit.svh"' $(ECO2_RTL_DIR)/tc_regs.sv > $(ECO2_PROOF)/tc_regs.sv
+	sed -E 's/^( *(aw|w)_ready_q +<= )cfg_up & /\1/' $(ECO2_RTL_DIR)/tc_regs.sv \
+		| sed '/^endmodule/i `include "reset_commit.svh"' > $(ECO2_PROOF)/tc_regs_fault.sv
+	[ "$$(diff $(ECO2_PROOF)/tc_regs.sv $(ECO2_PROOF)/tc_regs_fault.sv | grep -c '^>')" = 2 ]
+	cd $(ECO2_PROOF) && sby -f reset_commit.sby prove > prove.log 2>&1 \
+		&& grep -q 'DONE (PASS' prove.log || { tail -5 prove.log; exit 1; }
+	cd $(ECO2_PROOF) && sby -f reset_commit.sby cover > cover.log 2>&1 \
+		&& grep -q 'DONE (PASS' cover.log || { tail -5 cover.log; exit 1; }
+	cd $(ECO2_PROOF) && if sby -f reset_commit.sby fault > fault.log 2>&1; then \
+		echo "the proof passed a planted fault"; exit 1; fi; grep -q 'DONE (FAIL' fault.log
+	@echo "reset commit proof: prove PASS, cover PASS, planted fault FAIL"
+
+.PHONY: eco2-proof

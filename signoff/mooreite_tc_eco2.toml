@@ -27,7 +27,7 @@ gds   = "build/mooreite_tc_eco2/final.gds"
 [frozen]
 start  = "build/mooreite_tc_eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the status path ECO removes only the cells that no longer drive anything, and adds sinks to the clock tree: the flip-flops of the status reset, the rule capture and the error capture, with the end buffers that clock them. The exceptions are listed in the included file, which the patch stage's report gives"
+reason = "the status path ECO removes only the cells that no longer drive anything, and adds sinks to the clock tree: the flip-flops of the status reset, the rule capture and the error capture, with the end buffers that clock them. The exceptions are listed in the included file, which the patch stage's report gives. The buffers at slice pins and the timing repairs add cells and move none"
 
 [[goal]]
 figure = "cells_moved"

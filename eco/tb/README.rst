@@ -368,3 +368,27 @@ The following is not checked, or only in part.
 - ERROR_ADDR is not checked in the rule quad sweep, since the
   specification does not say what it holds after ERROR has been cleared
   with no error since.
+
+7.4 Mutants of the status path level
+------------------------------------
+
+``make function-mooreite_tc_eco2`` draws its mutants from the RTL with both
+patches, and catches 28 of 30 and 17 of 20 (control logic), above the bars
+of 26 and 14. Four survivors are the changes of Table 6 and keep their
+outcome. The fifth, control mutant 97, drops the term ``~reset_commit`` from
+``execute`` in ``tc_regs``. It is equivalent. ``reset_commit`` is set only
+by the register reset and clears at the first edge at which ``cfg_up`` is
+high, since ``grant_q`` and ``commit_pending`` stay low until then. The
+write channel's ready flip-flops load ``cfg_up`` as well, so no write is
+taken before that edge, and ``aw_full`` and ``w_full`` are low whenever
+``reset_commit`` is high. The term is therefore never needed, and a write
+handed over at once after the release is carried out after the reset's
+commit in both designs.
+
+``make eco2-proof`` shows it on a copy of the patched ``tc_regs`` with the
+properties of ``eco/tb/formal`` included: a proof by k-induction that
+``aw_full``, ``w_full``, both readies, ``grant_q`` and ``commit_pending``
+are low while ``reset_commit`` is high, the cover of the states round the
+term, and a planted fault (the write channel opened before ``cfg_up``) on
+which the property fails. The proof takes the clock gates as open and
+``cfg_rst_n`` as a free input, and runs on ``tc_regs`` alone.
