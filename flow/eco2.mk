@@ -168,3 +168,22 @@ eco2-proof: $(ECO2_RTL_DIR)/applied
 	@echo "reset commit proof: prove PASS, cover PASS, planted fault FAIL"
 
 .PHONY: eco2-proof
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The layout with the ECO's own cells highlighted: the status path's patch,
+# the pin buffers and the stage buffers
+ECO2_PICTURE_CELLS := eco2_.* u_status_reset.* u_status.rule_seen.* u_axi_master.pushed.* \
+                      u_axi_master.first_error.* u_axi_master.error_seen.* u_axi_master.error_id.*
+
+$(ECO2_DIR)/final.png: $(ECO2_DIR)/final.odb flow/eco_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(SLICE_LEF)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	PICTURE_HIGHLIGHT="$(ECO2_PICTURE_CELLS)" \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/eco_picture.tcl > $@.log 2>&1
+
+mooreite_tc_eco2-picture: $(ECO2_DIR)/final.png
+
+.PHONY: mooreite_tc_eco2-picture

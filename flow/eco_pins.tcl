@@ -242,9 +242,7 @@ proc weakest_stage {path_end done} {
         if {[dict exists $done [$net getName]]} continue
         set blocked 0
         set held_load 0
-        set inputs 0
         foreach other [$net getITerms] {
-            incr inputs [$other isInputSignal]
             if {[[[$other getInst] getMaster] isBlock]} {
                 set blocked 1
             }
@@ -255,11 +253,12 @@ proc weakest_stage {path_end done} {
         if {$blocked} continue
 
         # A repeater takes the loads, so none of them may be held, and a
-        # held driver takes no buffer behind it. Halfway to the mean of
-        # several loads a repeater only adds a stage (the reset tree and
-        # the lookup buses of run 119), so it serves one load alone.
+        # held driver takes no buffer behind it.
         set repeat [expr {[$inst isDoNotTouch] || [regexp $eco_repair_repeated [[$inst getMaster] getName]]}]
-        if {$repeat && ($held_load || $inputs > 1)} continue
+        if {$repeat && $held_load} {
+            if {[$inst isDoNotTouch]} continue
+            set repeat 0
+        }
         sta::redirect_string_begin
         report_net -digits 4 [$net getName]
         set text [sta::redirect_string_end]
@@ -315,11 +314,9 @@ while 1 {
         }
     }
 
-    # Paths at the top that miss setup. An end that meets it within the
-    # margin is left to the timing ECO: on the reset tree a buffer for such
-    # an end only added stages (run 119).
+    # Paths at the top that miss setup
     set misses [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                    -slack_max 0.0]
+                    -slack_max $eco_setup_margin]
     note [format "round %d: least pin margin %.3f ns (%s), %d pins below the guard unbuffered,\
                   setup %.3f ns at %d ends" $round $worst_margin $worst_name [llength $low] \
               [worst_slack -max] [llength $misses]]

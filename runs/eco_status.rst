@@ -78,13 +78,11 @@ iteration, so the run was stopped.
 3 Open
 ======
 
-- Run 113 is not closed in timing (-0.166 ns) and is not signed off. Its
-  function checks pass (``make function-mooreite_tc_eco2``: bench,
-  coverage, mutants 28 of 30 and 17 of 20). Control mutant 97 survives.
-- The slice's port budgets stay missed at the top (Floorplan and Budgets,
-  Section 9.4, and ``signoff/pending``). Run 114 shows that a buffer at
-  every pin does not route. A narrower set, the outputs above the slice's
-  load and the inputs whose slice part is over its budget, was not tried.
+- Run 113 was not closed in timing (-0.166 ns) and was not signed off.
+  The runs that follow it, which also hold the slice to its port budgets,
+  are in the run record Slice Pin Budgets at the Top.
+- Control mutant 97 survived the function checks. It is equivalent, as
+  ``make eco2-proof`` shows (testbench patch README, Section 7.4).
 - The crossing declarations of ``signoff/mooreite_tc_eco2.toml`` were not
   yet run. A trial of the crossing check on run 110's netlist, with the
   clocks taken as unrelated, passed the status handshake entries and

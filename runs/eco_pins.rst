@@ -1,0 +1,171 @@
+.. ============================================================================
+.. eco_pins.rst : run record of the slice pin buffers, runs 115 to 120
+.. ============================================================================
+
+==========================================================
+mooreite-tc: Slice Pin Budgets at the Top, Runs 115 to 120
+==========================================================
+
+1 Cause
+=======
+
+The slice is signed off with 0.1 pF on every output and ``sg13g2_buf_4``
+driving every input (Floorplan and Budgets, Table 17). On run 110 the top
+drives slice outputs with up to 0.572 pF and slice inputs with transitions
+of up to 1.5 ns, mostly from ``sg13g2_inv_1``, ``inv_2``, ``buf_1`` and
+``buf_2`` at the far end of the hub strip. The slice's own part of a
+crossing path was over its budget at 724 pins of run 110 and 729 of run 113
+(func mode, slow corner, setup, worst ``u_slice2/result_texel[117]``
+-0.459 ns). Of the 729, 470 were outputs, 387 of them in the result group,
+and nearly all drove more than 0.15 pF. The 259 inputs were those with
+transitions above about 0.8 ns.
+
+Run 114 put a buffer at every slice data pin and did not route (run record
+Status Path ECO). Each slice's hub pins take every vertical track of Metal2
+and Metal4 along their span, and the strip is kept free of cells for 40 um
+in front of them, so a buffer cannot stand at its pin.
+
+2 Mend
+======
+
+The stage ``pins`` of the status path ECO (``flow/eco_pins.tcl``, settings
+in ``flow/settings/mooreite_tc_eco2.tcl``) takes each slice pin's least
+margin against its budget from the flat check of run 110 (``make
+build/mooreite_tc_eco2/pin_margins.csv``, written by
+``checks/flat_budgets.py --pins``). A pin whose margin is below the guard
+gets a buffer past the free strip, 100 um from its pin along the way to the
+net's far end: ``sg13g2_buf_8`` behind an output, with a diode at its input
+as every gate that a slice drives has, and ``sg13g2_buf_4``, the budgets'
+own driving cell, in front of an input. Only the new cells are placed, and
+the changed nets are routed again.
+
+The router moves neighbouring wires as well, so one list is not enough. The
+stage extracts the wires after each round and follows every pin's margin
+through the change of the slice's part in its timing view: the arrival at
+an output, or the required time at an input, against the slice's clock pin.
+A later round buffers the pins that fell below the guard, places a buffer
+whose wire to its pin took a detour straight in front of the pin, and
+buffers the weakest stage of each top path that misses setup: a gate that
+drives a long wire gets a buffer behind it, and a buffer, an inverter or a
+held cell a repeater halfway along its wire. The estimate followed the flat
+check to within 7 ps in run 118 (``u_slice1/result_texel[6]``, -0.304 ns
+estimated, -0.297 ns flat).
+
+3 Runs
+======
+
+Each run changed the stage for the cause found in the run before it. The
+slack is the flow's after the final stage, on its own extraction, and the
+pins and paths are those of the flat check (func mode, slow corner).
+
+.. table:: Table 1. Runs of the slice pin buffers
+
+   ====  ===========================================  =======  ========  ======  ======  ===========
+   Run   Change                                       Buffers  WNS (ns)  Pins    Flat    DRC
+                                                                         over    misses
+   ====  ===========================================  =======  ========  ======  ======  ===========
+   113   None (status path ECO)                       none     -0.166    729     0       0
+   115   One list, guard 0.05 ns, before the timing   1,113    -0.506    5       14      0
+         ECO
+   116   Run 115 with the timing ECO's full repair    2,452    -0.069    7       5       0
+   117   Rounds after the timing ECO                  --       --        --      --      stopped
+   118   Rounds before the timing ECO                 1,189    -0.111    6       3       0
+   119   Repeaters, buffers placed again, guard       1,476    -0.190    0       9       0
+         0.08 ns
+   120   Repeaters for one load, only ends that       --       --        --      --      67 shorts
+         miss
+   ====  ===========================================  =======  ========  ======  ======  ===========
+
+Run 115 buffered 587 outputs and 526 inputs. Detailed routing of the 2,133
+changed nets started at 15,108 violations and ended at 0 after 18 minutes.
+The buffers stood a mean 112 um from their pins, 213 um at most, and the
+buffered outputs drove 0.063 pF (median). Five pins stayed over budget:
+three unbuffered ones whose wires the router lengthened (margins of +0.065
+to +0.095 ns fell by 0.12 to 0.16 ns), and two buffered ones at the west
+end of slice 1's and slice 2's pin spans, whose wires to their buffers took
+a detour of about 1 mm (0.23 and 0.25 pF). The timing ECO, which changes
+only a few cells at a time at the top, left -0.506 ns, at the input
+``u_slice2/resp_texel[22]`` behind an ``sg13g2_a22oi_1`` whose wire the
+router had taken from 0.104 to 0.151 pF.
+
+Run 116 ran the timing ECO on run 115's stage with its full repair, outside
+the build. It added 1,339 buffers and routed clean, but setup stayed at
+-0.069 ns, and seven pins were over budget, ``u_slice1/result_texel[78]``
+from +0.211 to -0.281 ns.
+
+Run 117 put the rounds after the timing ECO. Its second round stopped on a
+buffer that the flow holds (a block output buffer), and its margins were
+wrong for a pin that the timing ECO had buffered after the flat check of
+run 110, so the stage moved before the timing ECO again.
+
+Run 118 buffered 1,164 pins in three rounds (1,113, 48 and 3) and 25
+stages, and routed clean. Six pins stayed over budget: five buffered pins
+with detoured wires at the west ends of slice 1's and slice 2's pin spans
+(0.15 to 0.28 pF), and one unbuffered input that the timing ECO's reroute
+took to -0.012 ns. The reset path into ``u_slice1/rst_n`` ended at -0.111
+ns, after three buffers that the rounds had put behind buffers of the reset
+tree, and ``u_stamp.window_full`` at -0.042 ns behind a held block output
+buffer that drives 0.515 pF, on which the stage put nothing.
+
+Run 119 gives a buffer or inverter, and a held cell, a repeater halfway
+along its wire in place of a buffer behind it, places a detoured pin buffer
+again straight in front of its pin, and raises the guard to 0.08 ns for the
+timing ECO that follows. Its rounds buffered 1,387, 44 and 8 pins, placed 13
+pin buffers again, and buffered 37 stages. The estimated least margin went
+from -0.459 to +0.067 ns, and the flat check finds no slice pin over its
+budget, the least margin +0.045 ns (``u_slice3/resp_texel[23]``). The
+router left 0 violations and the antenna check 0. Setup ends at -0.190 ns
+(TNS -0.563 ns), hold at +0.072 ns, and the flat check's worst hold slack
+is +0.068 ns at the fast corner.
+
+::
+
+   eco pins: round 1: least pin margin -0.459 ns (u_slice2/result_texel[117]), 1387 pins below the guard unbuffered, setup -0.521 ns at 10 ends
+   eco pins: round 2: least pin margin -0.307 ns (u_slice2/result_texel[63]), 44 pins below the guard unbuffered, setup -0.346 ns at 17 ends
+   eco pins: round 3: least pin margin -0.266 ns (u_slice2/result_texel[89]), 8 pins below the guard unbuffered, setup -0.171 ns at 10 ends
+   eco pins: round 4: least pin margin 0.067 ns (u_slice3/fill_data[117]), 0 pins below the guard unbuffered, setup -0.186 ns at 9 ends
+   FLAT PASS pins/func_slow/setup 0 slice pins at which the slice's own part of a crossing path is over its budget
+   FLAT FAIL setup/func_slow -0.190 ns worst flat slack
+
+A sign-off run of three checks on run 119 (``signoff run
+signoff/mooreite_tc_eco2.toml --only crossings,frozen,slack -j 4``)
+passed the crossing check, the first run of the level's crossing
+declarations (8 of 8 items), and the frozen check (7 of 7, no frozen cell
+moved), and failed slack on setup alone:
+
+::
+
+   PASS  crossings    8 of 8 items passed, 46 s
+   PASS  frozen       7 of 7 items passed, 120 s
+   FAIL  slack        44 of 45 items passed, 208 s
+           fail setup/func/slow_1p08V_125C: -0.17795 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_slice1/rst_n; 6 of 10136 endpoints miss, by 0.3439 ns in all
+   figures: period_ns=6.4516 setup_slack_ns=-0.17795 hold_slack_ns=0.066261
+
+The setup misses are on the reset path into ``u_slice1/rst_n`` (-0.190
+ns) and on slice 0's ``bank_line`` inputs from slice 2's ``lookup_stamp``
+(-0.091 to -0.033 ns). The first round buffered the reset tree's
+``fanout14816`` for an end that met setup within the margin (+0.016 ns),
+and each later round added a repeater to the reset tree, which took the
+end to -0.190 ns. The repeater behind the held ``block_output12887``, on a
+net of several loads, took ``u_slice0/bank_line[12]`` from 0.000 to -0.130
+ns, and the repeaters of round 3 did not win that back. Halfway to the mean
+of several loads a repeater only adds a stage.
+
+Run 120 keeps repeaters to nets of one load and repairs only ends that
+miss setup (``runs/eco_pins_trial120.patch``, generated, on the script of
+run 119). Its first round buffered 1,387 pins and 7 stages, and detailed
+routing ended with 53 violations after the router's time-bounded further
+calls, while a clean build of the other levels shared the machine's cores.
+The extraction then stopped on 67 shorts, so the run has no figures. The
+flow builds run 119.
+
+4 Open
+======
+
+- Setup at the top of the status path ECO (-0.190 ns in run 119). The
+  trial of run 120 is to be repeated on a machine to itself, with its
+  route's time bounds checked first.
+- The whole sign-off of ``mooreite_tc_eco2`` has not been run, only its
+  crossing, frozen and slack checks on run 119.
+- The router's time bounds make a routed stage depend on the machine's
+  load, so a stage that needs further calls may not repeat exactly.
