@@ -156,16 +156,20 @@ miss setup (``runs/eco_pins_trial120.patch``, generated, on the script of
 run 119). Its first round buffered 1,387 pins and 7 stages, and detailed
 routing ended with 53 violations after the router's time-bounded further
 calls, while a clean build of the other levels shared the machine's cores.
-The extraction then stopped on 67 shorts, so the run has no figures. The
-flow builds run 119.
+The extraction then stopped on 67 shorts. The same run again on the idle
+machine stalled the same way, at 584 violations in its further calls
+(402 shorts), nearly all within x = 2,040 to 2,080 um and y = 900 to 960
+um, at the west end of slice 2's pin span, among the wires of pin buffers.
+It was stopped there, so the run has no figures. Run 119 routed the same
+corner clean, and the flow builds it.
 
 4 Open
 ======
 
-- Setup at the top of the status path ECO (-0.190 ns in run 119). The
-  trial of run 120 is to be repeated on a machine to itself, with its
-  route's time bounds checked first.
+- Setup at the top of the status path ECO (-0.190 ns in run 119). Run
+  120's repair rules route only once the west end of slice 2's pin span
+  is relieved, for example with fewer pin buffers placed toward it.
 - The whole sign-off of ``mooreite_tc_eco2`` has not been run, only its
   crossing, frozen and slack checks on run 119.
-- The router's time bounds make a routed stage depend on the machine's
-  load, so a stage that needs further calls may not repeat exactly.
+- The router's further calls are bounded in time, so a stage that needs
+  them may not repeat exactly under another load.
