@@ -141,6 +141,13 @@ moved), and failed slack on setup alone:
            fail setup/func/slow_1p08V_125C: -0.17795 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_slice1/rst_n; 6 of 10136 endpoints miss, by 0.3439 ns in all
    figures: period_ns=6.4516 setup_slack_ns=-0.17795 hold_slack_ns=0.066261
 
+On run 119 the netlist is proved equal to the RTL with both patches
+(``make equiv-mooreite_tc_eco2``: EQUIVALENT), the layout rules pass
+(``make rules-mooreite_tc_eco2``), the scan flush through every chain and
+the reset checks on the RTL and the netlist pass (``make gate-tests-eco2``),
+and the frozen exceptions file is current (``make eco2-except``). The flow
+check (``make clean-mooreite_tc_eco2``) passes every item but setup.
+
 The setup misses are on the reset path into ``u_slice1/rst_n`` (-0.190
 ns) and on slice 0's ``bank_line`` inputs from slice 2's ``lookup_stamp``
 (-0.091 to -0.033 ns). The first round buffered the reset tree's
