@@ -70,11 +70,13 @@ none), and the test or run that covers it.
    R8    BASE = 0x4000_0FF0 makes a two-beat read  Medium      BASE bits 4:0 read as zero and ignore writes,   test=regs, with an
          cross a 4 KB boundary, and BASE =                     so every read is 32-byte aligned (interface     assertion on every AR address
          0x4000_0008 shifts every texel.                       specification, Sections 6.1 and 9.1).
-   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024, and every      test=stamp
-         stamp range and then ranks younger than               ready falls once the newest stamp leads the
-         new quads. Three stamps spread over the               oldest unreturned quad by 496 or more, and the
-         range leave no oldest lookup, and the                 lead is never more than 498
-         bank idles.                                           (design specification, Section 6.3, and
+   R9    A head waits for more than half the       Medium      Stamps are compared modulo 1024. Every ready    test=stamp
+         stamp range and then ranks younger than               falls within three cycles once the newest
+         new quads. Three stamps spread over the               stamp leads a quad that has not returned by
+         range leave no oldest lookup, and the                 496 or more, unless that quad returns within
+         bank idles.                                           them, and the newest stamp never leads the
+                                                               oldest quad that has not returned by more than
+                                                               498 (design specification, Section 6.3, and
                                                                interface specification, Section 7.3).
    R10   Pixels at u = 0, 64, 128 and 192 put      Low to      Every quad is answered from the 2x2 tiles at    test=rule
          four lines into set 0 of bank 0, beyond   medium      its smallest column and row. Taps outside them
@@ -104,12 +106,15 @@ none), and the test or run that covers it.
          copies return to zero while BASE2 keeps               before any ``req<p>_ready`` rises (interface    BASE write
          its value, nothing starts a commit, and               specification, Section 8.4).
          quads of slot 2 read from address zero.
-   R15   With the limit at half the stamp range    High        Ready falls once the lead reaches 496, and the  test=stamp
-         and ready taken from a register, quads                lead is never more than 498, within the 511 to
-         enter with stamps 512 to 514 while two                which the order modulo
-         heads hold 0 and 300. Those three meet                1024 holds (design specification, Section 6.3,
-         in one bank, each older than the next                 and interface specification, Section 7.3).
-         modulo 1024, and no lookup is granted.
+   R15   With the limit at half the stamp range    High        Every ready falls within three cycles once the  test=stamp
+         and ready taken from a register, quads                newest stamp leads a quad that has not
+         enter with stamps 512 to 514 while two                returned by 496 or more, unless that quad
+         heads hold 0 and 300. Those three meet                returns within them, and the newest stamp
+         in one bank, each older than the next                 never leads the oldest quad that has not
+         modulo 1024, and no lookup is granted.                returned by more than 498, within the 511 to
+                                                               which the order modulo 1024 holds (design
+                                                               specification, Section 6.3, and interface
+                                                               specification, Section 7.3).
    R16   At k = 1,183 um a slice of 1.35 mm2 is    High        Open after four attempts. With the slice at     Floorplan and Budgets, Section
          at least 1,141 um high and leaves 42 um               62 %, the best routed outline is 7.491 mm2      5.1, the run record Outline
          of strip under the notch, where its                   (strip sized from the routed fill, Metal1 in    attempts, and sign-off's goal

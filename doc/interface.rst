@@ -211,8 +211,9 @@ is held, whatever the number of pipes that miss on it.
 
 Each accepted quad gets an acceptance stamp, a 10-bit count of the cycles in
 which at least one quad was accepted. All ``req<p>_ready`` fall within three
-cycles once the newest stamp is 496 or more ahead of the oldest quad that has
-not returned, and the newest stamp is never more than 498 ahead. A workload
+cycles once the newest stamp is 496 or more ahead of a quad that has not
+returned, unless that quad returns within them, and the newest stamp is never
+more than 498 ahead of the oldest quad that has not returned. A workload
 whose slowest quad returns within 400 accepting cycles never sees this limit.
 
 7.4 Latency and throughput
