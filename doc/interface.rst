@@ -185,7 +185,9 @@ seen on ``clk`` and reach the register side through a synchronizer, so a
 status read can lag the event by up to 8 ``cfg_clk`` cycles. For RULE the lag
 counts from the quad's return, and RULE may be set from its acceptance on.
 ``STATUS.CORE_RESET`` lags the core's state by the same bound. A reset of the
-core domain does not clear the register side's STATUS.
+core domain does not clear the register side's STATUS. A register reset
+clears STATUS and ``ERROR_ADDR``. An event during it, or within two ``clk``
+cycles of its release, may not be reported.
 
 7 Ordering and outcomes at shared resources
 ===========================================

@@ -112,21 +112,24 @@ event that the core has seen must reach STATUS and ERROR_ADDR whatever
 the register side samples without a synchronizer (interface specification,
 Section 6.2, and design specification, Section 7).
 
-The status path on ``clk`` therefore belongs to the register side. Its
-flip-flops are reset by ``cfg_rst_n`` through a third reset synchronizer on
-``clk``, ``u_status_reset``, and not by the core reset. A register reset
-clears them with STATUS, and a core reset leaves them. The path starts at
-the AXI4 read port: the beat that the spare entry of the read-data skid
-holds after each handshake (that entry has no reset) is judged in the cycle
-after it, so the ERROR event follows the handshake of the line's last beat
-by a fixed two cycles and no longer waits for the beat to reach the bank.
-``first_error`` keeps, for each ID, whether the line's first beat carried
-SLVERR or DECERR. The line's address is read from the address table by the
-ID one cycle later. The entry is still the line's own then, because an ID is
+The status path on ``clk`` therefore belongs to the register side. Its event
+and snapshot flip-flops are reset by ``cfg_rst_n`` through a third reset
+synchronizer on ``clk``, ``u_status_reset``, and not by the core reset. A
+register reset clears them with STATUS, and a core reset leaves them. The
+path starts at the AXI4 read port: the beat that the spare entry of the
+read-data skid holds after each handshake (that entry has no reset) is
+judged in the cycle after it, so the ERROR event follows the handshake of
+the line's last beat by a fixed two cycles and no longer waits for the beat
+to reach the bank. ``first_error`` keeps, for each ID, whether the line's
+first beat carried SLVERR or DECERR. It is written by every first beat,
+whatever the register reset does, because a line read goes on through a
+register reset and its last beat after the release must be judged with its
+own first beat. The line's address is read from the address table by the ID
+one cycle later. The entry is still the line's own then, because an ID is
 taken again only after the line's last beat has reached its bank. The rule
-pulse of the slices, which a core reset clears, is taken into a flip-flop
-of ``tc_hub_status`` before any other logic sees it, and the snapshot is
-sent without waiting for the core to be loaded.
+pulse of the slices, which a core reset clears, is taken into a flip-flop of
+``tc_hub_status`` before any other logic sees it, and the snapshot is sent
+without waiting for the core to be loaded.
 
 .. table:: Table 4. Changes by module
 
@@ -149,7 +152,7 @@ sent without waiting for the core to be loaded.
    Instance                          Clock     Bits   Reset
    ================================  ========  =====  ==========================
    ``u_status_reset.stage1/stage2``  ``clk``   2      ``cfg_rst_n``
-   ``u_axi_master.pushed``           ``clk``   1      status reset
+   ``u_axi_master.pushed``           ``clk``   1      none
    ``u_axi_master.first_error``      ``clk``   32     none
    ``u_axi_master.error_seen``       ``clk``   1      status reset
    ``u_axi_master.error_id``         ``clk``   5      status reset

@@ -73,7 +73,7 @@
    // ==========================================================================
    // Miss choice, round robin
    // ==========================================================================
-@@ -345,14 +353,45 @@
+@@ -345,14 +353,40 @@
    // Error capture
    // ==========================================================================
  
@@ -82,18 +82,13 @@
 +  // The event is taken from the beat that the spare entry holds one cycle
 +  // after each handshake, in flip-flops that the status reset clears and a
 +  // core reset does not, so that a core reset loses no line that the L2 has
-+  // answered. The spare entry has no reset, and it keeps the port's own
-+  // pins free of new loads. first_error needs no reset either, as every
-+  // line's first beat writes it before its last beat reads it.
-+  always_ff @(posedge clk or negedge status_rst_n) begin
-+    if (!status_rst_n) begin
-+      pushed <= 1'b0;
-+    end else begin
-+      pushed <= push;
-+    end
-+  end
-+
++  // answered. The spare entry keeps the port's own pins free of new loads.
++  // pushed and first_error follow every beat and have no reset, because a
++  // line read goes on through a register reset: its first beat must be kept
++  // for its last, and every line's first beat writes the entry before its
++  // last beat reads it.
 +  always_ff @(posedge clk) begin
++    pushed <= push;
 +    if (pushed && spare.known && !spare.last) begin
 +      first_error[spare.id] <= spare.error;
 +    end
