@@ -241,8 +241,8 @@ The following is not checked, or only in part.
 - The ``sim`` and ``sim-lanes4`` make targets run the frozen bench, so the
   release 1.1 runs have not been made at ``TAP_LANES`` = 4.
 
-7 Status over a core reset
-==========================
+7 Status over a core or register reset
+======================================
 
 ``status.patch`` adds the status cases below to the ``reset`` run, after
 its frozen part, on an idle block with every line invalidated and STATUS
@@ -302,48 +302,173 @@ wrong trial of a sweep counts as a bench error, and later wrong trials are
 only printed. A sweep with a wrong trial ends with one more bench error that
 lists its d, so the run always completes within the limit of 20 errors.
 
+The run then reads lines across a register reset (interface specification,
+Sections 6.2 and 8.5). A register reset leaves the core running, so a line
+read can take its first beat while ``cfg_rst_n`` is asserted and its last
+beat after the release. The ERROR event of such a read falls after the
+release, and it must be judged by the read's own two beats, whatever the
+previous read of the same ID carried. Every case reads new lines of slot 6
+in eight sets of each bank, in one-line quads, with a latency setting of 60
+to 160 cycles, ARREADY high and no stray beats. It takes the following
+steps.
+
+1. Earlier lines of one kind are read 32 at a time, all four pipes in one
+   bank, the bank changing from batch to batch, until every ID from 0 to 31
+   has carried one. 8 ``cfg_clk`` cycles after the block is idle, STATUS and
+   ERROR_ADDR are checked, and STATUS is cleared.
+2. 32 new lines are asked for while the L2 holds every beat. When all the
+   quads have been accepted, the bench waits 200 cycles and asserts
+   ``cfg_rst_n`` at 0.3 of a ``cfg_clk`` period after an edge.
+3. Four cycles later the L2 answers the first beat of every outstanding read
+   and goes on holding the last beats. ``cfg_rst_n`` is released two cycles
+   after the last first beat, at 0.3 of a ``clk`` period after an edge.
+4. The L2 answers the last beats 26 cycles after the release. Once the block
+   has drained, the bench waits 8 ``cfg_clk`` cycles and reads STATUS and
+   ERROR_ADDR.
+
+The register reset returns STATUS and ERROR_ADDR to zero, and every ERROR
+event of the case falls after the release. ERROR must therefore be set
+exactly when a line read after step 2 began had SLVERR or DECERR on either
+beat, and ERROR_ADDR must name the first of those lines in the order of
+their last beats, or read as zero when there is none. The L2 model logs
+every completed read with its ID, whether either beat carried an error, and
+the edges that took both beats, and the bench takes the expected values from
+that log. The same log shows that the case was reached: no last beat may be
+taken before the hold ends, and at least one read must have its first beat
+during the reset and follow a read of the other kind on its ID, or no read
+since power-up. Every quad of step 2 must also have been accepted before
+the reset. The counts are printed. Table 8 lists the cases. After each
+case BASE0 to BASE7 are written again, since the reset left them at zero,
+and their commits also invalidate the lines. STATUS is then cleared.
+
+.. table:: Table 8. Lines across a register reset
+
+   ============================  ========================  ================================  ==============================
+   Case                          Earlier lines             Lines across the reset            Expected at the end
+   ============================  ========================  ================================  ==============================
+   Good lines after error lines  SLVERR on beat 0, OKAY    OKAY on both beats                STATUS 0x0, ERROR_ADDR zero
+                                 on beat 1
+   Error lines after good lines  OKAY on both beats        SLVERR or DECERR on beat 0 in     STATUS 0x1, ERROR_ADDR the line
+                                                           turn within each bank, OKAY on    whose last beat came first
+                                                           beat 1
+   Mixed lines from power-up     None, no read since       OKAY on both beats, or SLVERR on  STATUS 0x1, ERROR_ADDR the
+                                 power-up                  beat 0, in turn within each bank  first error line by its last
+                                                                                             beat
+   ============================  ========================  ================================  ==============================
+
+In both runs the first two cases follow the core reset sweeps. The case from
+power-up needs a block that has read no line, so only ``+test=reset_status``
+makes it, ahead of the sweeps.
+
 7.2 Results
 -----------
 
-The run was made by hand in the four-state simulator (seed 1, four
-threads) on the release 1.1 RTL, that is ``rtl/`` with
-``eco/rtl/attributes.patch``, at 16 lanes and, with a copy of the package,
-at 4 lanes. It takes 17,085 cycles and 1.9 s at 16 lanes, and 17,091
-cycles and 1.7 s at 4 lanes. In Verilator 5.046, also by hand, it takes
-17,141 cycles and 1.6 s at 16 lanes. It fails on that RTL with 8 errors.
-Table 8 gives the d at which each sweep is wrong, which Verilator gives too
-at 16 lanes.
+Table 9 lists the runs, made outside sign-off with seed 1 on copies of the
+RTL with the patches applied, the four-state simulator on four threads and
+Verilator 5.046 on one. The release 1.1 RTL is ``rtl/`` with
+``eco/rtl/attributes.patch``. The status path RTL adds
+``eco/rtl/status.patch``, once as of commit 9042192, in which the status
+reset also clears ``pushed`` in ``tc_axi_master``, and once as it now
+stands, in which ``pushed`` has no reset. The 4-lane rows use a copy of the
+package with ``TAP_LANES`` = 4. Verilator builds the bench with ``--binary
+--timing``, as sign-off's bench check does. Seconds are wall-clock time, for
+the four-state simulator of its whole command with elaboration, and for
+Verilator of the built binary's run alone.
 
-.. table:: Table 8. Wrong trials on the release 1.1 RTL
+.. table:: Table 9. Runs of the status cases
 
-   ==================================  ==============  ==============
+   ==========================  ======================  =====  ==========  ======  ====  ========
+   Plusargs                    RTL                     Lanes  Simulator   Cycles     s  Result
+   ==========================  ======================  =====  ==========  ======  ====  ========
+   ``+test=reset_status``      Release 1.1             16     Four-state  25,777   3.3  8 errors
+   ``+test=reset_status``      Release 1.1             4      Four-state  25,991   3.1  8 errors
+   ``+test=reset_status``      Status path, 9042192    16     Four-state  25,777   3.0  4 errors
+   ``+test=reset_status``      Status path, 9042192    4      Four-state  25,991   3.6  4 errors
+   ``+test=reset_status``      Status path, 9042192    16     Verilator   25,819   1.7  3 errors
+   ``+test=reset_status``      Status path             16     Four-state  25,777   3.0  Pass
+   ``+test=reset_status``      Status path             4      Four-state  25,991   3.6  Pass
+   ``+test=reset_status``      Status path             16     Verilator   25,819   2.5  Pass
+   ``+test=reset``             Release 1.1             16     Four-state  62,117   6.0  8 errors
+   ``+test=reset``             Release 1.1             4      Four-state  66,983   6.5  8 errors
+   ``+test=reset``             Status path, 9042192    16     Four-state  62,117   5.1  2 errors
+   ``+test=reset``             Status path, 9042192    4      Four-state  66,983   6.4  2 errors
+   ``+test=reset``             Status path, 9042192    16     Verilator   62,421   5.4  2 errors
+   ``+test=reset``             Status path             16     Four-state  62,117   5.3  Pass
+   ``+test=reset``             Status path             4      Four-state  66,983   7.6  Pass
+   ``+test=reset``             Status path             16     Verilator   62,421   6.9  Pass
+   ==========================  ======================  =====  ==========  ======  ====  ========
+
+On the release 1.1 RTL every error comes from the core reset sweeps, and
+the cases across a register reset pass. Table 10 gives the d at which each
+sweep is wrong there. With the bench before the register reset cases,
+Verilator gave the same d at 16 lanes in ``+test=reset_status`` (17,141
+cycles, 1.6 s), and that run has not been made again.
+
+.. table:: Table 10. Wrong trials on the release 1.1 RTL
+
+   ==================================  ==============  ==============================
    Sweep                               16 lanes        4 lanes
-   ==================================  ==============  ==============
+   ==================================  ==============  ==============================
    SLVERR on both beats                d = 0 to 8      d = 0 to 8
    Rule quad                           none            none
-   Rule quad behind an error line      d = 0 and 1     d = 0 to 2
+   Rule quad behind an error line      d = 0 and 1     d = 0 to 2 (``reset_status``),
+                                                       d = 0 and 1 (``reset``)
    SLVERR on beat 0 alone              d = 0 to 8      d = 0 to 8
    DECERR on beat 1 alone              d = 0 to 12     d = 0 to 12
-   ==================================  ==============  ==============
+   ==================================  ==============  ==============================
 
 In every wrong trial of the error sweeps, STATUS reads zero and ERROR_ADDR
-keeps the address of the previous error line. In the wrong trials behind an
-error line, ERROR and ERROR_ADDR are right and RULE is clear. The first
-error in the four-state simulator, at both lane counts, is the following.
+keeps the value that it held before the trial. In the wrong trials behind an
+error line, ERROR and ERROR_ADDR are right and RULE is clear. Every sweep is
+right at every d from 13 to 24, so the expected values are met when no event
+is in flight at the reset. The first error of ``+test=reset_status`` at 16
+lanes is the following, and at 4 lanes it comes at cycle 1347.
 
 ::
 
-   BENCH ERROR cycle 389: reset_status: SLVERR on both beats, d = 0: STATUS 00000000 ERROR_ADDR 00000000, expected STATUS 00000001 and ERROR_ADDR b659a040
+   BENCH ERROR cycle 1217: reset_status: SLVERR on both beats, d = 0: STATUS 00000000 ERROR_ADDR 9df25d00, expected STATUS 00000001 and ERROR_ADDR 6122c920
 
-Every sweep is right at every d from 13 to 24, so the expected values are
-met when no event is in flight at the reset.
+On the status path RTL of commit 9042192 every sweep is right at every d,
+and every case across a register reset fails, at both lane counts in the
+four-state simulator and at 16 lanes in Verilator. The first error of
+``+test=reset`` at 16 lanes in the four-state simulator is the following.
+ERROR is set, and ERROR_ADDR names one of the good lines read across the
+reset.
 
-On the RTL with ``eco/rtl/status.patch`` as well (``build/eco2/rtl``), both
-``+test=reset_status`` and ``+test=reset`` pass in the four-state simulator
-at 16 and at 4 lanes, every sweep right at every d, and the ``reset`` run
-with the status cases fails with 8 errors on the release 1.1 RTL, at both
-lane counts, on the same d as Table 8. The other eleven runs pass on that
-RTL at 16 lanes (four-state, seed 1).
+::
+
+   BENCH ERROR cycle 58193: reset_status: good lines after error lines: STATUS 00000001 ERROR_ADDR 31c336e0, expected STATUS 00000000 and ERROR_ADDR 00000000
+
+In the case of error lines after good lines, ERROR_ADDR names a later error
+line instead of the first, so no line read across the reset was reported.
+In a trace of ``+test=reset_status`` at 16 lanes (``+l2_trace``), the line
+that ERROR_ADDR named in that case was asked for 67 cycles after the
+release, and both of its beats came after it.
+
+::
+
+   BENCH ERROR cycle 61815: reset_status: error lines after good lines: STATUS 00000001 ERROR_ADDR 9c221ce0, expected STATUS 00000001 and ERROR_ADDR 9c21fd80
+
+From power-up, the four-state simulator reads ERROR_ADDR as unknown, and the
+first error of ``+test=reset_status`` is ``BENCH ERROR cycle 859: RDATA
+unknown`` (cycle 1007 at 4 lanes). In Verilator, where no flip-flop starts
+unknown, ERROR_ADDR names another error line than the first.
+
+On the status path RTL as it now stands, both runs pass at both lane counts,
+every sweep right at every d, and in Verilator at 16 lanes. From 10 to 20
+reads were outstanding at each register reset, and each of them had its
+first beat during the reset, after a read of the other kind on its ID or
+after none since power-up. The other eleven runs pass on that RTL at 16
+lanes in the four-state simulator, and their logs match those of the bench
+before the register reset cases line for line.
+
+The checks that the case was reached were seen to fail on copies of the
+bench outside the repository. With the last beats not held, all three cases
+fail on last beats taken before the hold ended. With the first beats held
+until the last beats are answered, they fail on a case with no first beat
+during the reset. In an earlier form of the case, whose batches spread the
+earlier lines over all four banks, at most six reads of a bank were
+outstanding at once, and it failed on IDs that had carried no earlier line.
 
 7.3 Limits
 ----------
@@ -362,28 +487,51 @@ The following is not checked, or only in part.
 - The rule quad sweep passes on the release 1.1 RTL at every d, because
   the event has reached the register side before the quad returns. It
   guards against a change that loses an event that was already taken.
-- The block is idle apart from the trial's quads, and the L2 timing is
-  fixed. Events in traffic, and several error lines around one reset, are
-  not tried.
-- ERROR_ADDR is not checked in the rule quad sweep, since the
-  specification does not say what it holds after ERROR has been cleared
-  with no error since.
+- The core reset sweeps run on an idle block apart from the trial's quads,
+  with fixed L2 timing. Events in traffic, and several error lines around
+  one core reset, are not tried.
+- ERROR_ADDR is not checked in the rule quad sweep, nor after the earlier
+  good lines of a case across a register reset, since the specification
+  does not say what it holds after ERROR has been cleared with no error
+  since.
+- Across a register reset, ``cfg_rst_n`` is asserted and released at one
+  phase each, and the last beats come 26 cycles after the release. No
+  ERROR event falls during the reset or in the cycles just after its
+  release, so what the block reports for such an event is not checked. A
+  copy of the bench outside the repository swept that gap from 0 to 26
+  cycles in the case of error lines after good lines, on the status path
+  RTL as it now stands at 16 lanes, and passed at every gap. At a gap of 0
+  the first last beat is taken two edges after the release.
+- How many reads are outstanding at the register reset, and which IDs they
+  carry, follow from this design's lookups and miss entries. The bench
+  requires only one read with its first beat in the reset after a read of
+  the other kind on its ID, and prints the counts. Each ID takes at most one
+  such read per case, and IDs without one are not tried in that case.
+- The case from power-up runs only in ``+test=reset_status``, outside
+  sign-off, because the ``reset`` run has read lines on every ID before its
+  status cases. On an RTL that judges such a read with an unwritten
+  ``first_error``, the outcome depends on the simulator's start value.
+- Every quad of a case must be accepted before the register reset. Quads
+  accepted after the commit of the reset values, which use BASE values of
+  zero, are not part of the case.
 
 7.4 Mutants of the status path level
 ------------------------------------
 
 ``make function-mooreite_tc_eco2`` draws its mutants from the RTL with both
 patches, and catches 28 of 30 and 17 of 20 (control logic), above the bars
-of 26 and 14. Four survivors are the changes of Table 6 and keep their
-outcome. The fifth, control mutant 97, drops the term ``~reset_commit`` from
-``execute`` in ``tc_regs``. It is equivalent. ``reset_commit`` is set only
-by the register reset and clears at the first edge at which ``cfg_up`` is
-high, since ``grant_q`` and ``commit_pending`` stay low until then. The
-write channel's ready flip-flops load ``cfg_up`` as well, so no write is
-taken before that edge, and ``aw_full`` and ``w_full`` are low whenever
-``reset_commit`` is high. The term is therefore never needed, and a write
-handed over at once after the release is carried out after the reset's
-commit in both designs.
+of 26 and 14. These figures come from the bench before the register reset
+cases and from the RTL patch in which the status reset also clears
+``pushed``, and they have not been made again. Four survivors are the
+changes of Table 6 and keep their outcome. The fifth, control mutant 97,
+drops the term ``~reset_commit`` from ``execute`` in ``tc_regs``. It is
+equivalent. ``reset_commit`` is set only by the register reset and clears
+at the first edge at which ``cfg_up`` is high, since ``grant_q`` and
+``commit_pending`` stay low until then. The write channel's ready
+flip-flops load ``cfg_up`` as well, so no write is taken before that edge,
+and ``aw_full`` and ``w_full`` are low whenever ``reset_commit`` is high.
+The term is therefore never needed, and a write handed over at once after
+the release is carried out after the reset's commit in both designs.
 
 ``make eco2-proof`` shows it on a copy of the patched ``tc_regs`` with the
 properties of ``eco/tb/formal`` included: a proof by k-induction that
