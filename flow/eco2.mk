@@ -92,6 +92,7 @@ $(ECO2_PIN_MARGINS): FORCE $(ECO_DIR)/final.odb
 eco2_stage_script_patch := flow/eco_patch.tcl
 eco2_stage_script_pins  := flow/eco_pins.tcl
 eco2_stage_script_eco   := flow/eco.tcl
+eco2_stage_script_last  := flow/eco_last.tcl
 eco2_stage_script_final := flow/final.tcl
 eco2_stage_inputs_patch := $(ECO2_DIR)/patch.tcl flow/settings/mooreite_tc_eco2.tcl
 eco2_stage_inputs_pins  := $(ECO2_PIN_MARGINS) flow/settings/mooreite_tc_eco2.tcl
@@ -111,12 +112,13 @@ $(ECO2_DIR)/$(1).odb: $(ECO2_DIR)/$(1).hash
 
 mooreite_tc_eco2-$(1): $(ECO2_DIR)/$(1).odb
 endef
-eco2_stages := patch pins eco final
+eco2_stages := patch pins eco last final
 flow_chain_mooreite_tc_eco2 := $(eco2_stages)
 $(eval $(call eco2_stage_rules,patch,$(ECO2_START).odb))
 $(eval $(call eco2_stage_rules,pins,$(ECO2_DIR)/patch.odb))
 $(eval $(call eco2_stage_rules,eco,$(ECO2_DIR)/pins.odb))
-$(eval $(call eco2_stage_rules,final,$(ECO2_DIR)/eco.odb))
+$(eval $(call eco2_stage_rules,last,$(ECO2_DIR)/eco.odb))
+$(eval $(call eco2_stage_rules,final,$(ECO2_DIR)/last.odb))
 
 # The frozen check's exceptions: the new end buffers of the clock tree and
 # the new flip-flops, which are new sinks, then every cell that the patch

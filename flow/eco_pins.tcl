@@ -153,7 +153,27 @@ proc pin_buffer_place {iterm others} {
     set far_x [expr {$far_x / [llength $others]}]
     set run [expr {min(abs($far_x - $x) / $dbu, max(0.0, $eco_pin_reach - $rise))}]
     set step [expr {$far_x < $x ? -$run : $run}]
-    return [list [expr {$x / $dbu + $step}] [expr {$y / $dbu + $sign * $rise}]]
+
+    # Beyond the ends of the slice's pin span the wires to the buffers
+    # would crowd the corners of the free strip, so they stay in front of it.
+    lassign [dict get $::spans [[$iterm getInst] getName]] low high
+    set target [expr {min(max($x / $dbu + $step, $low / $dbu), $high / $dbu)}]
+    return [list $target [expr {$y / $dbu + $sign * $rise}]]
+}
+
+# Pin span of each slice along its hub edge
+set spans [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set low  1e18
+    set high -1e18
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set x [lindex [centre [$iterm getBBox]] 0]
+        set low  [expr {min($low, $x)}]
+        set high [expr {max($high, $x)}]
+    }
+    dict set spans [$inst getName] [list $low $high]
 }
 
 set touched [dict create]
@@ -163,6 +183,7 @@ proc touch {net} {
 
 set diode_master [$db findMaster $antenna_diode]
 set buffered [dict create]
+set pin_buffers [dict create]
 set moved [dict create]
 
 proc buffer_pin {name} {
@@ -184,7 +205,13 @@ proc buffer_pin {name} {
     if {![llength $others]} {
         error "eco pins: $name drives or reads nothing"
     }
-    set place [pin_buffer_place $iterm $others]
+    # An input's buffer stands straight in front of its pin, since the
+    # budget's driving cell drives the pin through a short wire.
+    if {[lindex [dict get $margins $name] 0] eq "out"} {
+        set place [pin_buffer_place $iterm $others]
+    } else {
+        set place [pin_buffer_place $iterm {}]
+    }
 
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
@@ -216,6 +243,7 @@ proc buffer_pin {name} {
     $stub setDoNotTouch $held
     touch $stub
     $buffer setDoNotTouch 1
+    dict set ::pin_buffers [$buffer getName] $name
     dict set buffered $name [list [$buffer getName] [centre [$iterm getBBox]]]
     return [$buffer getName]
 }
@@ -225,7 +253,7 @@ proc buffer_pin {name} {
 # worth a buffer. A slice pin's wire is left to the budget buffers, and held
 # or clock nets to the stages that own them.
 proc weakest_stage {path_end done} {
-    global block eco_repair_least_load eco_repair_repeated
+    global block eco_repair_least_load eco_repair_least_repeat_load eco_repair_repeated
     set points [get_property $path_end points]
     set best ""
     set longest 0.0
@@ -241,33 +269,38 @@ proc weakest_stage {path_end done} {
         if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
         if {[dict exists $done [$net getName]]} continue
         set blocked 0
-        set held_load 0
         foreach other [$net getITerms] {
             if {[[[$other getInst] getMaster] isBlock]} {
                 set blocked 1
             }
-            if {[$other isInputSignal] && [[$other getInst] isDoNotTouch]} {
-                set held_load 1
-            }
         }
         if {$blocked} continue
 
-        # A repeater takes the loads, so none of them may be held, and a
+        # A repeater halfway to the path's own load takes that load alone,
+        # since halfway to the mean of several loads it only adds a stage,
+        # and on a short wire its own delay outweighs the gain. A held load
+        # stays on its net, unless it is a pin buffer of this stage, and a
         # held driver takes no buffer behind it.
+        set load_name [get_full_name [get_property [lindex $points [expr {$i + 1}]] pin]]
+        set cut [string last / $load_name]
+        set load_inst [$block findInst [string range $load_name 0 [expr {$cut - 1}]]]
+        if {$load_inst eq "NULL"} continue
+        set load_iterm [$load_inst findITerm [string range $load_name [expr {$cut + 1}] end]]
         set repeat [expr {[$inst isDoNotTouch] || [regexp $eco_repair_repeated [[$inst getMaster] getName]]}]
-        if {$repeat && $held_load} {
+        if {$repeat && [$load_inst isDoNotTouch] && ![dict exists $::pin_buffers [$load_inst getName]]} {
             if {[$inst isDoNotTouch]} continue
             set repeat 0
         }
         sta::redirect_string_begin
         report_net -digits 4 [$net getName]
         set text [sta::redirect_string_end]
-        if {![regexp {Total capacitance:\s*([0-9.]+)} $text -> load] || $load < $eco_repair_least_load} continue
+        set least [expr {$repeat ? $eco_repair_least_repeat_load : $eco_repair_least_load}]
+        if {![regexp {Total capacitance:\s*([0-9.]+)} $text -> load] || $load < $least} continue
         set before [get_property [lindex $points [expr {$i - 1}]] arrival]
         set after  [get_property [lindex $points [expr {$i + 1}]] arrival]
         if {$after - $before > $longest} {
             set longest [expr {$after - $before}]
-            set best [list $iterm $repeat]
+            set best [list $iterm $repeat $load_iterm]
         }
     }
     return $best
@@ -314,9 +347,11 @@ while 1 {
         }
     }
 
-    # Paths at the top that miss setup
+    # Paths at the top that miss setup. An end that meets it within the
+    # margin is left to the timing ECO, since a buffer on a reset tree for
+    # such an end only adds stages.
     set misses [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                    -slack_max $eco_setup_margin]
+                    -slack_max 0.0]
     note [format "round %d: least pin margin %.3f ns (%s), %d pins below the guard unbuffered,\
                   setup %.3f ns at %d ends" $round $worst_margin $worst_name [llength $low] \
               [worst_slack -max] [llength $misses]]
@@ -349,7 +384,7 @@ while 1 {
 
     set stages 0
     foreach path_end $misses {
-        lassign [weakest_stage $path_end $repaired] iterm repeat
+        lassign [weakest_stage $path_end $repaired] iterm repeat load_iterm
         if {$iterm eq ""} {
             puts $record "  no stage to buffer on the path to [get_full_name [get_property $path_end endpoint]]"
             continue
@@ -362,22 +397,18 @@ while 1 {
         if {$repeat} {
             # A buffer or inverter in front of a buffer only adds a stage,
             # so a held or driving cell gets a repeater halfway along its
-            # wire, which takes all its loads.
-            set loads {}
-            set far_x 0
-            set far_y 0
-            foreach other [$net getITerms] {
-                if {![$other isInputSignal]} continue
-                lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
-                lassign [centre [[$other getInst] getBBox]] load_x load_y
-                set far_x [expr {$far_x + $load_x}]
-                set far_y [expr {$far_y + $load_y}]
-            }
-            set x [expr {($x + $far_x / [llength $loads]) / 2}]
-            set y [expr {($y + $far_y / [llength $loads]) / 2}]
-            set buffer [insert_buffer -buffer_cell $eco_repair_buffer -load_pins $loads \
+            # wire to the path's load.
+            set load_inst [$load_iterm getInst]
+            lassign [centre [$load_inst getBBox]] load_x load_y
+            set x [expr {($x + $load_x) / 2}]
+            set y [expr {($y + $load_y) / 2}]
+            set held [$load_inst isDoNotTouch]
+            $load_inst setDoNotTouch 0
+            set buffer [insert_buffer -buffer_cell $eco_repair_buffer \
+                            -load_pins [get_pins [$load_inst getName]/[[$load_iterm getMTerm] getName]] \
                             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                             -buffer_name ${eco_name}_last -net_name ${eco_name}_last]
+            $load_inst setDoNotTouch $held
             set new_net [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]]
         } else {
             set buffer [insert_buffer -buffer_cell $eco_repair_buffer -net [$net getName] \

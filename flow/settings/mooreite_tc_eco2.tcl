@@ -52,11 +52,12 @@ set eco_tree_parent_masters {sg13g2_buf_8 sg13g2_buf_16}
 # guard, with the weakest stage of each path that misses setup.
 set eco_pin_guard  0.08         ;# ns, with room for the timing ECO that follows
 set eco_pin_rounds 3            ;# rounds of repair after the first
-set eco_pin_reach  100.0        ;# um from the pin to the buffer, along the way to the far end
+set eco_pin_reach  100.0        ;# um from an output pin to its buffer, along the way to the far end
 set eco_pin_output_buffer sg13g2_buf_8
 set eco_pin_input_buffer  sg13g2_buf_4  ;# the driving cell of the slice's input budgets
 set eco_pin_skip {clk rst_n scan_en scan_in scan_out test_mode}
 
 set eco_repair_buffer     sg13g2_buf_8
 set eco_repair_least_load 0.03  ;# pF on a stage worth a buffer
+set eco_repair_least_repeat_load 0.3  ;# pF on a wire worth a repeater
 set eco_repair_repeated {^sg13g2_(buf|inv)_}  ;# drivers that get a repeater, not a buffer behind them

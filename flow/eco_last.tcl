@@ -1,0 +1,318 @@
+# ============================================================================
+# eco_last.tcl : last setup repairs of the status path ECO
+# ============================================================================
+
+# The timing ECO holds every frozen cell, so a path of frozen cells that
+# still misses setup can change only at the ECO's own cells. Two of those
+# can end such a miss. A slice input's pin buffer that takes a slow edge
+# from a long frozen wire gets a stronger cell. A new end buffer of the
+# clock tree whose parent net clocks a path that misses moves beside that
+# net's driver, so that its wire delays only its own sinks. No frozen cell
+# moves.
+
+source flow/open.tcl
+open_previous
+source flow/settings/$::env(ECO_LEVEL).tcl
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set db     [ord::get_db]
+set dbu    [$block getDbUnitsPerMicron]
+set record [open $reports/$stage.txt w]
+
+proc note {line} {
+    puts $::record $line
+    flush $::record
+    puts "eco last: $line"
+}
+
+# ----------------------------------------------------------------------------
+# Wires as sign-off reads them
+# ----------------------------------------------------------------------------
+
+# As in the pin stage: the kit's cut resistances, and the capacitance
+# scaled for each corner
+proc read_wires {} {
+    global platform build_dir stage corners cut_resistance corner_capacitance tech
+    foreach {layer ohms} $cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/$stage.wires.spef
+    set file [open $build_dir/$stage.wires.spef]
+    set text [read $file]
+    close $file
+    foreach {corner cell_lib sram_suffix} $corners {
+        set scale [dict get $corner_capacitance $corner]
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "eco last: no capacitance unit of 1 PF in $stage.wires.spef"
+        }
+        set file [open $build_dir/$stage.wires.$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+    read_constraints
+    foreach {corner cell_lib sram_suffix} $corners {
+        read_spef -corner $corner $build_dir/$stage.wires.$corner.spef
+    }
+    file delete $build_dir/$stage.wires.spef {*}[lmap {corner cell_lib sram_suffix} $corners {
+        set corner $build_dir/$stage.wires.$corner.spef
+    }]
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets of the clock tree above a clock pin, from its leaf to the root
+proc clock_nets {iterm} {
+    set nets {}
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        lappend nets $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} break
+        set iterm $input
+    }
+    return $nets
+}
+
+proc find_iterm {name} {
+    set cut [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+}
+
+# A cell that grows where it stands, or a few sites to its left, keeps its
+# wires' way. Moved elsewhere in the crowd of pin buffers, its wires were
+# routed longer than the one that it mends. Gives the new left edge, or
+# nothing.
+proc room_in_place {inst master} {
+    set box  [$inst getBBox]
+    set site [[lindex [$::block getRows] 0] getSite]
+    set step [$site getWidth]
+    set grow [expr {[$master getWidth] - [$box dx]}]
+    set neighbours {}
+    foreach other [$::block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+            && [$other_box xMax] > [$box xMin] - $grow && [$other_box xMin] < [$box xMax] + $grow} {
+            lappend neighbours $other_box
+        }
+    }
+    for {set shift 0} {$shift <= $grow} {incr shift $step} {
+        set x_low  [expr {[$box xMin] - $shift}]
+        set x_high [expr {$x_low + [$master getWidth]}]
+        set free [expr {$x_low >= [[$::block getCoreArea] xMin] && $x_high <= [[$::block getCoreArea] xMax]}]
+        foreach other_box $neighbours {
+            if {[$other_box xMin] < $x_high && [$other_box xMax] > $x_low} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return $x_low
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+
+# The slice's input budgets assume sg13g2_buf_4 at the pin. A stronger cell
+# only drives the pin harder.
+set stronger_pin_buffer sg13g2_buf_8
+set pin_buffer_pattern  ${eco_name}_pin_in*
+set clock_buffer_pattern ${eco_name}_clock_buffer_*
+
+read_wires
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+set misses [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
+note [format "setup %.3f ns (total %.3f ns) at %d ends before" [worst_slack -max] \
+          [total_negative_slack -max] [llength $misses]]
+if {![llength $misses]} {
+    close $record
+    save_stage
+    report_stage_timing
+    return
+}
+
+remove_fillers
+global_route -start_incremental
+set touched [dict create]
+set changes {}
+set seen [dict create]
+set stronger [$db findMaster $stronger_pin_buffer]
+foreach path_end $misses {
+    set end [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+
+    # Pin buffers on the path
+    foreach point [get_property $path_end points] {
+        set iterm [find_iterm [get_full_name [get_property $point pin]]]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {![string match $pin_buffer_pattern [$inst getName]]} continue
+        if {[[$inst getMaster] getName] eq $stronger_pin_buffer} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set x_low [room_in_place $inst $stronger]
+        if {$x_low eq ""} {
+            note [format "pin buffer %s on the path to %s has no room for %s where it stands" [$inst getName] \
+                      $end $stronger_pin_buffer]
+            continue
+        }
+        lappend changes [list $inst [$inst getMaster] [$inst getLocation] [$inst getOrient] $end $slack]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $stronger
+        $inst setDoNotTouch $held
+        $inst setLocation $x_low [lindex [$inst getLocation] 1]
+        dict unset statuses [$inst getName]
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+                dict set touched [[$pin getNet] getName] [$pin getNet]
+            }
+        }
+        note [format "pin buffer %s to %s on the path to %s, slack %.3f ns" [$inst getName] \
+                  $stronger_pin_buffer $end $slack]
+    }
+
+    # New end buffers on the nets that clock the path's two registers
+    set clock_pins {}
+    set points [get_property $path_end points]
+    foreach pin [list [get_property [lindex $points 0] pin] [get_property [lindex $points end] pin]] {
+        set name [get_full_name $pin]
+        set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set clock [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+        if {$clock ne "NULL"} {
+            lappend clock_pins $clock
+        }
+    }
+    foreach clock $clock_pins {
+        foreach net [clock_nets $clock] {
+            if {[$net getFirstOutput] eq "NULL"} continue
+            lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
+            foreach load [$net getITerms] {
+                set buffer [$load getInst]
+                if {![string match $clock_buffer_pattern [$buffer getName]]} continue
+                if {![dict exists $statuses [$buffer getName]]} continue
+                lappend changes [list $buffer [$buffer getMaster] [$buffer getLocation] [$buffer getOrient] $end $slack]
+                set width [[$buffer getMaster] getWidth]
+                $buffer setLocation [expr {$x - $width / 2}] $y
+                $buffer setPlacementStatus PLACED
+                dict unset statuses [$buffer getName]
+                dict set touched [$net getName] $net
+                set output [[$buffer findITerm X] getNet]
+                dict set touched [$output getName] $output
+                note [format "clock end buffer %s beside the driver of %s, which clocks the path to %s" \
+                          [$buffer getName] [$net getName] $end]
+            }
+        }
+    }
+}
+
+# Legal places for the changed cells alone, and their nets routed again
+proc place_and_route {} {
+    global block statuses touched reports stage
+    foreach inst [$block getInsts] {
+        if {[dict exists $statuses [$inst getName]] && [dict get $statuses [$inst getName]] ne "FIXED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $statuses [$inst getName]]} {
+            $inst setPlacementStatus [dict get $statuses [$inst getName]]
+        }
+    }
+    check_placement
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    note "[dict size $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/$stage.drc.rpt -verbose 1
+    stage_hook eco_route
+    set touched [dict create]
+}
+
+proc end_slack {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports $name]
+    }
+    return [get_property $pin slack_max]
+}
+
+place_and_route
+read_wires
+
+# A change whose path lost slack, for a longer wire than the one that it
+# mends, goes back to its cell and place, and its nets are routed again.
+set undone 0
+foreach change $changes {
+    lassign $change inst master location orient end before
+    set after [end_slack $end]
+    if {$after >= $before} continue
+    if {!$undone} {
+        global_route -start_incremental
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [[$pin getNet] getName] [$pin getNet]
+        }
+    }
+    note [format "%s back to %s, the path to %s went from %.3f to %.3f ns" [$inst getName] \
+              [$master getName] $end $before $after]
+    incr undone
+}
+if {$undone} {
+    place_and_route
+}
+
+set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
+note "antenna violations $antennas"
+filler_placement $fillers
+global_connect
+check_placement
+report_router_violations
+note "router violations [detailed_route_num_drvs]"
+
+read_wires
+note [format "setup %.3f ns (total %.3f ns), hold %.3f ns after" [worst_slack -max] \
+          [total_negative_slack -max] [worst_slack -min]]
+close $record
+
+save_stage
+read_wires
+report_stage_timing
