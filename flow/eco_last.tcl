@@ -148,16 +148,67 @@ foreach inst [$block getInsts] {
 set misses [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
 note [format "setup %.3f ns (total %.3f ns) at %d ends before" [worst_slack -max] \
           [total_negative_slack -max] [llength $misses]]
-if {![llength $misses]} {
-    close $record
-    save_stage
-    report_stage_timing
-    return
-}
 
 remove_fillers
 global_route -start_incremental
 set touched [dict create]
+
+# A port whose net drives its buffer and other cells too meets logic with
+# no buffer between, which sign-off refuses: the patch joined its new
+# loads to the port net. They move behind the buffer, which drives the
+# same level.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set buffers {}
+    set others {}
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master getType] eq "CORE_ANTENNACELL"} continue
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            lappend buffers $load
+        } else {
+            lappend others $load
+        }
+    }
+    if {[llength $buffers] != 1 || ![llength $others]} continue
+    set buffer [[lindex $buffers 0] getInst]
+    set behind [[$buffer findITerm X] getNet]
+    foreach load $others {
+        $load disconnect
+        $load connect $behind
+    }
+    dict set touched [$net getName] $net
+    dict set touched [$behind getName] $behind
+    note "port [$bterm getName]: [llength $others] loads moved behind its buffer [$buffer getName]"
+}
+
+# Loads near the limit. Sign-off's extraction read one net 0.9 % above this
+# stage's, so the nets within the margin get buffers. No cell is resized.
+set last_cap_margin 3           ;# percent of the load limits
+set existing [dict create]
+set held {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+repair_design -slew_margin 0 -cap_margin $last_cap_margin
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+            dict set touched [[$pin getNet] getName] [$pin getNet]
+        }
+    }
+    note "load buffer [$inst getName] ([[$inst getMaster] getName])"
+}
 set changes {}
 set seen [dict create]
 set stronger [$db findMaster $stronger_pin_buffer]
