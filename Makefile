@@ -204,8 +204,10 @@ signoff-mooreite_tc_eco2:
 	$(SIGNOFF) run signoff/mooreite_tc_eco2.toml -j $(SIGNOFF_JOBS)
 
 # Flat timing, insertion delay, current density and the IR split on the
-# status path ECO's layout, with the top's limits
-eco2_checks_flow    := checks_flat_eco2:checks-flat:FAIL.pins/ checks_insertion:checks-insertion:.
+# status path ECO's layout, with the top's limits. The flat check's listed
+# misses are setup and budget items of func mode at the slow corner, in a
+# pattern that can hold no space, bar or parenthesis.
+eco2_checks_flow    := checks_flat_eco2:checks-flat:[sb][eu][td][ug][pe]t*/func_slow checks_insertion:checks-insertion:.
 eco2_checks_signoff := $(eco2_checks_flow) checks_current:checks-current:. checks_ir:checks-ir:.
 eco2_check_args     := CHECKS_BUILD=$(FLOW_BUILD)/checks/eco2 FLAT_TOP_LEVEL=mooreite_tc_eco2 \
                        SIGNOFF_OUT_mooreite_tc=build/signoff/mooreite_tc_eco2
