@@ -827,11 +827,12 @@ The top of release 1.1 drives the slice outputs with up to 0.572 pF against
 the slice's 0.1 pF, and its inputs with transitions of up to 1.5 ns from
 weak gates at the far end of the strip, which is where those margins go.
 The status path ECO's layout (level ``mooreite_tc_eco2``) holds the slice to
-its budgets with a buffer on the way from each such pin, placed past the
-40 um kept free in front of the pins: ``sg13g2_buf_8`` behind an output,
-and ``sg13g2_buf_4``, the budgets' driving cell, in front of an input. The
-pins are those below a guard of 0.08 ns in the flat timing of run 110, and
-those that the rerouting then takes below it, followed in the layout through
-the slice's timing view (run record Slice Pin Budgets at the Top). In run
-119, 1,439 pins were buffered, and the flat timing found no slice pin over
-its budget, the least margin +0.045 ns (``u_slice3/resp_texel[23]``).
+its budgets with a buffer at each such pin, placed past the 40 um kept
+free in front of the pins: ``sg13g2_buf_8`` behind an output, on the way to
+the net's far end within the span of the slice's pins, and
+``sg13g2_buf_4``, the budgets' driving cell, straight in front of an input.
+The pins are those below a guard of 0.08 ns in the flat timing of run 110,
+and those that the rerouting then takes below it, followed in the layout
+through the slice's timing view (run record Slice Pin Budgets at the Top).
+In run 123, 1,436 pins were buffered, and the flat timing found no slice pin
+over its budget, the least margin +0.046 ns (``u_slice1/quad_low[6]``).

@@ -128,6 +128,9 @@ cut N. DRC is the router's own count.
    118   eco2         final           -0.111      -0.151     +0.072  none          0      L 7.491 mm2
    119   eco2         final           -0.190      -0.563     +0.072  none          0      L 7.491 mm2
    120   eco2         pins, failed    --          --         --      none          67     L 7.491 mm2
+   121   eco2         final           -0.142      -0.473     +0.071  none          0      L 7.491 mm2
+   122   eco2         final           -0.225      -1.132     +0.071  none          0      L 7.491 mm2
+   123   eco2         final           -0.039      -0.050     +0.071  none          0      L 7.491 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -235,7 +238,7 @@ sign-off's total.
 Runs 111 to 114 are the status path ECO on run 110's database (level
 ``mooreite_tc_eco2``, written eco2 above), recorded in the run record Status
 Path ECO, Runs 111 to 114, with the flow's slack on its own extraction.
-Runs 115 to 120 add the buffers that hold the slice to its port budgets at
+Runs 115 to 123 add the buffers that hold the slice to its port budgets at
 the top to that level, recorded in the run record Slice Pin Budgets at the
 Top, with the flow's slack on its own extraction. Run 116 was made outside
 the build, with the timing ECO's full repair.

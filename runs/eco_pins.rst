@@ -1,9 +1,9 @@
 .. ============================================================================
-.. eco_pins.rst : run record of the slice pin buffers, runs 115 to 120
+.. eco_pins.rst : run record of the slice pin buffers, runs 115 to 123
 .. ============================================================================
 
 ==========================================================
-mooreite-tc: Slice Pin Budgets at the Top, Runs 115 to 120
+mooreite-tc: Slice Pin Budgets at the Top, Runs 115 to 123
 ==========================================================
 
 1 Cause
@@ -33,11 +33,12 @@ in ``flow/settings/mooreite_tc_eco2.tcl``) takes each slice pin's least
 margin against its budget from the flat check of run 110 (``make
 build/mooreite_tc_eco2/pin_margins.csv``, written by
 ``checks/flat_budgets.py --pins``). A pin whose margin is below the guard
-gets a buffer past the free strip, 100 um from its pin along the way to the
-net's far end: ``sg13g2_buf_8`` behind an output, with a diode at its input
-as every gate that a slice drives has, and ``sg13g2_buf_4``, the budgets'
-own driving cell, in front of an input. Only the new cells are placed, and
-the changed nets are routed again.
+gets a buffer past the free strip. Behind an output stands
+``sg13g2_buf_8``, with a diode at its input as every gate that a slice
+drives has, 100 um from its pin along the way to the net's far end but
+within the x range of the slice's pins. In front of an input stands
+``sg13g2_buf_4``, the budgets' own driving cell, straight in front of the
+pin. Only the new cells are placed, and the changed nets are routed again.
 
 The router moves neighbouring wires as well, so one list is not enough. The
 stage extracts the wires after each round and follows every pin's margin
@@ -46,10 +47,22 @@ an output, or the required time at an input, against the slice's clock pin.
 A later round buffers the pins that fell below the guard, places a buffer
 whose wire to its pin took a detour straight in front of the pin, and
 buffers the weakest stage of each top path that misses setup: a gate that
-drives a long wire gets a buffer behind it, and a buffer, an inverter or a
-held cell a repeater halfway along its wire. The estimate followed the flat
-check to within 7 ps in run 118 (``u_slice1/result_texel[6]``, -0.304 ns
-estimated, -0.297 ns flat).
+drives a wire of 0.03 pF or more gets a buffer behind it, and a buffer, an
+inverter or a held cell that drives 0.3 pF or more a repeater halfway to
+the path's own load. The estimate followed the flat check to within 7 ps in
+run 118 (``u_slice1/result_texel[6]``, -0.304 ns estimated, -0.297 ns
+flat).
+
+The timing ECO that follows holds every frozen cell, so a path of frozen
+cells that still misses setup can change only at the ECO's own cells. The
+stage ``last`` (``flow/eco_last.tcl``) takes the paths that miss after the
+timing ECO. An input's pin buffer on such a path becomes ``sg13g2_buf_8``
+where the wider cell fits in its row, and a new end buffer of the clock
+tree on a net that clocks such a path moves beside that net's driver, so
+that its wire delays only its own sinks. A change whose path loses slack
+goes back. The stage also moves the new loads of a port that has a buffer
+behind that buffer, and buffers the nets within 3 % of their load limit,
+since sign-off's extraction reads a little more than the flow's.
 
 3 Runs
 ======
@@ -74,6 +87,11 @@ pins and paths are those of the flat check (func mode, slow corner).
          0.08 ns
    120   Repeaters for one load, only ends that       --       --        --      --      67 shorts
          miss
+   121   Run 120, buffers within the pin span         1,463    -0.142    1       15      0
+   122   Repeaters for the path's load, past pin      1,468    -0.225    --      --      0
+         buffers
+   123   Input buffers at their pins, repeaters       1,449    -0.039    0       6       0
+         from 0.3 pF, stage last
    ====  ===========================================  =======  ========  ======  ======  ===========
 
 Run 115 buffered 587 outputs and 526 inputs. Detailed routing of the 2,133
@@ -170,13 +188,105 @@ um, at the west end of slice 2's pin span, among the wires of pin buffers.
 It was stopped there, so the run has no figures. Run 119 routed the same
 corner clean, and the flow builds it.
 
+Run 121 keeps run 120's repair rules and places each output's buffer
+within the x range of its slice's pins, so that the buffers of the pins at
+the ends of a span no longer crowd the corner beyond it. It also runs on the
+RTL patch in which ``pushed`` has no reset (testbench patch README, Section
+7). Its rounds buffered 1,387, 52 and 5 pins and 19 stages, and the router
+left 0 violations. The flow ends at -0.142 ns (TNS -0.473 ns). In the flat
+check one pin is over its budget by 2 ps (``u_slice0/resp_texel[149]``,
+an input left unbuffered at +0.095 ns, whose wire the timing ECO's reroute
+lengthened). The misses are slice 0's ``bank_line`` inputs and the reset
+path. On those inputs the last stage is a held inverter that drives about
+0.18 pF to the pin buffer, whose own stub to the pin takes 0.04 to 0.05 pF
+(0.38 to 0.72 ns through the pin buffer). The stage could not repair that
+wire, because the pin buffer is a held load, and the repeaters of round 2
+on wires of 0.05 to 0.12 pF each added 0.1 to 0.2 ns. The reset path's
+launch clock arrives 78 ps later than in run 110: the patch's new end
+buffer for ``u_status.rule_seen`` hangs on ``clknet_10_7_0_clk`` with a
+long wire, and that net also drives the weak parent of the core reset's
+leaf.
+
+Run 122 gives the repeater the path's own load alone, lets a pin buffer be
+that load, and sets 0.1 pF as the least wire worth a repeater. It ends at
+-0.225 ns (TNS -1.132 ns): a repeater behind the held
+``block_output12887``, on the path's branch of a net of four loads, added
+0.227 ns, and the repeater on the 0.18 pF wire to a pin buffer lost 30 ps
+against run 121. Its flat check was not run.
+
+Run 123 places an input's buffer straight in front of its pin, where the
+budget's driving cell stands, and sets the least wire worth a repeater to
+0.3 pF, which no repeater of runs 119 to 122 drove. Its rounds buffered
+1,387, 46 and 3 pins and 13 stages, at a mean of 102 um from their pins,
+and the router left 0 violations. After the timing ECO it misses setup by
+0.039 ns at three ends. The new stage ``last`` then moved
+``eco2_clock_buffer_2`` beside the driver of ``clknet_10_7_0_clk``, which
+mended the reset path. The pin buffers of the two ``bank_line`` paths left
+had no room for ``sg13g2_buf_8`` in their rows. In earlier runs of the
+stage on the same database, which grew them where the placer found room,
+one path went from -0.039 ns to meeting setup and the other from -0.011 to
+-0.097 ns, since the moved cell's wires were routed longer, and putting that
+cell back left -0.163 ns. The stage therefore grows a pin buffer only where it
+stands.
+
+::
+
+   eco last: setup -0.039 ns (total -0.056 ns) at 3 ends before
+   eco last: pin buffer eco2_pin_in33814 on the path to u_slice0/bank_line[6] has no room for sg13g2_buf_8 where it stands
+   eco last: pin buffer eco2_pin_in33811 on the path to u_slice0/bank_line[12] has no room for sg13g2_buf_8 where it stands
+   eco last: clock end buffer eco2_clock_buffer_2 beside the driver of clknet_10_7_0_clk, which clocks the path to u_slice1/rst_n
+   eco last: setup -0.039 ns (total -0.050 ns), hold 0.071 ns after
+
+The flat check of run 123 before the stage ``last`` finds no slice pin over
+its budget, the least margin +0.046 ns (``u_slice1/quad_low[6]``), and six
+flat misses, the worst -0.052 ns from ``u_slice3/scan_out[1]`` to the port
+``scan_out[13]`` in the func mode, which the top's timing with the slice's
+view does not show.
+
+The whole sign-off of run 123 as it then stood (``make
+signoff-mooreite_tc_eco2``, commit 2ae0a21's flow) passed 26 checks, among
+them frozen, crossings, equiv, rtl, routing, antenna, ir, power, clocks and
+gatesim, and failed three. Electrical found the status reset's
+synchronizer and bypass mux on the ``cfg_rst_n`` port net beside its buffer
+``rebuffer521``, where the patch had joined them, and ``rebuffer8122`` at
+300.2 fF against 300 (the stage's own extraction gave 297.5 fF). Slack
+missed by 0.0056 ns at ``u_slice0/bank_line[6]`` alone, and lvs stopped on
+the slice, since no sign-off run of ``tc_slice`` stood in the build folder.
+DRC was stopped after 75 minutes of its extra rules, and the checks after
+it were not reached. The stage ``last`` then gained the port and load
+repairs, which moved the three loads behind ``rebuffer521`` and added nine
+load buffers, and left the flow's figures as they were (-0.039 ns, TNS
+-0.050 ns at final, hold +0.071 ns, 0 router and antenna violations).
+Sign-off's checks of that layout (``--only
+electrical,slack,frozen,equiv,routing,antenna,crossings``, commit 5678802):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  crossings    8 of 8 items passed, 73 s
+   PASS  antenna      1 of 1 items passed, 133 s
+   PASS  frozen       7 of 7 items passed, 174 s
+   PASS  electrical   19 of 19 items passed, 295 s
+   FAIL  slack        44 of 45 items passed, 295 s
+           fail setup/func/slow_1p08V_125C: -0.005559 ns (at least 0), u_slice3/lookup_stamp[2] to u_slice0/bank_line[6]; 1 of 10136 endpoints miss, by 0.005559 ns in all
+   PASS  routing      6 of 6 items passed, 514 s
+   figures: wire_length_um=8.8542e+06 period_ns=6.4516 setup_slack_ns=-0.005559 hold_slack_ns=0.066238
+
+The flat check of that layout finds no slice pin over its budget in any
+mode or corner, the least margin +0.046 ns (``u_slice1/quad_low[6]``), and
+four flat misses, all into slice 0's ``bank_line[6]`` and ``bank_line[12]``
+(worst -0.039 ns); the worst flat hold slack is +0.068 ns at the fast
+corner.
+
 4 Open
 ======
 
-- Setup at the top of the status path ECO (-0.190 ns in run 119). Run
-  120's repair rules route only once the west end of slice 2's pin span
-  is relieved, for example with fewer pin buffers placed toward it.
-- The whole sign-off of ``mooreite_tc_eco2`` has not been run, only its
-  crossing, frozen and slack checks on run 119.
+- Setup at the top of the status path ECO: -0.0056 ns at one endpoint at
+  sign-off (run 123), listed in ``signoff/pending``. The pin buffer of
+  ``u_slice0/bank_line[6]`` needs room in its row for a stronger cell, or
+  the held inverter in front of it a shorter wire.
+- A whole sign-off of ``mooreite_tc_eco2`` with the slice signed off in the
+  same build folder (``make signoff``), so that lvs and levels judge the
+  slice, and with DRC run to its end.
 - The router's further calls are bounded in time, so a stage that needs
   them may not repeat exactly under another load.

@@ -519,19 +519,18 @@ The following is not checked, or only in part.
 ------------------------------------
 
 ``make function-mooreite_tc_eco2`` draws its mutants from the RTL with both
-patches, and catches 28 of 30 and 17 of 20 (control logic), above the bars
-of 26 and 14. These figures come from the bench before the register reset
-cases and from the RTL patch in which the status reset also clears
-``pushed``, and they have not been made again. Four survivors are the
-changes of Table 6 and keep their outcome. The fifth, control mutant 97,
-drops the term ``~reset_commit`` from ``execute`` in ``tc_regs``. It is
-equivalent. ``reset_commit`` is set only by the register reset and clears
-at the first edge at which ``cfg_up`` is high, since ``grant_q`` and
-``commit_pending`` stay low until then. The write channel's ready
-flip-flops load ``cfg_up`` as well, so no write is taken before that edge,
-and ``aw_full`` and ``w_full`` are low whenever ``reset_commit`` is high.
-The term is therefore never needed, and a write handed over at once after
-the release is carried out after the reset's commit in both designs.
+patches, and catches 28 of 30 and 18 of 20 (control logic), above the bars
+of 26 and 14 (run on commit be1ce44, with the cases across a register
+reset). Four survivors are the changes of Table 6 and keep their outcome.
+Sign-off's mutant check proves the fifth, control mutant 97, equivalent. It
+drops the term ``~reset_commit`` from ``execute`` in ``tc_regs``.
+``reset_commit`` is set only by the register reset and clears at the first
+edge at which ``cfg_up`` is high, since ``grant_q`` and ``commit_pending``
+stay low until then. The write channel's ready flip-flops load ``cfg_up`` as
+well, so no write is taken before that edge, and ``aw_full`` and ``w_full``
+are low whenever ``reset_commit`` is high. The term is therefore never
+needed, and a write handed over at once after the release is carried out
+after the reset's commit in both designs.
 
 ``make eco2-proof`` shows it on a copy of the patched ``tc_regs`` with the
 properties of ``eco/tb/formal`` included: a proof by k-induction that
