@@ -227,7 +227,8 @@ stage on the same database, which grew them where the placer found room,
 one path went from -0.039 ns to meeting setup and the other from -0.011 to
 -0.097 ns, since the moved cell's wires were routed longer, and putting that
 cell back left -0.163 ns. The stage therefore grows a pin buffer only where it
-stands.
+stands. A trial outside the build that let the 17 and 19 pin buffers round
+each of the two make room ended at -0.131 ns, and is not kept.
 
 ::
 
