@@ -245,7 +245,7 @@ flat misses, the worst -0.052 ns from ``u_slice3/scan_out[1]`` to the port
 view does not show.
 
 The whole sign-off of run 123 as it then stood (``make
-signoff-mooreite_tc_eco2``, commit 2ae0a21's flow) passed 26 checks, among
+signoff-mooreite_tc_eco2``, commit 2ae0a21's flow) passed 25 checks, among
 them frozen, crossings, equiv, rtl, routing, antenna, ir, power, clocks and
 gatesim, and failed three. Electrical found the status reset's
 synchronizer and bypass mux on the ``cfg_rst_n`` port net beside its buffer
