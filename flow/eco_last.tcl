@@ -5,10 +5,10 @@
 # The timing ECO holds every frozen cell, so a path of frozen cells that
 # still misses setup can change only at the ECO's own cells. Two of those
 # can end such a miss. A slice input's pin buffer that takes a slow edge
-# from a long frozen wire gets a stronger cell. A new end buffer of the
-# clock tree whose parent net clocks a path that misses moves beside that
-# net's driver, so that its wire delays only its own sinks. No frozen cell
-# moves.
+# from a long frozen wire moves halfway along that wire, as a stronger
+# cell. A new end buffer of the clock tree whose parent net clocks a path
+# that misses moves beside that net's driver, so that its wire delays only
+# its own sinks. No frozen cell moves.
 
 source flow/open.tcl
 open_previous
@@ -95,48 +95,15 @@ proc find_iterm {name} {
     return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
 }
 
-# A cell that grows where it stands, or a few sites to its left, keeps its
-# wires' way. Moved elsewhere in the crowd of pin buffers, its wires were
-# routed longer than the one that it mends. Gives the new left edge, or
-# nothing.
-proc room_in_place {inst master} {
-    set box  [$inst getBBox]
-    set site [[lindex [$::block getRows] 0] getSite]
-    set step [$site getWidth]
-    set grow [expr {[$master getWidth] - [$box dx]}]
-    set neighbours {}
-    foreach other [$::block getInsts] {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
-            && [$other_box xMax] > [$box xMin] - $grow && [$other_box xMin] < [$box xMax] + $grow} {
-            lappend neighbours $other_box
-        }
-    }
-    for {set shift 0} {$shift <= $grow} {incr shift $step} {
-        set x_low  [expr {[$box xMin] - $shift}]
-        set x_high [expr {$x_low + [$master getWidth]}]
-        set free [expr {$x_low >= [[$::block getCoreArea] xMin] && $x_high <= [[$::block getCoreArea] xMax]}]
-        foreach other_box $neighbours {
-            if {[$other_box xMin] < $x_high && [$other_box xMax] > $x_low} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            return $x_low
-        }
-    }
-    return ""
-}
-
 # ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
 
-# The slice's input budgets assume sg13g2_buf_4 at the pin. A stronger cell
-# only drives the pin harder.
-set stronger_pin_buffer sg13g2_buf_8
+# A pin buffer's input wire worth halving, and the cell that then drives
+# the half to the pin
+set pin_wire_least_load 0.1     ;# pF
+set pin_buffer_halfway  sg13g2_buf_8
+set halfway [$db findMaster $pin_buffer_halfway]
 set pin_buffer_pattern  ${eco_name}_pin_in*
 set clock_buffer_pattern ${eco_name}_clock_buffer_*
 
@@ -211,40 +178,54 @@ foreach inst [$block getInsts] {
 }
 set changes {}
 set seen [dict create]
-set stronger [$db findMaster $stronger_pin_buffer]
 foreach path_end $misses {
     set end [get_full_name [get_property $path_end endpoint]]
     set slack [get_property $path_end slack]
 
-    # Pin buffers on the path
+    # Pin buffers on the path. A held inverter that drives a long wire to a
+    # pin buffer gives it a slow edge, and the buffer's delay grows with
+    # that edge more than with its own load: sg13g2_buf_4 took 0.40 ns with
+    # a 0.32 ns edge on 0.19 pF, and sg13g2_buf_8 in its place was slower,
+    # since its larger input loads the same wire. Halfway along the wire,
+    # each cell drives half of it, and the stronger cell drives the half to
+    # the pin, where sg13g2_buf_4 gained nothing over the held inverter.
+    # The slice pin takes a slower edge than the budget's driving cell gives
+    # at the pin, so its margin falls, which the flat check judges.
     foreach point [get_property $path_end points] {
         set iterm [find_iterm [get_full_name [get_property $point pin]]]
         if {$iterm eq "NULL"} continue
         set inst [$iterm getInst]
         if {![string match $pin_buffer_pattern [$inst getName]]} continue
-        if {[[$inst getMaster] getName] eq $stronger_pin_buffer} continue
         if {[dict exists $seen [$inst getName]]} continue
         dict set seen [$inst getName] 1
-        set x_low [room_in_place $inst $stronger]
-        if {$x_low eq ""} {
-            note [format "pin buffer %s on the path to %s has no room for %s where it stands" [$inst getName] \
-                      $end $stronger_pin_buffer]
-            continue
+        set wire [[$inst findITerm A] getNet]
+        set driver [$wire getFirstOutput]
+        if {$driver eq "NULL"} continue
+        sta::redirect_string_begin
+        report_net -digits 4 [$wire getName]
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance:\s*([0-9.]+)} $text -> load]} {
+            error "eco last: no load in the report of net [$wire getName]"
         }
+        if {$load < $pin_wire_least_load} continue
+        lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+        lassign [centre [$inst getBBox]] x y
+        set box [$inst getBBox]
         lappend changes [list $inst [$inst getMaster] [$inst getLocation] [$inst getOrient] $end $slack]
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0
-        $inst swapMaster $stronger
+        $inst swapMaster $halfway
         $inst setDoNotTouch $held
-        $inst setLocation $x_low [lindex [$inst getLocation] 1]
+        $inst setLocation [expr {($x + $driver_x - [$halfway getWidth]) / 2}] [expr {($y + $driver_y) / 2 - [$box dy] / 2}]
+        $inst setPlacementStatus PLACED
         dict unset statuses [$inst getName]
         foreach pin [$inst getITerms] {
             if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
                 dict set touched [[$pin getNet] getName] [$pin getNet]
             }
         }
-        note [format "pin buffer %s to %s on the path to %s, slack %.3f ns" [$inst getName] \
-                  $stronger_pin_buffer $end $slack]
+        note [format "pin buffer %s to %s halfway along the %.3f pF wire from %s, on the path to %s, slack %.3f ns" \
+                  [$inst getName] $pin_buffer_halfway $load [[$driver getInst] getName] $end $slack]
     }
 
     # New end buffers on the nets that clock the path's two registers
