@@ -834,5 +834,10 @@ the net's far end within the span of the slice's pins, and
 The pins are those below a guard of 0.08 ns in the flat timing of run 110,
 and those that the rerouting then takes below it, followed in the layout
 through the slice's timing view (run record Slice Pin Budgets at the Top).
-In run 123, 1,436 pins were buffered, and the flat timing found no slice pin
-over its budget, the least margin +0.046 ns (``u_slice1/quad_low[6]``).
+After the timing ECO, an input's buffer on a path that still misses setup
+moves halfway along the wire from its driver, as ``sg13g2_buf_8``, where
+that wire carries 0.1 pF or more, so that the driver and the buffer each
+drive half of it. In run 124, 1,436 pins were buffered, two of the input
+buffers stand halfway along their wires, and the flat timing found no slice
+pin over its budget, the least margin +0.046 ns (``u_slice1/quad_low[6]``),
+and no crossing path failing flat.

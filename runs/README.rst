@@ -131,6 +131,7 @@ cut N. DRC is the router's own count.
    121   eco2         final           -0.142      -0.473     +0.071  none          0      L 7.491 mm2
    122   eco2         final           -0.225      -1.132     +0.071  none          0      L 7.491 mm2
    123   eco2         final           -0.039      -0.050     +0.071  none          0      L 7.491 mm2
+   124   eco2         final           +0.002      0          +0.071  none          0      L 7.491 mm2
    ====  ===========  ==============  ==========  =========  ======  ============  =====  ===================
 
 Placed slack after detailed placement was -0.161 ns (TNS -2.29 ns) for the
@@ -238,7 +239,7 @@ sign-off's total.
 Runs 111 to 114 are the status path ECO on run 110's database (level
 ``mooreite_tc_eco2``, written eco2 above), recorded in the run record Status
 Path ECO, Runs 111 to 114, with the flow's slack on its own extraction.
-Runs 115 to 123 add the buffers that hold the slice to its port budgets at
+Runs 115 to 124 add the buffers that hold the slice to its port budgets at
 the top to that level, recorded in the run record Slice Pin Budgets at the
 Top, with the flow's slack on its own extraction. Run 116 was made outside
 the build, with the timing ECO's full repair.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. eco_pins.rst : run record of the slice pin buffers, runs 115 to 123
+.. eco_pins.rst : run record of the slice pin buffers, runs 115 to 124
 .. ============================================================================
 
 ==========================================================
-mooreite-tc: Slice Pin Budgets at the Top, Runs 115 to 123
+mooreite-tc: Slice Pin Budgets at the Top, Runs 115 to 124
 ==========================================================
 
 1 Cause
@@ -56,10 +56,11 @@ flat).
 The timing ECO that follows holds every frozen cell, so a path of frozen
 cells that still misses setup can change only at the ECO's own cells. The
 stage ``last`` (``flow/eco_last.tcl``) takes the paths that miss after the
-timing ECO. An input's pin buffer on such a path becomes ``sg13g2_buf_8``
-where the wider cell fits in its row, and a new end buffer of the clock
-tree on a net that clocks such a path moves beside that net's driver, so
-that its wire delays only its own sinks. A change whose path loses slack
+timing ECO. An input's pin buffer on such a path whose input wire carries
+0.1 pF or more moves halfway along that wire toward its driver, as
+``sg13g2_buf_8``, and a new end buffer of the clock tree on a net that
+clocks such a path moves beside that net's driver, so that its wire delays
+only its own sinks. A change whose path loses slack
 goes back. The stage also moves the new loads of a port that has a buffer
 behind that buffer, and buffers the nets within 3 % of their load limit,
 since sign-off's extraction reads a little more than the flow's.
@@ -92,6 +93,8 @@ pins and paths are those of the flat check (func mode, slow corner).
          buffers
    123   Input buffers at their pins, repeaters       1,449    -0.039    0       6       0
          from 0.3 pF, stage last
+   124   Stage last: pin buffers of missing paths     1,449    +0.002    0       0       0
+         halfway along their wires
    ====  ===========================================  =======  ========  ======  ======  ===========
 
 Run 115 buffered 587 outputs and 526 inputs. Detailed routing of the 2,133
@@ -279,15 +282,61 @@ four flat misses, all into slice 0's ``bank_line[6]`` and ``bank_line[12]``
 (worst -0.039 ns); the worst flat hold slack is +0.068 ns at the fast
 corner.
 
+On both ``bank_line`` paths a held inverter drove the whole wire from the
+hub logic to the pin buffer: on ``bank_line[6]`` ``rebuffer18404``
+(``sg13g2_inv_4``) drove 0.186 pF in 0.352 ns and gave the pin buffer a
+0.321 ns edge, with which ``sg13g2_buf_4`` took 0.404 ns on 0.037 pF. Three
+trials of the stage ``last`` on run 123's timing ECO database changed only
+that wire:
+
+- A repeater (``sg13g2_buf_8``) halfway along the held inverter's wire,
+  outside the build: the repeater took 0.262 ns on 0.088 pF itself, and the
+  paths went to -0.059 ns (``bank_line[6]``) and -0.044 ns
+  (``bank_line[12]``) before it was taken out.
+- ``sg13g2_buf_8`` in place of the pin buffer where it stood, in trials
+  where a neighbouring buffer had moved: 0.43 to 0.49 ns through it, slower
+  than ``sg13g2_buf_4``, since its larger input loads the same wire.
+- The pin buffer moved halfway along the wire, as ``sg13g2_buf_4``:
+  ``bank_line[6]`` went to +0.062 ns (0.213 ns through the inverter on
+  0.079 pF, 0.372 ns through the buffer on 0.089 pF), and
+  ``bank_line[12]`` to -0.031 ns, since on that path the held inverter has
+  a fast edge and the buffer took 0.381 ns on 0.111 pF and 0.067 ns of wire
+  to the pin. That buffer went back, and the flow ended at -0.016 ns, sign-off's slack at
+  +0.0215 ns and the flat check at -0.015 ns into ``bank_line[12]``.
+
+Run 124 moves such a pin buffer halfway along its wire as ``sg13g2_buf_8``,
+which drives the half to the pin (commit 3be8f72). Both paths gain, no
+change goes back, and the router and antenna checks leave 0 violations:
+
+::
+
+   eco last: setup -0.039 ns (total -0.056 ns) at 3 ends before
+   eco last: port cfg_rst_n: 3 loads moved behind its buffer rebuffer521
+   eco last: pin buffer eco2_pin_in33814 to sg13g2_buf_8 halfway along the 0.187 pF wire from rebuffer18404, on the path to u_slice0/bank_line[6], slack -0.039 ns
+   eco last: pin buffer eco2_pin_in33811 to sg13g2_buf_8 halfway along the 0.178 pF wire from rebuffer18409, on the path to u_slice0/bank_line[12], slack -0.011 ns
+   eco last: clock end buffer eco2_clock_buffer_2 beside the driver of clknet_10_7_0_clk, which clocks the path to u_slice1/rst_n
+   eco last: setup 0.002 ns (total 0.000 ns), hold 0.071 ns after
+
+The flat check of run 124 finds no miss and no slice pin over its budget in
+any mode or corner. The worst flat setup slack is +0.001 ns, on the reset
+path from ``u_core_reset.stage2`` into ``u_slice1/rst_n``; the least pin
+margin stays +0.046 ns (``u_slice1/quad_low[6]``), and the two moved
+buffers leave ``bank_line[6]`` at +0.089 ns and ``bank_line[12]`` at +0.118
+ns (+0.111 and +0.138 ns in run 123). The worst flat hold slack is +0.068
+ns at the fast corner. Sign-off's slack check on run 124 (``--only
+slack,electrical``, before the commit that removed the pending row of run
+123's miss) passes electrical and finds setup +0.013969 ns and hold
++0.066238 ns; its one failing item was that row, under which nothing
+failed any more.
+
 4 Open
 ======
 
-- Setup at the top of the status path ECO: -0.0056 ns at one endpoint at
-  sign-off (run 123), listed in ``signoff/pending``. The pin buffer of
-  ``u_slice0/bank_line[6]`` needs room in its row for a stronger cell, or
-  the held inverter in front of it a shorter wire.
-- A whole sign-off of ``mooreite_tc_eco2`` with the slice signed off in the
-  same build folder (``make signoff``), so that lvs and levels judge the
-  slice, and with DRC run to its end.
+- The whole sign-off of run 124 (Sign-off report excerpts, Section 16)
+  gave SIGNOFF OPEN with the outline goal alone, which the level keeps from
+  run 110. No item of the slice pin budgets is open.
+- Flat setup on run 124 is +0.012 ns on sign-off's extraction and +0.001 ns
+  on the flow's, and sign-off's setup slack +0.014 ns: a reroute of these
+  nets can move them by a few hundredths of a nanosecond.
 - The router's further calls are bounded in time, so a stage that needs
   them may not repeat exactly under another load.

@@ -41,6 +41,27 @@ mooreite_tc_eco,setup_slack_ns,0.050412
 mooreite_tc_eco,synth_cells,24052
 mooreite_tc_eco,timed_endpoints,24186
 mooreite_tc_eco,wire_length_um,8.56874e+06
+mooreite_tc_eco2,bench_fill_return_cycles,32
+mooreite_tc_eco2,bench_hit_latency_cycles,13
+mooreite_tc_eco2,bench_phase_quads_per_kcycle,2000
+mooreite_tc_eco2,bench_power_from_ns,7642
+mooreite_tc_eco2,bench_power_to_ns,33450
+mooreite_tc_eco2,bench_quads_per_kcycle,2000
+mooreite_tc_eco2,bench_random_quads_per_kcycle,2204
+mooreite_tc_eco2,cell_area_um2,636809
+mooreite_tc_eco2,core_area_um2,5.57253e+06
+mooreite_tc_eco2,die_area_um2,8.98906e+06
+mooreite_tc_eco2,excepted_endpoints,1866
+mooreite_tc_eco2,exceptions,6
+mooreite_tc_eco2,hold_slack_ns,0.066238
+mooreite_tc_eco2,max_delays_ns,21
+mooreite_tc_eco2,outline_area_um2,7.49088e+06
+mooreite_tc_eco2,period_ns,6.4516
+mooreite_tc_eco2,power_mw,365.35
+mooreite_tc_eco2,setup_slack_ns,0.013969
+mooreite_tc_eco2,synth_cells,24366
+mooreite_tc_eco2,timed_endpoints,24371
+mooreite_tc_eco2,wire_length_um,8.85417e+06
 tc_slice,bench_fill_return_cycles,32
 tc_slice,bench_hit_latency_cycles,13
 tc_slice,bench_phase_quads_per_kcycle,2000

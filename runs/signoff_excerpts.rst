@@ -625,3 +625,55 @@ after 15 minutes:
 same build at commit d4fb5fa in 61 s and passed its own checks, with the
 same 37 files by SHA-256 as in Section 12, and ``make handoff-faults``
 passed.
+
+16 Whole sign-off of the status path ECO, run 124, SIGNOFF OPEN
+===============================================================
+
+The slice and the status path ECO's top were signed off whole, one after
+the other, in one build folder at commit 3be8f72: the slice of run 96
+(``signoff run signoff/tc_slice.toml -j 8``, 26 minutes) and then the ECO's
+top of run 124 (``signoff run signoff/mooreite_tc_eco2.toml -j 8
+--record``, 75 minutes, of which DRC took 70). The build held the layouts
+that ``make flow mooreite_tc_eco-flow mooreite_tc_eco2-flow THREADS=8``
+gives at that commit. The slice passed every check, as in Section 14. The
+ECO's top passed every check but the outline goal, which
+``signoff/pending`` lists; its record wrote the level's first 21 rows of
+``runs/signoff.csv``, so that check had nothing to compare:
+
+::
+
+    PASS  slack        36 of 36 items passed, 110 s
+    PASS  lvs          11 of 11 items passed, 375 s
+    PASS  drc          3 of 3 items passed, 1043 s
+    SIGNOFF PASS tc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  crossings    8 of 8 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  electrical   19 of 19 items passed, 237 s
+    PASS  slack        45 of 45 items passed, 241 s
+    PASS  frozen       7 of 7 items passed, 428 s
+    PASS  bench        16 of 16 items passed, 896 s
+    PASS  coverage     3 of 3 items passed, 1149 s
+    PASS  ir           2 of 2 items passed, 1373 s
+    PASS  routing      6 of 6 items passed, 1425 s
+    PASS  gatesim      24 of 24 items passed, 1456 s
+    PASS  lvs          10 of 10 items passed, 1469 s
+            note: black boxes, not checked inside: tc_slice (passed in .../build/signoff/tc_slice/report.json)
+    PASS  mutants      2 of 2 items passed, 1869 s
+    PASS  drc          3 of 3 items passed, 4197 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail outline_area_um2: 7.4909e+06 (at most 7e+06) [open: ...]
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: power_mw=365.35 period_ns=6.4516 setup_slack_ns=0.013969 hold_slack_ns=0.066238
+    SIGNOFF OPEN mooreite_tc_eco2 (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+A rebuild of the three layouts from an empty build folder in a clean
+clone of the same commit (``make flow mooreite_tc_eco-flow
+mooreite_tc_eco2-flow THREADS=8``, beside the sign-off) gave the same final
+DEF, netlist and GDS of run 124 by MD5.
+
+The frozen figures of that run: 2,780 cells added, 944 removed, 0 moved
+and 0 resized. The ECO's static drop is 1.251 % (15.0 mV), and the
+worst setup slack by corner in the func mode is +0.013969 ns (slow),
++1.455721 ns (typical) and +2.192402 ns (fast).
