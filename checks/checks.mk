@@ -98,6 +98,13 @@ checks-flat: $(foreach run,$(flat_runs),$(CHECKS_BUILD)/flat/summary_$(run).csv)
 		grep -E '^FLAT (PASS|FAIL|NOTE|WORST|PASSED|FAILED)' $(CHECKS_BUILD)/flat/budgets.txt; \
 		grep -m 20 '^FLAT MISS' $(CHECKS_BUILD)/flat/budgets.txt; exit $$status
 
+# The budget tables of the same runs, in reStructuredText, whatever the
+# check's verdict
+checks-flat-tables: $(foreach run,$(flat_runs),$(CHECKS_BUILD)/flat/summary_$(run).csv)
+	$(call flat_judge,flat,$(flat_runs)) --budget-table $(CHECKS_BUILD)/flat/budget_tables.rst \
+		--source "$(FLAT_TABLE_SOURCE)" > $(CHECKS_BUILD)/flat/budget_tables.txt; status=$$?; \
+		[ $$status -le 1 ] && [ -s $(CHECKS_BUILD)/flat/budget_tables.rst ]
+
 checks-insertion: $(foreach corner,$(FLAT_CORNERS),$(CHECKS_BUILD)/flat/summary_func_$(corner).csv)
 	$(call insertion_judge,flat,$(FLAT_CORNERS)) | tee $(CHECKS_BUILD)/flat/insertion.txt; \
 		exit $${PIPESTATUS[0]}
@@ -286,6 +293,6 @@ checks: checks-flat checks-insertion checks-area checks-outline checks-sources c
 checks-faults: checks-flat-fault checks-insertion-fault checks-area-fault checks-outline-fault \
                checks-sources-fault checks-current-fault checks-ir-fault checks-antenna-fault
 
-.PHONY: checks checks-faults checks-flat checks-insertion checks-flat-fault checks-insertion-fault \
+.PHONY: checks checks-faults checks-flat checks-flat-tables checks-insertion checks-flat-fault checks-insertion-fault \
         checks-area checks-outline checks-area-fault checks-outline-fault checks-current \
         checks-ir checks-current-fault checks-ir-fault checks-antenna checks-antenna-fault

@@ -840,4 +840,7 @@ that wire carries 0.1 pF or more, so that the driver and the buffer each
 drive half of it. In run 124, 1,436 pins were buffered, two of the input
 buffers stand halfway along their wires, and the flat timing found no slice
 pin over its budget, the least margin +0.046 ns (``u_slice1/quad_low[6]``),
-and no crossing path failing flat.
+and no crossing path failing flat; on sign-off's extraction the least
+margin is +0.041 ns at the same pin, and the budget tables of that flat
+timing (``make eco2-budget-tables``) give each group's least margin in
+each of the four placements.
